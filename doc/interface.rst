@@ -1,0 +1,303 @@
+======================
+Lensel-LDP interface
+======================
+
+This document gives everything that is seen at the ports and registers of
+``lensel_ldp``, in enough detail to verify the block from outside. The
+arithmetic and the internal schedule are in *Lensel-LDP specification*, and the
+Python reference model computes every expected value. L is N_LAGS (28 as
+planned, 8 to 30 legal), which software reads from ID.
+
+Ports
+=====
+
+=================  ====  =====  =======  ==================================================
+port               dir   width  clock    use
+=================  ====  =====  =======  ==================================================
+clk                in    1               core clock, 111 MHz
+rst_n              in    1      async    core reset, active low
+s_axis_tdata       in    16     clk      sample in bits 11:0, bits 15:12 ignored
+s_axis_tvalid      in    1      clk      beat valid
+s_axis_tready      out   1      clk      1 whenever the core is out of reset
+s_axis_tlast       in    1      clk      last beat of a line
+m_axis_tdata       out   32     clk      {concentration, perfusion}
+m_axis_tvalid      out   1      clk      result valid
+m_axis_tready      in    1      clk      result taken
+m_axis_tlast       out   1      clk      last beat of a frame
+hclk               in    1               bus clock, 50 MHz, asynchronous to clk
+hresetn            in    1      async    bus reset, active low, released on an hclk edge
+hsel               in    1      hclk     AHB-Lite slave select
+haddr              in    12     hclk     byte address
+htrans             in    2      hclk     IDLE, BUSY, NONSEQ, SEQ
+hwrite             in    1      hclk     1 for a write
+hsize              in    3      hclk     only 3'b010 (32 bits) is legal
+hburst             in    3      hclk     ignored
+hprot              in    4      hclk     ignored
+hmastlock          in    1      hclk     ignored
+hwdata             in    32     hclk     write data
+hready             in    1      hclk     bus ready
+hreadyout          out   1      hclk     slave ready
+hresp              out   1      hclk     0 OKAY, 1 ERROR
+hrdata             out   32     hclk     read data
+irq                out   1      hclk     level, OR of STATUS & IRQ_ENABLE
+test_mode          in    1               0 in use
+scan_en            in    1               0 in use
+scan_in            in    16              scan chain inputs, chain 15 on hclk
+scan_out           out   16              scan chain outputs
+=================  ====  =====  =======  ==================================================
+
+Sample stream
+=============
+
+``s_axis_tready`` comes from a register that is 0 in core reset and 1 from the
+first ``clk`` edge after ``core_rst_n`` releases, so a beat is accepted at
+every ``clk`` edge with ``s_axis_tvalid`` high. The block never stalls the
+sensor. It takes one sample every cycle for as long as lines arrive, back to
+back or with gaps of any length anywhere.
+
+A beat is dropped without any flag while ENABLE is 0, while CLEAR_BUSY is 1,
+and from the moment the block is enabled or the sweep ends up to and including
+the first beat with TLAST. From then on beats form lines.
+
+================================  ==========================================================
+line                              outcome
+================================  ==========================================================
+512 beats, TLAST on beat 511      counted
+TLAST on beat 0 to 510            dropped and not counted, LINE_ERROR, and the next beat
+                                  starts a line
+beat 511 without TLAST            counted (beats 0 to 511), LINE_ERROR, and the beats up to
+                                  and including the next TLAST are dropped
+TLAST on every beat               every beat is a one-beat line in error, one LINE_ERROR
+                                  event each
+================================  ==========================================================
+
+Eight counted lines make a block, whatever was dropped between them. A block's
+pass starts within 8 cycles of its last beat. A frame is FRAME_BLOCKS passes,
+and its last pass sends the frame's results.
+
+ENABLE = 0 drops the lines of the block being filled and the block whose pass
+has not started. It also drops the frame under way unless its last pass is
+running. CLEAR does the same for every block whose pass has not started and
+then zeroes the averages and the sample history. Neither cuts a running pass.
+
+Result stream
+=============
+
+A frame pass sends one result per pixel, pixels 0 to 511 in order, at most one
+every 8 ``clk`` cycles, so a frame takes 4096 cycles. A beat carries the
+pixel's concentration in ``m_axis_tdata[31:16]`` and perfusion in bits 15:0,
+unsigned 4.12. Pixel 511 carries ``m_axis_tlast``. The stream follows AXI4-
+Stream: once ``m_axis_tvalid`` is 1 it stays 1 with stable data until the beat
+is taken.
+
+Results pass through a 32-entry FIFO, whose output register counts as one
+entry. A sink that takes a beat every 8 cycles on average loses nothing, and
+the FIFO covers a stall of about 31 x 8 = 248 cycles.
+
+- A result that finds 32 entries in the FIFO, at an edge where no beat leaves,
+  is dropped. RESULT_DROP is set and DROP_COUNT counts it. If a beat leaves at
+  that edge, the result is taken.
+- If the dropped result is pixel 511, ``m_axis_tlast`` is set on the newest
+  entry in the FIFO, so every frame still ends with TLAST. If every result of
+  a frame was dropped, that entry is the previous frame's last beat, and the
+  two frames end with one TLAST.
+- FRAME_DONE is set and FRAME_COUNT increments when a beat with TLAST is
+  transferred.
+- In core reset the FIFO is emptied and ``m_axis_tvalid`` is 0, even if a beat
+  was waiting.
+
+Registers
+=========
+
+Addresses are byte offsets in ``haddr[11:0]``. Every register is 32 bits. The
+side column says where the register lives, which decides its reset and wait.
+
+=======  ================  ======  ============  ===========  ======================================
+offset   register, bits    access  reset         side         contents
+=======  ================  ======  ============  ===========  ======================================
+0x000    ID                RO      0x1D5001xx    bus          {16'h1D50, 8'h01, N_LAGS[7:0]},
+                                                              0x1D50011C for 28
+0x004    CTRL[0]           RW      0             core         ENABLE
+0x004    CTRL[1]           W1      0             core         CLEAR, reads 0
+0x008    STATUS[0]         RO      see below     core         CLEAR_BUSY, level
+0x008    STATUS[1]         W1C     0             core         LINE_ERROR
+0x008    STATUS[2]         W1C     0             core         RESULT_DROP
+0x008    STATUS[3]         W1C     0             core         FRAME_DONE
+0x008    STATUS[4]         W1C     1             bus          CORE_RESET
+0x00C    IRQ_ENABLE[4:0]   RW      0             bus          enables of STATUS[4:0]
+0x010    SHIFT[3:0]        RW      0             core         averaging shift, 0 to 15
+0x014    FRAME_BLOCKS      RW      0             core         blocks per frame, 0 = results off
+         [15:0]
+0x018    FRAME_COUNT       RO      0             core         frames sent, wraps
+0x01C    DROP_COUNT        RO      0             core         results dropped, saturates at
+                                                              0xFFFFFFFF
+0x100    WEIGHT[k][15:0]   RW      0             core         at 0x100 + 4k, k = 0..L, signed
+                                                              16-bit, 12 fraction bits, read back
+                                                              zero-extended
+=======  ================  ======  ============  ===========  ======================================
+
+- Unused bits read 0 and writes to them are ignored. Writes to ID,
+  FRAME_COUNT and DROP_COUNT are ignored with OKAY.
+- Core registers take their reset value on a core reset, bus registers on a
+  bus reset. CORE_RESET is also set on every entry into core reset.
+- CLEAR_BUSY is 1 during the sweep that follows every core reset (1024
+  ``clk`` cycles), and from a CLEAR write until its sweep ends.
+- A STATUS write clears each W1C bit written as 1. A STATUS read returns the
+  core flags and CORE_RESET together.
+- ``irq`` = OR of (STATUS & IRQ_ENABLE). The core flags reach it through level
+  synchronizers, two or three ``hclk`` edges after they change.
+
+Bus transfers
+=============
+
+The slave samples a transfer in its address phase when ``hsel``, ``hready``
+and ``htrans[1]`` are 1. SEQ is served like NONSEQ. IDLE and BUSY transfers
+get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
+
+- ID, IRQ_ENABLE, and STATUS while the core is in reset, answer with no wait.
+- Every other access, STATUS included while the core runs, waits for the
+  handshake with the core, with ``hreadyout`` low. The wait is about 6 ``hclk``
+  cycles and never more than 16. The core has performed a write by the time
+  its data phase ends.
+- An ERROR response takes two cycles as AHB defines it (``hresp`` 1 with
+  ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` is 0 with it and
+  a write is not performed.
+
+An access gets ERROR when:
+
+- ``hsize`` is not 32 bits;
+- ``haddr[1:0]`` is not 0;
+- the address is not in the map, WEIGHT[k] with k > L included;
+- it is for a core register (not ID, IRQ_ENABLE or STATUS) while the bus side
+  sees the core in reset;
+- it is waiting for the core when the core enters reset.
+
+Ordering rules
+==============
+
+Where two requests meet on one register or resource the outcome is fixed as
+below. The core takes configuration at fixed points in a pass, which lie in a
+window after the last beat of the pass's block. Writes whose data phase ends
+before that last beat is accepted are always in force, and writes whose
+address phase starts after the window are never in force for that pass. In
+between, the order is free and a testbench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - SHIFT written during a pass
+     - The pass uses the value at its first accumulator read, within 64
+       ``clk`` cycles after its block's last beat. A later write applies from
+       the next pass.
+   * - WEIGHT[k] written during a frame
+     - The frame uses the values as pixel 0 of its frame pass enters the
+       weighted sum, within 64 ``clk`` cycles after the last beat of the
+       frame's last block, and holds them for all 512 pixels. A later write
+       applies from the next frame.
+   * - FRAME_BLOCKS written during a frame
+     - The value is taken at the start of a frame's first pass (within 8
+       cycles after its block's last beat) and held until the frame ends. A new
+       value applies from the next frame. While the value in force is 0 it is
+       taken at every pass start, and the pass that takes a non-zero value is
+       the first of a frame.
+   * - ENABLE = 0 during a pass
+     - The pass runs to its end. A frame pass is sent whole with TLAST.
+       Otherwise the frame under way is dropped and the next pass after
+       ENABLE = 1 starts a new frame. Averages and history are kept.
+   * - ENABLE = 0 near a full block
+     - The block is dropped if the core performs the write before the block's
+       pass starts, else the pass runs. Order free.
+   * - CLEAR during a pass
+     - The pass runs to its end (a frame pass is sent whole), no later pass
+       starts, then the sweep. CLEAR_BUSY is 1 until the sweep ends, at most
+       about 5,200 ``clk`` cycles after the core takes the write.
+   * - CLEAR while CLEAR_BUSY is 1
+     - No effect.
+   * - ENABLE and CLEAR in one CTRL write
+     - Both act. With ENABLE = 1 counting starts at the first TLAST after the
+       sweep.
+   * - ENABLE written 1 during the sweep
+     - ENABLE is 1, and counting starts at the first TLAST after the sweep.
+   * - a beat in the cycle where ENABLE or CLEAR_BUSY changes
+     - The core applies the new value from the edge where it performs the
+       write, which the bus cannot place. Order free.
+   * - result against a full FIFO
+     - Dropped unless a beat leaves at the same edge (see Result stream).
+   * - status event and its W1C clear in one cycle
+     - The set wins and the flag stays 1.
+   * - status event and a STATUS read in one cycle
+     - The read returns the flag as before the event. The next read shows it.
+   * - counter increment and a read in one cycle
+     - The read returns the value before the increment.
+   * - core reset against a pending access
+     - ERROR, or OKAY if the acknowledge crossed first. Either way the core
+       registers end at their reset values.
+   * - bus reset against a pending access
+     - The access is abandoned. A write is performed in the core or not,
+       according to whether its request had crossed. The core never takes a
+       half-written value.
+   * - both resets together
+     - Every register takes its reset value, CORE_RESET reads 1.
+   * - access in the first cycle after ``hresetn`` releases
+     - Served normally. A core access that follows a bus reset during a
+       handshake may wait longer while the old handshake returns to idle.
+   * - access in the first cycle after ``rst_n`` releases
+     - The bus side sees the core in reset for up to 3 ``clk`` plus 3 ``hclk``
+       cycles after the release, so a core register gets ERROR in that time.
+       ID, IRQ_ENABLE and STATUS are served.
+
+Resets
+======
+
+Each reset must be held low for at least 80 ns. The derivation is in
+*Lensel-LDP specification*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - seen at
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - ``s_axis_tready``
+     - 0 in reset, 1 from the first ``clk`` edge after the core's release
+     - unchanged
+   * - ``m_axis``
+     - ``m_axis_tvalid`` 0, FIFO emptied, frame under way lost
+     - unchanged, results keep flowing
+   * - stream state
+     - ENABLE 0, lines and blocks dropped, the sweep zeroes averages and history
+     - unchanged
+   * - core registers
+     - reset values (SHIFT, FRAME_BLOCKS, WEIGHT, counters and flags 0)
+     - unchanged, except that a pending write may or may not have been
+       performed
+   * - CORE_RESET
+     - set on entry into core reset
+     - 1 (reset value)
+   * - IRQ_ENABLE
+     - unchanged
+     - 0
+   * - bus
+     - ID, IRQ_ENABLE, STATUS served, other addresses ERROR, pending access
+       ERROR
+     - ``hreadyout`` 1, ``hresp`` OKAY, pending access abandoned
+   * - ``irq``
+     - rises if IRQ_ENABLE[4] is 1
+     - 0 until software enables interrupts
+
+After both resets together every register takes its reset value and the
+sweep runs. A core reset never creates a false LINE_ERROR, RESULT_DROP or
+FRAME_DONE on the bus side, and a bus reset never loses or repeats one, since
+the flags are levels held in the core.
+
+Test mode
+=========
+
+``test_mode`` and ``scan_en`` are 0 in use. With ``test_mode`` at 1 the reset
+pins act on every flop directly and the SRAMs are disabled. With ``scan_en``
+at 1 every clock gate is open and the flops shift ``scan_in[i]`` to
+``scan_out[i]`` along chain i.

@@ -1,0 +1,602 @@
+==========================
+Lensel-LDP specification
+==========================
+
+Lensel-LDP is the autocorrelation perfusion processor of a line-scan laser
+Doppler imager. It takes 512-pixel sensor lines as an AXI4-Stream of 12-bit
+samples, keeps for every pixel exponential averages of the sample mean and of
+the autocorrelation at lags 0 to L, and on each frame sends two 16-bit results
+per pixel, perfusion and concentration, on a second AXI4-Stream. Configuration
+and status sit behind a 32-bit AHB-Lite slave.
+
+The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
+111 MHz (9.009 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
+It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and about
+90,000 standard cells. L is the package constant ``ldp_pkg::N_LAGS``, 28 as
+planned and legal from 8 to 30. Throughput does not depend on it, and nothing
+in the design or its tests may assume 28.
+
+What is seen at the ports and registers, with every ordering rule, is given in
+*Lensel-LDP interface*. The Python reference model in ``model/`` defines every
+result bit-exactly.
+
+Data flow
+=========
+
+We count lines from the first TLAST after enable, and eight counted lines make
+a block. Every counted line has exactly 512 beats, so a block takes at least
+4096 cycles to fill at one sample a cycle. The units are:
+
+- **Stream input.** Takes one beat a cycle, counts lines and drops the ones in
+  error (see *Lensel-LDP interface*, section Sample stream).
+- **Block buffer.** Samples of a block go to one of two buffer SRAMs
+  (``u_buf0``, ``u_buf1``) while the other is read. Pixel p of line l sits in
+  word {p, l[2]}, lane l[1:0] (16 bits, written through the bit mask).
+- **Bank scheduler.** When a buffer is full it starts a pass over pixels 0 to
+  511, one pixel every eight cycles, issues every SRAM access of the pass from
+  one slot table, swaps the buffers and runs the clear sweep.
+- **Sample window.** For each pixel it loads the 8 new samples and the L newest
+  older ones from the history SRAMs (``u_hist0`` to ``u_hist2``, 192-bit rows
+  of 16 samples, two rows a pixel), then shifts once a cycle for 8 cycles. The
+  newest L samples go back to history in the same slot.
+- **Correlator.** Lane k (0 to L) multiplies the current sample by the window
+  tap k places older and accumulates. A mean lane adds the samples.
+- **Accumulator update.** Seven SRAMs (``u_acc0`` to ``u_acc6``) form a 448-bit
+  row. A pixel has two rows of 16 fields of 26 bits. In each row, 14 fields are
+  packed into bits 0 to 363 of ``u_acc0`` to ``u_acc5`` and 2 fields lie whole
+  in bits 0 to 51 of ``u_acc6``, so no field spans the two logic strips. Row 0
+  holds the mean (field 0) and lags 0 to 14, row 1 holds lags 15 to 30. Field
+  1+k is lag k, and the 32 fields cover the largest N_LAGS. Every field has its
+  own update slice.
+- **Flux unit.** On the pass that ends a frame it takes each pixel's updated
+  fields and weights and forms the two results.
+- **Result FIFO.** 32 entries, including the output register, feed ``m_axis``.
+
+Arithmetic
+==========
+
+All arithmetic is exact integer arithmetic, and every width below is derived
+from the largest input. A sample x is ``s_axis_tdata[11:0]``, unsigned, at most
+4095. Within a block the samples of one pixel are x_0 to x_7, line 0 first.
+Samples x_j with j < 0 are the pixel's older samples from history, which are
+zero after a clear sweep. A dropped block does not reach the history.
+
+Block sums
+----------
+
+For lag k = 0..L and the mean lane::
+
+    S_k = sum over j = 0..7 of x_j * x_(j-k)
+    S_m = sum over j = 0..7 of x_j
+
+The largest product is 4095 x 4095 = 16,769,025, so S_k is at most
+8 x 16,769,025 = 134,152,200, below 2^27 = 134,217,728. A lane therefore
+keeps a 27-bit unsigned sum. S_m is at most 32,760 (15 bits).
+
+Field update
+------------
+
+A field holds the average of S/8 with two fraction bits, so its target is
+B = floor(S / 2). With SHIFT from 0 to 15::
+
+    A' = A + ((B - A) >>> SHIFT)
+
+The difference is 27-bit signed and the shift is arithmetic, so it truncates
+toward minus infinity (for example, B - A = -1 gives -1 for every SHIFT).
+A' always lies between A and B, so a field starting from zero never leaves
+[0, max B]. B is at most 67,076,100, below 2^26, so a field is 26 bits
+unsigned and B - A always fits 27 bits signed. The mean field M is at most
+16,380 (4095 with two fraction bits).
+
+Flux results
+------------
+
+From the updated fields of a pixel (mean field M, lag fields A_k) and the
+weights w_k (WEIGHT[k], signed 16-bit with 12 fraction bits)::
+
+    D      = M * M
+    C_k    = 4 * A_k - D                     k = 0..L
+    N_conc = w_0 * C_0
+    N_perf = sum over k = 1..L of w_k * C_k
+    result = 0                               if D = 0
+           = clamp(floor((2N + D) / (2D)), 0, 65535)   otherwise
+
+4 A_k and D both carry four fraction bits, so C_k / D is the normalized
+autocovariance and, with the weights' 12 fraction bits, the quotient is the
+unsigned 4.12 result. The division rounds half up. Negative quotients give 0
+and quotients above 65535 give 65535.
+
+============================  ===================================  ==========================
+quantity                      largest magnitude                    width
+============================  ===================================  ==========================
+sample x                      4,095                                12 bits unsigned
+lane sum S_k                  134,152,200                          27 bits unsigned
+mean sum S_m                  32,760                               15 bits unsigned
+difference B - A              67,076,100                           27 bits signed
+field A                       67,076,100                           26 bits unsigned
+mean field M                  16,380                               14 bits unsigned
+D = M * M                     268,304,400                          28 bits unsigned
+C_k                           268,304,400                          29 bits signed
+w_k * C_k                     8,791,798,579,200 (below 2^43)       44 bits signed
+N_perf, L = 30                263,753,957,376,000 (below 2^48)     49 bits signed
+2N + D                        527,508,183,056,400 (below 2^49)     50 bits signed
+2D                            536,608,800                          29 bits unsigned
+result                        65,535                               16 bits, unsigned 4.12
+============================  ===================================  ==========================
+
+The reference model checks the lane and field bounds as it computes.
+
+Bank schedule
+=============
+
+One pixel takes a slot of eight cycles, so a pass over 512 pixels takes 4096
+cycles, as long as a block takes to fill at the full rate. Passes therefore run
+back to back at the full rate and the stream never stalls. The table gives the
+accesses of slot p, phases 0 to 7, for each SRAM group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM group
+     - phase 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - buffer being read
+     - read row 0
+     - read row 1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - buffer being filled
+     - write on each accepted beat
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - history (pixel p)
+     - read row 0
+     - read row 1
+     -
+     -
+     - write row 0
+     - write row 1
+     -
+     -
+   * - accumulators (pixel p - 3)
+     - write row 1 (pixel p - 4)
+     -
+     - read row 0
+     - read row 1
+     -
+     -
+     -
+     - write row 0
+
+The lane sums of pixel p are ready 12 cycles after its buffer read. The
+accumulator reads trail by three slots, so the sums are waiting when the
+fields arrive.
+
+Passes on their own slot grid
+-----------------------------
+
+Each pass starts its own slot grid a fixed d cycles after the last fill write
+of its buffer. d is a constant of the design, the same for every pass. We take
+the cycle of buffer b's last fill write as 0.
+
+- Slot 0 of the pass over b reads b at cycle d. The port is busy with the last
+  fill write at cycle 0, so d is at least 1.
+- At the full rate the next block fills the other buffer in cycles 1 to 4096,
+  and the block after next can write b from cycle 4097 on.
+- The pass's last buffer read is at 8 x 511 + 1 + d = 4089 + d, and must come
+  before that write. We keep one cycle of margin for the fill path, so the
+  read must be issued by cycle 4095 and d is at most 6.
+
+A pass that started on a global slot boundary could be pushed up to 7 cycles
+late by one idle cycle inside a block, which breaks this bound, so every pass
+runs on its own grid. The wrapper of each SRAM asserts against a read and a
+write in one cycle.
+
+The two grids never collide on the other SRAMs either. Pixel 511's last
+accumulator write of pass b is at 8 x 514 + 8 + d = 4120 + d, and the first
+accumulator read of pass b+1 is at the earliest 4096 + 26 + d = 4122 + d. The
+last history write of pass b is at 4093 + d, before the first history read of
+pass b+1 at 4096 + d. Distinct pixels never share an address inside a pass and
+a pixel comes back only in the next pass, so the schedule has no
+read-after-write hazard.
+
+Update pipeline
+---------------
+
+An accumulator row runs through these stages.
+
+=====  ============================================  =========================
+stage  work                                          row 0 / row 1 phase
+=====  ============================================  =========================
+e0     read issue                                    2 / 3
+e1     DOUT captured in the SRAM wrapper's register  3 / 4
+e2     B - A (27-bit), shifted by SHIFT              4 / 5
+e3     A' = A + shifted value, tapped by the flux    5 / 6
+       unit
+e4     write data at the SRAM inputs                 6 / 7
+e5     write issue                                   7 / 0 of the next slot
+=====  ============================================  =========================
+
+A row takes five cycles from read issue to write issue and a pixel six (phase
+2 to phase 0 of the next slot), which meets the required bound of six. The
+bound fixes the update at two arithmetic stages. The fields of both rows of a
+pixel reach the flux unit as one bundle (``upd_valid`` once a pixel, fields
+stable for eight cycles).
+
+Configuration in force
+======================
+
+Registers can be written at any time, so every value that a pass or frame uses
+is taken at a fixed point and held.
+
+- **SHIFT** is taken when a pass issues its first accumulator read and held
+  until its last accumulator write.
+- **FRAME_BLOCKS** is taken at the start of each frame's first pass, and at
+  every pass start while the value in force is 0. It is held until the frame
+  ends. A frame ends with its FRAME_BLOCKS-th pass, the frame pass. 0 means no
+  frame ever ends, and passes still update the accumulators. The pass that
+  takes a non-zero value is the first pass of a frame.
+- **WEIGHT[k]** is taken as pixel 0 of a frame pass enters the weighted sum and
+  held until pixel 511 leaves it. Each pixel's sum finishes within its own
+  eight-cycle slot, so with one-block frames at the full rate the weights of
+  one frame are released before the next frame takes its own.
+
+The windows in which these points fall, as seen from the stream, are given in
+*Lensel-LDP interface*, section Ordering rules.
+
+ENABLE
+------
+
+ENABLE = 0, from a write or a core reset, stops counting lines at once. The
+block being filled is dropped, and so is a full block whose pass has not
+started. A pass that has started runs to its end. The frame under way is
+dropped, which restarts its block count, unless the running pass is its frame
+pass, in which case the frame is sent whole. Accumulators and history keep
+their contents. ENABLE changing from 0 to 1 counts lines from the first TLAST
+after the write. Writing 1 while ENABLE is 1 changes nothing.
+
+CLEAR and the clear sweep
+-------------------------
+
+A write of CLEAR = 1 stops further passes from starting and drops every block
+whose pass has not started, full or not. The sweep starts after the running
+pass's last accumulator and history write, or at once with no pass running. It
+writes zero to all 1024 rows of the ten accumulator and history SRAMs, one row
+a cycle in all ten at once, and takes 1024 cycles. Lines are dropped from the
+write until the sweep ends, and counting restarts from the first TLAST after
+it. The frame under way is dropped, except that a running frame pass is sent
+whole. CLEAR_BUSY is 1 from the write until the sweep ends. A CLEAR written
+while CLEAR_BUSY is 1 changes nothing. A core reset runs the same sweep.
+
+At the full sample rate there is no gap between passes, which is why CLEAR
+drops full blocks too. From the write, CLEAR_BUSY lasts at most the rest of a
+pass (4121 + d cycles) and the sweep (1024 cycles).
+
+Registers
+=========
+
+ID, IRQ_ENABLE and STATUS.CORE_RESET live on the bus side. Everything else
+lives in the core domain and is reached through a four-phase handshake. Access
+types, reset values and the bus error cases are given in *Lensel-LDP
+interface*, section Registers.
+
+=======  ==============  =========================================================
+offset   register        contents
+=======  ==============  =========================================================
+0x000    ID              {16'h1D50, 8'h01, N_LAGS[7:0]}, bus side
+0x004    CTRL            bit 0 ENABLE, bit 1 CLEAR (write 1, reads 0)
+0x008    STATUS          bit 0 CLEAR_BUSY, bits 1 to 3 LINE_ERROR, RESULT_DROP,
+                         FRAME_DONE (core side, write 1 to clear), bit 4 CORE_RESET
+                         (bus side, write 1 to clear, reset value 1)
+0x00C    IRQ_ENABLE      bits 4:0 enable the STATUS bits of the same position
+0x010    SHIFT           bits 3:0
+0x014    FRAME_BLOCKS    bits 15:0
+0x018    FRAME_COUNT     frames sent, 32 bits, wraps
+0x01C    DROP_COUNT      results dropped, 32 bits, saturates
+0x100    WEIGHT[k]       0x100 + 4k, k = 0..N_LAGS, signed 16-bit, 12 fraction bits
+=======  ==============  =========================================================
+
+The core's STATUS flags are sticky levels in the core domain, read and cleared
+through the handshake. Each crosses to ``irq`` by a level synchronizer, so a
+reset on either side cannot create a false event. ``irq`` is the OR of
+STATUS & IRQ_ENABLE.
+
+Clock domains and crossings
+===========================
+
+The AHB-Lite slave in the ``hclk`` domain passes each core access over a
+four-phase request and acknowledge (``bus_req``, ``core_ack``). Address, write
+data and read data sit in holding registers that have no reset and change only
+while the other side is not sampling them. A core access takes about six
+``hclk`` cycles of wait.
+
+Every crossing goes through ``ldp_sync`` (two flops). The constraints bound the
+crossings with set_max_delay -ignore_clock_latency of 9.0 ns and
+set_false_path -hold, never with clock groups, so a wire that runs across the
+die between the two domains still has a limit.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and released through ``ldp_reset_sync``,
+two ``clk`` edges later. Its output ``core_rst_n`` resets every register of the
+core domain. ``hresetn`` is used as AHB defines it, with its release timed
+against ``hclk`` (recovery and removal), so the bus side serves a transfer in
+the first cycle after the pin releases. In ``test_mode`` the reset synchronizer
+is bypassed by the pin.
+
+Core reset alone
+----------------
+
+The pipeline, the core registers (ENABLE included) and the result FIFO are
+cleared, and the clear sweep runs. While ``core_rst_n`` is low,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, so neither stream takes a
+transfer. The bus side sets CORE_RESET on entry into core reset, which raises
+``irq`` if enabled. While the bus side sees the core in reset it serves ID,
+IRQ_ENABLE and STATUS itself (core flags read 0) and answers every other
+address with ERROR, and a pending access whose core enters reset ends with
+ERROR. The interrupt enables survive, and software must configure the core
+again.
+
+Bus reset alone
+---------------
+
+The bus side returns to idle with HREADYOUT high, IRQ_ENABLE at 0 and
+CORE_RESET at its reset value 1, so software configures again. A pending access
+is abandoned. The core completes it or ignores it according to whether its
+synchronizer saw the request, and never samples a changing value. The core
+keeps running with its configuration.
+
+Both resets
+-----------
+
+Everything takes its reset value. The bus side leaves reset first and sees the
+core in reset until the release of ``core_rst_n`` has crossed, so core
+registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 90 ns)
+after both pins release.
+
+Minimum reset length
+--------------------
+
+Each reset must be held for at least 80 ns, four ``hclk`` cycles. The longest
+chain is a core reset that meets a pending access. It must be seen by the bus
+side and the request withdrawn before the core leaves reset, or the core would
+take the stale request as new.
+
+=============================================  ===============================
+step after ``rst_n`` falls                     time
+=============================================  ===============================
+``core_rst_n`` falls (asynchronous)            0
+bus side sees the core in reset                3 ``hclk`` (60 ns) at the latest
+bus side ends the access, drops ``bus_req``    4 ``hclk`` (80 ns) at the latest
+``core_rst_n`` releases                        ``rst_n`` length + 9 ns at the
+                                               earliest
+=============================================  ===============================
+
+The bus side's synchronizer has two flops, and the level can arrive up to one
+``hclk`` period before the first of them samples it, hence three cycles.
+The core's request synchronizer is held at 0 in reset, and it must find
+``bus_req`` low when it starts sampling. ``core_rst_n`` releases on the second
+``clk`` edge after ``rst_n``, which can come one period after the release, so
+``rst_n`` must be held for at least 80 - 9 = 71 ns. We round up to four
+``hclk`` cycles, 80 ns. That also makes CORE_RESET certain, since the bus-side
+synchronizer needs a low level of at least two ``hclk`` cycles to capture it.
+
+For ``hresetn`` the request falls at once, and the core must see it fall (2 to
+3 ``clk`` edges) and drop ``core_ack`` (one more edge) before the bus side can
+start a new request, so about 36 ns are needed. The bus side's acknowledge
+synchronizer is held at 0 in reset and then samples a low ``core_ack``. We use
+the same 80 ns for both pins.
+
+Clocking
+========
+
+============  ===========  ============================  ============================
+clock         mode func    mode shift                    uncertainty setup / hold
+============  ===========  ============================  ============================
+``clk``       9.009 ns     40 ns                         0.27 / 0.05 ns
+``hclk``      20 ns        40 ns                         0.60 / 0.05 ns
+============  ===========  ============================  ============================
+
+The two clocks are asynchronous. Mode ``shift`` holds ``scan_en`` and
+``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
+sink within 3.0 ns at the slow corner (1.08 V, 125 C).
+
+Clock gates
+-----------
+
+Idle power needs gating close to the root. One ``ldp_clock_gate``
+(sg13g2_slgcp_1) sits near the root for each group that a pass starts and
+stops: window and lanes, update, flux, buffer fill, and the SRAM clocks of the
+buffer, history and accumulator groups. Synthesis infers enable gates below
+them. At least 90% of flops must sit behind a gate. Every gate opens on
+``scan_en``.
+
+Early SRAM clock branch
+-----------------------
+
+The SRAM clock pins hang on a branch that arrives 0.8 to 1.1 ns ahead of the
+registers that feed and capture them. The SRAM's hold is 1.03 to 1.06 ns on
+A_DIN and A_BM and 0.85 to 1.0 ns on A_ADDR at the slow corner (0.41 ns at the
+fast one), and OCV on two branches that split at the root takes about 0.2 ns of
+any offset. With an offset of 0.4 ns about 1,000 SRAM inputs would need a
+delay cell. The early branch also gives the SRAM read path about 1 ns, while
+SRAM input setup keeps more than 5 ns. The offset is measured in the clock tree
+report and must stay in the range at both corners.
+
+Timing budgets
+==============
+
+All figures are at the slow corner with 5% OCV and the setup uncertainty above.
+
+=====================  ===================================================================
+path                   budget
+=====================  ===================================================================
+SRAM read              A_CLK to DOUT, then the capture flop: 9.009 - 0.27 - 7.36 x 1.05
+                       - 0.30 setup = 0.71 ns for wire, skew and clock OCV, plus the 0.8
+                       to 1.1 ns of early SRAM clock
+update stage           a 27-bit subtract with a 4-level shifter, then a 26-bit add, each
+                       within 9.009 - 0.27 = 8.7 ns
+lane                   12 x 12 multiply in one stage, 27-bit accumulate in the next
+window to lanes        the current sample drives all L + 1 lanes, so it is replicated in
+                       registers, one copy for about eight lanes
+S1 to S2 link          registered at both ends, up to 1.5 mm of wire in a cycle
+sample stream in       3.6 ns outside, so 9.009 - 3.6 - 0.27 = 5.1 ns to the first
+                       register, and ``s_axis_tready`` comes from a register
+result stream out      4.5 ns outside, so 9.009 - 4.5 - 0.27 = 4.2 ns inside, from
+                       registered outputs
+AHB-Lite               9 ns outside, so 20 - 9 - 0.6 = 10.4 ns inside
+domain crossing        9.0 ns max delay, no hold check
+=====================  ===================================================================
+
+The SRAM's clock-to-DOUT of 7.36 ns is its slow-corner Liberty figure at the
+expected clock slew and load. Anything deeper than about 25 gate levels gets a
+register, and every signal that crosses the die (the link, the update bundle,
+both streams) is registered at the module output.
+
+Floorplan
+=========
+
+The SRAMs are 784.48 x 336.46 um with every pin on Metal2 along one long edge,
+and they block Metal1 to Metal4. We keep them unrotated (R0 or MX) so that the
+pins are reached from the vertical Metal2 tracks. Four rows of three face two
+horizontal logic strips.
+
+=======  ===========================  ===========  ==============================================
+row      SRAMs, west to east          orientation  faces
+=======  ===========================  ===========  ==============================================
+R4       u_acc5, u_acc4, u_acc3       R0           pins down to S2, north edge, AHB pins in the gaps
+S2       strip                                     update slices, flux and result FIFO (east), AHB
+                                                   slave and registers (north middle)
+R3       u_acc0, u_acc1, u_acc2       MX           pins up to S2
+R2       u_hist0, u_hist1, u_hist2    R0           pins down to S1, back to back with R3
+S1       strip                                     stream input (west), window and lanes (middle),
+                                                   u_acc6 slices (east)
+R1       u_buf0, u_buf1, u_acc6       MX           pins up to S1, south edge, test pins in the gaps
+=======  ===========================  ===========  ==============================================
+
+- R4 runs from u_acc5 in the west to u_acc3 in the east, so u_acc2 and u_acc3,
+  which share a field, face each other across S2, as do the other neighbours.
+- Halos are 15 um on every side of every SRAM and count as not free. R2 and R3
+  stand 30 um apart with no pins between them.
+- The outer SRAMs of each row sit flush with the west and east core edges. At a
+  core width of 2.60 mm the two gaps of a row are (2600 - 3 x 784.48) / 2 =
+  123 um between macros, 93 um between halos.
+- The middle band (R2 and R3) is crossed only through the gaps, so everything
+  between S1 and S2 is registered on both sides. The lane sums cross as a link
+  of about 120 wires, eight cycles a pixel, with u_acc6's two fields and the
+  control.
+- DOUT capture registers are placed by script in the rows beside the SRAM pins.
+
+Pins
+----
+
+The sample stream, ``clk`` and ``rst_n`` are on the west edge in the span of
+S1. The result stream is on the east edge in the span of S2. The AHB-Lite
+signals, ``hclk``, ``hresetn`` and ``irq`` are on the north edge, and the test
+ports on the south edge. Signals use Metal1 to Metal5, the grid uses Metal5
+and TopMetal1, and TopMetal2 belongs to the chip.
+
+Outline
+-------
+
+The outline is a rectangle fixed at RTL freeze so that placed standard-cell
+area is 63% of the core less the macros and halos. It must stay within 7 mm2
+and an aspect ratio of 1.25.
+
+- The SRAMs with halos take 12 x 814.48 x 366.46 um = 3.58 mm2.
+- The first estimate of 81,000 cells and 11,200 flops, at about 19 um2 a cell
+  after placement, is 1.7 mm2. At 63% that needs 2.70 mm2 free.
+- The core is therefore about 2.60 x 2.42 mm (6.29 mm2), aspect 1.07, and the
+  die about 2.64 x 2.46 mm (6.5 mm2) with a 20 um margin.
+- Between macro edges, the strips and the 30 um between R2 and R3 share
+  2420 - 4 x 336.46 = 1074 um of height. Each strip's height follows from the
+  area of its own units. About 0.2 mm2 of the free area lies in the gaps
+  (capture registers, hold buffers, the link), so the strips run at about 65
+  to 70%.
+- Within 7 mm2 and the aspect limit, the outline allows up to about 2.0 mm2 of
+  cells.
+
+The 2.60 x 2.42 mm figure is an estimate from the plan's cell count. The
+outline is recomputed from the synthesized area by the same rule and fixed at
+RTL freeze.
+
+Power
+=====
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are also the block's supply pins. Each SRAM gets Metal5 straps
+across its Metal4 supply stripes, with VDD inside the 38.8 um periphery band
+along the pin edge. Static IR drop must stay within 3% (36 mV) on VDD and on
+VSS. This is the block's share, and the chip's drop to the TopMetal1 pins comes
+on top.
+
+===========================================  ===================================
+target                                       limit
+===========================================  ===================================
+idle, clocks running, no lines               at most 15% of full load
+half line rate (100 kHz)                     at most 65% of full load
+full load                                    200 kHz lines, several frames
+flops behind a clock gate                    at least 90%
+static IR drop                               at most 3% per rail
+===========================================  ===================================
+
+The three power figures are standard-cell power from the testbench's workload,
+half_rate and idle runs, each with its own activity. At 200 kHz a line of 512
+beats arrives every 555 cycles, so the core is busy 92% of the time. At half
+rate it is idle half of the time, and the gates at the root stop the lanes,
+window, update and SRAM clocks between passes.
+
+Test and scan
+=============
+
+Every flop is a scan flop (sg13g2_sdfrbp_1), swapped in by the layout. There
+are 16 chains: 0 to 14 in the ``clk`` domain, balanced in length, and 15 in the
+``hclk`` domain, so no chain crosses a domain and none needs a lockup latch.
+``scan_in[i]`` and ``scan_out[i]`` are chain i. ``scan_out`` is tied low in the
+RTL and the chains are stitched in the layout.
+
+In ``test_mode``:
+
+- the reset synchronizer is bypassed, so ``rst_n`` reaches every core flop
+  directly;
+- every SRAM's A_MEN is held low, so shifting cannot disturb the memories;
+- the clock gates open on ``scan_en``.
+
+A scan shift simulation pushes a pattern through every chain in mode
+``shift``.
+
+Verification
+============
+
+The testbench is self-checking and written from this specification and
+*Lensel-LDP interface*. It checks every result beat, STATUS, the counters and
+``irq`` against the reference model. Its runs are named by ``+test=NAME``:
+workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
+bus_reset, both_resets, clear_during_pass and random. The back_to_back run
+prints ``FIGURE samples_per_kcycle N``, 1000 times the samples taken over the
+cycles from its first to its last sample, rounded down, which must be at least
+1000. The faults found in the review of this design and the runs that cover
+them are listed in *Lensel-LDP design review*.
+
+The reference model is ``model/ldp_model.py`` with its tests in
+``model/tests`` (``python3 -m pytest -q model/tests``). It computes block sums,
+field updates, flux results, the line and block rules of the stream and the
+frame rules, with N_LAGS as a parameter. ``python3 -m model.ldp_model CASE``
+writes the expected result beats of a described case, and ``--stimulus`` the
+matching sample beats.
