@@ -94,9 +94,9 @@ Results pass through a 32-entry FIFO, whose output register counts as one
 entry. A sink that takes a beat every 8 cycles on average loses nothing, and
 the FIFO covers a stall of about 31 x 8 = 248 cycles.
 
-- A result that finds 32 entries in the FIFO, at an edge where no beat leaves,
-  is dropped. RESULT_DROP is set and DROP_COUNT counts it. If a beat leaves at
-  that edge, the result is taken.
+- A result that arrives while the FIFO holds 32 entries is dropped, even if a
+  beat leaves at the same edge, because fullness is judged on the entries held
+  at the start of the cycle. RESULT_DROP is set and DROP_COUNT counts it.
 - If the dropped result is pixel 511, ``m_axis_tlast`` is set on the newest
   entry in the FIFO, so every frame still ends with TLAST. If every result of
   a frame was dropped, that entry is the previous frame's last beat, and the
@@ -225,7 +225,7 @@ between, the order is free and a testbench must accept either outcome.
      - The core applies the new value from the edge where it performs the
        write, which the bus cannot place. Order free.
    * - result against a full FIFO
-     - Dropped unless a beat leaves at the same edge (see Result stream).
+     - Dropped, even if a beat leaves at the same edge (see Result stream).
    * - status event and its W1C clear in one cycle
      - The set wins and the flag stays 1.
    * - status event and a STATUS read in one cycle

@@ -374,9 +374,9 @@ Minimum reset length
 --------------------
 
 Each reset must be held for at least 80 ns, four ``hclk`` cycles. The longest
-chain is a core reset that meets a pending access. It must be seen by the bus
-side and the request withdrawn before the core leaves reset, or the core would
-take the stale request as new.
+chain is a core reset that meets a pending access. The bus side must see the
+reset, end the access with ERROR and withdraw the request before the core
+leaves reset, so that the core starts from an idle handshake.
 
 =============================================  ===============================
 step after ``rst_n`` falls                     time
@@ -390,18 +390,20 @@ bus side ends the access, drops ``bus_req``    4 ``hclk`` (80 ns) at the latest
 
 The bus side's synchronizer has two flops, and the level can arrive up to one
 ``hclk`` period before the first of them samples it, hence three cycles.
-The core's request synchronizer is held at 0 in reset, and it must find
-``bus_req`` low when it starts sampling. ``core_rst_n`` releases on the second
-``clk`` edge after ``rst_n``, which can come one period after the release, so
-``rst_n`` must be held for at least 80 - 9 = 71 ns. We round up to four
-``hclk`` cycles, 80 ns. That also makes CORE_RESET certain, since the bus-side
-synchronizer needs a low level of at least two ``hclk`` cycles to capture it.
+``core_rst_n`` releases on the second ``clk`` edge after ``rst_n``, at the
+earliest one ``clk`` period (9 ns) after the pin, so ``rst_n`` must be held for
+at least 80 - 9 = 71 ns. We round up to four ``hclk`` cycles, 80 ns. That also makes
+CORE_RESET certain, since the bus-side synchronizer needs a low level of at
+least two ``hclk`` cycles to capture it. As a second guard, the core takes a
+request only after it has seen ``bus_req`` low since its own reset, so a
+request left from before the reset is never performed.
 
-For ``hresetn`` the request falls at once, and the core must see it fall (2 to
-3 ``clk`` edges) and drop ``core_ack`` (one more edge) before the bus side can
-start a new request, so about 36 ns are needed. The bus side's acknowledge
-synchronizer is held at 0 in reset and then samples a low ``core_ack``. We use
-the same 80 ns for both pins.
+For ``hresetn`` the request falls at once. The core takes it within three
+``clk`` edges (27 ns) or not at all, and it must see the request fall and drop
+``core_ack`` (one more edge) before the bus side starts a new request, so about
+36 ns are needed. The holding registers stay still over that time because the
+bus side raises no request during its reset. We use the same 80 ns for both
+pins.
 
 Clocking
 ========
