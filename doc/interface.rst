@@ -86,9 +86,9 @@ Result stream
 A frame pass sends one result per pixel, pixels 0 to 511 in order, at most one
 every 8 ``clk`` cycles, so a frame takes 4096 cycles. A beat carries the
 pixel's concentration in ``m_axis_tdata[31:16]`` and perfusion in bits 15:0,
-unsigned 4.12. Pixel 511 carries ``m_axis_tlast``. The stream follows AXI4-
-Stream: once ``m_axis_tvalid`` is 1 it stays 1 with stable data until the beat
-is taken.
+unsigned 4.12. Pixel 511 carries ``m_axis_tlast``. Once ``m_axis_tvalid`` is
+1 it stays 1 with stable data until the beat is taken, as AXI4-Stream
+requires.
 
 Results pass through a 32-entry FIFO, whose output register counts as one
 entry. A sink that takes a beat every 8 cycles on average loses nothing, and
@@ -160,8 +160,8 @@ get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
   cycles and never more than 16. The core has performed a write by the time
   its data phase ends.
 - An ERROR response takes two cycles as AHB defines it (``hresp`` 1 with
-  ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` is 0 with it and
-  a write is not performed.
+  ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` carries no data
+  with it, and a write that gets ERROR leaves no effect.
 
 An access gets ERROR when:
 
@@ -222,8 +222,9 @@ between, the order is free and a testbench must accept either outcome.
    * - ENABLE written 1 during the sweep
      - ENABLE is 1, and counting starts at the first TLAST after the sweep.
    * - a beat in the cycle where ENABLE or CLEAR_BUSY changes
-     - The core applies the new value from the edge where it performs the
-       write, which the bus cannot place. Order free.
+     - The beat is handled with the state after the change. The bus cannot
+       place the edge where the core performs a write, so for ENABLE and CLEAR
+       the order is free.
    * - result against a full FIFO
      - Dropped, even if a beat leaves at the same edge (see Result stream).
    * - status event and its W1C clear in one cycle
@@ -283,7 +284,7 @@ Each reset must be held low for at least 80 ns. The derivation is in
      - 0
    * - bus
      - ID, IRQ_ENABLE, STATUS served, other addresses ERROR, pending access
-       ERROR
+       ERROR unless already acknowledged
      - ``hreadyout`` 1, ``hresp`` OKAY, pending access abandoned
    * - ``irq``
      - rises if IRQ_ENABLE[4] is 1
