@@ -52,11 +52,14 @@ module ldp_ahb_slave
   localparam logic [31:0] ID_VALUE = {BLOCK_CODE, 8'h01, 8'(N_LAGS)};
 
   // CROSSINGS INTO HCLK
-  logic core_seen;      // core_rst_n high at the synchronizer output
-  logic core_live;      // core_seen one cycle later
-  logic ack_seen;
+  logic       core_seen;        // core_rst_n high after the synchronizer
+  logic       core_live;        // core_seen one cycle later
+  logic       ack_seen;
   logic [3:0] flags_seen;
 
+  // A core reset of at least 80 ns holds core_rst_n low across four hclk
+  // edges, so core_seen is low for at least one cycle. That is enough to set
+  // CORE_RESET, to end a pending access and to drop bus_req.
   ldp_sync u_core_rst_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -64,6 +67,11 @@ module ldp_ahb_slave
     .q     (core_seen)
   );
 
+  // hresetn drops bus_req at once. The core lowers core_ack at most five clk
+  // edges later (45 ns, a late capture, two synchronizer stages, the serve
+  // cycle and the acknowledge flop), and the crossing adds at most 9 ns. The
+  // acknowledge is therefore low before an 80 ns bus reset ends, and reset
+  // value 0 never stands for a stale acknowledge.
   ldp_sync u_ack_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -81,11 +89,12 @@ module ldp_ahb_slave
   end
 
   // CORE STATE AS SEEN FROM THE BUS
-  // The synchronizer output means nothing for two cycles after hresetn releases,
-  // so the core counts as down only once settled is set. It counts as up only
-  // after two cycles of core_rst_n high, which lets the core's request
-  // synchronizer see bus_req low after its own reset before a new request
-  // can rise (40 ns on the bus side against 27 ns on the core side).
+  // core_seen is not valid for two cycles after hresetn releases, so the core
+  // counts as down only once settle[1] is set, and a core access waits until
+  // then. The core counts as up after two cycles of core_seen high, so bus_req
+  // rises no earlier than 60 ns after core_rst_n. The core's request
+  // synchronizer needs three clk edges (27 ns) to see bus_req low after its
+  // reset, which keeps a stale level from passing for a new request.
   logic [1:0] settle;
   logic       core_down;
   logic       core_up;

@@ -39,10 +39,13 @@ module ldp_core_regs
   localparam logic [3:0] WORD_WEIGHT_PAGE = 4'h1;     // 0x040 to 0x07F
 
   // REQUEST RECEIVER
-  // The synchronizer resets to 1 and the receiver waits for armed, so a
-  // bus_req left high from before a core reset is never taken for a new
-  // request. The request is captured one cycle before it is served, which
-  // keeps the decode off the crossing path.
+  // The synchronizer resets to 1 and a request is taken only once armed is
+  // set, that is after bus_req was seen low. A bus_req left high from before
+  // a core reset is therefore never taken for a new request.
+  // A bus reset drops bus_req, and the request is either taken within three
+  // clk edges (27 ns) or not at all. The holding registers stay still for
+  // longer than that, because the bus side raises no new request within the
+  // 80 ns reset and the two cycles after it.
   logic        request;
   logic        armed;
   logic        accept;
@@ -78,11 +81,13 @@ module ldp_core_regs
 
       serve <= accept;
 
-      // bus_addr, bus_write and bus_wdata hold still from bus_req rising until
-      // the acknowledge has returned to the bus, so they are sampled here once.
+      // The request is captured one cycle before it is served, which keeps
+      // the decode off the crossing path.
       if (accept) begin
         access_write <= bus_write;
         access_addr <= bus_addr;
+      end
+      if (accept && bus_write) begin
         access_wdata <= bus_wdata[15:0];
       end
 
