@@ -1,0 +1,40 @@
+# Lensel-LDP build. `make` rebuilds the placed design from committed files.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/lensel_ldp.toml
+SIGNOFF_JOBS ?= 8
+
+RTL_FILES := $(shell cat rtl/files.f)
+
+include $(wildcard tools/*.mk)
+
+.PHONY: all test model-test signoff-ci early floorplan-check signoff clean
+
+all: place
+
+# MODEL
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# SIGN-OFF, AS RUN ON EVERY LANDING
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+early: $(BUILD)/flow/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
+
+floorplan-check: $(BUILD)/flow/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/placed.def --config flow/config.mk
+
+# FULL SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+
+test: model-test signoff-ci
+
+clean:
+	rm -rf $(BUILD)/*
