@@ -87,10 +87,12 @@ module ldp_result_fifo #(
 
   assign mark_last = drop & push_last;
 
+  // Every accepted result is written at the write pointer, also when it goes straight to the
+  // output register and the pointer stays. This keeps m_axis_tready out of the store's enables.
   for (genvar e = 0; e < STORE; e++) begin : g_entry
     logic write_entry;
 
-    assign write_entry = to_store && write_pointer == POINTER_W'(e);
+    assign write_entry = accept && write_pointer == POINTER_W'(e);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
