@@ -1,0 +1,64 @@
+# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
+lassign $argv file_list sdc_file out_dir threads
+set top lensel_ldp
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $threads
+
+# LIBRARIES
+# The standard cells come first, since the first Liberty sets the units.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+# CELLS KEPT OUT
+# Pads, fill, antenna diodes and the bus keeper have no place in the core logic. Latches and
+# three-state drivers have no use here. Only sg13g2_dfrbp_1 is allowed as a flop, because the
+# layout swaps it for its scan twin. Delay cells are left to hold repair.
+set_dont_use {
+  sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner*
+  sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf*
+  sg13g2_dlygate*
+  sg13g2_lgcp_1
+}
+# The kit marks its scan clock gate as dont_use, but the plan builds every gate from it.
+unset_dont_use sg13g2_slgcp_1
+
+# DESIGN RULES
+# Registers keep their names and polarity so that equivalence and sign-off pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# SOURCES
+set sources {}
+set list_channel [open $file_list]
+foreach line [split [read $list_channel] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend sources $line
+  }
+}
+close $list_channel
+read_rtl -top $top {*}$sources
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# CLOCK GATES
+set_clock_gating -cells sg13g2_slgcp_1
+
+# BUILD
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
+write_netlist $out_dir/$top.v
+
+# REPORTS
+report_results
+report_estimate -path_count 5
+report_checks -path_count 10 -group_count 10
+write_cell_counts -netlist $out_dir/$top.v -top $top \
+  -macro_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $out_dir/$top.counts.txt
