@@ -58,7 +58,7 @@ module ldp_ahb_slave
   logic [3:0] flags_seen;
 
   // A core reset of at least 80 ns holds core_rst_n low across four hclk
-  // edges, so core_seen is low for at least one cycle. That is enough to set
+  // edges, so core_seen is low for at least two cycles. One is enough to set
   // CORE_RESET, to end a pending access and to drop bus_req.
   ldp_sync u_core_rst_sync (
     .clk   (hclk),
@@ -68,10 +68,10 @@ module ldp_ahb_slave
   );
 
   // hresetn drops bus_req at once. The core lowers core_ack at most five clk
-  // edges later (45 ns, a late capture, two synchronizer stages, the serve
-  // cycle and the acknowledge flop), and the crossing adds at most 9 ns. The
-  // acknowledge is therefore low before an 80 ns bus reset ends, and reset
-  // value 0 never stands for a stale acknowledge.
+  // edges later (45 ns: two synchronizer stages, the capture and serve cycles
+  // of a request it had just seen, and the acknowledge falling), and the
+  // crossing adds at most 9 ns. The acknowledge is therefore low before an
+  // 80 ns bus reset ends, so reset value 0 never hides a stale acknowledge.
   ldp_sync u_ack_sync (
     .clk   (hclk),
     .rst_n (hresetn),
