@@ -1,0 +1,72 @@
+export DESIGN_NAME = lensel_ldp
+export DESIGN_NICKNAME = lensel_ldp
+export PLATFORM = ihp-sg13g2
+
+# NETLIST AND CONSTRAINTS
+# The flow starts from the synthesized netlist and never synthesizes on its own.
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/lensel_ldp.v
+export SDC_FILE ?= $(SYNTH_DIR)/lensel_ldp.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+export SRAM_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# FLOORPLAN
+# The outline follows from the netlist's cell area until CORE_HEIGHT_UM freezes it.
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export TARGET_UTILIZATION = 63
+export CORE_HEIGHT_UM ?=
+export DIE_MARGIN_UM = 30.24
+export SRAM_HALO_UM = 15
+export SRAM_GAP_UM = 60
+export SRAM_BACK_TO_BACK_UM = 30
+export SRAM_CAPTURE_BAND_UM = 22.68
+export STRIP_SOUTH_UNITS ?=
+export STRIP_NORTH_UNITS ?=
+export MACRO_PLACE_HALO = 15 15
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# SCAN
+export SCAN_FLOP_MASTER = sg13g2_sdfrbp_1
+export PLAIN_FLOP_MASTERS = sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+export SCAN_CHAINS = 16
+export SCAN_CORE_CLOCK = clk
+export SCAN_BUS_CLOCK = hclk
+export SCAN_COLUMN_UM = 40
+export SCAN_SYNC_PATTERNS = *stage1* *u_core_rst?stage2* *u_bus_rst?stage2*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
