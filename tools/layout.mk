@@ -1,0 +1,69 @@
+# Layout with OpenROAD-flow-scripts, run by laypnr, from the synthesized netlist.
+# The stage databases land in build/flow/results/ihp-sg13g2/lensel_ldp/base.
+
+LAYOUT_DIR ?= build/flow
+LAYOUT_SYNTH_DIR ?= build/synth
+LAYOUT_THREADS ?= 8
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+LAYOUT_PICTURE_EXE ?= openroad
+
+LAYOUT_WORK := $(abspath $(LAYOUT_DIR))
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/lensel_ldp/base
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The netlist and constraints are copied in as the flow's synthesis results, and make
+# is told with -o that they are current, so the flow never runs its own synthesis.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(LAYOUT_WORK) \
+  SYNTH_DIR=$(abspath $(LAYOUT_SYNTH_DIR)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+.PHONY: floorplan place cts route gds layout-picture layout-check
+
+# A new netlist restarts the flow.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SYNTH_DIR)/lensel_ldp.sdc
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_WORK)/floorplan.def)
+
+place: floorplan
+	$(LAYOUT_FLOW) place
+	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_WORK)/placed.def)
+	$(MAKE) --no-print-directory layout-picture
+
+cts: place
+	$(LAYOUT_FLOW) cts
+
+route: cts
+	$(LAYOUT_FLOW) route
+
+gds: route
+	$(LAYOUT_FLOW) finish
+
+layout-picture:
+	QT_QPA_PLATFORM=offscreen \
+	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	LAYOUT_DEF=$(LAYOUT_WORK)/placed.def LAYOUT_PICTURE=$(LAYOUT_WORK)/placed.png \
+	LAYOUT_PICTURE_RESOLUTION=4 \
+	$(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
+
+layout-check:
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(LAYOUT_WORK)/floorplan.def --placed $(LAYOUT_WORK)/placed.def \
+	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
