@@ -1,0 +1,38 @@
+// Correlator array: mean lane and lanes for lags 0 to N_LAGS.
+module ldp_correlator
+  import ldp_pkg::*;
+  import ldp_pipe_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                first,
+  input  logic [N_CURRENT-1:0][SAMPLE_W-1:0]  current,
+  input  logic [N_LAGS:0][SAMPLE_W-1:0]       tap,
+  output logic [N_FIELDS-1:0][FIELD_W-1:0]    field_half    // floor(S / 2) of each field
+);
+
+  logic [SAMPLE_W+1:0] mean_half;
+
+  // Consumer u of the current sample (0 mean, 1 + k lag k) uses copy u / 8
+  ldp_mean_lane u_mean (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .first   (first),
+    .current (current[0]),
+    .half    (mean_half)
+  );
+
+  assign field_half[0] = FIELD_W'(mean_half);
+
+  for (genvar k = 0; k <= N_LAGS; k++) begin : g_lane
+    ldp_lane u_lane (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .first   (first),
+      .current (current[(k + 1) / 8]),
+      .tap     (tap[k]),
+      .half    (field_half[k + 1])
+    );
+  end
+
+endmodule

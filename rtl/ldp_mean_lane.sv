@@ -1,0 +1,35 @@
+// Mean lane: sum of the block's samples.
+module ldp_mean_lane
+  import ldp_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 first,
+  input  logic [SAMPLE_W-1:0]  current,
+  output logic [SAMPLE_W+1:0]  half
+);
+
+  logic [SAMPLE_W-1:0] sample;
+  logic [SAMPLE_W+2:0] sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else begin
+      sample <= current;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum <= '0;
+    end else if (first) begin
+      sum <= (SAMPLE_W + 3)'(sample);
+    end else begin
+      sum <= sum + (SAMPLE_W + 3)'(sample);
+    end
+  end
+
+  assign half = sum[SAMPLE_W+2:1];
+
+endmodule
