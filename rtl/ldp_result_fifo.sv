@@ -28,7 +28,8 @@ module ldp_result_fifo #(
 
   // FLOW
   // Full is judged on the entries held at the start of the cycle, so a result that arrives while
-  // 32 entries are held is dropped even if the head leaves in the same cycle.
+  // 32 entries are held is dropped even if the head leaves in the same cycle. The output register
+  // is always valid while the store holds entries, so the store count alone tells fullness.
   logic pop;
   logic full;
   logic accept;
@@ -39,7 +40,7 @@ module ldp_result_fifo #(
   logic to_store;
 
   assign pop = m_axis_tvalid & m_axis_tready;
-  assign full = m_axis_tvalid && count == COUNT_W'(STORE);
+  assign full = count == COUNT_W'(STORE);
   assign accept = push & ~full;
   assign drop = push & full;
   assign head_free = ~m_axis_tvalid | m_axis_tready;
@@ -165,6 +166,8 @@ module ldp_result_fifo #(
     if (rst_n) begin
       assert (!(to_store && count == COUNT_W'(STORE)))
         else $error("result store overflow");
+      assert (m_axis_tvalid || count == '0)
+        else $error("result store holds entries behind an empty output register");
     end
   end
 `endif
