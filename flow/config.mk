@@ -5,7 +5,8 @@ export PLATFORM = ihp-sg13g2
 # NETLIST AND CONSTRAINTS
 # The flow starts from the synthesized netlist and never synthesizes on its own.
 export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/lensel_ldp.v
-export SDC_FILE ?= $(SYNTH_DIR)/lensel_ldp.sdc
+export CONSTRAINTS_DIR = $(DESIGN_DIR)/../constraints
+export SDC_FILE = $(DESIGN_DIR)/constraints.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # LIBRARIES AND CORNERS
@@ -30,8 +31,10 @@ export SRAM_HALO_UM = 15
 export SRAM_GAP_UM = 60
 export SRAM_BACK_TO_BACK_UM = 30
 export SRAM_CAPTURE_BAND_UM = 22.68
-export STRIP_SOUTH_UNITS ?=
-export STRIP_NORTH_UNITS ?=
+export STRIP_SOUTH_UNITS = u_pipe.u_stream* u_pipe.u_buffer* u_pipe.u_scheduler* u_pipe.u_window* \
+  u_pipe.u_correlator* u_pipe.u_link.beat_q* u_pipe.g_narrow* u_buf0* u_buf1* u_hist* u_acc6*
+export STRIP_NORTH_UNITS = u_pipe.u_link.arrive* u_pipe.u_link.sweep* u_pipe.u_update_wide* \
+  u_pipe.u_bundle* u_flux* u_regs* u_ahb* u_acc0* u_acc1* u_acc2* u_acc3* u_acc4* u_acc5*
 export MACRO_PLACE_HALO = 15 15
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
@@ -45,7 +48,7 @@ export SCAN_CHAINS = 16
 export SCAN_CORE_CLOCK = clk
 export SCAN_BUS_CLOCK = hclk
 export SCAN_COLUMN_UM = 40
-export SCAN_SYNC_PATTERNS = *stage1* *u_core_rst?stage2* *u_bus_rst?stage2*
+export SCAN_SYNC_PATTERNS = *stage1* *u_core_rst?stage2*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # PINS
@@ -60,6 +63,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

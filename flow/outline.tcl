@@ -23,32 +23,64 @@ set site [$scan_master getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+
 set cell_area 0.0
-set south_area 0.0
-set north_area 0.0
+array unset area_of
+array unset strip_of
+set queue {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     continue
   }
   if { [lsearch -exact $::env(PLAIN_FLOP_MASTERS) [$master getName]] >= 0 } {
-    set area $scan_area
+    set area_of($inst) $scan_area
   } else {
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area_of($inst) [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  set cell_area [expr {$cell_area + $area}]
+  set cell_area [expr {$cell_area + $area_of($inst)}]
   set name [$inst getName]
-  foreach pattern $::env(STRIP_SOUTH_UNITS) {
-    if { [string match $pattern $name] } {
-      set south_area [expr {$south_area + $area}]
-      break
+  foreach strip {SOUTH NORTH} {
+    foreach pattern $::env(STRIP_${strip}_UNITS) {
+      if { [string match $pattern $name] } {
+        set strip_of($inst) $strip
+        lappend queue $inst
+        break
+      }
     }
   }
-  foreach pattern $::env(STRIP_NORTH_UNITS) {
-    if { [string match $pattern $name] } {
-      set north_area [expr {$north_area + $area}]
-      break
+}
+
+# STRIP AREAS
+# Only registers keep their unit's name in the netlist, so each register's fan-in logic
+# is counted with it, walking back from the named registers to other registers.
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" } {
+      continue
     }
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set source [$driver getInst]
+      if { [info exists strip_of($source)] || ![info exists area_of($source)]
+           || [[$source getMaster] isSequential] } {
+        continue
+      }
+      set strip_of($source) $strip_of($inst)
+      lappend queue $source
+    }
+  }
+}
+set south_area 0.0
+set north_area 0.0
+foreach {inst strip} [array get strip_of] {
+  if { $strip eq "SOUTH" } {
+    set south_area [expr {$south_area + $area_of($inst)}]
+  } else {
+    set north_area [expr {$north_area + $area_of($inst)}]
   }
 }
 

@@ -1,0 +1,8 @@
+# Functional constraints with the scan controls left free, so that repair in the layout
+# also sees the shift paths (hold along the chains, scan_en to every scan flop).
+source $::env(CONSTRAINTS_DIR)/lensel_ldp.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# test_mode is static in every mode (0 in func, 1 in shift), and sign-off holds it by case
+# analysis. Left free here, it would be timed as a data input into the reset tree.
+set_false_path -from [get_ports test_mode]

@@ -1,0 +1,25 @@
+# TIMING OF A SAVED STAGE
+# Both corners, the functional constraints and wires estimated from the placement.
+define_corners slow fast
+foreach lib $::env(LAYOUT_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(LAYOUT_ODB)
+read_sdc $::env(LAYOUT_SDC)
+source $::env(LAYOUT_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+
+# SUMMARY
+# Setup is worst at the slow corner, hold at the fast one; both are loaded.
+report_wns -max -digits 3
+report_tns -max -digits 2
+report_worst_slack -min -digits 3
+report_tns -min -digits 2
+
+# WORST PATHS BY GROUP
+report_checks -corner slow -path_delay max -group_path_count 3 -format end
+report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -corner fast -path_delay min -group_path_count 3 -format end
