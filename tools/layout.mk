@@ -24,7 +24,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: floorplan place cts route gds layout-picture layout-check
+.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean
 
 # A new netlist restarts the flow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
@@ -32,8 +32,9 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
 	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*
 	cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SYNTH_DIR)/lensel_ldp.sdc
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: flow/constraints.sdc
 	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*
 	cp $< $@
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -56,6 +57,10 @@ route: cts
 gds: route
 	$(LAYOUT_FLOW) finish
 
+# The flow does not follow changes of its own settings: start again after one.
+layout-clean:
+	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
+
 layout-picture:
 	QT_QPA_PLATFORM=offscreen \
 	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
@@ -67,3 +72,12 @@ layout-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(LAYOUT_WORK)/floorplan.def --placed $(LAYOUT_WORK)/placed.def \
 	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+# Timing of the placed design in functional mode, both corners.
+LAYOUT_TIMING_SDC ?= constraints/lensel_ldp.func.sdc
+layout-timing:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(LAYOUT_TIMING_SDC) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	LAYOUT_SLOW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	LAYOUT_FAST_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $(LAYOUT_WORK)/place_timing.rpt 2>&1
+	grep -E "^(wns|tns|worst)" $(LAYOUT_WORK)/place_timing.rpt
