@@ -202,7 +202,7 @@ module ldp_core_pipe
   ldp_correlator u_correlator (
     .clk       (lane_clk),
     .rst_n     (rst_n),
-    .first     (at[OFS_FIRST]),
+    .first_next (at[OFS_FIRST-1]),
     .current   (current),
     .tap       (tap),
     .field_half (field_half)

@@ -5,7 +5,7 @@ module ldp_correlator
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                first,
+  input  logic                                first_next,
   input  logic [N_CURRENT-1:0][SAMPLE_W-1:0]  current,
   input  logic [N_LAGS:0][SAMPLE_W-1:0]       tap,
   output logic [N_FIELDS-1:0][FIELD_W-1:0]    field_half    // floor(S / 2) of each field
@@ -17,8 +17,8 @@ module ldp_correlator
   ldp_mean_lane u_mean (
     .clk     (clk),
     .rst_n   (rst_n),
-    .first   (first),
-    .current (current[0]),
+    .first_next (first_next),
+    .current    (current[0]),
     .half    (mean_half)
   );
 
@@ -28,7 +28,7 @@ module ldp_correlator
     ldp_lane u_lane (
       .clk     (clk),
       .rst_n   (rst_n),
-      .first   (first),
+      .first_next (first_next),
       .current (current[(k + 1) / 8]),
       .tap     (tap[k]),
       .half    (field_half[k + 1])

@@ -5,7 +5,7 @@ module ldp_lane
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 first,     // product of the block's first sample
+  input  logic                 first_next,   // the block's first product is made
   input  logic [SAMPLE_W-1:0]  current,
   input  logic [SAMPLE_W-1:0]  tap,
   output logic [FIELD_W-1:0]   half       // floor(S / 2)
@@ -13,12 +13,15 @@ module ldp_lane
 
   logic [2*SAMPLE_W-1:0] product;
   logic [SUM_W-1:0]      sum;
+  logic                  first;       // own copy, since the flag reaches every sum bit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
+      first <= 1'b0;
     end else begin
       product <= current * tap;
+      first <= first_next;
     end
   end
 

@@ -4,19 +4,22 @@ module ldp_mean_lane
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 first,
+  input  logic                 first_next,
   input  logic [SAMPLE_W-1:0]  current,
   output logic [SAMPLE_W+1:0]  half
 );
 
   logic [SAMPLE_W-1:0] sample;
+  logic                first;
   logic [SAMPLE_W+2:0] sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
+      first <= 1'b0;
     end else begin
       sample <= current;
+      first <= first_next;
     end
   end
 

@@ -55,13 +55,13 @@ module ldp_update
   // SLICES
   logic [ROW_BITS-1:0]  row_read;
   logic [ROW_BITS-1:0]  row_write;
-  logic                 row1;
+  logic                 row1_next;
   logic                 diff_en;
   logic                 add_en;
   logic                 write_en;
 
   assign row_read = acc_dout;
-  assign row1 = line[OFS_E2+1];
+  assign row1_next = line[OFS_E2];
   assign diff_en = line[OFS_E2] | line[OFS_E2+1];
   assign add_en = line[OFS_E2+1] | line[OFS_E2+2];
   assign write_en = line[OFS_ACC_WR0-1] | line[OFS_ACC_WR1-1];
@@ -82,7 +82,7 @@ module ldp_update
       .load1      (line[ARRIVE + LINK1 / LINK_SLOTS]),
       .half0_in   (half_in[LINK0 % LINK_SLOTS]),
       .half1_in   (half_in[LINK1 % LINK_SLOTS]),
-      .row1       (row1),
+      .row1_next  (row1_next),
       .diff_en    (diff_en),
       .add_en     (add_en),
       .write_en   (write_en),

@@ -13,7 +13,7 @@ module ldp_update_slice
   input  logic [FIELD_W-1:0]  half0_in,     // floor(S / 2)
   input  logic [FIELD_W-1:0]  half1_in,
 
-  input  logic                row1,         // the difference stage works on row 1
+  input  logic                row1_next,    // the difference stage works on row 1 next
   input  logic                diff_en,
   input  logic                add_en,
   input  logic                write_en,
@@ -29,6 +29,15 @@ module ldp_update_slice
   logic [FIELD_W-1:0] half0;
   logic [FIELD_W-1:0] half1;
   logic [FIELD_W-1:0] half;
+  logic               row1;         // own copy of the row select
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row1 <= 1'b0;
+    end else begin
+      row1 <= row1_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
