@@ -22,7 +22,7 @@ module ldp_scheduler
   output logic [9:0]            rd_addr,
 
   // pixel timing
-  output logic [OFS_LAST:0]     at,                // at[k]: some pixel is at offset k
+  output logic [OFS_LAST:0]     at,              // at[k]: some pixel is at offset k
   output logic                  pass_buffer,
   output logic                  link_frame,      // frame flag of the pixel at the link
 
@@ -34,8 +34,8 @@ module ldp_scheduler
   // clear sweep
   output logic                  sweep_run,       // sweep write loaded this cycle
   output logic [SRAM_AW-1:0]    sweep_addr,
-  output logic                  sweep_late,      // writes of the last two sweep cycles
-  output logic                  sweep_tail
+  output logic                  sweep_late,      // sweep writes of the lane strip issued
+  output logic                  sweep_tail       // sweep writes of the update strip issued
 );
 
   // SWEEP AND CLEAR
