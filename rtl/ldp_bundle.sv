@@ -66,9 +66,9 @@ module ldp_bundle
   end
 
   // Row 1 of a position beyond N_FIELDS arrives but is not part of the bundle.
-  logic unused_row1;
+  logic unused_rows;
 
-  assign unused_row1 = ^{narrow_row1, narrow_row0, wide_row1};
+  assign unused_rows = ^{narrow_row1, narrow_row0, wide_row1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

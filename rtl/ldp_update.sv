@@ -7,7 +7,7 @@ module ldp_update
   parameter int COUNT = 14,         // used field positions
   parameter int RAMS = 6,           // accumulator SRAMs of the strip
   parameter int RAM_BASE = 0,       // index of the first one among u_acc0..u_acc6
-  parameter int ARRIVE = OFS_TOKEN  // offset at which link beat 0 is at sum_in
+  parameter int ARRIVE = OFS_TOKEN  // offset at which link beat 0 is at half_in
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
