@@ -330,13 +330,19 @@ module ldp_core_pipe
   // CLOCK ENABLES
   // Each group runs while a pixel is at an offset that loads one of its
   // registers. The SRAM clocks run in the cycles that hold a request.
-  assign fill_en = stream_busy | buffer_busy;
-  assign lane_en = (|at[OFS_SERIAL+7:0]) | sweep_run;
-  assign update_en = (|at[OFS_LAST:OFS_LINK]) | sweep_run | sweep_late | sweep_tail;
-  assign buf_mem_en = (|sram_ren[SRAM_BUF1:SRAM_BUF0]) | (|sram_wen[SRAM_BUF1:SRAM_BUF0]);
-  assign hist_mem_en = (|sram_ren[SRAM_HIST_LAST:SRAM_HIST0]) | (|sram_wen[SRAM_HIST_LAST:SRAM_HIST0]);
+  // Every gate is open in reset, so that each register sees a clock edge while
+  // its reset is held, even where the reset started without a falling edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+  assign fill_en = stream_busy | buffer_busy | in_reset;
+  assign lane_en = (|at[OFS_SERIAL+7:0]) | sweep_run | in_reset;
+  assign update_en = (|at[OFS_LAST:OFS_LINK]) | sweep_run | sweep_late | sweep_tail | in_reset;
+  assign buf_mem_en = (|sram_ren[SRAM_BUF1:SRAM_BUF0]) | (|sram_wen[SRAM_BUF1:SRAM_BUF0]) | in_reset;
+  assign hist_mem_en = (|sram_ren[SRAM_HIST_LAST:SRAM_HIST0]) | (|sram_wen[SRAM_HIST_LAST:SRAM_HIST0]) |
+                       in_reset;
   assign acc_mem_en = at[OFS_ACC_RD0] | at[OFS_ACC_RD1] | at[OFS_ACC_WR0] | at[OFS_ACC_WR1] |
-                      sweep_late | sweep_tail;
+                      sweep_late | sweep_tail | in_reset;
 
 `ifndef SYNTHESIS
   // CHECKS
