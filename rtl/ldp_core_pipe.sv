@@ -336,7 +336,7 @@ module ldp_core_pipe
 
   assign in_reset = ~rst_n;
   assign fill_en = stream_busy | buffer_busy | in_reset;
-  assign lane_en = (|at[OFS_SERIAL+7:0]) | sweep_run | in_reset;
+  assign lane_en = (|at[OFS_SERIAL+LINK_BEATS-1:0]) | sweep_run | in_reset;
   assign update_en = (|at[OFS_LAST:OFS_LINK]) | sweep_run | sweep_late | sweep_tail | in_reset;
   assign buf_mem_en = (|sram_ren[SRAM_BUF1:SRAM_BUF0]) | (|sram_wen[SRAM_BUF1:SRAM_BUF0]) | in_reset;
   assign hist_mem_en = (|sram_ren[SRAM_HIST_LAST:SRAM_HIST0]) | (|sram_wen[SRAM_HIST_LAST:SRAM_HIST0]) |
