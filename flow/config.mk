@@ -35,6 +35,12 @@ export STRIP_SOUTH_UNITS = u_pipe.u_stream* u_pipe.u_buffer* u_pipe.u_scheduler*
   u_pipe.u_correlator* u_pipe.u_link.beat_q* u_pipe.g_narrow* u_buf0* u_buf1* u_hist* u_acc6*
 export STRIP_NORTH_UNITS = u_pipe.u_link.arrive* u_pipe.u_link.sweep* u_pipe.u_update_wide* \
   u_pipe.u_bundle* u_flux* u_regs* u_ahb* u_acc0* u_acc1* u_acc2* u_acc3* u_acc4* u_acc5*
+export LINK_WEST_SLOTS = 3
+export LINK_FIELD_BITS = 26
+export LINK_LAUNCH_REGEXP = ^u_pipe[./]u_link[./]beat_q\\?\[0\\?\]\\?\[(\d+)\\?\]
+export LINK_ARRIVE_REGEXP = ^u_pipe[./]u_link[./]arrive\\?\[(\d+)\\?\]
+export LINK_REACH_UM = 150
+export LINK_DEPTH_UM = 90.72
 export MACRO_PLACE_HALO = 15 15
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
@@ -63,12 +69,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_capture.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -61,6 +61,20 @@ foreach wrapper [dict keys $srams] {
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 
+# ROUTING CHANNELS
+# Everything that passes between S1 and S2 crosses the middle band (R2 and R3) through
+# its two gaps, where Metal2 and Metal4 are the only vertical layers. Soft blockages keep
+# global placement out of those gaps, so their tracks stay for the crossing nets; repair
+# may still put buffers there.
+set middle_low [[[dict get $srams u_hist0] getBBox] yMin]
+set middle_high [[[dict get $srams u_acc0] getBBox] yMax]
+foreach {west east} {u_hist0 u_hist1 u_hist1 u_hist2} {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[[[dict get $srams $west] getBBox] xMax] + $halo}] [expr {$middle_low - $halo}] \
+    [expr {[[[dict get $srams $east] getBBox] xMin] - $halo}] [expr {$middle_high + $halo}]]
+  $blockage setSoft
+}
+
 # DOUT CAPTURE REGIONS
 # The read data registers of each wrapper go in a band just beyond the halo on the pin
 # edge, since the SRAM's clock-to-output leaves under 1 ns for the wire to them.
@@ -88,6 +102,39 @@ foreach cell [$block getInsts] {
 }
 dict for {wrapper group} $groups {
   puts "Capture region ${wrapper}: [llength [$group getInsts]] registers"
+}
+
+# LINK ENDS
+# The link's launch registers (S1) and arrive registers (S2) of the first slots go beside
+# the west gap of the middle band, the others beside the east gap, which also carries the
+# two fields of u_acc6's update slices from the east of S1. So the gaps share the crossing.
+# Each region is a band along the middle band's halo.
+set link_reach [expr {round($::env(LINK_REACH_UM) * $dbu)}]
+set link_depth [expr {round($::env(LINK_DEPTH_UM) * $dbu)}]
+set middle_low [expr {[[[dict get $srams u_hist0] getBBox] yMin] - $halo}]
+set middle_high [expr {[[[dict get $srams u_acc0] getBBox] yMax] + $halo}]
+set link_groups {}
+foreach {gap west east} {0 u_hist0 u_hist1 1 u_hist1 u_hist2} {
+  set centre [expr {([[[dict get $srams $west] getBBox] xMax] + [[[dict get $srams $east] getBBox] xMin]) / 2}]
+  foreach {end y0 y1} [list launch [expr {$middle_low - $link_depth}] $middle_low \
+                            arrive $middle_high [expr {$middle_high + $link_depth}]] {
+    set region [odb::dbRegion_create $block link_${end}_$gap]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$centre - $link_reach}] $y0 [expr {$centre + $link_reach}] $y1
+    dict set link_groups $end$gap [odb::dbGroup_create $region link_${end}_$gap]
+  }
+}
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  if { [regexp $::env(LINK_LAUNCH_REGEXP) $name -> slot] } {
+    [dict get $link_groups launch[expr {$slot >= $::env(LINK_WEST_SLOTS)}]] addInst $cell
+  } elseif { [regexp $::env(LINK_ARRIVE_REGEXP) $name -> bit] } {
+    set slot [expr {$bit / $::env(LINK_FIELD_BITS)}]
+    [dict get $link_groups arrive[expr {$slot >= $::env(LINK_WEST_SLOTS)}]] addInst $cell
+  }
+}
+dict for {end group} $link_groups {
+  puts "Link region $end: [llength [$group getInsts]] registers"
 }
 
 # UTILIZATION BY THE RULE

@@ -1,0 +1,38 @@
+# DOUT CAPTURE REGISTERS
+# The capture register of each read data bit goes beside its SRAM output pin, just
+# beyond the halo on the pin edge, before repair and legalization. The region from the
+# floorplan keeps it in that band during global placement, but not under its own pin.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set halo [expr {round($::env(SRAM_HALO_UM) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    regexp {^([^/.]+)} [$inst getName] -> wrapper
+    dict set srams $wrapper $inst
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^([^/.]+)[/.]dout\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]
+       || ![dict exists $srams $wrapper] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set sram [dict get $srams $wrapper]
+  set pin_box [[$sram findITerm "A_DOUT\[$bit\]"] getBBox]
+  set sram_box [$sram getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  # Alternate rows, since the pins stand closer than a flop is wide.
+  set offset [expr {($bit % 2) * $row_height}]
+  if { [$sram getOrient] eq "MX" } {
+    set y [expr {[$sram_box yMax] + $halo + $offset}]
+  } else {
+    set y [expr {[$sram_box yMin] - $halo - $row_height - $offset}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Capture registers: $moved placed beside their SRAM output pins"
