@@ -24,7 +24,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean
+.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean layout-congestion
 
 # A new netlist restarts the flow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
@@ -65,7 +65,7 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen \
 	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	LAYOUT_DEF=$(LAYOUT_WORK)/placed.def LAYOUT_PICTURE=$(LAYOUT_WORK)/placed.png \
-	LAYOUT_PICTURE_RESOLUTION=4 \
+	LAYOUT_PICTURE_RESOLUTION=3.5 \
 	$(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
 
 layout-check:
@@ -74,10 +74,19 @@ layout-check:
 	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 # Timing of the placed design in functional mode, both corners.
-LAYOUT_TIMING_SDC ?= constraints/lensel_ldp.func.sdc
+LAYOUT_TIMING_SDC ?= flow/timing_func.sdc
+LAYOUT_TIMING_STAGE ?= 3_place
 layout-timing:
-	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(LAYOUT_TIMING_SDC) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_TIMING_STAGE).odb LAYOUT_SDC=$(LAYOUT_TIMING_SDC) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	CONSTRAINTS_DIR=$(abspath constraints) \
 	LAYOUT_SLOW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	LAYOUT_FAST_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" \
-	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $(LAYOUT_WORK)/place_timing.rpt 2>&1
-	grep -E "^(wns|tns|worst)" $(LAYOUT_WORK)/place_timing.rpt
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $(LAYOUT_WORK)/$(LAYOUT_TIMING_STAGE)_timing.rpt 2>&1
+	grep -E "^(wns|tns|worst)" $(LAYOUT_WORK)/$(LAYOUT_TIMING_STAGE)_timing.rpt
+
+# Congestion of the placed design by a trial global route.
+layout-congestion:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb DESIGN_DIR=$(abspath flow) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	LAYOUT_CONGESTION=$(LAYOUT_WORK)/3_place_congestion.rpt \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_congestion.tcl > $(LAYOUT_WORK)/3_place_congestion.log 2>&1
+	grep -A8 "^Layer *Resource" $(LAYOUT_WORK)/3_place_congestion.log
