@@ -33,15 +33,16 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_STAMP)
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells|registers|area|worst slack|total negative)' $(SYNTH_DIR)/synth.log
 
-# Logic cells count as the size check counts them: every cell but buffers and ties.
+# Cells are counted as the size check counts them: macros aside, and logic cells also
+# without buffers and ties.
 $(SYNTH_DIR)/$(SYNTH_TOP).cells.txt: $(SYNTH_DIR)/$(SYNTH_TOP).v
-	awk '$$3 ~ /^(RM_|sg13g2_)/ { total += $$1; area += $$2; \
+	awk '$$3 ~ /^RM_/ { macros += $$1; macro_area += $$2 } \
+	  $$3 ~ /^sg13g2_/ { cells += $$1; area += $$2; \
 	    if ($$3 ~ /^sg13g2_(buf_|tiehi|tielo)/) aside += $$1; \
-	    if ($$3 ~ /^RM_/) macros += $$1; \
 	    if ($$3 ~ /^sg13g2_(dfrbp|sdfrbp)/) flops += $$1; \
-	    if ($$3 ~ /gcp_/) gates += $$1 } \
-	  END { printf "cells %d\nbuffers_and_ties %d\nlogic_cells %d\nmacros %d\nflops %d\nclock_gates %d\narea_um2 %.1f\n", \
-	    total, aside, total - aside, macros, flops, gates, area }' \
+	    if ($$3 ~ /^sg13g2_s?lgcp_/) gates += $$1 } \
+	  END { printf "synth_cells %d\nlogic_cells %d\nbuffers_and_ties %d\nflops %d\nclock_gates %d\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\n", \
+	    cells, cells - aside, aside, flops, gates, area, macros, macro_area }' \
 	  $(SYNTH_DIR)/$(SYNTH_TOP).counts.txt > $@
 	cat $@
 
@@ -52,8 +53,11 @@ $(SYNTH_DIR)/$(SYNTH_TOP).cells.txt: $(SYNTH_DIR)/$(SYNTH_TOP).v
 NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQUIV_RTL_FILES ?= $(SYNTH_FILES)
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
-EQUIV_DIR ?= $(realpath $(BUILD))/equiv
+EQUIV_DIR ?= $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/equiv
 EQUIV_WALL_S ?= 3600
+# An unknown value of the RTL must match the netlist exactly (free). dont_care lets any value
+# pass there, which ref.findings can justify where it lists x, undriven or full_case.
+EQUIV_GOLDEN_X ?= free
 
 equiv: $(NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -63,9 +67,7 @@ equiv: $(NETLIST)
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/remove_output.py $(NETLIST) $(SYNTH_TOP) scan_out > $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
-	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' \
 	  -e 's|@THREADS@|$(SYNTH_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -15 run.log; echo "eqcheck exit $$status"; exit $$status

@@ -16,7 +16,7 @@ read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 # Pads, fill, antenna diodes and the bus keeper have no place in the core logic. Latches and
 # three-state drivers have no use here. Only sg13g2_dfrbp_1 is allowed as a flop, because the
 # layout swaps it for its scan twin. Delay cells are left to hold repair.
-set_dont_use {
+set_dont_use -quiet {
   sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner*
   sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
