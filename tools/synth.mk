@@ -17,7 +17,7 @@ SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p0
 # The netlist is rebuilt when the content of its inputs changes, never for a date alone.
 # The stamp is rewritten only when the hashes of the sources, constraints, script or tool differ.
 SYNTH_INPUTS = $(SYNTH_FILES) $(shell cat $(SYNTH_FILES)) $(SYNTH_SDC) \
-  constraints/lensel_ldp.common.sdc tools/synth.tcl
+  constraints/lensel_ldp.common.sdc tools/synth.tcl tools/connect_gate_test.py
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).cells.txt
@@ -27,11 +27,15 @@ $(SYNTH_STAMP): synth-force-stamp
 	@{ gatesyn --version; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis inputs changed"; fi
 
+# Inferred clock gates come with their test enable tied low. It is moved to scan_en, like
+# that of the gates in the RTL, so that every gate opens during scan shift.
 $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	gatesyn tools/synth.tcl $(SYNTH_FILES) $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04[06]\]|cells|registers|area|worst slack|total negative)' $(SYNTH_DIR)/synth.log
+	python3 tools/connect_gate_test.py $(SYNTH_DIR)/$(SYNTH_TOP).mapped.v > $@.new
+	mv -f $@.new $@
 
 # Cells are counted as the size check counts them: macros aside, and logic cells also
 # without buffers and ties.

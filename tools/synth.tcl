@@ -53,12 +53,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # BUILD
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
-write_netlist $out_dir/$top.v
+write_netlist $out_dir/$top.mapped.v
 
 # REPORTS
 report_results
 report_estimate -path_count 5
 report_checks -path_count 10 -group_count 10
-write_cell_counts -netlist $out_dir/$top.v -top $top \
+write_cell_counts -netlist $out_dir/$top.mapped.v -top $top \
   -macro_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
   $out_dir/$top.counts.txt
