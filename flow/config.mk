@@ -73,11 +73,12 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_capture.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree's leaves too.
+# The kit's fanout limit of 8 binds the tree's leaves too. A buffer distance (100 um,
+# which the tree builder raises to 40 rows) made the clk tree 1.2 ns longer, so none is set.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
+export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

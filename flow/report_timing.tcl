@@ -1,5 +1,5 @@
 # TIMING OF A SAVED STAGE
-# Both corners, the functional constraints and wires estimated from the placement.
+# Both corners, the given constraints and wires estimated from the placement.
 define_corners slow fast
 foreach lib $::env(LAYOUT_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -8,6 +8,8 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(LAYOUT_ODB)
+# Propagated clocks once the stage has a tree.
+set ::clock_tree_built $::env(LAYOUT_CLOCK_TREE_BUILT)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
@@ -15,9 +17,13 @@ estimate_parasitics -placement
 # SUMMARY
 # Setup is worst at the slow corner, hold at the fast one; both are loaded.
 report_wns -max -digits 3
+report_worst_slack -max -digits 3
 report_tns -max -digits 2
 report_worst_slack -min -digits 3
 report_tns -min -digits 2
+if { $::clock_tree_built } {
+  report_clock_latency -digits 3
+}
 
 # WORST PATHS BY GROUP
 report_checks -corner slow -path_delay max -group_path_count 3 -format end

@@ -1,0 +1,220 @@
+# CONSTRAINTS WITH THE TREE
+# Port budgets and the crossings' bounds follow the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+unset_clock_latency [get_pins */A_CLK]
+estimate_parasitics -placement
+
+# EARLY SRAM CLOCK
+# Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead
+# of the registers that feed and capture that SRAM (the SRAM's input hold at the slow
+# corner is about 1 ns). The tree builder balances the SRAM pins against the registers,
+# so the lead is made in three steps:
+#  1. the gate's own clock input moves up its branch of the tree, to the net of the same
+#     polarity that brings its SRAMs' leads closest to the window;
+#  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
+#     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
+#     of a group would then load one gate with millimetres of wire);
+#  3. delay cells go in front of each pin whose lead is then above 1.1 ns.
+# Tree cells left without loads are removed.
+set block [ord::get_db_block]
+set early_min 0.8
+set early_max 1.1
+set early_aim 0.95
+
+proc clock_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_tree_cell { inst } {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Nets up a branch from a net, through tree cells, that carry the same polarity.
+proc branch_levels { net } {
+  set levels [list $net]
+  set inverted 0
+  set driver [driver_of $net]
+  while { $driver ne "NULL" && [is_tree_cell $driver] } {
+    set net [[$driver findITerm A] getNet]
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    if { !$inverted } {
+      lappend levels $net
+    }
+    set driver [driver_of $net]
+  }
+  return $levels
+}
+
+# Tree cells left without loads go, up the branch.
+proc remove_unloaded { net } {
+  while { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if { ![is_tree_cell $cell] } {
+      return
+    }
+    set upstream [[$cell findITerm A] getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $cell
+    set net $upstream
+  }
+}
+
+proc move_pin { iterm net } {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  remove_unloaded $old
+}
+
+# Registers in the fan-in of the SRAM's inputs, and its own capture registers.
+proc sram_registers { block sram wrapper } {
+  set registers {}
+  set queue {}
+  foreach iterm [$sram getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A_CLK" && [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  array set visited {}
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [info exists visited($net)] } {
+      continue
+    }
+    set visited($net) 1
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    if { [[$driver getMaster] isSequential] } {
+      lappend registers $driver
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match "${wrapper}?dout*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend registers $inst
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Distance of the leads of a gate's SRAMs from the window.
+proc lead_error { srams early_min early_max } {
+  set error 0.0
+  foreach {sram registers_arrival} $srams {
+    set lead [expr {$registers_arrival - [clock_arrival [$sram getName]/A_CLK]}]
+    set error [expr {$error + max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
+  }
+  return $error
+}
+
+# SRAMs by gate, with the mean clock arrival of their registers
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    lappend srams $inst
+  }
+}
+set gates {}
+foreach sram $srams {
+  regexp {^([^/.]+)} [$sram getName] -> wrapper
+  set total 0.0
+  set registers [sram_registers $block $sram $wrapper]
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival [$register getName]/CLK]}]
+  }
+  set gate [driver_of [lindex [branch_levels [[$sram findITerm A_CLK] getNet]] end]]
+  dict lappend gates $gate $sram [expr {$total / [llength $registers]}]
+}
+
+dict for {gate measured} $gates {
+  # Step 1
+  set gate_clock [$gate findITerm CLK]
+  set levels [branch_levels [$gate_clock getNet]]
+  set best_net [lindex $levels 0]
+  set best_error 1e9
+  foreach level $levels {
+    $gate_clock disconnect
+    $gate_clock connect $level
+    estimate_parasitics -placement
+    set error [lead_error $measured $early_min $early_max]
+    if { $error < $best_error - 0.001 } {
+      set best_error $error
+      set best_net $level
+    }
+  }
+  $gate_clock disconnect
+  $gate_clock connect [lindex $levels 0]
+  move_pin $gate_clock $best_net
+  set gate_level [lsearch $levels $best_net]
+  estimate_parasitics -placement
+
+  foreach {sram registers_arrival} $measured {
+    set name [$sram getName]
+    regexp {^([^/.]+)} $name -> wrapper
+    set clock_pin [$sram findITerm A_CLK]
+
+    # Step 2
+    set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+    set pin_levels [lrange [branch_levels [$clock_pin getNet]] 0 end-1]
+    set pin_level 0
+    if { $lead < $early_min && [llength $pin_levels] > 1 } {
+      set best_net [lindex $pin_levels 0]
+      set best_error 1e9
+      foreach level $pin_levels {
+        $clock_pin disconnect
+        $clock_pin connect $level
+        estimate_parasitics -placement
+        set error [expr {abs($registers_arrival - [clock_arrival $name/A_CLK] - $early_aim)}]
+        if { $error < $best_error } {
+          set best_error $error
+          set best_net $level
+        }
+      }
+      $clock_pin disconnect
+      $clock_pin connect [lindex $pin_levels 0]
+      move_pin $clock_pin $best_net
+      set pin_level [lsearch $pin_levels $best_net]
+      estimate_parasitics -placement
+    }
+
+    # Step 3
+    set delays 0
+    set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+    while { $lead > $early_max && $delays < 8 } {
+      insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $name/A_CLK] \
+        -buffer_name ${wrapper}_clock_delay -net_name ${wrapper}_clock_delay
+      estimate_parasitics -placement
+      set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+      incr delays
+    }
+    set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "within" : "OUTSIDE"}]
+    puts [format "SRAM clock: %-8s %.3f ns ahead of its registers (gate %d and pin %d levels up, %d delay cells), %s %.1f to %.1f ns" \
+      $wrapper $lead $gate_level $pin_level $delays $verdict $early_min $early_max]
+  }
+}
+
+# REPAIR WITH THE TREE
+repair_timing -setup -hold -skip_last_gasp -repair_tns 100 -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+report_wns -digits 3
+report_tns -digits 2
+report_worst_slack -min -digits 3
