@@ -24,7 +24,7 @@ and the SRAM pins up their branches of the tree and checks each lead against 0.8
 ========  ==============================================================  ==========  ==========  =========
 run       hook                                                            in window   setup WNS   hold WNS
 ========  ==============================================================  ==========  ==========  =========
-cts-1     distance 100, pins only, up their branches                      7 of 12     -1.356 ns   0.100 ns
+cts-1     distance 100, pins only, up their branches                      8 of 12     -1.356 ns   0.100 ns
 cts-2     no distance, pins only                                          4 of 12      met         0.100 ns
 cts-3     pins straight on the gate output, then gate up                  2 of 12     -5.525 ns   -10.3 ns
 cts-4     pins up to nearest lead, then gate up                           4 of 12     -2.675 ns   0.073 ns
