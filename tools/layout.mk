@@ -56,6 +56,8 @@ route: cts
 
 gds: route
 	$(LAYOUT_FLOW) finish
+	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_WORK)/final.def)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
 
 # The flow does not follow changes of its own settings: start again after one.
 layout-clean:
