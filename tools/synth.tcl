@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
 lassign $argv file_list sdc_file out_dir threads
 set top lensel_ldp
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,7 +23,7 @@ set_dont_use -quiet {
   sg13g2_dlygate*
   sg13g2_lgcp_1
 }
-# The kit marks its scan clock gate as dont_use, but the plan builds every gate from it.
+# The kit marks its scan clock gate dont_use, but it is the only gate with a test enable.
 unset_dont_use sg13g2_slgcp_1
 
 # DESIGN RULES
