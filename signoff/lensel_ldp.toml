@@ -20,3 +20,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
+
+# hresetn is timed against hclk, so its release keeps the bus budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+# scan shift at 25 MHz on both clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# a neighbour's buffer input and about 75 um of wire
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
