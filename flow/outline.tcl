@@ -1,10 +1,5 @@
-# OUTLINE FROM THE UTILIZATION RULE
-# The core is as wide as a row of three SRAMs with two gaps, so the outer SRAMs sit
-# flush with the west and east edges. Its height makes the standard-cell area the
-# target share of the core less the SRAMs and their halos. CORE_HEIGHT_UM, once stated
-# in the configuration, freezes the outline and overrides the computed height.
-# Sourced before the floorplan for a first outline, and again after the scan swap and
-# the flow's first sizing, which then redraws the floorplan from the cells as they are.
+# Sourced before the floorplan, and again after the scan swap and the flow's first
+# sizing, when the floorplan is drawn anew from the cells as they are.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -85,6 +80,8 @@ foreach {inst strip} [array get strip_of] {
 }
 
 # CORE WIDTH
+# A row of three SRAMs with two gaps, so the outer SRAMs sit flush with the west and
+# east edges.
 set core_width [expr {ceil((3 * $sram_width + 2 * $gap) / $site_width) * $site_width}]
 
 # HALO AREA INSIDE THE CORE
@@ -96,6 +93,8 @@ set halo_area [expr {12 * $ring_area - $edge_halo_area}]
 set macro_area [expr {12 * $sram_width * $sram_height}]
 
 # CORE HEIGHT
+# Standard-cell area at the target share of the core less the SRAMs and their halos.
+# CORE_HEIGHT_UM, once stated in the configuration, freezes the outline.
 set target [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 if { [env_var_exists_and_non_empty CORE_HEIGHT_UM] } {
   set core_height $::env(CORE_HEIGHT_UM)

@@ -1,5 +1,6 @@
 # TIMING OF A SAVED STAGE
-# Both corners, the given constraints and wires estimated from the placement.
+# Both corners and the given constraints. Wires are estimated from the placement, or
+# extracted once the stage is routed.
 define_corners slow fast
 foreach lib $::env(LAYOUT_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -12,7 +13,11 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built $::env(LAYOUT_CLOCK_TREE_BUILT)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+if { $::env(LAYOUT_ROUTED) } {
+  extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 # Setup is worst at the slow corner, hold at the fast one; both are loaded.
@@ -29,3 +34,4 @@ if { $::clock_tree_built } {
 report_checks -corner slow -path_delay max -group_path_count 3 -format end
 report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 3
 report_checks -corner fast -path_delay min -group_path_count 3 -format end
+report_checks -corner slow -path_delay min -group_path_count 3 -format end
