@@ -81,6 +81,7 @@ LAYOUT_TIMING_STAGE ?= 3_place
 layout-timing:
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_TIMING_STAGE).odb LAYOUT_SDC=$(LAYOUT_TIMING_SDC) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
 	CONSTRAINTS_DIR=$(abspath constraints) LAYOUT_CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(LAYOUT_TIMING_STAGE)),0,1) \
+	LAYOUT_ROUTED=$(if $(filter 5_% 6_%,$(LAYOUT_TIMING_STAGE)),1,0) \
 	LAYOUT_SLOW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	LAYOUT_FAST_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" \
 	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $(LAYOUT_WORK)/$(LAYOUT_TIMING_STAGE)_timing.rpt 2>&1
