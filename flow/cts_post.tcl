@@ -1,5 +1,6 @@
 # CONSTRAINTS WITH THE TREE
-# Port budgets and the crossings' bounds follow the built tree.
+# Port budgets and the crossings' bounds follow the built tree, and the SRAM pins' latency
+# from before the tree goes.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 unset_clock_latency [get_pins */A_CLK]
@@ -8,10 +9,12 @@ estimate_parasitics -placement
 # EARLY SRAM CLOCK
 # Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead
 # of the registers that feed and capture that SRAM (the SRAM's input hold at the slow
-# corner is about 1 ns). The tree builder balances the SRAM pins against the registers,
-# so the lead is made in three steps:
+# corner is about 1 ns). Where the tree builder has built the lead from the latency that
+# the constraints give the SRAM pins before the tree, the steps below find every lead in
+# the window and change nothing. Where it balanced the pins against the registers, the
+# lead is made in three steps:
 #  1. the gate's own clock input moves up its branch of the tree, to the net of the same
-#     polarity that brings its SRAMs' leads closest to the window;
+#     polarity that brings its SRAMs' leads closest to the window, above all none short;
 #  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
 #     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
 #     of a group would then load one gate with millimetres of wire);
@@ -115,12 +118,13 @@ proc sram_registers { block sram wrapper } {
   return [lsort -unique $registers]
 }
 
-# Distance of the leads of a gate's SRAMs from the window.
+# Distance of the leads of a gate's SRAMs from the window. A lead short of the window
+# weighs far more than one beyond it, which delay cells can take back.
 proc lead_error { srams early_min early_max } {
   set error 0.0
   foreach {sram registers_arrival} $srams {
     set lead [expr {$registers_arrival - [clock_arrival [$sram getName]/A_CLK]}]
-    set error [expr {$error + max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
+    set error [expr {$error + 100 * max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
   }
   return $error
 }

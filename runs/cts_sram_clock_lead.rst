@@ -29,6 +29,9 @@ cts-2     no distance, pins only                                          4 of 1
 cts-3     pins straight on the gate output, then gate up                  2 of 12     -5.525 ns   -10.3 ns
 cts-4     pins up to nearest lead, then gate up                           4 of 12     -2.675 ns   0.073 ns
 cts-5     gate up first, then pins short of 0.8 ns up, never onto gate    6 of 12      met         0.100 ns
+cts-6     as cts-5, a lead short of the window weighing 100 times more    9 of 12      met         0.100 ns
+cts-7     as cts-6, the tree builder allowed to copy clock gates          9 of 12      met         0.100 ns
+cts-8     as cts-6, the tree builder building the SRAM pins' latency     12 of 12      met         0.100 ns
 ========  ==============================================================  ==========  ==========  =========
 
 ``cts-3`` hung the seven accumulator SRAMs, which lie in three rows, straight on one
@@ -50,10 +53,31 @@ so no single level of the gate fits all of them. Insertion after ``cts-5`` was 0
 2.38 ns; functional setup at the slow corner met (worst slack +0.033 ns), hold at the fast
 corner +0.082 ns, with 401 hold buffers.
 
+In ``cts-6`` the history group moved one level further up and came into the window, with
+three delay cells taking back what went beyond 1.1 ns. The accumulator group did not move:
+its gate's higher levels are trunk nets far from it.
+
+``cts-7`` changed nothing, but its log showed why the tree had balanced the SRAM pins::
+
+    [WARNING CTS-0940] 12 clock pins of registers, such as u_acc0.u_macro/A_CLK, are timed
+    as ideal, not by the tree, since a latency stands on them or before them
+
+The -0.95 ns that the flow's constraints give the SRAM pins before the tree was still set
+when the tree was built. In ``cts-8`` the tree builder builds that latency into the tree
+(its option is set in ``tools/layout.mk``). All twelve leads then came out 0.919 to
+0.976 ns, and the hook's three steps found nothing to move::
+
+    SRAM clock: u_acc0   0.923 ns ahead of its registers (gate 0 and pin 0 levels up, 0 delay cells), within 0.8 to 1.1 ns
+    SRAM clock: u_acc3   0.975 ns ahead of its registers (gate 0 and pin 0 levels up, 0 delay cells), within 0.8 to 1.1 ns
+    SRAM clock: u_hist1  0.954 ns ahead of its registers (gate 0 and pin 0 levels up, 0 delay cells), within 0.8 to 1.1 ns
+
+Insertion after ``cts-8`` was 0.64 (SRAM pins) to 2.50 ns at the slow corner, with 288 hold
+buffers; functional setup at the slow corner +0.236 ns, hold +0.076 ns.
+
 Open
 ----
 
-Six SRAMs remain below the window (down to 0.479 ns). Next steps are a branch of its own
-for each SRAM below its gate (a buffer per pin, placed by the pin) and a lead measured
-against the feeding and capturing registers separately. Routing, extraction and the
-sign-off check of these leads were not run.
+The lead is measured against the mean clock arrival of each SRAM's feeding and capturing
+registers, not against each of them. After routing and extraction, hold at the slow
+corner fails on data inputs of u_hist0 and u_hist1 (see the record of the second netlist's
+run). The sign-off check of these leads was not run.
