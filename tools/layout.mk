@@ -13,8 +13,13 @@ LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The netlist and constraints are copied in as the flow's synthesis results, and make
 # is told with -o that they are current, so the flow never runs its own synthesis.
+# laypnr's tree builder builds the latency that the constraints give the SRAM clock pins
+# before the tree (-latency_as_skew); CTS_ARGS replaces the cluster size, so it is repeated.
+LAYOUT_CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   WORK_HOME=$(LAYOUT_WORK) \
   SYNTH_DIR=$(abspath $(LAYOUT_SYNTH_DIR)) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
