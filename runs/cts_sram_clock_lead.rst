@@ -29,8 +29,8 @@ cts-2     no distance, pins only                                          4 of 1
 cts-3     pins straight on the gate output, then gate up                  2 of 12     -5.525 ns   -10.3 ns
 cts-4     pins up to nearest lead, then gate up                           4 of 12     -2.675 ns   0.073 ns
 cts-5     gate up first, then pins short of 0.8 ns up, never onto gate    6 of 12      met         0.100 ns
-cts-6     as cts-5, a lead short of the window weighing 100 times more    9 of 12      met         0.100 ns
-cts-7     as cts-6, the tree builder allowed to copy clock gates          9 of 12      met         0.100 ns
+cts-6     as cts-5, a lead short of the window weighing 100 times more    7 of 12      met         0.100 ns
+cts-7     as cts-6, the tree builder allowed to copy clock gates          7 of 12      met         0.100 ns
 cts-8     as cts-6, the tree builder building the SRAM pins' latency     12 of 12      met         0.100 ns
 ========  ==============================================================  ==========  ==========  =========
 
