@@ -129,7 +129,8 @@ proc lead_error { srams early_min early_max } {
   return $error
 }
 
-# SRAMs by gate, with the mean clock arrival of their registers
+# SRAMs by gate, with the mean clock arrival of their registers. The lead is judged on
+# the mean; the lead over the earliest register is reported for hold.
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
@@ -137,13 +138,18 @@ foreach inst [$block getInsts] {
   }
 }
 set gates {}
+array unset earliest_of
 foreach sram $srams {
   regexp {^([^/.]+)} [$sram getName] -> wrapper
   set total 0.0
+  set earliest 1e9
   set registers [sram_registers $block $sram $wrapper]
   foreach register $registers {
-    set total [expr {$total + [clock_arrival [$register getName]/CLK]}]
+    set arrival [clock_arrival [$register getName]/CLK]
+    set total [expr {$total + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
   }
+  set earliest_of($sram) $earliest
   set gate [driver_of [lindex [branch_levels [[$sram findITerm A_CLK] getNet]] end]]
   dict lappend gates $gate $sram [expr {$total / [llength $registers]}]
 }
@@ -210,8 +216,9 @@ dict for {gate measured} $gates {
       incr delays
     }
     set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "within" : "OUTSIDE"}]
-    puts [format "SRAM clock: %-8s %.3f ns ahead of its registers (gate %d and pin %d levels up, %d delay cells), %s %.1f to %.1f ns" \
-      $wrapper $lead $gate_level $pin_level $delays $verdict $early_min $early_max]
+    set least [expr {$earliest_of($sram) - [clock_arrival $name/A_CLK]}]
+    puts [format "SRAM clock: %-8s %.3f ns ahead of its registers on average, %.3f of the earliest (gate %d and pin %d levels up, %d delay cells), %s %.1f to %.1f ns" \
+      $wrapper $lead $least $gate_level $pin_level $delays $verdict $early_min $early_max]
   }
 }
 

@@ -77,7 +77,22 @@ buffers; functional setup at the slow corner +0.236 ns, hold +0.076 ns.
 Open
 ----
 
-The lead is measured against the mean clock arrival of each SRAM's feeding and capturing
-registers, not against each of them. After routing and extraction, hold at the slow
-corner fails on data inputs of u_hist0 and u_hist1 (see the record of the second netlist's
-run). The sign-off check of these leads was not run.
+The leads above are measured with wires estimated from the placement, as the tree stage
+has no other. On the routed database of ``route-2`` the same clock paths read about half as
+long once extracted, and the lead shrinks with them. For u_hist1 and its earliest feeding
+register (``u_pipe.u_window.hist_din[68]``, behind the lane gate), clock arrival at the
+slow corner:
+
+==================================  ===========  =================  ==========
+pin                                 placement    global route       extracted
+==================================  ===========  =================  ==========
+``u_hist1.u_macro/A_CLK``           1.445 ns     1.554 ns           0.873 ns
+``hist_din[68]`` register ``CLK``   2.345 ns     2.654 ns           1.312 ns
+lead                                0.900 ns     1.100 ns           0.439 ns
+==================================  ===========  =================  ==========
+
+So the slow-corner hold misses at u_hist0 and u_hist1 after routing follow from a lead
+that is right by the estimate and half as large by extraction. Which of the two sign-off's
+own extraction follows was not checked. The next step is to judge the lead on extracted
+wires: after routing, or with a target scaled by the ratio measured here. The hook now
+also prints the lead over the earliest register, the one that sets hold.
