@@ -33,8 +33,13 @@ Fix
   VDD first at 10 um, which puts a VDD strap inside the 38.8 um VDD! band at the pin edge
   in both R0 and MX). The rails join TopMetal1 directly.
 
-The grid then built on the scratch floorplan and on the full netlist. Static IR drop of
-this grid was not analysed yet.
+The grid then built on the scratch floorplan and on the full netlist. A first static
+analysis on the routed database of the second netlist (``route-2``: ``analyze_power_grid``
+at the slow corner, 97.6 mW from a default input activity of 0.1, fed over every
+TopMetal1 strap) found every shape of VDD and VSS connected and a worst drop of 7.0 mV
+(0.65 %) on VDD and 7.1 mV (0.66 %) on VSS. Fed over all straps, such an analysis is known
+to read low; the drop with the chip's real feed points and the workload's activity was not
+analysed.
 
 Other findings on the scratch netlist
 -------------------------------------
