@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -361,14 +362,20 @@ def check_scan(check, design, config, stitched):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEFs")
+    parser.add_argument("--placed", "--def", required=True, help="DEF of the placed design")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage (default: floorplan.def beside the placed DEF)")
+    parser.add_argument("--lef", nargs="+", help="cell and SRAM LEFs (default: the platform's in $FLOW_HOME)")
     args = parser.parse_args()
+    if args.floorplan is None:
+        args.floorplan = os.path.join(os.path.dirname(args.placed), "floorplan.def")
 
     check = Checker()
     try:
         config = read_config(args.config)
+        if args.lef is None:
+            platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+            args.lef = [os.path.join(platform, "sg13g2_stdcell.lef"),
+                        os.path.join(platform, config["SRAM_MASTER"] + ".lef")]
         sizes = read_lef_sizes(args.lef)
         floorplan = Def(args.floorplan)
         placed = Def(args.placed)
