@@ -11,12 +11,12 @@ LAYOUT_WORK := $(abspath $(LAYOUT_DIR))
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/lensel_ldp/base
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# The netlist and constraints are copied in as the flow's synthesis results, and make
-# is told with -o that they are current, so the flow never runs its own synthesis.
 # laypnr's tree builder builds the latency that the constraints give the SRAM clock pins
 # before the tree (-latency_as_skew); CTS_ARGS replaces the cluster size, so it is repeated.
 LAYOUT_CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
 
+# The netlist and constraints are copied in as the flow's synthesis results, and make
+# is told with -o that they are current, so the flow never runs its own synthesis.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
@@ -28,6 +28,12 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
+  LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+  LAYOUT_DEF=$(LAYOUT_WORK)/placed.def LAYOUT_PICTURE=$(LAYOUT_WORK)/placed.png \
+  LAYOUT_PICTURE_RESOLUTION=3.5 \
+  $(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
 
 .PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean layout-congestion
 
@@ -48,10 +54,13 @@ floorplan: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) floorplan
 	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_WORK)/floorplan.def)
 
-place: floorplan
+place: $(LAYOUT_DIR)/placed.def
+
+# Rewritten on every call, since the flow decides itself whether placement is current.
+$(LAYOUT_DIR)/placed.def: floorplan
 	$(LAYOUT_FLOW) place
 	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_WORK)/placed.def)
-	$(MAKE) --no-print-directory layout-picture
+	$(LAYOUT_DRAW)
 
 cts: place
 	$(LAYOUT_FLOW) cts
@@ -69,16 +78,10 @@ layout-clean:
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
 
 layout-picture:
-	QT_QPA_PLATFORM=offscreen \
-	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
-	LAYOUT_DEF=$(LAYOUT_WORK)/placed.def LAYOUT_PICTURE=$(LAYOUT_WORK)/placed.png \
-	LAYOUT_PICTURE_RESOLUTION=3.5 \
-	$(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
+	$(LAYOUT_DRAW)
 
 layout-check:
-	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --floorplan $(LAYOUT_WORK)/floorplan.def --placed $(LAYOUT_WORK)/placed.def \
-	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+	python3 scripts/check_floorplan.py --config flow/config.mk --placed $(LAYOUT_WORK)/placed.def
 
 # Timing of the placed design in functional mode, both corners.
 LAYOUT_TIMING_SDC ?= flow/timing_func.sdc
