@@ -19,6 +19,10 @@ proc ports_matching { block patterns } {
   return $names
 }
 
+proc um { dbu value } {
+  return [format %.2f [expr {$value / double($dbu)}]]
+}
+
 # Boxes of the SRAMs by wrapper name
 set srams {}
 foreach inst [$block getInsts] {
@@ -26,9 +30,6 @@ foreach inst [$block getInsts] {
     regexp {^([^/.]+)} [$inst getName] -> wrapper
     dict set srams $wrapper [$inst getBBox]
   }
-}
-proc um { dbu value } {
-  return [format %.2f [expr {$value / double($dbu)}]]
 }
 
 # S1 lies between R1 (u_buf0) and R2 (u_hist0), S2 between R3 (u_acc2) and R4 (u_acc3).
