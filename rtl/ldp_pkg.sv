@@ -1,7 +1,7 @@
 // Shared sizes of the perfusion processor.
 package ldp_pkg;
 
-  localparam int N_LAGS = 28;                // lags 1..N_LAGS, legal 8 to 30
+  localparam int N_LAGS = 30;                // lags 1..N_LAGS, legal 8 to 30
   localparam int N_FIELDS = N_LAGS + 2;      // mean, lag 0, lags 1..N_LAGS
   localparam int FIELD_W = 26;               // accumulator field, two fraction bits
   localparam int SAMPLE_W = 12;
