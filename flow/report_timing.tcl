@@ -1,26 +1,27 @@
 # TIMING OF A SAVED STAGE
-# Both corners and the given constraints. Wires are estimated from the placement, or
-# extracted once the stage is routed.
-define_corners slow fast
-foreach lib $::env(LAYOUT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LAYOUT_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# One corner and one set of constraints a session, as the sign-off times them. Wires are
+# estimated from the placement, or extracted once the stage is routed.
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
 # Propagated clocks once the stage has a tree.
 set ::clock_tree_built $::env(LAYOUT_CLOCK_TREE_BUILT)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
+
+# The extraction reaches the timer only through a SPEF. Timed straight after
+# extract_parasitics, every wire counts as zero (STA-9772), which halves the clock
+# arrivals and takes the SRAM clock lead with them.
 if { $::env(LAYOUT_ROUTED) } {
   extract_parasitics -ext_model_file $::env(LAYOUT_PLATFORM)/rcx_patterns.rules
+  write_spef $::env(LAYOUT_SPEF)
+  read_spef $::env(LAYOUT_SPEF)
 } else {
   estimate_parasitics -placement
 }
 
 # SUMMARY
-# Setup is worst at the slow corner, hold at the fast one; both are loaded.
 report_wns -max -digits 3
 report_worst_slack -max -digits 3
 report_tns -max -digits 2
@@ -31,7 +32,7 @@ if { $::clock_tree_built } {
 }
 
 # WORST PATHS BY GROUP
-report_checks -corner slow -path_delay max -group_path_count 3 -format end
-report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 3
-report_checks -corner fast -path_delay min -group_path_count 3 -format end
-report_checks -corner slow -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {fanout cap slew} -digits 3
