@@ -12,7 +12,6 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # LIBRARIES AND CORNERS
 export SRAM_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
@@ -84,3 +83,14 @@ export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+# Antennas are repaired after global routing and again after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL AND GDS
+# Fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The GDS is merged from the kit's own views. Their pins lie on the kit's pin datatype,
+# which its deck reads, so no copy to another datatype is made.
+export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds
