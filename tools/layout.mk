@@ -65,8 +65,25 @@ $(LAYOUT_DIR)/placed.def: floorplan
 cts: place
 	$(LAYOUT_FLOW) cts
 
+# Hold ECO on the routed, filled database: the extraction is written by a session of
+# its own, and the result replaces 5_route.odb, which the flow's finish stage reads.
+LAYOUT_ECO_HOLD_MARGIN ?= 0.05
+LAYOUT_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
+LAYOUT_ECO_ENV = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_SLOW_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_FAST_LIBS="$(LAYOUT_LIBS_fast)" \
+  LAYOUT_ODB=$(LAYOUT_RESULTS)/5_3_fillcell.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
+  LAYOUT_SPEF=$(LAYOUT_RESULTS)/5_3_fillcell.spef LAYOUT_ECO_HOLD_MARGIN=$(LAYOUT_ECO_HOLD_MARGIN) \
+  LAYOUT_ECO_ODB=$(LAYOUT_RESULTS)/5_4_eco.odb LAYOUT_ECO_DRC=$(LAYOUT_WORK)/reports/5_4_eco_drc.rpt \
+  FILL_CELLS="$(LAYOUT_FILL_CELLS)"
+
 route: cts
 	$(LAYOUT_FLOW) route
+	if [ $(LAYOUT_RESULTS)/5_3_fillcell.odb -nt $(LAYOUT_RESULTS)/5_4_eco.odb ]; then \
+	  mkdir -p $(LAYOUT_WORK)/reports && \
+	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_spef.tcl > $(LAYOUT_WORK)/5_4_eco_spef.log 2>&1 && \
+	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco_hold.tcl > $(LAYOUT_WORK)/5_4_eco.log 2>&1 && \
+	  cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/5_route.odb; \
+	fi
+	grep -E "^Hold ECO|^worst slack|Number of violations =" $(LAYOUT_WORK)/5_4_eco.log | tail -6
 
 gds: route
 	$(LAYOUT_FLOW) finish
