@@ -45,6 +45,11 @@ close $list_channel
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
+# The scan bypass of the reset synchronizer takes rst_n to every clear pin of the clk domain, and
+# the delay limit on rst_n then makes synthesis treat that reset as untimed. It keeps every enable
+# behind such a clear as a multiplexer and infers no gate there. test_mode is held at 0 in this
+# mode, so the clears come from the synchronizer, and the limit is lifted for synthesis only.
+unset_path_exceptions -from [get_ports rst_n]
 
 # CLOCK GATES
 set_clock_gating -cells sg13g2_slgcp_1
