@@ -18,12 +18,16 @@ estimate_parasitics -placement
 #  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
 #     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
 #     of a group would then load one gate with millimetres of wire);
-#  3. delay cells go in front of each pin whose lead is then above 1.1 ns.
+#  3. delay cells go in front of each pin whose lead is then above 1.0 ns.
 # Tree cells left without loads are removed.
 set block [ord::get_db_block]
 set early_min 0.8
 set early_max 1.1
 set early_aim 0.95
+# Extraction lengthens the registers' branches more than the SRAM's: after routing the
+# leads read 0.04 to 0.09 ns longer than on these estimated wires. Delay cells therefore
+# hold each lead to 1.0 ns here.
+set early_max_estimated 1.0
 
 proc clock_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -208,7 +212,7 @@ dict for {gate measured} $gates {
     # Step 3
     set delays 0
     set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
-    while { $lead > $early_max && $delays < 8 } {
+    while { $lead > $early_max_estimated && $delays < 8 } {
       insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $name/A_CLK] \
         -buffer_name ${wrapper}_clock_delay -net_name ${wrapper}_clock_delay
       estimate_parasitics -placement
