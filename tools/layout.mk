@@ -35,7 +35,8 @@ LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
   LAYOUT_PICTURE_RESOLUTION=3.5 \
   $(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
 
-.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean layout-congestion
+.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean layout-congestion \
+  layout-clock-tree layout-no-topmetal2
 
 # A new netlist restarts the flow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
@@ -65,9 +66,9 @@ $(LAYOUT_DIR)/placed.def: floorplan
 cts: place
 	$(LAYOUT_FLOW) cts
 
-# Hold ECO on the routed, filled database: the extraction is written by a session of
+# ECO on the routed, filled database (loads and hold): the extraction is written by a session of
 # its own, and the result replaces 5_route.odb, which the flow's finish stage reads.
-LAYOUT_ECO_HOLD_MARGIN ?= 0.05
+LAYOUT_ECO_HOLD_MARGIN ?= 0.08
 LAYOUT_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
 LAYOUT_ECO_ENV = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_SLOW_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_FAST_LIBS="$(LAYOUT_LIBS_fast)" \
   LAYOUT_ODB=$(LAYOUT_RESULTS)/5_3_fillcell.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
@@ -80,10 +81,10 @@ route: cts
 	if [ $(LAYOUT_RESULTS)/5_3_fillcell.odb -nt $(LAYOUT_RESULTS)/5_4_eco.odb ]; then \
 	  mkdir -p $(LAYOUT_WORK)/reports && \
 	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_spef.tcl > $(LAYOUT_WORK)/5_4_eco_spef.log 2>&1 && \
-	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco_hold.tcl > $(LAYOUT_WORK)/5_4_eco.log 2>&1 && \
+	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/route_eco.tcl > $(LAYOUT_WORK)/5_4_eco.log 2>&1 && \
 	  cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/5_route.odb; \
 	fi
-	grep -E "^Hold ECO|^worst slack|Number of violations =" $(LAYOUT_WORK)/5_4_eco.log | tail -6
+	grep -E "^Routed ECO|^worst slack|Number of violations =" $(LAYOUT_WORK)/5_4_eco.log | tail -6
 
 gds: route
 	$(LAYOUT_FLOW) finish
@@ -131,3 +132,24 @@ layout-congestion:
 	LAYOUT_CONGESTION=$(LAYOUT_WORK)/3_place_congestion.rpt \
 	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_congestion.tcl > $(LAYOUT_WORK)/3_place_congestion.log 2>&1
 	grep -A8 "^Layer *Resource" $(LAYOUT_WORK)/3_place_congestion.log
+
+# Clock tree of the final layout, each mode and corner in its own session, on the final
+# extraction. Every session runs; the target fails if one broke a limit.
+LAYOUT_SRAM_MASTER := $(shell sed -n "s/^export SRAM_MASTER = //p" flow/config.mk)
+layout-clock-tree:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_WORK)/6_final.spef LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_spef.tcl > $(LAYOUT_WORK)/6_final_spef.log 2>&1
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LAYOUT_LIBS_slow)"; else libs="$(LAYOUT_LIBS_fast)"; fi; \
+	  report=$(LAYOUT_WORK)/clock_tree_$${mode}_$${corner}.rpt; \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_WORK)/6_final.spef LAYOUT_LIBS="$$libs" \
+	  LAYOUT_SDC=constraints/lensel_ldp.$$mode.sdc LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner \
+	  LAYOUT_CLOCK_TABLE=$(LAYOUT_WORK)/clock_tree_$${mode}_$${corner}.tsv SRAM_MASTER=$(LAYOUT_SRAM_MASTER) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_clock_tree.tcl > $$report 2>&1 || failed=1; \
+	  grep -E "^(Insertion|Skew|Clock|SRAM clock)|Error" $$report || failed=1; \
+	done; done; exit $$failed
+
+# The GDS leaves TopMetal2 to the chip.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+layout-no-topmetal2:
+	$(LAYOUT_PYTHON) scripts/check_no_topmetal2.py $(LAYOUT_WORK)/final.gds
