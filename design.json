@@ -59,7 +59,15 @@
       "tb/ldp_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_vectors.stim",
+      "tests/cases/model_vectors_8.steps",
+      "tests/cases/model_vectors_8.expect",
+      "tests/cases/model_vectors_28.steps",
+      "tests/cases/model_vectors_28.expect",
+      "tests/cases/model_vectors_30.steps",
+      "tests/cases/model_vectors_30.expect"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -73,7 +81,8 @@
       "+test=bus_reset",
       "+test=both_resets",
       "+test=clear_during_pass",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=model_vectors"
     ]
   },
   "spec": "doc/specification.rst",
