@@ -39,3 +39,9 @@ output_ns = [0.0, 3.6]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# full-load activity: six blocks of 200 kHz lines after configuration
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
