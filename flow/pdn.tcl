@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # via stacks to TopMetal1 in the gap rows (PDN-0179), so Metal5 carries straps only over
 # the SRAMs. The rows in the gaps between SRAM columns reach the grid only through a
 # TopMetal1 pair above them, so the TopMetal1 pitch divides the distance between the
-# two gaps, and one pair is centred on each.
+# two gaps, and one pair is centred on each. The rails carry the rows' current to the
+# nearest pair: at the kit's pitch of 75.6 um their drop rose to 11.7 mV halfway between
+# two pairs in the flux unit's rows, so the pairs stand at about half that pitch.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,7 +35,7 @@ foreach west [lrange $columns 1 end] previous [lrange $columns 0 end-1] {
 set gap_distance [expr {[lindex $gap_centres 1] - [lindex $gap_centres 0]}]
 set strap_width 4.0
 set strap_spacing 4.0
-set strap_pitch [expr {round(100 * $gap_distance / round($gap_distance / 75.6)) / 100.0}]
+set strap_pitch [expr {round(100 * $gap_distance / round($gap_distance / 37.8)) / 100.0}]
 set pair_start [expr {[lindex $gap_centres 0] - [$core xMin] / double($dbu) - $strap_width - $strap_spacing / 2}]
 set strap_offset [expr {round(100 * fmod($pair_start, $strap_pitch)) / 100.0}]
 puts [format "Grid: TopMetal1 pairs every %.3f um from %.3f um, gaps centred at %s um" \
