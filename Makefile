@@ -22,7 +22,7 @@ model-test:
 
 # SIGN-OFF, AS RUN ON EVERY LANDING
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
