@@ -108,7 +108,9 @@ dict for {wrapper group} $groups {
 # The link's launch registers (S1) and arrive registers (S2) of the first slots go beside
 # the west gap of the middle band, the others beside the east gap, which also carries the
 # two fields of u_acc6's update slices from the east of S1. So the gaps share the crossing.
-# Each region is a band along the middle band's halo.
+# Each region is a band just beyond the capture bands along the middle band's halo. The
+# placer gives a row site to one region only, so a link region that overlapped a capture
+# band left its registers and their buffers outside it (67 cells in route-9).
 set link_reach [expr {round($::env(LINK_REACH_UM) * $dbu)}]
 set link_depth [expr {round($::env(LINK_DEPTH_UM) * $dbu)}]
 set middle_low [expr {[[[dict get $srams u_hist0] getBBox] yMin] - $halo}]
@@ -116,8 +118,8 @@ set middle_high [expr {[[[dict get $srams u_acc0] getBBox] yMax] + $halo}]
 set link_groups {}
 foreach {gap west east} {0 u_hist0 u_hist1 1 u_hist1 u_hist2} {
   set centre [expr {([[[dict get $srams $west] getBBox] xMax] + [[[dict get $srams $east] getBBox] xMin]) / 2}]
-  foreach {end y0 y1} [list launch [expr {$middle_low - $link_depth}] $middle_low \
-                            arrive $middle_high [expr {$middle_high + $link_depth}]] {
+  foreach {end y0 y1} [list launch [expr {$middle_low - $band - $link_depth}] [expr {$middle_low - $band}] \
+                            arrive [expr {$middle_high + $band}] [expr {$middle_high + $band + $link_depth}]] {
     set region [odb::dbRegion_create $block link_${end}_$gap]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {$centre - $link_reach}] $y0 [expr {$centre + $link_reach}] $y1
