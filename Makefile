@@ -1,4 +1,4 @@
-# Lensel-LDP build. `make` rebuilds the placed design from committed files.
+# Lensel-LDP build. `make` rebuilds every result, from the netlist to the GDS, from committed files.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -14,7 +14,7 @@ include $(wildcard tools/*.mk)
 
 .PHONY: all test model-test signoff-ci early floorplan-check signoff clean
 
-all: place
+all: gds
 
 # MODEL
 model-test:
@@ -30,9 +30,15 @@ early: $(BUILD)/flow/placed.def
 floorplan-check: $(BUILD)/flow/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/placed.def --config flow/config.mk
 
-# FULL SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+# FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
+# Each own check runs even when an earlier one fails, and make still fails at the end.
+OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
+	status=$$?; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 test: model-test signoff-ci
 
