@@ -12,9 +12,10 @@ and status sit behind a 32-bit AHB-Lite slave.
 The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
 111 MHz (9.009 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
 It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and about
-90,000 standard cells. L is the package constant ``ldp_pkg::N_LAGS``, 28 as
-planned and legal from 8 to 30. Throughput does not depend on it, and nothing
-in the design or its tests may assume 28.
+63,500 standard cells. L is the package constant ``ldp_pkg::N_LAGS``, 30 in
+this design and legal from 8 to 30 (see Size and lag count). Throughput does
+not depend on it, and nothing in the design or its tests assumes a particular
+value.
 
 What is seen at the ports and registers, with every ordering rule, is given in
 *Lensel-LDP interface*. The Python reference model in ``model/`` defines every
@@ -234,7 +235,9 @@ e5     write issue                                   7 / 0 of the next slot
 
 A row takes five cycles from read issue to write issue and a pixel six (phase
 2 to phase 0 of the next slot), which meets the required bound of six. The
-bound fixes the update at two arithmetic stages. The fields of both rows of a
+bound fixes the update at two arithmetic stages. An assertion in
+``ldp_core_pipe`` checks it on every accumulator write outside the clear sweep,
+in every simulation of the RTL. The fields of both rows of a
 pixel reach the flux unit as one bundle (``upd_valid`` once a pixel, fields
 stable for eight cycles).
 
@@ -362,13 +365,22 @@ is abandoned. The core completes it or ignores it according to whether its
 synchronizer saw the request, and never samples a changing value. The core
 keeps running with its configuration.
 
+The synchronizer that shows the core's reset state to the bus side restarts
+with ``hresetn``, so for two ``hclk`` cycles after the release the bus side
+does not know that state. ID and IRQ_ENABLE are served at once. A STATUS or
+core register access waits (HREADYOUT low) until the state is known, one or two
+cycles, and then proceeds as usual. A core register access therefore gets no
+ERROR in those cycles. It waits instead, and gets ERROR afterwards only if the
+core is in reset.
+
 Both resets
 -----------
 
 Everything takes its reset value. The bus side leaves reset first and sees the
 core in reset until the release of ``core_rst_n`` has crossed, so core
 registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 90 ns)
-after both pins release.
+after both pins release. An access in the cycle after the bus side first sees
+the core out of reset waits one cycle more and then uses the handshake.
 
 Minimum reset length
 --------------------
@@ -392,18 +404,26 @@ The bus side's synchronizer has two flops, and the level can arrive up to one
 ``hclk`` period before the first of them samples it, hence three cycles.
 ``core_rst_n`` releases on the second ``clk`` edge after ``rst_n``, at the
 earliest one ``clk`` period (9 ns) after the pin, so ``rst_n`` must be held for
-at least 80 - 9 = 71 ns. We round up to four ``hclk`` cycles, 80 ns. That also makes
-CORE_RESET certain, since the bus-side synchronizer needs a low level of at
-least two ``hclk`` cycles to capture it. As a second guard, the core takes a
-request only after it has seen ``bus_req`` low since its own reset, so a
-request left from before the reset is never performed.
+at least 80 - 9 = 71 ns. We round up to four ``hclk`` cycles, 80 ns. ``core_rst_n``
+is then low across four ``hclk`` edges, and the bus side sees the core in reset
+for at least two cycles. One cycle is enough to set CORE_RESET, end a pending
+access and drop ``bus_req``. As a second guard, the core takes a request only
+after it has seen ``bus_req`` low since its own reset, so a request left from
+before the reset is never performed. Its request synchronizer resets to 1 and
+needs three ``clk`` edges (27 ns) to show ``bus_req`` low, while the bus side
+counts the core as up only after two cycles of seeing it so, and raises
+``bus_req`` no earlier than 60 ns after ``core_rst_n`` releases.
 
-For ``hresetn`` the request falls at once. The core takes it within three
-``clk`` edges (27 ns) or not at all, and it must see the request fall and drop
-``core_ack`` (one more edge) before the bus side starts a new request, so about
-36 ns are needed. The holding registers stay still over that time because the
-bus side raises no request during its reset. We use the same 80 ns for both
-pins.
+For ``hresetn`` the request falls at once, and the bus side's acknowledge
+synchronizer is held at 0 during the reset. The acknowledge must therefore be
+low before ``hresetn`` releases, or a stale acknowledge would be taken for a
+new one. The core lowers ``core_ack`` at most five ``clk`` edges after the
+request falls (45 ns: two synchronizer stages, the capture and serve cycles of
+a request that it had just seen, and the acknowledge falling), and the crossing
+adds at most 9 ns, about 54 ns in all, inside the 80 ns. The core takes a
+request within three ``clk`` edges (27 ns) or not at all, and the holding
+registers stay still for longer, because the bus side raises no request during
+its reset and the two cycles after it. We use the same 80 ns for both pins.
 
 Clocking
 ========
@@ -417,17 +437,37 @@ clock         mode func    mode shift                    uncertainty setup / hol
 
 The two clocks are asynchronous. Mode ``shift`` holds ``scan_en`` and
 ``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
-sink within 3.0 ns at the slow corner (1.08 V, 125 C).
+sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
+``cts-10`` (third netlist) the insertion delay was 0.65 to 2.41 ns.
 
 Clock gates
 -----------
 
-Idle power needs gating close to the root. One ``ldp_clock_gate``
-(sg13g2_slgcp_1) sits near the root for each group that a pass starts and
-stops: window and lanes, update, flux, buffer fill, and the SRAM clocks of the
-buffer, history and accumulator groups. Synthesis infers enable gates below
-them. At least 90% of flops must sit behind a gate. Every gate opens on
-``scan_en``.
+Idle power needs gating close to the root. The RTL places seven
+``ldp_clock_gate`` instances (sg13g2_slgcp_1) near the root, one for each group
+that a pass starts and stops: window and lanes, update, flux, buffer fill, and
+the SRAM clocks of the buffer, history and accumulator groups. Synthesis infers
+1,373 more gates from register enables, each driving 3 to 6 flops. 1,034 of
+them sit below the root gates and the rest on the free-running clocks. In all,
+11,032 of the 11,199 flops (98.5%) sit behind a gate, against the 90% required
+(run record *Clock gating share*). The 167 flops left on the free clocks are
+the synchronizers, the result FIFO's TLAST bits, FRAME_COUNT, DROP_COUNT and a
+few single-bit flags and states.
+
+Synthesis infers a gate only where it can time the register's clear. The
+constraints bound every path from ``rst_n`` by a delay limit, which made the
+core reset count as untimed, so the synthesis script lifts those exceptions
+for its own run. ``test_mode`` is 0 in the functional mode, where the clears
+come from the reset synchronizer. The constraints and the sign-off's timing
+are unchanged.
+
+Every gate opens on ``scan_en``. Synthesis ties the test enable of the gates
+that it infers to 0, and a script after synthesis moves it to ``scan_en``, as
+the RTL's own gates have it.
+
+The layout runs recorded so far (run record *Third netlist through placement,
+tree and routing* and its successors) carry the netlist from before gate
+inference, with 24 gates and 83.1% of the flops gated.
 
 Early SRAM clock branch
 -----------------------
@@ -438,8 +478,35 @@ A_DIN and A_BM and 0.85 to 1.0 ns on A_ADDR at the slow corner (0.41 ns at the
 fast one), and OCV on two branches that split at the root takes about 0.2 ns of
 any offset. With an offset of 0.4 ns about 1,000 SRAM inputs would need a
 delay cell. The early branch also gives the SRAM read path about 1 ns, while
-SRAM input setup keeps more than 5 ns. The offset is measured in the clock tree
-report and must stay in the range at both corners.
+SRAM input setup keeps more than 5 ns.
+
+The lead is built in three steps.
+
+- Before the tree, the flow's constraints give every SRAM clock pin a latency
+  of -0.95 ns. Repair at placement then neither pads the SRAM inputs for hold
+  nor rebuilds the read paths, and the tree builder builds that latency into
+  the tree.
+- After the tree, a hook (``flow/cts_post.tcl``) measures each SRAM's lead over
+  the registers that feed and capture it. A lead short of 0.8 ns moves the
+  group's gate, then the SRAM pin, up its branch of the tree, never onto the
+  gate's output. A lead over 1.0 ns gets a delay cell (sg13g2_buf_2) in front
+  of the pin. The bound is 1.0 ns rather than 1.1 ns on these estimated wires,
+  because extraction lengthens the registers' branches more than the SRAM's
+  (0.04 to 0.09 ns).
+- On the final layout the clock tree report (``flow/report_clock_tree.tcl``,
+  ``make layout-clock-tree``) measures every lead on extracted wires and fails
+  where one lies outside 0.8 to 1.1 ns at the slow corner.
+
+=========================================  ==============================  ================
+run                                        wires                           SRAM clock leads
+=========================================  ==============================  ================
+``cts-10``, third netlist, after the tree  estimated from the placement    0.933 to 0.992 ns
+``route-7``, before the delay cells        extracted                       up to 1.122 ns
+``route-8``, delay cells at four SRAMs     extracted                       0.911 to 1.023 ns
+=========================================  ==============================  ================
+
+The figures are from the run records *Third netlist through placement, tree
+and routing* and *Hold at the SRAM inputs after routing*.
 
 Timing budgets
 ==============
@@ -471,6 +538,29 @@ expected clock slew and load. Anything deeper than about 25 gate levels gets a
 register, and every signal that crosses the die (the link, the update bundle,
 both streams) is registered at the module output.
 
+Size and lag count
+==================
+
+The plan sized the block at about 90,000 standard cells with N_LAGS = 28. We
+synthesized the full RTL for ten values from 8 to 30 (run record *Synthesis
+trials for N_LAGS*). At 28 lags the netlist had 74,480 cells, and each lag adds
+about 1,200 logic cells near the top of the range, so even 30 lags gave only
+77,088. Reaching 90,000 would take about 44 lags, outside the legal range, and
+no logic is added to reach a size. N_LAGS is therefore 30, the legal value
+nearest the planned size.
+
+Clock gate inference later took out the enable multiplexers of about 7,900
+register bits (run record *Clock gating share*). At N_LAGS = 30 synthesis now
+gives 63,546 cells, 11,199 flops and 1,380 clock gates, with 1.11 mm2 of cell
+area before scan, the clock tree and repair. The block is therefore about 30%
+below the planned size, and the outline follows its own cell area (see
+Outline).
+
+The widths are derived for the largest N_LAGS (32 fields a pixel cover 30
+lags), so no value in the legal range changes the SRAM layout or the schedule.
+The testbench takes N_LAGS from the package, and the model vectors exist for
+8, 28 and 30 lags.
+
 Floorplan
 =========
 
@@ -496,9 +586,9 @@ R1       u_buf0, u_buf1, u_acc6       MX           pins up to S1, south edge, te
   which share a field, face each other across S2, as do the other neighbours.
 - Halos are 15 um on every side of every SRAM and count as not free. R2 and R3
   stand 30 um apart with no pins between them.
-- The outer SRAMs of each row sit flush with the west and east core edges. At a
-  core width of 2.60 mm the two gaps of a row are (2600 - 3 x 784.48) / 2 =
-  123 um between macros, 93 um between halos.
+- The outer SRAMs of each row sit flush with the west and east core edges, and
+  the two gaps of a row are 60 um between macros (30 um between halos). The
+  core width follows from them (see Outline).
 - The middle band (R2 and R3) is crossed only through the gaps, so everything
   between S1 and S2 is registered on both sides. The lane sums cross as a link
   of about 120 wires, eight cycles a pixel, with u_acc6's two fields and the
@@ -511,42 +601,92 @@ Pins
 The sample stream, ``clk`` and ``rst_n`` are on the west edge in the span of
 S1. The result stream is on the east edge in the span of S2. The AHB-Lite
 signals, ``hclk``, ``hresetn`` and ``irq`` are on the north edge, and the test
-ports on the south edge. Signals use Metal1 to Metal5, the grid uses Metal5
-and TopMetal1, and TopMetal2 belongs to the chip.
+ports on the south edge. Pins on the west and east edges are on Metal3, those
+on the north and south edges on Metal2 and Metal4. Signals use Metal2 to Metal5
+for routing, the grid uses Metal1, Metal5 and TopMetal1, and TopMetal2 belongs
+to the chip.
 
 Outline
 -------
 
-The outline is a rectangle fixed at RTL freeze so that placed standard-cell
-area is 63% of the core less the macros and halos. It must stay within 7 mm2
-and an aspect ratio of 1.25.
+The outline is a rectangle that places the standard cells at 63% of the core
+less the SRAMs and their halos. Until RTL freeze it follows the netlist's cell
+area, and ``flow/outline.tcl`` draws it from the netlist at every floorplan.
+At RTL freeze the core height is written into the flow's configuration
+(``CORE_HEIGHT_UM``), which fixes the outline. That has not been done yet. It
+must stay within 7 mm2 and an aspect ratio of 1.25.
 
-- The SRAMs with halos take 12 x 814.48 x 366.46 um = 3.58 mm2.
-- The first estimate of 81,000 cells and 11,200 flops, at about 19 um2 a cell
-  after placement, is 1.7 mm2. At 63% that needs 2.70 mm2 free.
-- The core is therefore about 2.60 x 2.42 mm (6.29 mm2), aspect 1.07, and the
-  die about 2.64 x 2.46 mm (6.5 mm2) with a 20 um margin.
-- Between macro edges, the strips and the 30 um between R2 and R3 share
-  2420 - 4 x 336.46 = 1074 um of height. Each strip's height follows from the
-  area of its own units. About 0.2 mm2 of the free area lies in the gaps
-  (capture registers, hold buffers, the link), so the strips run at about 65
-  to 70%.
-- Within 7 mm2 and the aspect limit, the outline allows up to about 2.0 mm2 of
-  cells.
+- The core width is that of a row of three SRAMs and two 60 um gaps,
+  3 x 784.48 + 2 x 60 = 2473.44 um, a whole number of 0.48 um sites.
+- The cell area counts every flop at the scan flop's size. The flow's first
+  sizing grows the cells, so the outline is drawn a second time after the scan
+  swap and that sizing.
+- The SRAMs take 12 x 784.48 x 336.46 um = 3.167 mm2. Their 15 um halos add
+  0.298 mm2 inside the core. The halos of R1 and R4 and of the outer SRAMs lie
+  partly outside the core, and those of R2 and R3 meet.
+- The core height is (cell area / 0.63 + SRAMs + halos) / core width, rounded to
+  the row height of 3.78 um.
+- The strips share the core height less the four rows, their inner halos and
+  the 30 um between R2 and R3, in proportion to the area of the units that each
+  strip holds. A unit's area includes the logic that feeds its registers.
+- The die adds a margin of 30.24 um on every side, a multiple of the row height
+  and of both track pitches.
 
-The 2.60 x 2.42 mm figure is an estimate from the plan's cell count. The
-outline is recomputed from the synthesized area by the same rule and fixed at
-RTL freeze.
+The third netlist (77,100 instances, 11,199 flops) gave these figures (run
+record *Third netlist through placement, tree and routing*):
+
+=====================================  ==========================================
+item                                   value
+=====================================  ==========================================
+core                                   2473.44 x 2298.24 um
+die                                    2533.92 x 2358.72 um, 5.977 mm2, aspect 1.074
+free area (core less SRAMs and halos)  2.219 mm2
+utilization by the rule                62.91% at the floorplan
+strip S1                               362.88 um high
+strip S2                               499.52 um high
+=====================================  ==========================================
+
+This replaces the plan's estimate of a 2.60 x 2.42 mm core, which rested on
+1.7 mm2 of cells. The netlist with inferred clock gates is smaller (see Size
+and lag count), so the same rule gives it a lower core. At a core width
+of 2473.44 um the 7 mm2 limit allows a core height of about 2700 um (aspect
+1.09), which holds about 2.0 mm2 of cells.
 
 Power
 =====
 
-The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps, which are also the block's supply pins. Each SRAM gets Metal5 straps
-across its Metal4 supply stripes, with VDD inside the 38.8 um periphery band
-along the pin edge. Static IR drop must stay within 3% (36 mV) on VDD and on
-VSS. This is the block's share, and the chip's drop to the TopMetal1 pins comes
-on top.
+The grid is built by ``flow/pdn.tcl`` from the placed SRAMs.
+
+- Metal1 rails (0.44 um) run along every standard-cell row.
+- Vertical TopMetal1 straps, 4 um wide, stand in VDD/VSS pairs 4 um apart over
+  the whole core. They are also the block's supply pins. The rails connect to
+  them directly through via stacks.
+- The rows in the gaps between SRAM columns reach the grid only through a
+  TopMetal1 pair above them. The pair pitch therefore divides the 844.48 um
+  between the centres of the two gaps of a row, and one pair is centred on each
+  gap. The rails carry each row's current to the nearest pair, so the pitch is
+  about half the kit's 75.6 um: 844.48 / 22 = 38.39 um, which gives 65 pairs
+  across the core.
+- Over each SRAM, horizontal Metal5 straps (2 um, in pairs every 40 um, VDD
+  first at 10 um) cross the SRAM's upright Metal4 supply stripes and connect to
+  TopMetal1. VDD! reaches only 38.8 um into the SRAM from its pin edge, and
+  this pattern puts a VDD strap inside that band in R0 (at 10 um) and in MX
+  (at 330 um) alike.
+- No Metal5 straps run over the standard-cell strips. The first grid had them,
+  and they cut the rails' via stacks to TopMetal1 in the gap rows, where the
+  grid generator then left channels it could not repair (run record *Power
+  grid channels and the scratch floorplan*).
+- TopMetal2 is not used.
+
+Static IR drop must stay within 3% (36 mV at 1.2 V) on each rail, from the
+chip's supply to any cell. The chip's drop down to the TopMetal1 pins and the
+block's drop below them add, so we take half, 1.5% (18 mV) per rail, as the
+block's own share, and leave the other half to the chip. The block's sign-off
+judges its own drop, fed at the TopMetal1 pins, against the full 3%, so the
+share is met when that figure reads 1.5% or less. The first analysis (``route-2``, pairs
+at 76.77 um, a default activity of 0.1, fed over every strap) found 7.0 mV on
+VDD and 7.1 mV on VSS. The drop at the present pitch with the workload's
+activity is not in a run record yet.
 
 ===========================================  ===================================
 target                                       limit
@@ -555,7 +695,8 @@ idle, clocks running, no lines               at most 15% of full load
 half line rate (100 kHz)                     at most 65% of full load
 full load                                    200 kHz lines, several frames
 flops behind a clock gate                    at least 90%
-static IR drop                               at most 3% per rail
+static IR drop                               at most 3% per rail in all, 1.5% the
+                                             block's own share
 ===========================================  ===================================
 
 The three power figures are standard-cell power from the testbench's workload,
@@ -568,8 +709,10 @@ Test and scan
 =============
 
 Every flop is a scan flop (sg13g2_sdfrbp_1), swapped in by the layout. There
-are 16 chains: 0 to 14 in the ``clk`` domain, balanced in length, and 15 in the
-``hclk`` domain, so no chain crosses a domain and none needs a lockup latch.
+are 16 chains: 0 to 14 in the ``clk`` domain, balanced in length (739 or 740
+flops in the third netlist's run), and 15 in the ``hclk`` domain (101 flops),
+so no chain crosses a domain and none needs a lockup latch. The ``clk`` flops
+are chained by location, S1 before S2, in columns from west to east.
 ``scan_in[i]`` and ``scan_out[i]`` are chain i. ``scan_out`` is tied low in the
 RTL and the chains are stitched in the layout.
 
@@ -580,8 +723,8 @@ In ``test_mode``:
 - every SRAM's A_MEN is held low, so shifting cannot disturb the memories;
 - the clock gates open on ``scan_en``.
 
-A scan shift simulation pushes a pattern through every chain in mode
-``shift``.
+A scan shift simulation is to push a pattern through every chain of the
+final netlist in mode ``shift``. It is not in the repository yet.
 
 Verification
 ============
@@ -590,7 +733,9 @@ The testbench is self-checking and written from this specification and
 *Lensel-LDP interface*. It checks every result beat, STATUS, the counters and
 ``irq`` against the reference model. Its runs are named by ``+test=NAME``:
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
-bus_reset, both_resets, clear_during_pass and random. The back_to_back run
+bus_reset, both_resets, clear_during_pass, random and model_vectors. The
+model_vectors run replays stimulus and expected beats that the reference model
+wrote for the package's N_LAGS (``tests/cases``). The back_to_back run
 prints ``FIGURE samples_per_kcycle N``, 1000 times the samples taken over the
 cycles from its first to its last sample, rounded down, which must be at least
 1000. The faults found in the review of this design and the runs that cover
