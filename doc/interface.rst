@@ -5,8 +5,8 @@ Lensel-LDP interface
 This document gives everything that is seen at the ports and registers of
 ``lensel_ldp``, in enough detail to verify the block from outside. The
 arithmetic and the internal schedule are in *Lensel-LDP specification*, and the
-Python reference model computes every expected value. L is N_LAGS (28 as
-planned, 8 to 30 legal), which software reads from ID.
+Python reference model computes every expected value. L is N_LAGS, 30 in this
+design and legal from 8 to 30, which software reads from ID.
 
 Ports
 =====
@@ -49,9 +49,11 @@ scan_out           out   16              scan chain outputs
 Sample stream
 =============
 
-``s_axis_tready`` comes from a register that is 0 in core reset and 1 from the
-first ``clk`` edge after ``core_rst_n`` releases, so a beat is accepted at
-every ``clk`` edge with ``s_axis_tvalid`` high. The block never stalls the
+``s_axis_tready`` is the core reset itself, taken from the last flop of the
+reset synchronizer. It falls with ``rst_n`` and rises on the second ``clk``
+edge after ``rst_n`` rises, as the core leaves reset (with ``test_mode`` at 1 it
+follows ``rst_n``). Out of reset a beat is accepted at every ``clk`` edge with
+``s_axis_tvalid`` high. The block never stalls the
 sensor. It takes one sample every cycle for as long as lines arrive, back to
 back or with gaps of any length anywhere.
 
@@ -104,7 +106,9 @@ the FIFO covers a stall of about 31 x 8 = 248 cycles.
 - FRAME_DONE is set and FRAME_COUNT increments when a beat with TLAST is
   transferred.
 - In core reset the FIFO is emptied and ``m_axis_tvalid`` is 0, even if a beat
-  was waiting.
+  was waiting. ``m_axis_tdata`` and ``m_axis_tlast`` are 0 after a core reset.
+- While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast`` hold the
+  last beat sent (0 if none was sent since the core reset).
 
 Registers
 =========
@@ -116,7 +120,7 @@ side column says where the register lives, which decides its reset and wait.
 offset   register, bits    access  reset         side         contents
 =======  ================  ======  ============  ===========  ======================================
 0x000    ID                RO      0x1D5001xx    bus          {16'h1D50, 8'h01, N_LAGS[7:0]},
-                                                              0x1D50011C for 28
+                                                              0x1D50011E for 30
 0x004    CTRL[0]           RW      0             core         ENABLE
 0x004    CTRL[1]           W1      0             core         CLEAR, reads 0
 0x008    STATUS[0]         RO      see below     core         CLEAR_BUSY, level
@@ -159,6 +163,14 @@ get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
   handshake with the core, with ``hreadyout`` low. The wait is about 6 ``hclk``
   cycles and never more than 16. The core has performed a write by the time
   its data phase ends.
+- The bus side learns the core's reset state through a synchronizer, which
+  restarts with ``hresetn``. For the first two cycles after ``hresetn``
+  releases, and in the cycle after the bus side first sees the core out of
+  reset, that state is not settled. A STATUS or core register access then
+  waits one or two cycles more, with ``hreadyout`` low, and is served as the
+  state turns out: STATUS on the bus side or through the handshake, a core
+  register through the handshake or with ERROR. ID and IRQ_ENABLE are still
+  served with no wait.
 - An ERROR response takes two cycles as AHB defines it (``hresp`` 1 with
   ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` carries no data
   with it, and a write that gets ERROR leaves no effect.
@@ -169,8 +181,13 @@ An access gets ERROR when:
 - ``haddr[1:0]`` is not 0;
 - the address is not in the map, WEIGHT[k] with k > L included;
 - it is for a core register (not ID, IRQ_ENABLE or STATUS) while the bus side
-  sees the core in reset;
-- it is waiting for the core when the core enters reset.
+  sees the core in reset (in the first two cycles after ``hresetn`` releases it
+  waits instead, see above);
+- it is waiting for the core when the core enters reset, including the case
+  where the acknowledge and the entry into reset are seen in the same cycle.
+
+A STATUS write that ends with ERROR has no effect, so it does not clear
+CORE_RESET.
 
 Ordering rules
 ==============
@@ -234,8 +251,11 @@ between, the order is free and a testbench must accept either outcome.
    * - counter increment and a read in one cycle
      - The read returns the value before the increment.
    * - core reset against a pending access
-     - ERROR, or OKAY if the acknowledge crossed first. Either way the core
-       registers end at their reset values.
+     - ERROR, or OKAY if the bus side saw the acknowledge in an earlier cycle
+       than the entry into reset. Seen in the same cycle, the access gets
+       ERROR. Either way the core registers end at their reset values.
+   * - CORE_RESET cleared in the cycle of entry into core reset
+     - CORE_RESET stays 1.
    * - bus reset against a pending access
      - The access is abandoned. A write is performed in the core or not,
        according to whether its request had crossed. The core never takes a
@@ -243,18 +263,25 @@ between, the order is free and a testbench must accept either outcome.
    * - both resets together
      - Every register takes its reset value, CORE_RESET reads 1.
    * - access in the first cycle after ``hresetn`` releases
-     - Served normally. A core access that follows a bus reset during a
-       handshake may wait longer while the old handshake returns to idle.
+     - ID and IRQ_ENABLE are served with no wait. STATUS and core registers
+       wait one or two cycles while the bus side learns the core's state, then
+       are served as usual (a core register gets ERROR if the core is in
+       reset). A core access that follows a bus reset during a handshake may
+       wait longer while the old handshake returns to idle.
    * - access in the first cycle after ``rst_n`` releases
      - The bus side sees the core in reset for up to 3 ``clk`` plus 3 ``hclk``
        cycles after the release, so a core register gets ERROR in that time.
-       ID, IRQ_ENABLE and STATUS are served.
+       ID, IRQ_ENABLE and STATUS are served. An access in the cycle after the
+       bus side first sees the core out of reset waits one cycle more, then
+       uses the handshake.
 
 Resets
 ======
 
 Each reset must be held low for at least 80 ns. The derivation is in
-*Lensel-LDP specification*, section Resets.
+*Lensel-LDP specification*, section Resets. After ``hresetn`` alone the core's
+acknowledge falls within five ``clk`` edges plus the crossing (about 54 ns), so
+an 80 ns bus reset never leaves a stale acknowledge behind.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +291,12 @@ Each reset must be held low for at least 80 ns. The derivation is in
      - ``rst_n`` alone
      - ``hresetn`` alone
    * - ``s_axis_tready``
-     - 0 in reset, 1 from the first ``clk`` edge after the core's release
+     - 0 from ``rst_n`` falling, 1 from the second ``clk`` edge after ``rst_n``
+       rises
      - unchanged
    * - ``m_axis``
-     - ``m_axis_tvalid`` 0, FIFO emptied, frame under way lost
+     - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` 0, FIFO
+       emptied, frame under way lost
      - unchanged, results keep flowing
    * - stream state
      - ENABLE 0, lines and blocks dropped, the sweep zeroes averages and history
@@ -285,7 +314,8 @@ Each reset must be held low for at least 80 ns. The derivation is in
    * - bus
      - ID, IRQ_ENABLE, STATUS served, other addresses ERROR, pending access
        ERROR unless already acknowledged
-     - ``hreadyout`` 1, ``hresp`` OKAY, pending access abandoned
+     - ``hreadyout`` 1, ``hresp`` OKAY, pending access abandoned, STATUS and
+       core accesses in the first two cycles after the release wait
    * - ``irq``
      - rises if IRQ_ENABLE[4] is 1
      - 0 until software enables interrupts
