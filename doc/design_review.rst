@@ -5,10 +5,10 @@ Lensel-LDP design review
 The design was reviewed twice before any RTL. The first review (R1 to R11)
 was made by readers who had only the statement of work and the design, and the
 second (S1 to S4) went over the fixed design again. Both worked concrete cases
-through it and reported only faults that they could show. Each entry gives the failing case, its
-severity, the fix now in *Lensel-LDP specification* and *Lensel-LDP
-interface*, and the test or run that covers it. Testbench runs are named by
-their ``+test=`` argument.
+through it and reported only faults that they could show. Each entry gives the
+failing case, its severity, the fix now in *Lensel-LDP specification* and
+*Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
+named by their ``+test=`` argument.
 
 Findings
 ========
@@ -30,8 +30,10 @@ Findings
      - blocks a requirement
      - Every pass runs on its own slot grid, started d cycles after its
        buffer filled, with d from 1 to 6.
-     - back_to_back (with one idle cycle inside a block, results checked);
-       assertion in the SRAM wrapper against a read and a write in one cycle
+     - back_to_back (four blocks back to back, one idle cycle inside the
+       second, every result checked, FIGURE samples_per_kcycle); the SRAM
+       wrapper's assertion against a read and a write in one cycle, active in
+       every run
    * - R2
      - An early TLAST, or TLAST stuck high, completes a block in fewer than
        4096 cycles and overwrites the buffer under read. Padding the line with
@@ -39,7 +41,8 @@ Findings
      - blocks a requirement
      - A short line is dropped whole and not counted. Beat 511 without TLAST
        ends the line, and the beats up to the next TLAST are dropped.
-     - line_errors (early, missing and stuck TLAST at the full rate);
+     - line_errors (early, missing and stuck TLAST back to back, and with
+       result back-pressure); random (short and long lines among the blocks);
        model tests of the stream front end
    * - R3
      - With 17 fields a row, lag 13 spans u_acc5 (strip S2) and u_acc6 (strip
@@ -48,9 +51,11 @@ Findings
      - blocks a requirement
      - 16 fields a row, 14 in u_acc0 to u_acc5 and 2 whole in u_acc6. 32
        fields cover N_LAGS up to 30.
-     - assertion in the scheduler that a pixel's first accumulator read and
-       last write lie at most 6 cycles apart; placed timing of the update
-       stages
+     - the assertion in ``ldp_core_pipe`` that a pixel's accumulator writes
+       come at most 6 cycles after its first read, active in every run;
+       routed timing with the update stages met (run records *Third netlist
+       through placement, tree and routing* and *Hold at the SRAM inputs
+       after routing*)
    * - R4
      - SHIFT written during a pass at the full rate. Pixels 509 to 511 of the
        old pass are updated after the next pass started, so one input gives
@@ -59,15 +64,20 @@ Findings
      - minor
      - SHIFT is held from a pass's first accumulator read to its last write.
        WEIGHT and FRAME_BLOCKS are held over a frame (see S2 and S4).
-     - random (register writes during passes at the full rate); model tests
-       of the frame rules
+     - random (SHIFT, WEIGHT and FRAME_BLOCKS written during passes, some
+       blocks back to back); clear_during_pass (the same three written in the
+       middle of passes and frames); model tests of the frame rules. The bench
+       writes at points where no block completes nearby, so the windows in
+       which the order is free are not exercised.
    * - R5
      - ``hresetn`` releases and a NONSEQ write follows in the next cycle. A
        bus side still held by a reset synchronizer drops it with OKAY.
      - blocks a requirement
      - ``hresetn`` is used as AHB defines it, its release timed by recovery
        and removal. HREADYOUT is high in reset.
-     - bus_reset and both_resets (access in the first cycle after release)
+     - bus_reset (ID or FRAME_COUNT read in the first cycle after the
+       release, and a bus reset of 80 ns started in each cycle of a core
+       transfer); both_resets (ID or STATUS read as ``hresetn`` releases)
    * - R6
      - Core reset alone cleared the interrupt enables, which lived in the
        core, so CORE_RESET raised no ``irq`` and the block stayed off
@@ -75,14 +85,16 @@ Findings
      - serious
      - Interrupt enables and CORE_RESET live on the bus side, and CORE_RESET
        resets to 1.
-     - core_reset (in mid-traffic with interrupts enabled); both_resets
+     - core_reset (in mid-traffic, with CORE_RESET enabled and ``irq``
+       checked); both_resets (CORE_RESET read 1 after each of twelve resets)
    * - R7
      - CLEAR or disable during a frame pass cut it after some results had
        left, so that frame never got TLAST and the next one was shifted.
      - costs a target
      - A pass that has started always runs to its end. Only a core reset cuts
        a frame.
-     - clear_during_pass (the sink counts beats between TLASTs)
+     - clear_during_pass (CLEAR and ENABLE = 0 during a frame pass, frames
+       counted and every beat with its TLAST checked)
    * - R8
      - Toggle synchronizers for status events. A reset of one side alone,
        after an odd number of events, makes a false FRAME_DONE, LINE_ERROR or
@@ -90,8 +102,10 @@ Findings
      - minor
      - Status flags are sticky levels in the core, read and cleared through
        the handshake, and reach ``irq`` by level synchronizers.
-     - core_reset and bus_reset (each after an odd number of every event,
-       STATUS and ``irq`` checked)
+     - core_reset (after one LINE_ERROR and one frame, STATUS and ``irq``
+       checked); bus_reset (one LINE_ERROR kept through every bus reset,
+       ``irq`` checked). No run resets after an odd number of RESULT_DROP
+       events.
    * - R9
      - SRAM input hold is 1.03 to 1.06 ns on A_DIN and A_BM at the slow
        corner. With the SRAM clock only 0.4 ns early and OCV on two branches,
@@ -99,22 +113,28 @@ Findings
      - minor
      - The SRAM clock branch arrives 0.8 to 1.1 ns ahead of its registers,
        which also gives the read path about 1 ns.
-     - clock tree report (SRAM offset); placed timing (hold at the slow and
-       fast corners)
+     - the clock tree report of the final layout (``make
+       layout-clock-tree``, leads 0.8 to 1.1 ns at the slow corner on
+       extracted wires); routed timing, hold met at both corners after the
+       routed ECO (run record *Hold at the SRAM inputs after routing*,
+       ``route-7`` to ``route-9``)
    * - R10
      - A core of 2.60 x 2.39 mm leaves 2.63 mm2 free, so 1.7 mm2 of cells is
        at 64.6%, not 63%, and the strips run near 70%.
      - minor
-     - The outline is derived from the free area after halos (about 2.60 x
-       2.42 mm), strip heights follow their units' areas, and the outer SRAMs
-       sit flush with the west and east core edges.
-     - floorplan check (utilization by the specification's rule)
+     - The outline is derived from the free area after halos, strip heights
+       follow their units' areas, and the outer SRAMs sit flush with the west
+       and east core edges.
+     - floorplan check ``scripts/check_floorplan.py`` (utilization by the
+       specification's rule, 62.91% in the third netlist's run)
    * - R11
      - With R4 ordered u_acc3 to u_acc5 from the west, the field shared by
        u_acc2 and u_acc3 runs across 2.3 mm.
      - minor
      - R4 runs u_acc5, u_acc4, u_acc3 from the west.
-     - floorplan check (macro order and orientation)
+     - floorplan check ``scripts/check_floorplan.py`` (macro order and
+       orientation, seen to fail on a swapped and on a turned SRAM, run
+       record *Floorplan check on bad inputs*)
    * - S1
      - The core-reset interrupt cannot be read, cleared or masked while the
        core is held in reset, because every access then got ERROR. ``irq``
@@ -123,16 +143,18 @@ Findings
      - While the bus side sees the core in reset it serves ID, IRQ_ENABLE and
        STATUS itself, with core flags at 0. CORE_RESET is set only on entry
        into core reset and cleared by writing 1.
-     - core_reset (STATUS read, CORE_RESET cleared and IRQ_ENABLE written
-       while ``rst_n`` is held low)
+     - core_reset (ID, STATUS and IRQ_ENABLE read, IRQ_ENABLE written,
+       CORE_RESET cleared and every core register answered with ERROR while
+       ``rst_n`` is held low)
    * - S2
      - A new FRAME_BLOCKS value was taken only at a frame's end. With 0 in
        force no frame ever ends, so a later non-zero value is never taken.
      - serious
      - FRAME_BLOCKS is taken at the start of each frame's first pass, and at
        every pass start while the value in force is 0.
-     - random (FRAME_BLOCKS raised from 0 and changed in mid-frame); model
-       tests of the frame rules
+     - clear_during_pass (FRAME_BLOCKS raised from 0 to 2 during a pass, then
+       set to 1); random (FRAME_BLOCKS 0 at times, then 1 to 3); model tests
+       of the frame rules
    * - S3
      - At the full sample rate passes run back to back, so a CLEAR that waits
        for a gap never acts, and the fate of a full block waiting for its
@@ -140,7 +162,8 @@ Findings
      - blocks a requirement
      - CLEAR stops further passes, drops every block whose pass has not
        started, full or not, and sweeps after the running pass.
-     - clear_during_pass (CLEAR written with lines back to back)
+     - clear_during_pass (CLEAR written during a frame pass with lines back
+       to back)
    * - S4
      - With one-block frames at the full rate, the next frame takes its
        weights while the current one still holds them, so a WEIGHT write
@@ -149,23 +172,32 @@ Findings
      - WEIGHT is taken as pixel 0 of a frame pass enters the weighted sum and
        held until pixel 511 leaves it. Each pixel's sum finishes within its
        own slot, so the hold ends before the next take.
-     - back_to_back and random (FRAME_BLOCKS = 1, WEIGHT written during
-       frames)
+     - random (WEIGHT written during frames of one to three blocks, some
+       back to back); clear_during_pass (WEIGHT written during passes,
+       FRAME_BLOCKS 2 and then 1). No run writes WEIGHT with one-block frames
+       at the full rate, where the hold of one frame meets the take of the
+       next.
 
-Coverage so far
-===============
+Coverage
+========
 
-At the time of writing, the reference model's tests (``python3 -m pytest -q
-model/tests``) and the SRAM wrapper's read-and-write assertion exist. The
-model tests cover the stream front end of R2 and the frame rules of R4, S2
-and S4 on the model alone.
+Every entry above now has a test or run. The testbench's twelve runs (``+test=``
+workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
+bus_reset, both_resets, clear_during_pass, random and model_vectors) check
+every result beat, STATUS, the counters and ``irq``, and the assertions in the
+RTL are active in every run. Whether they pass at present is given with the
+sign-off status in the README.
 
-The following do not exist yet, and each entry above stays open until its
-test or run has passed:
+Still missing:
 
-- every testbench run named above (workload, back_to_back, half_rate, idle,
-  registers, line_errors, core_reset, bus_reset, both_resets,
-  clear_during_pass, random);
-- the scheduler's assertion of the six-cycle read-to-write bound;
-- the floorplan check, placed timing and the clock tree report;
-- the scan shift simulation.
+- a check, in the repository, that shows the read-to-write assertion failing
+  on a schedule that breaks the bound (R3);
+- writes placed inside the windows in which the order is free (R4, S4), and
+  WEIGHT written with one-block frames at the full rate (S4);
+- a reset after an odd number of RESULT_DROP events (R8);
+- the scan shift simulation, which no entry above names but the specification
+  requires.
+
+The layout figures quoted for R3, R9 and R10 come from the netlist before
+clock gate inference. The netlist with inferred gates has not been through a
+recorded layout run.
