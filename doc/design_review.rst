@@ -190,13 +190,14 @@ sign-off status in the README.
 
 Still missing:
 
-- a check, in the repository, that shows the read-to-write assertion failing
-  on a schedule that breaks the bound (R3);
+- a committed check that shows the read-to-write assertion failing on a
+  schedule that breaks the bound (R3). ``make signoff`` names one
+  (``rw-bound-check``), but its recipe is not committed yet;
 - writes placed inside the windows in which the order is free (R4, S4), and
   WEIGHT written with one-block frames at the full rate (S4);
 - a reset after an odd number of RESULT_DROP events (R8);
-- the scan shift simulation, which no entry above names but the specification
-  requires.
+- the scan shift simulation (``scan-check``, in the same state), which no
+  entry above names but the specification requires.
 
 The layout figures quoted for R3, R9 and R10 come from the netlist before
 clock gate inference. The netlist with inferred gates has not been through a

@@ -23,8 +23,8 @@ block.
 Views
 =====
 
-``make`` builds the placed design. The other views come from the targets
-below, which write under ``build/``.
+``make`` builds everything from the netlist to the GDS. The views come from
+the targets below, which write under ``build/``.
 
 =============================  ====================  ==============================================
 view                           target                status
@@ -103,8 +103,9 @@ block was 0.65 to 2.41 ns at the slow corner after the tree of ``cts-10`` (third
 netlist), within the specification's 3.0 ns. Port budgets count from the mean
 clock arrival at the block's registers, so the chip should clock the
 registers that face the block at about that arrival. The crossings between
-``clk`` and ``hclk`` are inside the block, and the chip must not add a
-relation between the two clocks.
+``clk`` and ``hclk`` are inside the block, and the chip's constraints must
+keep the two clocks asynchronous (no clock groups are needed, the block bounds
+its crossings by a maximum delay).
 
 Resets
 ======
@@ -168,9 +169,9 @@ Supply
 
 The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``. They run
 vertically over the full core height, 4 um wide, in pairs of VDD (west) and
-VSS 4 um apart. The pairs repeat every 38.39 um across the core, 65 of them, and the
-first VDD strap starts 2.29 um from the core's west edge, so that one pair is
-centred over each of the two gaps between the SRAM columns (844.72 and
+VSS 4 um apart. The pairs repeat every 38.39 um across the core, 65 of them.
+The first VDD strap starts 2.29 um from the core's west edge, so that one pair
+is centred over each of the two gaps between the SRAM columns (844.72 and
 1689.20 um from the die's west edge). The chip connects to them from its own
 TopMetal2 grid. The block has no TopMetal2 shape, which ``make
 layout-no-topmetal2`` checks on the GDS.
@@ -186,7 +187,9 @@ limit is shared.
 
 The block's sign-off judges its own drop, fed at the TopMetal1 straps, against
 the full 3%, so the share holds only while that figure reads 1.5% or less. The
-power and drop figures are given with the sign-off status in the README.
+flow's analysis of ``route-9`` (default activity) read 0.49% on VDD and 0.39% on
+VSS (run record *Finish, power grid and layout checks*). The sign-off's power
+and drop figures are given with its status in the README.
 
 Scan
 ====
@@ -204,8 +207,9 @@ There are 16 chains. ``scan_in[i]`` and ``scan_out[i]`` are chain i.
   Only the layout's netlist has the chains, so patterns must be made from it.
 
 Capture (``test_mode`` at 1, ``scan_en`` at 0) has no constrained mode of its
-own, and the SRAMs themselves are not tested by scan. The scan
-shift simulation of the final netlist is not in the repository yet.
+own, and the SRAMs themselves are not tested by scan. The scan shift
+simulation of the final netlist (``make scan-check``) is named in the
+Makefile, but its recipe is not committed yet.
 
 Open items
 ==========

@@ -683,10 +683,21 @@ chip's supply to any cell. The chip's drop down to the TopMetal1 pins and the
 block's drop below them add, so we take half, 1.5% (18 mV) per rail, as the
 block's own share, and leave the other half to the chip. The block's sign-off
 judges its own drop, fed at the TopMetal1 pins, against the full 3%, so the
-share is met when that figure reads 1.5% or less. The first analysis (``route-2``, pairs
-at 76.77 um, a default activity of 0.1, fed over every strap) found 7.0 mV on
-VDD and 7.1 mV on VSS. The drop at the present pitch with the workload's
-activity is not in a run record yet.
+share is met when that figure reads 1.5% or less.
+
+The flow's own analysis (slow corner, default activity, fed at the TopMetal1
+pins, run record *Finish, power grid and layout checks*) found the worst drop
+in the flux unit's rows of S2, halfway between two pairs:
+
+===========  ===========  ================  ================
+run          pair pitch   VDD               VSS
+===========  ===========  ================  ================
+``route-8``  76.77 um     11.7 mV, 0.98%    11.0 mV, 0.92%
+``route-9``  38.39 um     5.9 mV, 0.49%     4.7 mV, 0.39%
+===========  ===========  ================  ================
+
+The drop with the workload's activity, which the sign-off uses, has not been
+analysed in a recorded run.
 
 ===========================================  ===================================
 target                                       limit
@@ -724,7 +735,8 @@ In ``test_mode``:
 - the clock gates open on ``scan_en``.
 
 A scan shift simulation is to push a pattern through every chain of the
-final netlist in mode ``shift``. It is not in the repository yet.
+final netlist in mode ``shift``. ``make signoff`` names it (``scan-check``),
+but its recipe is not committed yet.
 
 Verification
 ============
