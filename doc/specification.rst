@@ -480,7 +480,7 @@ any offset. With an offset of 0.4 ns about 1,000 SRAM inputs would need a
 delay cell. The early branch also gives the SRAM read path about 1 ns, while
 SRAM input setup keeps more than 5 ns.
 
-The lead is built in three steps.
+The lead is built and checked in three steps.
 
 - Before the tree, the flow's constraints give every SRAM clock pin a latency
   of -0.95 ns. Repair at placement then neither pads the SRAM inputs for hold
@@ -557,7 +557,9 @@ below the planned size, and the outline follows its own cell area (see
 Outline).
 
 The widths are derived for the largest N_LAGS (32 fields a pixel cover 30
-lags), so no value in the legal range changes the SRAM layout or the schedule.
+lags), so the field layout and the schedule are the same for every legal
+value. At 8 and 12 lags some accumulator SRAMs hold no field, and synthesis
+drops them.
 The testbench takes N_LAGS from the package, and the model vectors exist for
 8, 28 and 30 lags.
 
