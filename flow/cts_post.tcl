@@ -24,9 +24,9 @@ set block [ord::get_db_block]
 set early_min 0.8
 set early_max 1.1
 set early_aim 0.95
-# Extraction lengthens the registers' branches more than the SRAM's: after routing the
-# leads read 0.04 to 0.09 ns longer than on these estimated wires. Delay cells therefore
-# hold each lead to 1.0 ns here.
+# After routing, the extracted leads read up to 0.09 ns longer than on these estimated
+# wires, where the registers' branches gain more wire than the SRAM's, and up to 0.07 ns
+# shorter. Delay cells therefore hold each lead to 1.0 ns here.
 set early_max_estimated 1.0
 
 proc clock_arrival { pin } {
