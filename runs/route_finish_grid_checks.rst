@@ -13,7 +13,10 @@ Finish
   DEF of ``route-10`` holds no decap cell.
 * Antennas are repaired after global routing (6 nets by diodes in ``route-9``) and again by
   the detailed router (231 nets by jumpers, 2 diodes). The routed ECO runs the checker
-  again; it found no net or pin violation.
+  again; it found no net or pin violation. A second repair after global routing with a
+  ratio margin of 30 % (``route-11``) found only the two nets that the first had left, added
+  nothing, and the detailed router still mended 277 nets in ``route-10`` and ``route-11``
+  alike, so that setting was dropped (``route-12`` gave the same final DEF as ``route-10``).
 * The GDS is merged by the flow's KLayout step from the kit's own views in
   ``$PDK_ROOT/ihp-sg13g2/libs.ref`` (the platform's copy of the SRAM's GDS differs from the
   kit's). Pins are written on the kit's pin datatype 2 with labels on 25, which is what the
