@@ -43,7 +43,17 @@ Clock tree report
 extraction, once for each mode and corner. It writes every sink's insertion to
 ``build/flow/clock_tree_MODE_CORNER.tsv`` and fails where a limit is broken. It was seen to
 fail on ``route-7``, where two SRAM leads were over 1.1 ns (see the record on hold at the
-SRAM inputs). The constraints set no clock-path slew limit, so the clock slew is printed
+SRAM inputs), and on a missing extraction (``[ERROR STA-1640] cannot read
+/tmp/missing.spef``, exit 1). On ``route-10`` every limit was met in both modes:
+
+=======  ======================  ===========  ===========================  ==================
+corner   clk insertion           clk skew     SRAM leads (mean, earliest)  worst clock slew
+=======  ======================  ===========  ===========================  ==================
+slow     1.173 to 2.338 ns       0.291 ns     0.882 to 1.015 ns, 0.857     0.238 ns
+fast     0.526 to 1.047 ns       0.143 ns     not judged                   0.117 ns
+=======  ======================  ===========  ===========================  ==================
+
+hclk reached its 101 registers in 0.992 to 1.027 ns at the slow corner. The constraints set no clock-path slew limit, so the clock slew is printed
 and not judged.
 
 Power grid
