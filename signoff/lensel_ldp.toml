@@ -95,3 +95,10 @@ reason = "bus-side holding registers, loaded before the request rises and stable
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_err"]
 reason = "core-side holding registers, loaded with the acknowledge and read by the bus side only after its acknowledge synchronizer"
+
+# scan ports in functional mode: a quarter of each clock's period, as for a neighbour at the die's edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
