@@ -12,7 +12,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all test model-test signoff-ci early floorplan-check signoff clean
+.PHONY: all test model-test signoff-ci early floorplan-check route-check signoff clean
 
 all: gds
 
@@ -29,6 +29,15 @@ early: $(BUILD)/flow/placed.def
 
 floorplan-check: $(BUILD)/flow/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/placed.def --config flow/config.mk
+
+# ROUTED DESIGN AGAINST ITS PENDING LIST
+ROUTE_DRC_REPORTS := $(BUILD)/flow/reports/ihp-sg13g2/lensel_ldp/base/5_route_drc.rpt $(BUILD)/flow/reports/5_4_eco_drc.rpt
+
+route-check: gds
+	$(MAKE) --no-print-directory layout-timing LAYOUT_TIMING_STAGE=6_final
+	$(PYTHON) scripts/check_route.py --pending signoff/pending \
+	  --timing $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flow/6_final_$(mode)_$(corner)_timing.rpt)) \
+	  --drc $(ROUTE_DRC_REPORTS)
 
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
