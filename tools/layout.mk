@@ -35,7 +35,7 @@ LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
   LAYOUT_PICTURE_RESOLUTION=3.5 \
   $(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
 
-.PHONY: floorplan place cts route gds layout-picture layout-check layout-timing layout-clean layout-congestion \
+.PHONY: floorplan place cts route gds views layout-picture layout-check layout-timing layout-clean layout-congestion \
   layout-clock-tree layout-no-topmetal2
 
 # A new netlist restarts the flow.
@@ -153,3 +153,51 @@ layout-clock-tree:
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 layout-no-topmetal2:
 	$(LAYOUT_PYTHON) scripts/check_no_topmetal2.py $(LAYOUT_WORK)/final.gds
+
+# HAND-OFF VIEWS
+# Collected from the final database. The netlist without physical-only cells and the SPEF
+# come from the rule of the project's own checks. Each timing model is written in a session
+# of its own, because with several corners loaded the fast model takes the slow corner's
+# clock-to-output. The models are made from a copy of the functional constraints without the
+# input drivers, since the model would count the clock port's driver into every arc.
+LAYOUT_VIEWS_DIR ?= $(BUILD)/views
+LAYOUT_VIEWS_WORK = $(LAYOUT_WORK)/views
+LAYOUT_VIEWS_CORNERS ?= slow typ fast
+LAYOUT_LIBS_typ = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+LAYOUT_CELL_LEFS = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
+
+views:
+	@test -n "$(CHECKS_NETLIST)" || { echo "views: no rule for the final netlist and SPEF"; exit 1; }
+	@test $(LAYOUT_WORK)/final.gds -nt $(LAYOUT_RESULTS)/6_final.odb && test $(LAYOUT_WORK)/final.def -nt $(LAYOUT_RESULTS)/6_final.odb \
+	  || { echo "views: final.gds or final.def is older than 6_final.odb, run make gds"; exit 1; }
+	$(MAKE) --no-print-directory $(CHECKS_NETLIST) $(CHECKS_SPEF)
+	rm -rf $(LAYOUT_VIEWS_DIR) $(LAYOUT_VIEWS_WORK)
+	mkdir -p $(LAYOUT_VIEWS_DIR) $(LAYOUT_VIEWS_WORK)
+	cp $(LAYOUT_WORK)/final.gds $(LAYOUT_VIEWS_DIR)/lensel_ldp.gds
+	cp $(CHECKS_NETLIST) $(LAYOUT_VIEWS_DIR)/lensel_ldp.v
+	cp $(CHECKS_SPEF) $(LAYOUT_VIEWS_DIR)/lensel_ldp.spef
+	cp constraints/lensel_ldp.common.sdc constraints/lensel_ldp.func.sdc constraints/lensel_ldp.shift.sdc $(LAYOUT_VIEWS_DIR)/
+	cp constraints/lensel_ldp.func.sdc $(LAYOUT_VIEWS_WORK)/
+	sed '/^ *set_driving_cell /d' constraints/lensel_ldp.common.sdc > $(LAYOUT_VIEWS_WORK)/lensel_ldp.common.sdc
+	grep -q '^ *set_driving_cell ' constraints/lensel_ldp.common.sdc
+	! grep -q 'set_driving_cell' $(LAYOUT_VIEWS_WORK)/lensel_ldp.common.sdc
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LEF=$(LAYOUT_VIEWS_DIR)/lensel_ldp.lef \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(LAYOUT_VIEWS_WORK)/lef.log 2>&1 \
+	  || { tail -5 $(LAYOUT_VIEWS_WORK)/lef.log; exit 1; }
+	@set -e; for corner in $(LAYOUT_VIEWS_CORNERS); do \
+	  case $$corner in slow) libs="$(LAYOUT_LIBS_slow)";; typ) libs="$(LAYOUT_LIBS_typ)";; fast) libs="$(LAYOUT_LIBS_fast)";; esac; \
+	  echo "timing model, $$corner corner"; \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" LAYOUT_SDC=$(LAYOUT_VIEWS_WORK)/lensel_ldp.func.sdc \
+	  LAYOUT_SPEF=$(LAYOUT_VIEWS_DIR)/lensel_ldp.spef LAYOUT_LIBERTY=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(LAYOUT_VIEWS_WORK)/$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT_VIEWS_WORK)/$$corner.log; exit 1; }; \
+	  test -s $(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib; \
+	  VIEW_LIBERTY=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib VIEW_CELL=lensel_ldp VIEW_WRAPPER=$(LAYOUT_VIEWS_WORK)/wrapper_$$corner.v \
+	  sta -no_init -exit -threads $(LAYOUT_THREADS) scripts/read_view.tcl > $(LAYOUT_VIEWS_WORK)/read_$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT_VIEWS_WORK)/read_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py --lef $(LAYOUT_VIEWS_DIR)/lensel_ldp.lef --def $(LAYOUT_WORK)/final.def \
+	  --netlist $(LAYOUT_VIEWS_DIR)/lensel_ldp.v --cell-lef $(LAYOUT_CELL_LEFS) \
+	  --liberty $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(corner)=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(corner).lib) \
+	  --readback $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(corner)=$(LAYOUT_VIEWS_WORK)/read_$(corner).log) \
+	  | tee $(LAYOUT_VIEWS_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
