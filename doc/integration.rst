@@ -23,8 +23,10 @@ block.
 Views
 =====
 
-``make`` builds everything from the netlist to the GDS. The views come from
-the targets below, which write under ``build/``.
+``make`` builds everything from the netlist to the GDS. ``make views`` then collects
+the hand-off views of the final layout in ``build/views/``, checks the LEF against the
+final DEF and reads every timing model back (run record *Hand-off views of the final
+layout*). It needs ``make gds`` to have run first.
 
 =============================  ====================  ==============================================
 view                           target                status
@@ -35,13 +37,33 @@ equivalence, netlist to RTL    ``make equiv``        a check, ``NETLIST=`` for t
 placed DEF and picture         ``make place``        ``build/flow/placed.def``, ``placed.png``
 GDS and final DEF              ``make gds``          ``build/flow/final.gds``, ``final.def``, with
                                                      the kit's cell and SRAM views merged in
-final netlist, SPEF, SDC       ``make gds``          written by the flow's last stage into its
-                                                     results folder, not yet collected as views
-constraints by mode            none                  ``constraints/lensel_ldp.func.sdc`` and
-                                                     ``lensel_ldp.shift.sdc``
-abstract LEF                   none                  not built yet
-Liberty, slow and fast         none                  not built yet
+GDS                            ``make views``        ``build/views/lensel_ldp.gds``, the same file
+abstract LEF                   ``make views``        ``build/views/lensel_ldp.lef``, signal pins on
+                                                     Metal2 to Metal4, ``VDD`` and ``VSS`` on
+                                                     TopMetal1, Metal1 to TopMetal1 blocked over
+                                                     the whole die
+Liberty, slow, typical, fast   ``make views``        ``build/views/lensel_ldp_slow.lib``,
+                                                     ``lensel_ldp_typ.lib``, ``lensel_ldp_fast.lib``,
+                                                     functional mode
+sign-off netlist               ``make views``        ``build/views/lensel_ldp.v``, with the scan
+                                                     chains, without fill, decap and antenna cells
+SPEF                           ``make views``        ``build/views/lensel_ldp.spef``
+constraints by mode            ``make views``        ``build/views/lensel_ldp.func.sdc`` and
+                                                     ``lensel_ldp.shift.sdc``, which both source
+                                                     ``lensel_ldp.common.sdc``, copied from
+                                                     ``constraints/``
 =============================  ====================  ==============================================
+
+Not built: a timing model of the shift mode, power data in the Liberty (the
+models hold none), a netlist with supply connections for LVS, and parasitics at
+any corner but nominal.
+
+The timing models are written one corner at a time, from the functional
+constraints without the input drivers. Their clock-to-output arcs include the
+block's clock insertion delay, and the model gives that insertion as clock tree
+paths at ``clk`` and ``hclk``. Time the block with propagated clocks, since with
+ideal clocks a timer may take the insertion off those arcs. The setup, hold and
+period figures already include the constraints' 5% OCV derate.
 
 The SPEF that the flow writes uses the kit's nominal extraction rules. The
 sign-off extracts on its own, with the capacitance scaled for each corner.
@@ -218,6 +240,6 @@ The block is not signed off. The sign-off status, with every open item and its
 figure, is given in the README. At the time of writing these also stand open:
 
 - the outline, which is fixed only at RTL freeze;
-- the abstract LEF and the Liberty views, which no target builds yet;
+- the timing model of the shift mode, which no target builds yet;
 - a recorded layout run of the netlist with inferred clock gates (63,546
   cells), whose outline will be lower than the figures above.
