@@ -101,8 +101,8 @@ Findings
   period figures, but not into the clock-to-output arcs. Without the derate, the slow
   ``clk`` minimum period reads 8.122 ns instead of 8.589 ns. A chip that derates the
   block's arcs again counts the margin twice on those checks.
-- The tool warns that the models leave out path exceptions with ``-through`` or ``-to``
-  (LPN-0006). In the constraints these are the ``set_max_delay`` bounds between ``clk`` and
+- The router's timer warns that the models leave out path exceptions with ``-through`` or
+  ``-to``. In the constraints these are the ``set_max_delay`` bounds between ``clk`` and
   ``hclk``, which stay inside the block.
 - 31 inputs have no setup or hold arc in the functional model: ``test_mode`` and
   ``scan_en`` (held by case analysis), the ignored ``hburst``, ``hprot``, ``hmastlock``,
