@@ -20,11 +20,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 # FLOORPLAN
-# The outline follows from the netlist's cell area until CORE_HEIGHT_UM freezes it.
+# The outline was computed from the cell area by the rule and frozen at RTL freeze.
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export TARGET_UTILIZATION = 63
-export CORE_HEIGHT_UM ?=
+export CORE_HEIGHT_UM ?= 2241.54
 export DIE_MARGIN_UM = 30.24
 export SRAM_HALO_UM = 15
 export SRAM_GAP_UM = 60
