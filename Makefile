@@ -12,7 +12,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all test model-test signoff-ci early floorplan-check route-check signoff clean
+.PHONY: all test model-test signoff-ci early floorplan-check route-check equiv-layout signoff clean
 
 all: gds
 
@@ -38,6 +38,10 @@ route-check: gds
 	$(PYTHON) scripts/check_route.py --pending signoff/pending \
 	  --timing $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flow/6_final_$(mode)_$(corner)_timing.rpt)) \
 	  --drc $(ROUTE_DRC_REPORTS)
+
+# ROUTED NETLIST AGAINST THE RTL
+equiv-layout: $(CHECKS_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(CHECKS_NETLIST)
 
 # README PICTURE OF THE FINAL LAYOUT
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
