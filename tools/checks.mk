@@ -1,7 +1,3 @@
-# Checks of our own beside the sign-off: scan shift, four-state outputs, power ratios,
-# clock gate share and the read-to-write bound. Each target fails when its check fails
-# or cannot run.
-
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECKS_FINAL = build/flow/results/ihp-sg13g2/lensel_ldp/base
@@ -93,12 +89,13 @@ xcheck-rtl xcheck-netlist: xcheck-%: $(CHECKS_DIR)/xcheck/%.f
 # POWER
 # Each bench run goes three times through the routed netlist: once whole, which must
 # pass and gives its window, then traced up to the window's start and up to its end.
-# Tracing this netlist stops Verilator in its V3Localize pass unless its optimizations
-# are off (-O0), so the traced build has them off.
+# Tracing the netlist of the 20:39 layout stops Verilator with an internal error in its
+# V3Localize pass, so this target fails there for now. With -O0 (POWER_TRACE_FLAGS) the
+# error goes, but the traced model is then too large to compile in useful time.
 POWER_RUNS := workload half_rate idle
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_SCOPE := ldp_tb/dut
-POWER_TRACE_FLAGS ?= -O0
+POWER_TRACE_FLAGS ?=
 
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
 
@@ -151,8 +148,8 @@ gating-check: $(GATING_NETLIST) scripts/clock_gating.py scripts/ldp_netlist.py
 	python3 scripts/clock_gating.py --netlist $< --liberty $(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB) --min-share $(GATING_MIN_PCT)
 
 # READ-TO-WRITE BOUND
-# The back-to-back run must pass on the RTL, and fail on a copy whose accumulator
-# read comes eight cycles ahead of the last write, with the bound's own message.
+# The back-to-back run must pass on the RTL, and fail with the bound's own message on a
+# copy whose first accumulator read comes eight cycles before the last write.
 RW_DIR = $(CHECKS_DIR)/rw_bound
 RW_BENCH = -DFUNCTIONAL $(CHECKS_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v
 RW_RUN = poppy sim --top ldp_tb --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
