@@ -159,6 +159,13 @@ it, so every result stays correct. The assertion is the only thing in the bench 
 this fault. ``rw-bound-check`` runs the mutant first and passes only if it fails this way and
 the unchanged RTL passes.
 
+The same mutant was built once in Verilator with the options that the sign-off's bench uses
+(``--binary --timing``, warnings off, assertions on by default). The run stops at the first
+write of pixel 0 and exits with 1::
+
+    [47208000] %Error: ldp_core_pipe.sv:393: Assertion failed in ldp_tb.dut.u_pipe.unnamedblk2: ldp_core_pipe: pixel 0 written 7 cycles after its first read
+    %Error: build/checks/rw_bound/mutant/rtl/ldp_core_pipe.sv:393: Verilog $stop
+
 ``power-figures`` failed on the final layout of 19:47, on the idle ratio above. It also fails
 on the final layout of 20:39, because the traced build cannot run.
 
@@ -194,6 +201,6 @@ Not done
   those cells are dropped with warnings when the power is read.
 - The four-state run covers the synthesized netlist, not the routed one. It judges the six
   control outputs only, not ``m_axis_tdata`` or ``hrdata``.
-- ``rw-bound-check`` runs the bench in the team's simulator. The mutant was not run under
-  Verilator, in which the sign-off runs the bench.
+- ``rw-bound-check`` runs the bench in the team's simulator. The Verilator run of the mutant
+  above was made by hand (build 2 min), and is not part of the target.
 - The rule that writes the netlist and SPEF again from a newer database was not exercised.
