@@ -2,6 +2,12 @@ include = "signoff/lensel_ldp.limits.toml"
 design = "design.json"
 patience = 3
 
+# the run whose activity gives power; the idle and half-rate figures use the same check
+[vars]
+power_run = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+
 [files]
 synth = "build/synth/lensel_ldp.v"
 def = "build/flow/final.def"
@@ -40,11 +46,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# full-load activity: six blocks of 200 kHz lines after configuration
+# full-load activity by default: six blocks of 200 kHz lines after configuration
 [power]
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # UNREAD INPUTS
 [[allow]]
