@@ -12,7 +12,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all test model-test signoff-ci early floorplan-check route-check equiv-layout signoff clean
+.PHONY: all test model-test signoff-ci early floorplan-check route-check equiv-layout power-ratios signoff clean
 
 all: gds
 
@@ -43,6 +43,19 @@ route-check: gds
 equiv-layout: $(CHECKS_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(CHECKS_NETLIST)
 
+# POWER AT IDLE, HALF AND FULL RATE
+# The sign-off's power check runs once for each bench run, with that run's activity
+# over its own window; the script holds the standard-cell figures to their ratios.
+POWER_RUNS := idle half_rate workload
+
+power-ratios: gds
+	for run in $(POWER_RUNS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power -D power_run=test=$$run \
+	    -D power_from=$${run}_from_ns -D power_to=$${run}_to_ns --out $(BUILD)/signoff/power_$$run || exit 1; \
+	done
+	$(PYTHON) scripts/power_ratios.py --idle $(BUILD)/signoff/power_idle/report.json \
+	  --half $(BUILD)/signoff/power_half_rate/report.json --full $(BUILD)/signoff/power_workload/report.json
+
 # README PICTURE OF THE FINAL LAYOUT
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
@@ -52,7 +65,7 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
-OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures
+OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
