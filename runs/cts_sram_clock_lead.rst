@@ -31,7 +31,7 @@ cts-4     pins up to nearest lead, then gate up                           4 of 1
 cts-5     gate up first, then pins short of 0.8 ns up, never onto gate    6 of 12      met         0.100 ns
 cts-6     as cts-5, a lead short of the window weighing 100 times more    7 of 12      met         0.100 ns
 cts-7     as cts-6, the tree builder allowed to copy clock gates          7 of 12      met         0.100 ns
-cts-8     as cts-6, the tree builder building the SRAM pins' latency     12 of 12      met         0.100 ns
+cts-8     as cts-6, the tree builder building the SRAM pins' latency      12 of 12    met         0.100 ns
 ========  ==============================================================  ==========  ==========  =========
 
 ``cts-3`` hung the seven accumulator SRAMs, which lie in three rows, straight on one
