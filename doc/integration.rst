@@ -10,11 +10,9 @@ whose BIST ports are tied off inside, so the chip gets no memory test access
 through the block. Signals are routed on Metal2 to Metal5, the supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-The outline is not frozen yet. It follows the netlist's cell area by the rule
-in *Lensel-LDP specification*, section Outline, until the core height is fixed
-at RTL freeze. The figures below that depend on it are from the third
-netlist's run (core 2473.44 x 2298.24 um, die 2533.92 x 2358.72 um). The die
-width, 2533.92 um, does not depend on the netlist.
+The outline was fixed at RTL freeze by the rule in *Lensel-LDP
+specification*, section Outline: core 2473.44 x 2241.54 um, die 2533.92 x
+2302.02 um.
 
 Behaviour at the ports and registers is specified in *Lensel-LDP interface*.
 These notes give what the chip needs to place, connect, time and test the
@@ -79,16 +77,16 @@ Pins
 West and east pins are on Metal3, north and south pins on Metal2 and Metal4.
 Positions are in um from the die's south-west corner. The north and south
 spans are the gaps between the SRAMs of rows R4 and R1, and do not move with
-the outline. The west and east spans are those of strips S1 and S2 in the third
-netlist's outline.
+the outline. The west and east spans are those of strips S1 and S2 in the frozen
+outline.
 
 =====  ===========================================  =================================================
 edge   span                                         pins
 =====  ===========================================  =================================================
-west   y 366.70 to 759.58 (S1)                      ``clk``, ``rst_n``, ``s_axis_tdata[15:0]``,
+west   y 366.70 to 755.80 (S1)                      ``clk``, ``rst_n``, ``s_axis_tdata[15:0]``,
                                                     ``s_axis_tvalid``, ``s_axis_tready``,
                                                     ``s_axis_tlast``
-east   y 1462.50 to 1992.02 (S2)                    ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,
+east   y 1458.72 to 1935.32 (S2)                    ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,
                                                     ``m_axis_tready``, ``m_axis_tlast``
 north  x 814.72 to 874.72 (west gap of R4)          ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``,
                                                     ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,

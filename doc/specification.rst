@@ -614,9 +614,9 @@ Outline
 The outline is a rectangle that places the standard cells at 63% of the core
 less the SRAMs and their halos. Until RTL freeze it follows the netlist's cell
 area, and ``flow/outline.tcl`` draws it from the netlist at every floorplan.
-At RTL freeze the core height is written into the flow's configuration
-(``CORE_HEIGHT_UM``), which fixes the outline. That has not been done yet. It
-must stay within 7 mm2 and an aspect ratio of 1.25.
+At RTL freeze the core height was written into the flow's configuration
+(``CORE_HEIGHT_UM`` = 2241.54 um), which fixes the outline. It must stay within
+7 mm2 and an aspect ratio of 1.25.
 
 - The core width is that of a row of three SRAMs and two 60 um gaps,
   3 x 784.48 + 2 x 60 = 2473.44 um, a whole number of 0.48 um sites.
@@ -634,23 +634,24 @@ must stay within 7 mm2 and an aspect ratio of 1.25.
 - The die adds a margin of 30.24 um on every side, a multiple of the row height
   and of both track pitches.
 
-The third netlist (77,100 instances, 11,199 flops) gave these figures (run
-record *Third netlist through placement, tree and routing*):
+The netlist at RTL freeze (63,546 cells with inferred clock gates, 11,199
+flops) gave these figures, which are now frozen (run record *Finish, power grid
+and layout checks*, ``route-12``):
 
 =====================================  ==========================================
 item                                   value
 =====================================  ==========================================
-core                                   2473.44 x 2298.24 um
-die                                    2533.92 x 2358.72 um, 5.977 mm2, aspect 1.074
-free area (core less SRAMs and halos)  2.219 mm2
-utilization by the rule                62.91% at the floorplan
-strip S1                               362.88 um high
-strip S2                               499.52 um high
+core                                   2473.44 x 2241.54 um
+die                                    2533.92 x 2302.02 um, 5.833 mm2, aspect 1.101
+free area (core less SRAMs and halos)  2.079 mm2
+utilization by the rule                63.11% at the floorplan
+strip S1                               359.10 um high
+strip S2                               446.60 um high
 =====================================  ==========================================
 
 This replaces the plan's estimate of a 2.60 x 2.42 mm core, which rested on
-1.7 mm2 of cells. The netlist with inferred clock gates is smaller (see Size
-and lag count), so the same rule gives it a lower core. At a core width
+1.7 mm2 of cells. The third netlist, before synthesis inferred clock gates,
+gave a core 2473.44 x 2298.24 um by the same rule. At a core width
 of 2473.44 um the 7 mm2 limit allows a core height of about 2700 um (aspect
 1.09), which holds about 2.0 mm2 of cells.
 
