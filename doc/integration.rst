@@ -228,8 +228,9 @@ There are 16 chains. ``scan_in[i]`` and ``scan_out[i]`` are chain i.
 
 Capture (``test_mode`` at 1, ``scan_en`` at 0) has no constrained mode of its
 own, and the SRAMs themselves are not tested by scan. The scan shift
-simulation of the final netlist (``make scan-check``) is named in the
-Makefile, but its recipe is not committed yet.
+simulation of the final netlist (``make scan-check``) traces the 16 chains by
+connectivity and shifts a pattern through each of them (run record *Own checks
+on the final layout*).
 
 Open items
 ==========

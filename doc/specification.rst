@@ -737,9 +737,8 @@ In ``test_mode``:
 - every SRAM's A_MEN is held low, so shifting cannot disturb the memories;
 - the clock gates open on ``scan_en``.
 
-A scan shift simulation is to push a pattern through every chain of the
-final netlist in mode ``shift``. ``make signoff`` names it (``scan-check``),
-but its recipe is not committed yet.
+A scan shift simulation (``make scan-check``) pushes a pattern through every
+chain of the final netlist in mode ``shift``.
 
 Verification
 ============
