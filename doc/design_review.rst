@@ -172,11 +172,11 @@ Findings
      - WEIGHT is taken as pixel 0 of a frame pass enters the weighted sum and
        held until pixel 511 leaves it. Each pixel's sum finishes within its
        own slot, so the hold ends before the next take.
-     - random (WEIGHT written during frames of one to three blocks, some
-       back to back); clear_during_pass (WEIGHT written during passes,
-       FRAME_BLOCKS 2 and then 1). No run writes WEIGHT with one-block frames
-       at the full rate, where the hold of one frame meets the take of the
-       next.
+     - clear_during_pass (six one-block frames back to back with six
+       WEIGHT rewrites, late ones near pixel 500 of the sum; seen to fail on a
+       flux unit that takes the weights again at pixel 511, run record
+       *Weight sampling with one-block frames*); random (WEIGHT written during
+       frames of one to three blocks)
 
 Coverage
 ========
@@ -190,15 +190,15 @@ sign-off status in the README.
 
 Still missing:
 
-- a committed check that shows the read-to-write assertion failing on a
-  schedule that breaks the bound (R3). ``make signoff`` names one
-  (``rw-bound-check``), but its recipe is not committed yet;
-- writes placed inside the windows in which the order is free (R4, S4), and
-  WEIGHT written with one-block frames at the full rate (S4);
-- a reset after an odd number of RESULT_DROP events (R8);
-- the scan shift simulation (``scan-check``, in the same state), which no
-  entry above names but the specification requires.
+- writes placed inside the windows in which the order is free (R4, S4). The
+  interface leaves the outcome open there, so the bench keeps its writes out
+  of those windows and no run judges them;
+- a reset after an odd number of RESULT_DROP events (R8).
+
+The read-to-write assertion is seen to fail on a schedule that breaks the bound
+(``make rw-bound-check``), and the scan shift simulation runs on the final
+netlist (``make scan-check``); both are in *Own checks on the final layout*.
 
 The layout figures quoted for R3, R9 and R10 come from the netlist before
-clock gate inference. The netlist with inferred gates has not been through a
-recorded layout run.
+clock gate inference. The final netlist, with inferred gates, went through
+``route-10`` and ``route-12`` and the full sign-off (run table in ``runs/``).
