@@ -175,7 +175,7 @@ Findings
      - clear_during_pass (six one-block frames back to back with six
        WEIGHT rewrites, late ones near pixel 500 of the sum; seen to fail on a
        flux unit that takes the weights again at pixel 511, run record
-       *Weight sampling with one-block frames*); random (WEIGHT written during
+       *WEIGHT rewrites during one-block frames*); random (WEIGHT written during
        frames of one to three blocks)
 
 Coverage
