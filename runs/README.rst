@@ -53,7 +53,21 @@ took 60 minutes of the run's 62. Excerpts::
             error run: runs/signoff.csv has no row for lensel_ldp: run once with --record, and commit it
     SIGNOFF FAIL lensel_ldp (not signed off): 29 passed; failed: record
 
-RECORD_RUN
+Recorded run
+------------
+
+``signoff run signoff/lensel_ldp.toml -j 8 --record`` on a fresh clone at commit 8dab18a,
+whose flow rebuilt the same final database bit for bit, wrote ``runs/signoff.csv`` and
+ended::
+
+    PASS  drc          3 of 3 items passed
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lensel_ldp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Later commits changed the bench (a weight test in ``clear_during_pass``) and documents only.
+``signoff run --only lock,design,bench,gatesim,coverage,mutants`` on the final commit passed
+all six checks (28 of 30 mutants, 16 of 20 control mutants, 98.9% of lines, 99.2% of
+branches).
 
 The equivalence check of the layout against the RTL rests partly on random simulation: 934
 of 37,102 compare points (the flux unit's multiplier products) were not proved and passed
