@@ -3,7 +3,7 @@ import json
 import sys
 from dataclasses import dataclass, field
 
-N_LAGS = 28
+N_LAGS = 30
 N_LAGS_MIN = 8
 N_LAGS_MAX = 30
 PIXELS = 512
@@ -444,7 +444,7 @@ def run_case(case, n_lags=None):
 
 CASE_HELP = """\
 A case is a JSON object:
-  n_lags   N_LAGS (default 28)
+  n_lags   N_LAGS (default 30)
   samples  {"kind": "xorshift", "seed": S}, {"kind": "constant", "value": V}
            or {"kind": "ramp"}
   steps    list of steps, each with any of

@@ -12,6 +12,7 @@ from model import ldp_model as m  # noqa: E402
 
 FULL = 4095
 FULL_SQUARE = FULL * FULL          # 16769025
+LAGS = 28                          # lag count of the figures worked by hand below
 
 
 def zeros(count):
@@ -25,15 +26,15 @@ def full_line(value=0):
 # BLOCK LEVEL
 
 def test_zero_samples_give_zero_sums():
-    sums = m.lane_sums(zeros(28), zeros(8))
-    assert sums == zeros(30)
+    sums = m.lane_sums(zeros(LAGS), zeros(8), LAGS)
+    assert sums == zeros(LAGS + 2)
 
 
 def test_small_block_by_hand():
     # x = 1..8, history zero
     # S_m = 36, S_0 = 1+4+...+64 = 204
     # S_1 = 2*1+3*2+4*3+5*4+6*5+7*6+8*7 = 168, S_7 = 8*1 = 8, S_8 = 0
-    sums = m.lane_sums(zeros(28), [1, 2, 3, 4, 5, 6, 7, 8])
+    sums = m.lane_sums(zeros(LAGS), [1, 2, 3, 4, 5, 6, 7, 8], LAGS)
     assert sums[0] == 36
     assert sums[1] == 204
     assert sums[2] == 168
@@ -44,8 +45,8 @@ def test_small_block_by_hand():
 def test_history_feeds_older_lags():
     # newest history sample 10 is x_(-1), so S_1 gains x_0 * 10 = 10
     # and S_8 = x_7 * x_(-1) = 8 * 10 = 80
-    history = zeros(27) + [10]
-    sums = m.lane_sums(history, [1, 2, 3, 4, 5, 6, 7, 8])
+    history = zeros(LAGS - 1) + [10]
+    sums = m.lane_sums(history, [1, 2, 3, 4, 5, 6, 7, 8], LAGS)
     assert sums[2] == 178
     assert sums[1 + 8] == 80
     assert sums[1 + 9] == 0
@@ -53,7 +54,7 @@ def test_history_feeds_older_lags():
 
 def test_full_scale_sums_fit_27_bits():
     # all 4095 with full history: S_k = 8 * 4095^2 = 134152200 < 2^27
-    sums = m.lane_sums([FULL] * 28, [FULL] * 8)
+    sums = m.lane_sums([FULL] * LAGS, [FULL] * 8, LAGS)
     assert sums[0] == 8 * FULL == 32760
     assert all(s == 8 * FULL_SQUARE == 134152200 for s in sums[1:])
     assert max(sums) < 1 << 27
@@ -61,14 +62,14 @@ def test_full_scale_sums_fit_27_bits():
 
 def test_full_scale_after_clear():
     # history zero: S_k = (8 - k) * 4095^2 for k < 8, 0 beyond
-    sums = m.lane_sums(zeros(28), [FULL] * 8)
-    for lag in range(29):
+    sums = m.lane_sums(zeros(LAGS), [FULL] * 8, LAGS)
+    for lag in range(LAGS + 1):
         assert sums[1 + lag] == max(0, 8 - lag) * FULL_SQUARE
 
 
 def test_sample_range_checked():
     with pytest.raises(ValueError):
-        m.lane_sums(zeros(28), [4096] + zeros(7))
+        m.lane_sums(zeros(LAGS), [4096] + zeros(7), LAGS)
 
 
 # UPDATE
@@ -104,22 +105,22 @@ def test_update_stays_inside_26_bits():
 
 # FLUX
 
-def fields_with(mean, lag0, lags=None, n_lags=28):
+def fields_with(mean, lag0, lags=None, n_lags=LAGS):
     lag_fields = lags if lags is not None else zeros(n_lags)
     return [mean, lag0] + lag_fields
 
 
 def test_zero_mean_gives_zero():
     # D = 0 gives 0 even with a large numerator
-    weights = [32767] * 29
-    assert m.flux(fields_with(0, 1000, [1000] * 28), weights) == (0, 0)
+    weights = [32767] * (LAGS + 1)
+    assert m.flux(fields_with(0, 1000, [1000] * LAGS), weights, LAGS) == (0, 0)
 
 
 def test_unit_weight_gives_ratio():
     # M = 2, D = 4, A_0 = 2, C_0 = 8 - 4 = 4, w_0 = 4096 (1.0)
     # N = 16384, floor((32768 + 4) / 8) = 4096
-    weights = [4096] + zeros(28)
-    assert m.flux(fields_with(2, 2), weights) == (4096, 0)
+    weights = [4096] + zeros(LAGS)
+    assert m.flux(fields_with(2, 2), weights, LAGS) == (4096, 0)
 
 
 def test_rounding_tie_goes_up():
@@ -127,20 +128,20 @@ def test_rounding_tie_goes_up():
     # w_0 = 2: N/D = 8/16 = 0.5 -> floor((16 + 16) / 32) = 1
     # w_0 = 6: N/D = 1.5 -> floor((48 + 16) / 32) = 2
     # w_0 = 1: N/D = 0.25 -> floor((8 + 16) / 32) = 0
-    assert m.flux(fields_with(4, 5), [2] + zeros(28))[0] == 1
-    assert m.flux(fields_with(4, 5), [6] + zeros(28))[0] == 2
-    assert m.flux(fields_with(4, 5), [1] + zeros(28))[0] == 0
+    assert m.flux(fields_with(4, 5), [2] + zeros(LAGS), LAGS)[0] == 1
+    assert m.flux(fields_with(4, 5), [6] + zeros(LAGS), LAGS)[0] == 2
+    assert m.flux(fields_with(4, 5), [1] + zeros(LAGS), LAGS)[0] == 0
 
 
 def test_saturates_at_65535():
     # M = 1, D = 1, A_0 = 1, C_0 = 3, w_0 = 32767: N = 98301 -> 65535
-    assert m.flux(fields_with(1, 1), [32767] + zeros(28))[0] == 65535
+    assert m.flux(fields_with(1, 1), [32767] + zeros(LAGS), LAGS)[0] == 65535
 
 
 def test_negative_numerator_gives_zero():
     # same fields, w_0 = -32768 (register 0x8000): N = -98304 -> 0
-    assert m.flux(fields_with(1, 1), [0x8000] + zeros(28))[0] == 0
-    assert m.flux(fields_with(1, 1), [-32768] + zeros(28))[0] == 0
+    assert m.flux(fields_with(1, 1), [0x8000] + zeros(LAGS), LAGS)[0] == 0
+    assert m.flux(fields_with(1, 1), [-32768] + zeros(LAGS), LAGS)[0] == 0
 
 
 def test_most_negative_weight_full_scale():
@@ -151,25 +152,25 @@ def test_most_negative_weight_full_scale():
     fields = update_full_block()
     assert fields[0] == 16380
     assert fields[1] == 67076100
-    weights = zeros(29)
+    weights = zeros(LAGS + 1)
     weights[8] = 0x8000
-    assert m.flux(fields, weights) == (0, 32768)
+    assert m.flux(fields, weights, LAGS) == (0, 32768)
 
 
 def test_most_negative_weights_saturate():
     # lags 8..28 all at -32768: N/D = 21 * 32768 -> 65535
     fields = update_full_block()
     weights = [0] * 8 + [0x8000] * 21
-    assert m.flux(fields, weights)[1] == 65535
+    assert m.flux(fields, weights, LAGS)[1] == 65535
 
 
 def test_most_positive_weight_negative_covariance():
     # C_1 = 4 * 58691587 - 268304400 = -33538052, w_1 = 32767 -> 0
     fields = update_full_block()
     assert fields[2] == 58691587
-    weights = zeros(29)
+    weights = zeros(LAGS + 1)
     weights[1] = 32767
-    assert m.flux(fields, weights)[1] == 0
+    assert m.flux(fields, weights, LAGS)[1] == 0
 
 
 def test_worst_case_sum_width():
@@ -184,8 +185,8 @@ def test_worst_case_sum_width():
 
 
 def update_full_block():
-    sums = m.lane_sums(zeros(28), [FULL] * 8)
-    return m.update_fields(zeros(30), sums, 0)
+    sums = m.lane_sums(zeros(LAGS), [FULL] * 8, LAGS)
+    return m.update_fields(zeros(LAGS + 2), sums, 0)
 
 
 # STREAM FRONT END
@@ -276,8 +277,8 @@ def constant_block(value):
 
 
 def test_frame_every_frame_blocks_passes():
-    model = m.LdpModel()
-    weights = [4096] * 29
+    model = m.LdpModel(LAGS)
+    weights = [4096] * (LAGS + 1)
     ends = [model.run_pass(constant_block(100), 0, 2, weights) is not None
             for _ in range(6)]
     assert ends == [False, True, False, True, False, True]
@@ -285,8 +286,8 @@ def test_frame_every_frame_blocks_passes():
 
 def test_frame_blocks_zero_then_set():
     # 0 is taken again at every pass start, 3 then starts a frame
-    model = m.LdpModel()
-    weights = zeros(29)
+    model = m.LdpModel(LAGS)
+    weights = zeros(LAGS + 1)
     assert model.run_pass(constant_block(1), 0, 0, weights) is None
     assert model.run_pass(constant_block(1), 0, 0, weights) is None
     ends = [model.run_pass(constant_block(1), 0, 3, weights) is not None
@@ -295,8 +296,8 @@ def test_frame_blocks_zero_then_set():
 
 
 def test_frame_blocks_held_until_frame_ends():
-    model = m.LdpModel()
-    weights = zeros(29)
+    model = m.LdpModel(LAGS)
+    weights = zeros(LAGS + 1)
     ends = [model.run_pass(constant_block(1), 0, fb, weights) is not None
             for fb in (3, 1, 1, 1, 1)]
     assert ends == [False, False, True, True, True]
@@ -306,21 +307,21 @@ def test_constant_input_results():
     # x = 100 everywhere, SHIFT 0, five blocks fill the 28-sample history
     # S_m = 800, M = 400, D = 160000, S_k = 8 * 100^2 = 80000, A_k = 40000
     # C_k = 160000 - 160000 = 0, so both results are 0 with any weights
-    model = m.LdpModel()
+    model = m.LdpModel(LAGS)
     for _ in range(4):
-        assert model.run_pass(constant_block(100), 0, 5, [4096] * 29) is None
-    frame = model.run_pass(constant_block(100), 0, 5, [4096] * 29)
+        assert model.run_pass(constant_block(100), 0, 5, [4096] * (LAGS + 1)) is None
+    frame = model.run_pass(constant_block(100), 0, 5, [4096] * (LAGS + 1))
     assert frame.results == [(0, 0)] * 512
-    assert model.fields[7] == [400] + [40000] * 29
+    assert model.fields[7] == [400] + [40000] * (LAGS + 1)
 
 
 def test_clear_zeroes_state_and_restarts_frame():
-    model = m.LdpModel()
-    model.run_pass(constant_block(50), 0, 2, zeros(29))
+    model = m.LdpModel(LAGS)
+    model.run_pass(constant_block(50), 0, 2, zeros(LAGS + 1))
     model.clear()
-    assert model.fields[0] == zeros(30)
-    assert model.history[0] == zeros(28)
-    assert model.run_pass(constant_block(50), 0, 2, zeros(29)) is None
+    assert model.fields[0] == zeros(LAGS + 2)
+    assert model.history[0] == zeros(LAGS)
+    assert model.run_pass(constant_block(50), 0, 2, zeros(LAGS + 1)) is None
 
 
 def test_run_stream_frames_and_sampling():
@@ -349,7 +350,7 @@ def test_n_lags_parameter():
 
 def test_command_line_case(tmp_path):
     case = {
-        "n_lags": 28,
+        "n_lags": LAGS,
         "samples": {"kind": "constant", "value": 4095},
         "steps": [
             {"write": {"shift": 0, "frame_blocks": 1, "weight": {"8": -32768}}},
@@ -394,7 +395,7 @@ def test_case_stimulus_through_stream_matches_case():
     expected, stimulus = m.run_case(case)
     beats = [("beat", sample, last) for sample, last in stimulus]
     items = [("enable", 1), ("shift", 2), ("frame_blocks", 2), ("weight", 0, 3000)]
-    items += [("weight", lag, -700) for lag in range(1, 29)]
+    items += [("weight", lag, -700) for lag in range(1, m.N_LAGS + 1)]
     items += beats[:1 + 2 * 8 * 512] + [("shift", 9)] + beats[1 + 2 * 8 * 512:]
     result, frames = m.run_stream(items)
     assert result.line_errors == 0
