@@ -2,166 +2,136 @@
 Lensel-LDP integration notes
 =============================
 
-``lensel_ldp`` is delivered to the chip as one flat hard macro in IHP SG13G2.
-It has two clocks (``clk`` at 111 MHz, ``hclk`` at 50 MHz, asynchronous), two
+``lensel_ldp`` is one flat hard macro in IHP SG13G2, 2533.92 x 2302.02 um
+(5.833 mm2). The outline was frozen at RTL freeze. The block runs on two
+asynchronous clocks, ``clk`` at 111 MHz and ``hclk`` at 50 MHz, and has two
 active-low resets, a sample stream in, a result stream out, an AHB-Lite slave
 and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
 whose BIST ports are tied off inside, so the chip gets no memory test access
-through the block. Signals are routed on Metal2 to Metal5, the supply pins are
-TopMetal1 straps, and TopMetal2 is left to the chip.
+through the block.
 
-The outline was fixed at RTL freeze by the rule in *Lensel-LDP
-specification*, section Outline: core 2473.44 x 2241.54 um, die 2533.92 x
-2302.02 um.
-
-Behaviour at the ports and registers is specified in *Lensel-LDP interface*.
-These notes give what the chip needs to place, connect, time and test the
-block.
-
-Views
-=====
-
-``make`` builds everything from the netlist to the GDS. ``make views`` then collects
-the hand-off views of the final layout in ``build/views/``, checks the LEF against the
-final DEF and reads every timing model back (run record *Hand-off views of the final
-layout*). It needs ``make gds`` to have run first.
-
-=============================  ====================  ==============================================
-view                           target                status
-=============================  ====================  ==============================================
-RTL                            none                  ``rtl/files.f``, package first, top last
-synthesized netlist, no scan   ``make synth``        ``build/synth/lensel_ldp.v``
-equivalence, netlist to RTL    ``make equiv``        a check, ``NETLIST=`` for the layout's netlist
-placed DEF and picture         ``make place``        ``build/flow/placed.def``, ``placed.png``
-GDS and final DEF              ``make gds``          ``build/flow/final.gds``, ``final.def``, with
-                                                     the kit's cell and SRAM views merged in
-GDS                            ``make views``        ``build/views/lensel_ldp.gds``, the same file
-abstract LEF                   ``make views``        ``build/views/lensel_ldp.lef``, signal pins on
-                                                     Metal2 to Metal4, ``VDD`` and ``VSS`` on
-                                                     TopMetal1, Metal1 to TopMetal1 blocked over
-                                                     the whole die
-Liberty, slow, typical, fast   ``make views``        ``build/views/lensel_ldp_slow.lib``,
-                                                     ``lensel_ldp_typ.lib``, ``lensel_ldp_fast.lib``,
-                                                     functional mode
-sign-off netlist               ``make views``        ``build/views/lensel_ldp.v``, with the scan
-                                                     chains, without fill, decap and antenna cells
-SPEF                           ``make views``        ``build/views/lensel_ldp.spef``
-constraints by mode            ``make views``        ``build/views/lensel_ldp.func.sdc`` and
-                                                     ``lensel_ldp.shift.sdc``, which both source
-                                                     ``lensel_ldp.common.sdc``, copied from
-                                                     ``constraints/``
-=============================  ====================  ==============================================
-
-Not built: a timing model of the shift mode, power data in the Liberty (the
-models hold none), a netlist with supply connections for LVS, and parasitics at
-any corner but nominal.
-
-The timing models are written one corner at a time, from the functional
-constraints without the input drivers. Their clock-to-output arcs include the
-block's clock insertion delay, and the model gives that insertion as clock tree
-paths at ``clk`` and ``hclk``. Time the block with propagated clocks, since with
-ideal clocks a timer may take the insertion off those arcs. The setup, hold and
-period figures already include the constraints' 5% OCV derate.
-
-The SPEF that the flow writes uses the kit's nominal extraction rules. The
-sign-off extracts on its own, with the capacitance scaled for each corner.
-
-The constraints take the clock arrival of the block's own registers as the
-reference of every port budget, through a helper that the sign-off
-installation provides. The chip's copy of the constraints must provide the
-same reference or replace it by a fixed clock latency.
+The final layout (``route-12``) is signed off, and the figures below come from
+it unless a run is named. Behaviour at the ports and
+registers is given in *Lensel-LDP interface*, and the internal design in
+*Lensel-LDP specification*.
 
 Pins
 ====
 
-West and east pins are on Metal3, north and south pins on Metal2 and Metal4.
-Positions are in um from the die's south-west corner. The north and south
-spans are the gaps between the SRAMs of rows R4 and R1, and do not move with
-the outline. The west and east spans are those of strips S1 and S2 in the frozen
-outline.
+The sample source (the sensor readout block) should sit west of the block, the
+result sink (the DMA) east of it, the AHB-Lite interconnect north of it and
+the test controller south of it. Signal pins on the west and east edges are on
+Metal3. On the north and south edges they alternate between Metal2 and Metal4,
+so a bus is split between the two layers. The north and south pins stand in the
+60 um gaps between the SRAMs of the outer rows. Every signal pin is a 0.72 x
+0.2 um rectangle at the die edge.
 
-=====  ===========================================  =================================================
-edge   span                                         pins
-=====  ===========================================  =================================================
-west   y 366.70 to 755.80 (S1)                      ``clk``, ``rst_n``, ``s_axis_tdata[15:0]``,
-                                                    ``s_axis_tvalid``, ``s_axis_tready``,
-                                                    ``s_axis_tlast``
-east   y 1458.72 to 1935.32 (S2)                    ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,
-                                                    ``m_axis_tready``, ``m_axis_tlast``
-north  x 814.72 to 874.72 (west gap of R4)          ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``,
-                                                    ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-                                                    ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``,
-                                                    ``hwdata[31:0]``, ``hready``
-north  x 1659.20 to 1719.20 (east gap of R4)        ``hreadyout``, ``hresp``, ``hrdata[31:0]``,
-                                                    ``irq``
-south  x 814.72 to 874.72 (west gap of R1)          ``test_mode``, ``scan_in[7:0]``,
-                                                    ``scan_out[7:0]``
-south  x 1659.20 to 1719.20 (east gap of R1)        ``scan_en``, ``scan_in[15:8]``,
-                                                    ``scan_out[15:8]``
-=====  ===========================================  =================================================
+The table is written by ``scripts/pin_table.py`` from the final DEF of
+``route-12`` (``python3 scripts/pin_table.py build/flow/final.def``). Positions
+are in um from the die's south-west corner, and a span runs from the first pin
+shape to the last.
 
-The sample source (the sensor readout block) should sit west of the block and
-the result sink (the DMA) east of it. The result stream has the larger budget
-because its sink lies across the die.
+=====  ====================  ======  =====  ============================================================
+edge   span (um)             layer   count  pins
+=====  ====================  ======  =====  ============================================================
+west   y 367.40 to 438.16    Metal3  15     rst_n, s_axis_tlast, s_axis_tvalid, s_axis_tdata[11:0]
+west   y 741.20 to 755.68    Metal3  6      clk, s_axis_tready, s_axis_tdata[15:12]
+east   y 1598.00 to 1843.48  Metal3  35     m_axis_tlast, m_axis_tready, m_axis_tvalid,
+                                            m_axis_tdata[31:0]
+north  x 815.42 to 874.18    Metal2  32     hclk, hmastlock, hresetn, hwrite, haddr[10:9,7,5,3,1],
+                                            hburst[2:1], hprot[3,1], hsize[2,0], hwdata[30,28,26,24,22,
+                                            20,18,16,12:9,7,4,2,0]
+north                        Metal4  30     hready, hsel, haddr[11,8,6,4,2,0], hburst[0], hprot[2,0],
+                                            hsize[1], htrans[1:0], hwdata[31,29,27,25,23,21,19,17,15:13,
+                                            8,6:5,3,1]
+north  x 1659.26 to 1718.98  Metal2  18     hreadyout, irq, hrdata[31,29,27,25,23,21,19,17,15,13,11,8,6,
+                                            4,2,0]
+north                        Metal4  17     hresp, hrdata[30,28,26,24,22,20,18,16,14,12,10:9,7,5,3,1]
+south  x 815.42 to 874.18    Metal2  8      scan_in[6:5,3,0], scan_out[6,4,2,0]
+south                        Metal4  9      test_mode, scan_in[7,4,2:1], scan_out[7,5,3,1]
+south  x 1659.26 to 1718.98  Metal2  8      scan_in[15,13,10:9], scan_out[14:13,11,9]
+south                        Metal4  9      scan_en, scan_in[14,12:11,8], scan_out[15,12,10,8]
+=====  ====================  ======  =====  ============================================================
+
+The abstract LEF blocks Metal1 to TopMetal1 over the whole die, so the chip
+reaches the signal pins from outside the outline and routes nothing over the
+block below TopMetal2.
 
 Clocks
 ======
 
-==========  ======  =========  ======  ===============  ===========================================
-clock       pin     func       shift   setup / hold     source and use
-                                       uncertainty
-==========  ======  =========  ======  ===============  ===========================================
-``clk``     west    9.009 ns   40 ns   0.27 / 0.05 ns   the chip's core clock. The sample source
-                                                        and the result sink must run on it.
-``hclk``    north   20 ns      40 ns   0.60 / 0.05 ns   the AHB-Lite bus clock, asynchronous to
-                                                        ``clk``
-==========  ======  =========  ======  ===============  ===========================================
+==========  ========  =========  ========  ==============  ===========================================
+clock       pin       func       shift     uncertainty     source and use
+                                           setup / hold
+==========  ========  =========  ========  ==============  ===========================================
+``clk``     west      9.009 ns   40 ns     0.27 / 0.05 ns  the chip's core clock, on which the sample
+                                                           source and the result sink must also run
+``hclk``    north     20 ns      40 ns     0.60 / 0.05 ns  the AHB-Lite bus clock, asynchronous to
+                                                           ``clk``
+==========  ========  =========  ========  ==============  ===========================================
 
-Both clocks are taken as they come, with no divider or multiplexer inside. All
-clock gates of the block sit below the pins. The insertion delay inside the
-block was 0.65 to 2.41 ns at the slow corner after the tree of ``cts-10`` (third
-netlist), within the specification's 3.0 ns. Port budgets count from the mean
-clock arrival at the block's registers, so the chip should clock the
-registers that face the block at about that arrival. The crossings between
-``clk`` and ``hclk`` are inside the block, and the chip's constraints must
-keep the two clocks asynchronous (no clock groups are needed, the block bounds
-its crossings by a maximum delay).
+Both clocks are taken as they come, with no divider or multiplexer inside, and
+every clock gate of the block sits below the pins. The specification allows an
+insertion delay of 3.0 ns at the slow corner. The clock tree report of
+``route-12`` and the sign-off's clock check gave these arrivals after the pin:
+
+=========  =======================  ==============  ===============  ===============
+clock      corner                   all sinks       registers        mean, registers
+=========  =======================  ==============  ===============  ===============
+``clk``    slow (1.08 V, 125 C)     1.173-2.338 ns  2.047-2.338 ns   2.284 ns
+``clk``    typical (1.20 V, 25 C)   not reported    not reported     1.489 ns
+``clk``    fast (1.32 V, -40 C)     0.526-1.047 ns  0.903-1.047 ns   1.035 ns
+``hclk``   slow                     0.992-1.027 ns  0.992-1.027 ns   0.998 ns
+``hclk``   typical                  not reported    not reported     0.630 ns
+``hclk``   fast                     0.429-0.442 ns  0.429-0.442 ns   0.429 ns
+=========  =======================  ==============  ===============  ===============
+
+The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by
+0.88 to 1.02 ns by design (*Lensel-LDP specification*, section Early SRAM clock
+branch). Port budgets count from the mean arrival at the
+block's registers. The chip should therefore clock the registers that face the
+block at about that arrival, or take the difference out of its own budget. Note
+that an earlier clock at the chip's launching registers also eats into the
+block's hold margin at its inputs, since the minimum outside delay is 0.
+
+The crossings between ``clk`` and ``hclk`` lie inside the block, each through a
+two-flop synchronizer or a holding register that the handshake keeps still. The
+chip's constraints must keep the two clocks asynchronous.
 
 Resets
 ======
 
-=============  =========================  ===============================================  ========
-reset          assertion                  release                                          minimum
-=============  =========================  ===============================================  ========
-``rst_n``      asynchronous, active low   at any time. A two-flop synchronizer releases    80 ns
-                                          the core two ``clk`` edges later.
-``hresetn``    asynchronous, active low   on an ``hclk`` edge, as AHB defines it. The      80 ns
-                                          release is timed against ``hclk`` with the bus
-                                          budget (9.0 ns outside).
-=============  =========================  ===============================================  ========
+=============  ==========================  ================================================  ========
+reset          assertion                   release                                           minimum
+=============  ==========================  ================================================  ========
+``rst_n``      asynchronous, active low    at any time. The block's two-flop synchronizer    80 ns
+                                           (``ldp_reset_sync``) releases the core on the
+                                           second ``clk`` edge after the pin rises.
+``hresetn``    asynchronous, active low    on an ``hclk`` edge, as AHB defines it. The       80 ns
+                                           release is timed against ``hclk`` with the bus
+                                           budget of 9.0 ns outside.
+=============  ==========================  ================================================  ========
 
-Either reset can be applied alone or both together, in any order. ``clk`` must
-run for the core to leave reset, since the synchronizer releases on its edges.
-After the release the core runs a clear sweep of 1024 ``clk`` cycles, and
-software must configure the block again. The derivation of the 80 ns is in
-*Lensel-LDP specification*, section Resets. The path from the ``rst_n`` pin to
-the synchronizer is bounded at 9.0 ns, and it has no hold or removal check.
-With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts on every
-core flop directly.
+The 80 ns is derived in *Lensel-LDP specification*, section Minimum reset
+length. Either reset can be applied alone or both together, in any order.
+``clk`` must run for the core to leave reset. After the release the core runs a
+clear sweep of 1024 ``clk`` cycles, and software must configure the block
+again. The path from ``rst_n`` to the synchronizer is bounded at 9.0 ns and has
+no hold or removal check. With ``test_mode`` at 1 the synchronizer is bypassed
+and ``rst_n`` acts on every core flop directly.
 
 Port timing
 ===========
 
-Budgets are the delays outside the block, from ``constraints/``, against the
-clock named. Every input is driven by an sg13g2_buf_4, and every output sees
-15 fF (a neighbour's buffer input and about 75 um of wire). The minimum outside
-delay is 0 on every port, so the chip must hold its inputs to the block until
-the clock edge as the block's registers see it. Setup is judged at the slow
-corner with 5% OCV.
+The budgets are the delays outside the block as ``constraints/`` gives them,
+against the clock named and counted from the mean clock arrival at the block's
+registers. The inside figure is what is left after the uncertainty. Every input
+is driven by an sg13g2_buf_4, and every output sees 15 fF (a neighbour's buffer
+input and about 75 um of wire). The minimum outside delay is 0 on every port.
+Setup is judged at the slow corner and hold at all three, with 5% OCV.
 
 =============================================  =====  ====================  ====================
-ports                                          clock  outside, max          inside, after
-                                                                            uncertainty
+ports                                          clock  outside, max          inside
 =============================================  =====  ====================  ====================
 ``s_axis_tdata``, ``s_axis_tvalid``,           clk    3.6 ns                5.1 ns
 ``s_axis_tlast`` (in)
@@ -179,66 +149,194 @@ AHB-Lite inputs and ``hresetn``                hclk   9.0 ns                10.4
                                                                             synchronizer
 =============================================  =====  ====================  ====================
 
-The scan ports get a quarter of their clock's period outside.
+The result stream has the larger budget because its sink lies across the die.
+The scan ports get a quarter of their clock's period outside. ``test_mode`` and
+``scan_en`` are held at 0 by case analysis in the functional mode and at 1 in
+the shift mode. At the slow corner the clock reached every port register within
+0.125 ns of the mean on ``clk`` and within 0.039 ns on ``hclk`` (sign-off of
+``route-12``).
 
-``test_mode`` and ``scan_en`` are held at 0 by case analysis in the functional
-mode, and at 1 in the shift mode.
+Timing models
+=============
+
+The timing models are written from the final layout at the slow, typical and
+fast corners, for the functional mode.
 
 Supply
 ======
 
-The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``. They run
-vertically over the full core height, 4 um wide, in pairs of VDD (west) and
-VSS 4 um apart. The pairs repeat every 38.39 um across the core, 65 of them.
-The first VDD strap starts 2.29 um from the core's west edge, so that one pair
-is centred over each of the two gaps between the SRAM columns (844.72 and
-1689.20 um from the die's west edge). The chip connects to them from its own
-TopMetal2 grid. The block has no TopMetal2 shape, which ``make
-layout-no-topmetal2`` checks on the GDS.
+The supply pins are the block's vertical TopMetal1 straps. They are read off the
+final DEF by the same script.
 
-The specification's static IR drop limit is 3% (36 mV at 1.2 V) per rail from
-the chip's supply to any cell. The drops of the chip and the block add, so the
-limit is shared.
+=====  =========  ======  =====  ========  ===================  ===================
+net    layer      straps  width  pitch     x of the first       y
+                                           strap (um)           (um)
+=====  =========  ======  =====  ========  ===================  ===================
+VDD    TopMetal1  65      4 um   38.39 um  30.53 to 34.53       30.02 to 2272.41
+VSS    TopMetal1  65      4 um   38.39 um  38.53 to 42.53       29.61 to 2272.00
+=====  =========  ======  =====  ========  ===================  ===================
 
-- The block's own share is 1.5% (18 mV) per rail, from its TopMetal1 straps to
-  any of its cells.
-- That leaves 1.5% (18 mV) per rail for the chip's grid down to the block's
-  straps, at the block's full-load current.
+The straps stand in pairs, VDD to the west and VSS 4 um east of it, over the
+full core height. One pair stands over each gap between the SRAM columns (VDD at
+x 836.72 and VSS at 844.72, VDD at 1681.30 and VSS at 1689.30, west edges),
+since the rows in the gaps reach the grid only through the pair above them. The
+chip connects to the straps from its own TopMetal2 grid through TopVia2.
 
-The block's sign-off judges its own drop, fed at the TopMetal1 straps, against
-the full 3%, so the share holds only while that figure reads 1.5% or less. The
-flow's analysis of ``route-9`` (default activity) read 0.49% on VDD and 0.39% on
-VSS (run record *Finish, power grid and layout checks*). The sign-off's power
-and drop figures are given with its status in the README.
+IR drop
+-------
+
+The specification's limit is a static drop of 3% (36 mV at 1.2 V) per rail,
+from the chip's supply to any cell. The drops of the chip and the block add, so
+we split the limit in two:
+
+- the block's own share is 1.5% (18 mV) per rail, from its TopMetal1 straps to
+  any of its cells;
+- the chip's share is 1.5% (18 mV) per rail, from its supply down to the
+  block's straps, at the block's full-load current.
+
+The block's figures sit well inside its share:
+
+==========================================  ===========================  ================  ================
+analysis                                    run                          VDD               VSS
+==========================================  ===========================  ================  ================
+sign-off, workload activity, typical        ``route-12``, full sign-off  0.05% (0.61 mV)   0.04% (0.53 mV)
+corner, 84.1 mW
+flow's analysis, default activity, slow     ``route-10``, whose final    0.49% (5.8 mV)    0.51% (6.1 mV)
+corner, 202 mW                              DEF ``route-12`` rebuilt
+==========================================  ===========================  ================  ================
+
+Both analyses hold all 65 straps of each net at the ideal supply, and the
+sign-off does so over the whole length of every strap. The chip's grid must
+therefore land on every strap. Neither analysis includes the drop along a strap
+between the chip's TopVia2 landings, and a feed on fewer straps has not been
+analysed. The flow's figure is the larger one and uses about a third of the
+block's share. The full-load power of 84.1 mW (workload run, SRAMs included) is
+about 70 mA at 1.2 V.
+
+TopMetal2
+---------
+
+The block has no shape on TopMetal2 or TopVia2 (``make layout-no-topmetal2`` on
+the final GDS found none), and TopMetal2 over the block belongs to the chip.
+The kit's rule TM2.bR (*SG13G2 Layout Rules*, section 5.25 TopMetal2) asks for
+at least 5.0 um between two TopMetal2 lines where one of them is wider than
+5.0 um and they run side by side for more than 50 um. Elsewhere the minimum
+space is 2.0 um (TM2.b). The rule is a recommended one and is not checked
+within inductor (IND) regions. It holds for the chip's power straps and rings
+over the block as for any other line, and the block's sign-off does not check
+it, since the block draws no TopMetal2.
+
+Antennas
+========
+
+The abstract LEF gives every signal pin its antenna figures, with
+ANTENNAGATEAREA for the gates that the pin's net reaches inside the block and
+ANTENNADIFFAREA for the diffusion on it. An antenna diode (sg13g2_antennanp)
+stands beside the first gate of every input port, so an input pin carries the
+diode's diffusion and an output pin that of its driver. The 29 inputs that no
+gate reads (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``,
+``hwdata[31:16]`` and ``s_axis_tdata[15:12]``) end at the pin and get no diode.
+The chip checks its own wires to the pins against *SG13G2 Layout Rules*,
+section 7.1 Antenna Rules. The sign-off's antenna check on ``route-12`` found no
+net inside the block that breaks a rule.
+
+Power
+=====
+
+The three figures are standard-cell power from the sign-off's power check, each
+on the activity of its own testbench run on the routed netlist of ``route-12``
+with extracted parasitics (``make power-ratios``, run record *Power at idle,
+half and full rate*). The figures were made with the files of commit 4de6487.
+Every pin was annotated in each run, and glitch power is left out because the
+activity comes from a zero-delay simulation. The SRAMs add 0.01, 2.41 and
+13.03 mW, which rest on the kit's typical SRAM Liberty and are estimates. The
+last column takes the figures of the simulator's own gate-level power runs
+(``make power-figures``), which could not run on the routed netlist.
+
+===========  ===============  ====================  ====================  ===============  ===================  ==============
+figure       testbench run    window (ns)           corner                layout, commit   sign-off power       gate-level
+                                                                                           check                simulation
+===========  ===============  ====================  ====================  ===============  ===================  ==============
+idle         ``idle``         9,988 to 118,108      typical, 1.20 V 25 C  route-12,        4.11 mW (5.8%)       not run
+                                                                          4de6487
+half rate    ``half_rate``    9,988 to 287,469      typical, 1.20 V 25 C  route-12,        35.00 mW (49.2%)     not run
+                                                                          4de6487
+full rate    ``workload``     9,988 to 287,469      typical, 1.20 V 25 C  route-12,        71.08 mW (100%)      not run
+                                                                          4de6487
+===========  ===============  ====================  ====================  ===============  ===================  ==============
+
+The specification allows idle at most 15% and half rate at most 65% of full
+load. Idle means both clocks running and no lines, half rate 100 kHz lines and
+full rate 200 kHz lines over several frames.
 
 Scan
 ====
 
-There are 16 chains. ``scan_in[i]`` and ``scan_out[i]`` are chain i.
+There are 16 chains, and ``scan_in[i]`` and ``scan_out[i]`` are the ends of
+chain i. The scan shift simulation of the final netlist (``make scan-check``,
+run record *Own checks on the final layout*) traced them as follows.
 
-- Chains 0 to 14 hold the ``clk`` flops, 739 or 740 each in the third
-  netlist's run, stitched by location. Chain 15 holds the 101 ``hclk`` flops.
-  No chain crosses a clock domain, so there is no lockup latch.
+=========  ======  ===============  ===============================
+chains     clock   flops            scan pins (south edge)
+=========  ======  ===============  ===============================
+0 to 7     clk     739 or 740 each  west gap, x 815.42 to 874.18
+8 to 14    clk     739 or 740 each  east gap, x 1659.26 to 1718.98
+15         hclk    101              east gap, x 1659.26 to 1718.98
+=========  ======  ===============  ===============================
+
+- The ``clk`` flops are ordered by location, the south strip (S1) before the
+  north strip (S2), in 40 um columns from west to east, with the rows of each
+  column taken up and down in turn. The order is cut into 15 runs of equal
+  length, and no synchronizer stage stands first or last in a chain.
+- No chain crosses a clock domain, so there is no lockup latch.
 - Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns
-  (25 MHz), which is the constrained shift mode.
-- In ``test_mode`` the reset synchronizer is bypassed, every SRAM is held off
-  (A_MEN low), and every clock gate opens on ``scan_en``.
-- ``scan_out`` is tied low in the RTL and the chains are stitched in the layout.
-  Only the layout's netlist has the chains, so patterns must be made from it.
+  (25 MHz). This is the constrained shift mode, and the sign-off gave it a setup
+  slack of +0.296 ns and a hold slack of +0.084 ns.
+- With ``test_mode`` at 1 the reset synchronizer is bypassed, every SRAM is held
+  off (A_MEN low), and every clock gate opens on ``scan_en``.
+- ``scan_out`` is tied low in the RTL and the chains are stitched in the layout,
+  so patterns must be made from the layout's netlist.
 
-Capture (``test_mode`` at 1, ``scan_en`` at 0) has no constrained mode of its
-own, and the SRAMs themselves are not tested by scan. The scan shift
-simulation of the final netlist (``make scan-check``) traces the 16 chains by
-connectivity and shifts a pattern through each of them (run record *Own checks
-on the final layout*).
+Hand-off views
+==============
 
-Open items
-==========
+``make views`` collects the hand-off views of the final layout in
+``build/views/``, after ``make gds`` has built that layout. It checks the LEF
+against the final DEF and reads every timing model back (run record *Hand-off
+views of the final layout*).
 
-The block is not signed off. The sign-off status, with every open item and its
-figure, is given in the README. At the time of writing these also stand open:
+============================  ==================================================  ======================
+view                          file                                                corner or mode
+============================  ==================================================  ======================
+GDS                           ``lensel_ldp.gds``, with the kit's cell and SRAM    none
+                              views merged in
+abstract LEF                  ``lensel_ldp.lef``                                  none
+Liberty                       ``lensel_ldp_slow.lib``, ``lensel_ldp_typ.lib``,    slow, typical, fast
+                              ``lensel_ldp_fast.lib``
+sign-off netlist              ``lensel_ldp.v``, with the scan chains, without     none
+                              fill, tap, decap and antenna cells, and a second
+                              netlist with them
+parasitics                    one SPEF for each extraction corner, named by it    slow, fast
+constraints                   one plain SDC file for each mode, with the clock    func, shift
+                              references of the port budgets written as numbers
+                              and nothing sourced
+============================  ==================================================  ======================
 
-- the outline, which is fixed only at RTL freeze;
-- the timing model of the shift mode, which no target builds yet;
-- a recorded layout run of the netlist with inferred clock gates (63,546
-  cells), whose outline will be lower than the figures above.
+The constraints in ``constraints/`` stay as the sign-off reads them. They take
+the reference of the port budgets from the sign-off's own installation, which a
+chip team does not need, because the hand-off SDC holds the figures.
+
+Not signed off
+==============
+
+The sign-off passed, and these points lie outside it:
+
+- scan capture (``test_mode`` at 1, ``scan_en`` at 0), which has no constrained
+  mode of its own;
+- the stricter reading of the kit's antenna deck, which does not count a
+  driver or diode that only a higher metal joins to the net;
+- the simulator's own gate-level power runs, which stop with an internal error
+  on the routed netlist, so the power figures above come from the sign-off's
+  power check;
+- memory test, since the SRAMs are outside the scan chains and their BIST ports
+  are tied off.
