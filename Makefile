@@ -56,6 +56,28 @@ power-ratios: gds
 	$(PYTHON) scripts/power_ratios.py --idle $(BUILD)/signoff/power_idle/report.json \
 	  --half $(BUILD)/signoff/power_half_rate/report.json --full $(BUILD)/signoff/power_workload/report.json
 
+# STRICT ANTENNA READING OF THE FINAL GDS
+# Not part of the sign-off or the landing checks: the deck takes over half an hour.
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 1
+
+.PHONY: antenna-strict
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECKS)/antenna.drc scripts/antenna_strict_deck.sh
+	mkdir -p $(@D)
+	scripts/antenna_strict_deck.sh $(ANTENNA_KIT_DECKS) $@
+
+# Paths are made absolute, because the deck writes a relative report path into the layout's folder.
+$(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_DIR)/strict.drc $(BUILD)/flow/final.gds
+	rm -f $@ $@.tmp
+	klayout -b -r $< -rd input=$(abspath $(BUILD)/flow/final.gds) -rd topcell=lensel_ldp \
+	  -rd report=$(abspath $@.tmp) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1
+	mv $@.tmp $@
+
+antenna-strict: $(ANTENNA_DIR)/strict.lyrdb
+	$(PYTHON) scripts/antenna_report.py $< --gds $(BUILD)/flow/final.gds --def $(BUILD)/flow/final.def
+
 # README PICTURE OF THE FINAL LAYOUT
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
