@@ -104,6 +104,7 @@ layout-check:
 # Timing of a saved stage, one session for each mode and corner. Before the tree the
 # flow's functional constraints give the SRAM clocks their planned lead.
 LAYOUT_TIMING_STAGE ?= 3_place
+LAYOUT_TIMING_DIR ?= $(LAYOUT_WORK)
 LAYOUT_TIMING_MODES ?= func shift
 LAYOUT_TIMING_CORNERS ?= slow fast
 LAYOUT_LIBS_slow = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -115,13 +116,13 @@ LAYOUT_SDC_shift = constraints/lensel_ldp.shift.sdc
 
 layout-timing:
 	@set -e; for mode in $(LAYOUT_TIMING_MODES); do for corner in $(LAYOUT_TIMING_CORNERS); do \
-	  report=$(LAYOUT_WORK)/$(LAYOUT_TIMING_STAGE)_$${mode}_$${corner}_timing.rpt; \
+	  report=$(LAYOUT_TIMING_DIR)/$(LAYOUT_TIMING_STAGE)_$${mode}_$${corner}_timing.rpt; \
 	  if [ $$mode = func ]; then sdc=$(call LAYOUT_SDC_func,$(LAYOUT_TIMING_STAGE)); else sdc=$(LAYOUT_SDC_shift); fi; \
 	  if [ $$corner = slow ]; then libs="$(LAYOUT_LIBS_slow)"; else libs="$(LAYOUT_LIBS_fast)"; fi; \
 	  LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_TIMING_STAGE).odb LAYOUT_SDC=$$sdc LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
 	  CONSTRAINTS_DIR=$(abspath constraints) LAYOUT_LIBS="$$libs" \
 	  LAYOUT_CLOCK_TREE_BUILT=$(call LAYOUT_TREE_BUILT,$(LAYOUT_TIMING_STAGE)) \
-	  LAYOUT_ROUTED=$(call LAYOUT_IS_ROUTED,$(LAYOUT_TIMING_STAGE)) LAYOUT_SPEF=$(LAYOUT_WORK)/$(LAYOUT_TIMING_STAGE).spef \
+	  LAYOUT_ROUTED=$(call LAYOUT_IS_ROUTED,$(LAYOUT_TIMING_STAGE)) LAYOUT_SPEF=$(LAYOUT_TIMING_DIR)/$(LAYOUT_TIMING_STAGE).spef \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $$report 2>&1; \
 	  echo "$$mode $$corner: $$(grep -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; \
 	done; done
