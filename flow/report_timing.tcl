@@ -33,6 +33,6 @@ if { $::clock_tree_built } {
 
 # WORST PATHS BY GROUP
 report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay min -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
