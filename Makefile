@@ -91,6 +91,15 @@ hold-buffers: $(BUILD)/flow/final.def
 	$(PYTHON) scripts/hold_buffers.py --def $< \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
+# WORST PATHS OF THE FINAL LAYOUT
+# The final database is timed again first, so the reports cannot be older than it.
+.PHONY: worst-paths
+worst-paths:
+	$(MAKE) --no-print-directory layout-timing LAYOUT_TIMING_STAGE=6_final
+	$(PYTHON) scripts/worst_paths.py --database $(LAYOUT_RESULTS)/6_final.odb \
+	  --setup func=$(LAYOUT_TIMING_DIR)/6_final_func_slow_timing.rpt \
+	  --hold $(foreach mode,func shift,$(mode)=$(LAYOUT_TIMING_DIR)/6_final_$(mode)_fast_timing.rpt)
+
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
 OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios
