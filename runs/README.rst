@@ -8,26 +8,31 @@ route in tracks, DRC the router's markers, area the flow's design area with the 
 tree exists. Runs up to ``route-5`` time routed stages without extracted wires, which
 ``route_hold_extraction.rst`` found and corrected.
 
-=============  =================  ==============  ================  ================  ============  ===  ===========  ============================
-run            netlist            stage reached   setup ns          hold ns           overflow      DRC  area mm2     record
-=============  =================  ==============  ================  ================  ============  ===  ===========  ============================
-trials         N_LAGS 8 to 30     synthesis       --                --                --            --   --           synthesis_trials.rst
-place-2 to -6  first              placement       --                --                6,908 to 665  --   --           place_gap_congestion.rst
-place-7        second             placement       -0.769 (+0.181)   -0.640 (+0.108)   969           --   4.577        flow_second_netlist.rst
-cts-1 to -8    second             clock tree      met               +0.076            --            --   4.605        cts_sram_clock_lead.rst
-route-2        second             detailed route  +0.714            -0.353 (no RC)    620           0    4.610        flow_second_netlist.rst
-place-8        third (N_LAGS 30)  placement       -0.962 (-0.012)   -0.629 (+0.085)   303           --   4.634        flow_third_netlist.rst
-cts-10         third              clock tree      +0.275            +0.100            --            --   4.662        flow_third_netlist.rst
-route-5        third              detailed route  +0.351            +0.071            164           0    4.677        route_hold_extraction.rst
-route-6        third              detailed route  +0.811            -0.011 (fast)     3,728         0    4.610        route_hold_extraction.rst
-route-7 to -9  third              ECO, GDS        +0.376            +0.013 to +0.044  3,569         0    4.617        route_finish_grid_checks.rst
-gating         fourth (gated)     synthesis       +0.24 (estimate)  --                --            --   --           clock_gating.rst
-route-10, -12  fourth             ECO, GDS        +0.204            +0.084            733           0    4.620        route_finish_grid_checks.rst
-signoff-full   fourth, route-12   full sign-off   +0.204            +0.084            --            0    5.833 (die)  this file
-=============  =================  ==============  ================  ================  ============  ===  ===========  ============================
+=============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
+run            netlist            stage reached   setup ns          setup TNS ns    hold ns           hold TNS ns       overflow      DRC  area mm2     record
+=============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
+trials         N_LAGS 8 to 30     synthesis       --                --              --                --                --            --   --           synthesis_trials.rst
+place-2 to -6  first              placement       --                --              --                --                6,908 to 665  --   --           place_gap_congestion.rst
+place-7        second             placement       -0.769 (+0.181)   -104.58 (0)     -0.640 (+0.108)   not recorded      969           --   4.577        flow_second_netlist.rst
+cts-1 to -8    second             clock tree      met               0               +0.076            0                 --            --   4.605        cts_sram_clock_lead.rst
+route-2        second             detailed route  +0.714            0               -0.353 (no RC)    -88.20 (no RC)    620           0    4.610        flow_second_netlist.rst
+place-8        third (N_LAGS 30)  placement       -0.962 (-0.012)   -99.10 (-0.01)  -0.629 (+0.085)   not recorded (0)  303           --   4.634        flow_third_netlist.rst
+cts-10         third              clock tree      +0.275            0               +0.100            0                 --            --   4.662        flow_third_netlist.rst
+route-5        third              detailed route  +0.351            0               +0.071            0                 164           0    4.677        route_hold_extraction.rst
+route-6        third              detailed route  +0.811            0               -0.011 (fast)     not recorded      3,728         0    4.610        route_hold_extraction.rst
+route-7 to -9  third              ECO, GDS        +0.376            0               +0.013 to +0.044  0                 3,569         0    4.617        route_finish_grid_checks.rst
+gating         fourth (gated)     synthesis       +0.24 (estimate)  not recorded    --                --                --            --   --           clock_gating.rst
+route-10, -12  fourth             ECO, GDS        +0.204            0               +0.084            0                 733           0    4.620        route_finish_grid_checks.rst
+signoff-full   fourth, route-12   full sign-off   +0.204            0               +0.084            0                 --            0    5.833 (die)  this file
+=============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
-(capacitance scaled for each corner); earlier ones are the flow's.
+(capacitance scaled for each corner); earlier ones are the flow's. TNS is summed over the
+same mode, corner and wires as the worst slack beside it, and is 0 wherever that slack is
+met, also where the record gave only the worst slack. "not recorded" marks a figure that
+neither the record nor a kept report gives: the hold TNS of the failing placements and of
+``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
+hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``).
 
 Full sign-off of the final layout
 ---------------------------------
@@ -76,3 +81,70 @@ own equivalence step (``make equiv``, ``make equiv-layout``), exit 0.
 
 The landing script, run on a fresh clone with the sign-off limits beside it, passed all ten
 steps in about 11 minutes, and its final DEF and database were identical to those above.
+
+Worst paths of the final layout
+-------------------------------
+
+The five worst setup paths in ``func`` at the slow corner and the five worst hold paths at
+the fast corner of ``route-12``, from the sign-off's own timing reports of ``signoff-full``.
+The flow column is ``make worst-paths`` on the same final database (the kit's nominal
+extraction, one session for each mode and corner). It lists five paths for each group and
+mode, and a dash marks a path that it does not list. Register names are given without the
+suffix that synthesis adds (``$_DFFE_PP0P_``), slack in ns.
+
+Setup, ``func``, slow corner:
+
+========  ======  ====================  ========================  ==================================
+sign-off  flow    kind                  start                     end
+========  ======  ====================  ========================  ==================================
++0.204    +0.420  register to register  ``u_flux.u_sum.step[2]``  ``u_flux.u_sum.covariance[85]/D``
++0.214    +0.432  register to register  ``u_flux.u_sum.step[2]``  ``u_flux.u_sum.covariance[86]/D``
++0.247    +0.464  register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[57]/D``
++0.249    +0.456  register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[56]/D``
++0.318    --      register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[54]/D``
+========  ======  ====================  ========================  ==================================
+
+The flow's fifth path is ``u_flux.u_sum.factor[51]`` to ``product_low[147]/D`` (+0.467 ns),
+through one of the weighted sum's multipliers.
+
+Hold, fast corner (the sign-off lists the same five paths in ``func`` and ``shift``):
+
+========  ======  ====================  ==========================  ===================================
+sign-off  flow    kind                  start                       end
+========  ======  ====================  ==========================  ===================================
++0.084    +0.091  scan shift            ``u_regs.cfg_weight[221]``  ``u_flux.u_sum.weight[223]/SCD``
++0.087    +0.096  register to register  ``u_regs.cfg_weight[222]``  ``u_flux.u_sum.weight[222]/D``
++0.089    +0.099  scan shift            ``u_regs.cfg_weight[13]``   ``u_flux.u_sum.weight[125]/SCD``
++0.093    --      scan shift            ``u_regs.cfg_weight[317]``  ``u_flux.u_sum.weight[94]/SCD``
++0.096    --      register to register  ``u_regs.cfg_weight[223]``  ``u_flux.u_sum.weight[223]/D``
+========  ======  ====================  ==========================  ===================================
+
+The flow's own five also hold two SRAM inputs in ``func``: ``u_pipe.u_window.hist_din[81]``
+to ``u_hist1.u_macro/A_DIN[17]`` (+0.096 ns) and ``hist_din[86]`` to ``A_DIN[22]``
+(+0.097 ns). The next kinds in the sign-off's reports are reset recovery (+1.650 ns) for
+setup, and reset removal (``hresetn`` to ``u_ahb.read_data[30]``, +0.111 ns) and the AHB
+input ``hwdata[5]`` (+0.123 ns) for hold.
+
+What we would try next on the worst path of each kind:
+
+- Register to register, setup. The path is the operand select of the weighted sum.
+  ``step[2]`` is decoded by a ``nand2_1`` and an ``or2_2`` that drives 96 fF, then an
+  ``inv_1`` with eight loads, and the decode and its fan-out take 1.9 ns after the
+  register's output before the 8:1 field select. The 28-bit subtract C = 4A - D follows.
+  Repair sized these drivers for the met slack only, so the first step is a setup margin
+  for repair. The next is a one-hot step register, copied for each group of multipliers,
+  which takes the decode and its fan-out off the path.
+- Scan shift, hold. The chain passes from the register file into the flux unit. The launch
+  clock comes through one gate (``clockgate$_239``, 0.940 ns) and the capture clock through
+  two (``u_flux.u_flux_gate`` and ``clockgate$_494``, 1.089 ns), and a ``buf_1`` hold
+  buffer makes up the difference. We would order the chains so that a scan input is fed
+  from a flop whose clock arrives no earlier than its own, which also removes scan-shift
+  hold buffers elsewhere (*Hold buffers by class*).
+- Register to register, hold. The weights are loaded from ``cfg_weight`` at the start of a
+  frame across the same two clock branches. Without its buffer (0.045 ns) the path would
+  still meet hold by about 0.04 ns, so the buffer pads it to the repair's margin. We would
+  balance the weight registers' gated branch against the register file's, so that these
+  496 bits need no buffer. They take 874 of the 1,121 functional hold buffers.
+- SRAM input, hold (flow only). The SRAM clock of ``u_hist1`` arrives 0.33 ns before the
+  feeding register at the fast corner and covers the SRAM's 0.364 ns hold with no buffer.
+  Nothing is needed.
