@@ -55,6 +55,8 @@ export SCAN_BUS_CLOCK = hclk
 export SCAN_COLUMN_UM = 40
 export SCAN_SYNC_PATTERNS = *stage1* *u_core_rst?stage2*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export SCAN_ORDER_LATE_COST_UM_PER_NS = 5000
+export SCAN_ORDER_LATE_FREE_NS = 0.005
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
@@ -82,7 +84,8 @@ export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
+export PORT_DIODE_MASTER = sg13g2_antennanp
 # Antennas are repaired after global routing and again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -226,6 +226,8 @@ dict for {gate measured} $gates {
   }
 }
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # REPAIR WITH THE TREE
 repair_timing -setup -hold -skip_last_gasp -repair_tns 100 -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
