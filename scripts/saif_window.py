@@ -1,79 +1,107 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 
-NET = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
+NET = re.compile(r"^(\s*)\((\S+)((?: \([A-Z][A-Z0-9] \d+\))+)\)\s*$")
+COUNT = re.compile(r"\(([A-Z][A-Z0-9]) (\d+)\)")
+INSTANCE = re.compile(r"^(\s*)\(INSTANCE (\S+)\s*$")
+TIMESCALE = re.compile(r"^\s*\(TIMESCALE (\d+) ?(fs|ps|ns|us)\)\s*$")
 DURATION = re.compile(r"^\s*\(DURATION (\d+)\)\s*$")
-OPEN = re.compile(r"^\s*\((INSTANCE \S+|NET)\s*$")
+OPEN = re.compile(r"^\s*\((SAIFILE|NET)\s*$")
+HEADER = re.compile(r"^\s*\((SAIFVERSION|DIRECTION|DESIGN|PROGRAM_NAME|VERSION|DATE|VENDOR|DIVIDER)\b.*\)\s*$")
+FEMTOSECONDS = {"fs": 1, "ps": 10**3, "ns": 10**6, "us": 10**9}
+
+
+def plain(name, number):
+    """The name without its escapes, since sta's read_saif matches only that form."""
+    name = re.sub(r"\\(.)", r"\1", name)
+    if re.search(r"[\s()\\]", name):
+        sys.exit(f"FAIL line {number}: name {name} can't be written plainly")
+    return name
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--until-end", required=True, help="trace from time 0 to the window's end")
-    parser.add_argument("--until-start", required=True, help="trace from time 0 to the window's start")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--trace", required=True, help="activity of the window as the simulator wrote it")
+    parser.add_argument("--from-ns", type=int, required=True)
+    parser.add_argument("--to-ns", type=int, required=True)
     parser.add_argument("--scope", required=True, help="instance path of the design, such as tb/dut")
+    parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     scope = args.scope.split("/")
+    unit = None
+    duration = None
+    groups = []                                 # open groups, an instance name or None
     nets = 0
     toggles = 0
-    window = 0
-    path = []                                   # open groups: (instance or None for NET, written, inside)
-    inside = False
-    with open(args.until_end) as end, open(args.until_start) as start, open(args.output, "w") as out:
-        for number, (line, early) in enumerate(zip(end, start), 1):
-            duration = DURATION.match(line)
-            if duration:
-                early_duration = DURATION.match(early)
-                if not early_duration:
-                    sys.exit(f"FAIL line {number}: the traces differ in their header")
-                window = int(duration.group(1)) - int(early_duration.group(1))
-                if window <= 0:
-                    sys.exit("FAIL the window is empty")
-                out.write(f"(DURATION {window})\n")
+    unknown = 0
+    partial = args.output + ".part"
+    with open(args.trace) as trace, open(partial, "w") as out:
+        for number, line in enumerate(trace, 1):
+            match = TIMESCALE.match(line)
+            if match:
+                unit = int(match.group(1)) * FEMTOSECONDS[match.group(2)]
+                out.write(line)
                 continue
-            late = NET.match(line)
-            if not late:
-                if line.strip() != early.strip():
-                    sys.exit(f"FAIL line {number}: the traces differ: {line.strip()[:60]} / {early.strip()[:60]}")
-                group = OPEN.match(line)
-                if group:
-                    name = None if group.group(1) == "NET" else group.group(1)[9:]
-                    names = [entry[0] for entry in path if entry[0] is not None] + ([name] if name else [])
-                    inside = names[:len(scope)] == scope
-                    # ancestors of the design keep their INSTANCE line and lose their nets
-                    written = inside or (name is not None and scope[:len(names)] == names)
-                    path.append((name, written, inside))
-                    if written:
-                        out.write(line)
-                elif line.strip() == ")" and path:
-                    _, written, _ = path.pop()
-                    inside = path[-1][2] if path else False
-                    if written:
-                        out.write(line)
-                elif not path:
-                    out.write(line)
+            match = DURATION.match(line)
+            if match:
+                duration = int(match.group(1))
+                if unit is None:
+                    sys.exit(f"FAIL line {number}: duration before the time scale")
+                window = (args.to_ns - args.from_ns) * FEMTOSECONDS["ns"]
+                if duration * unit != window:
+                    sys.exit(f"FAIL the trace lasts {duration * unit / 1e6:.3f} ns, "
+                             f"the window {args.from_ns} to {args.to_ns} ns")
+                out.write(line)
                 continue
-            first = NET.match(early)
-            if not first or first.group(2) != late.group(2):
-                sys.exit(f"FAIL line {number}: net {late.group(2)} has no partner in the early trace")
-            if not inside:
+            match = INSTANCE.match(line)
+            if match:
+                groups.append(plain(match.group(2), number))
+                out.write(f"{match.group(1)}(INSTANCE {groups[-1]}\n")
                 continue
-            values = [int(a) - int(b) for a, b in zip(late.groups()[2:], first.groups()[2:])]
-            if min(values) < 0:
-                sys.exit(f"FAIL line {number}: net {late.group(2)} counts less at the end than at the start")
-            t0, t1, tz, tx, tb, tc = values
-            nets += 1
-            toggles += tc
-            out.write(f"{late.group(1)}({late.group(2)} (T0 {t0}) (T1 {t1}) (TZ {tz}) (TX {tx}) (TB {tb}) (TC {tc}))\n")
-        if end.readline() or start.readline():
-            sys.exit("FAIL the traces differ in length")
+            match = NET.match(line)
+            if match:
+                if duration is None:
+                    sys.exit(f"FAIL line {number}: net before the duration")
+                counts = {key: int(value) for key, value in COUNT.findall(match.group(3))}
+                if not {"T0", "T1", "TC"} <= set(counts):
+                    sys.exit(f"FAIL line {number}: net without T0, T1 or TC")
+                if counts["T0"] + counts["T1"] + counts.get("TX", 0) + counts.get("TZ", 0) != duration:
+                    sys.exit(f"FAIL line {number}: the times of net {match.group(2)} don't add up to the duration")
+                path = [group for group in groups if group is not None]
+                if path[:len(scope)] == scope:
+                    nets += 1
+                    toggles += counts["TC"]
+                    unknown += counts.get("TX", 0) > 0
+                out.write(f"{match.group(1)}({plain(match.group(2), number)}{match.group(3)})\n")
+                continue
+            if OPEN.match(line):
+                groups.append(None)
+                out.write(line)
+                continue
+            if line.strip() == ")":
+                if not groups:
+                    sys.exit(f"FAIL line {number}: a group closes that was never opened")
+                groups.pop()
+                out.write(line)
+                continue
+            if HEADER.match(line) or not line.strip():
+                out.write(line)
+                continue
+            sys.exit(f"FAIL line {number}: unparsed: {line.strip()[:60]}")
+    if duration is None:
+        sys.exit(f"FAIL {args.trace} has no duration")
+    if groups:
+        sys.exit(f"FAIL {args.trace} ends inside a group")
     if nets == 0:
         sys.exit(f"FAIL no nets under {args.scope}")
-    print(f"{args.output}: {nets} nets, {toggles} toggles, window {window} time units")
+    os.replace(partial, args.output)
+    print(f"{args.output}: {nets} nets under {args.scope}, {toggles} toggles, {unknown} nets unknown for a time, "
+          f"window {args.from_ns} to {args.to_ns} ns")
 
 
 if __name__ == "__main__":
