@@ -18,7 +18,7 @@ GATING_MIN_PCT ?= 90
 POWER_IDLE_MAX_PCT ?= 15
 POWER_HALF_MAX_PCT ?= 65
 
-.PHONY: scan-check xcheck xcheck-rtl xcheck-netlist power-figures gating-check rw-bound-check rw-bound-mutant checks
+.PHONY: scan-check scan-check-verilator xcheck xcheck-rtl xcheck-netlist power-figures gating-check rw-bound-check rw-bound-mutant checks
 
 checks: scan-check xcheck gating-check rw-bound-check power-figures
 
@@ -45,22 +45,36 @@ $(CHECKS_DIR)/cells/cells.v: $(CHECKS_CELL_LIB)
 	! grep -q '^module sg13g2_slgcp_1' $@
 
 # SCAN SHIFT
+# scan-check shifts in poppy with the kit's cell models, four-state from X. The same bench
+# runs in Verilator on the cell models from the Liberty (scan-check-verilator).
 SCAN_NETLIST ?= $(CHECKS_NETLIST)
+CHECKS_SIM_SECONDS ?= 1800
 
 $(CHECKS_DIR)/scan/chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py scripts/ldp_netlist.py
 	mkdir -p $(@D)
 	python3 scripts/scan_chains.py --netlist $< --liberty $(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB) --header $@.new \
 	  > $(@D)/chains.txt; rc=$$?; cat $(@D)/chains.txt; [ $$rc -eq 0 ] && mv $@.new $@
 
+$(CHECKS_DIR)/scan/files.f: $(SCAN_NETLIST) tb/ldp_scan_tb.sv tools/checks.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL -nospecify $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) tb/ldp_scan_tb.sv > $@
+
+scan-check: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/scan/files.f
+	timeout $(CHECKS_SIM_SECONDS) poppy sim -f $(CHECKS_DIR)/scan/files.f -I$(CHECKS_DIR)/scan --top ldp_scan_tb \
+	  --timescale 1ns/1ps --seed 7 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	  --cache $(CHECKS_DIR)/scan/cache > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	rc=$$?; grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan/shift.log; \
+	[ $$rc -eq 0 ] && grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log
+
 $(CHECKS_DIR)/scan/Vldp_scan_tb: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/cells/cells.v tb/ldp_scan_tb.sv tb/cells/sg13g2_slgcp_1.v
 	$(CHECKS_VERILATOR) --top-module ldp_scan_tb -I$(@D) -Mdir $(@D)/obj -o ../Vldp_scan_tb \
 	  $(CHECKS_DIR)/cells/cells.v tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) tb/ldp_scan_tb.sv \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-scan-check: $(CHECKS_DIR)/scan/Vldp_scan_tb
-	$< +verilator+rand+reset+2 +verilator+seed+7 > $(CHECKS_DIR)/scan/shift.log 2>&1; \
-	rc=$$?; grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan/shift.log; \
-	[ $$rc -eq 0 ] && grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log
+scan-check-verilator: $(CHECKS_DIR)/scan/Vldp_scan_tb
+	$< +verilator+rand+reset+2 +verilator+seed+7 > $(CHECKS_DIR)/scan/shift_verilator.log 2>&1; \
+	rc=$$?; grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan/shift_verilator.log; \
+	[ $$rc -eq 0 ] && grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift_verilator.log
 
 # FOUR-STATE OUTPUTS
 # The RTL with the clock gate's own model; the synthesized netlist with the kit's
@@ -87,50 +101,52 @@ xcheck-rtl xcheck-netlist: xcheck-%: $(CHECKS_DIR)/xcheck/%.f
 	[ $$rc -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck/$*.log
 
 # POWER
-# Each bench run goes three times through the routed netlist: once whole, which must
-# pass and gives its window, then traced up to the window's start and up to its end.
-# Tracing the netlist of the 20:39 layout stops Verilator with an internal error in its
-# V3Localize pass, so this target fails there for now. With -O0 (POWER_TRACE_FLAGS) the
-# error goes, but the traced model is then too large to compile in useful time.
+# Each bench run goes twice through the routed netlist in poppy: once whole, which must
+# pass and gives its window, then traced over that window, which the probe ends.
 POWER_RUNS := workload half_rate idle
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_SCOPE := ldp_tb/dut
-POWER_TRACE_FLAGS ?=
 
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
 
-POWER_SOURCES = $(CHECKS_DIR)/cells/cells.v tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) rtl/ldp_pkg.sv
+# poppy's activity file leaves out instances of modules marked `celldefine, and those of
+# the kit's cell models even without the mark. The runs take the cell models from the
+# Liberty and copies of the SRAM models without the mark.
+POWER_SRAM_MODELS = $(addprefix $(POWER_DIR)/models/,$(notdir $(CHECKS_SRAM_MODELS)))
 
-$(POWER_DIR)/whole/Vldp_tb: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/cells.v tb/ldp_tb.sv tb/ldp_tb_pkg.sv
+$(POWER_SRAM_MODELS): $(POWER_DIR)/models/%: $(CHECKS_PDK_LIB)/sg13g2_sram/verilog/%
 	mkdir -p $(@D)
-	$(CHECKS_VERILATOR) --top-module ldp_tb -Mdir $(@D)/obj -o ../Vldp_tb $(POWER_SOURCES) tb/ldp_tb_pkg.sv tb/ldp_tb.sv \
-	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	sed -E '/^\s*`(end)?celldefine/d' $< > $@
 
-$(POWER_DIR)/traced/Vldp_tb: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/cells.v tb/ldp_activity_probe.sv tb/ldp_tb.sv tb/ldp_tb_pkg.sv
+$(POWER_DIR)/files.f: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/cells.v $(POWER_SRAM_MODELS) tools/checks.mk
 	mkdir -p $(@D)
-	$(CHECKS_VERILATOR) --trace-saif --trace-underscore $(POWER_TRACE_FLAGS) --top-module ldp_tb -Mdir $(@D)/obj -o ../Vldp_tb \
-	  $(POWER_SOURCES) tb/ldp_tb_pkg.sv tb/ldp_tb.sv tb/ldp_activity_probe.sv \
-	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	printf '%s\n' -DFUNCTIONAL $(CHECKS_DIR)/cells/cells.v tb/cells/sg13g2_slgcp_1.v $(POWER_SRAM_MODELS) \
+	  $(CHECKS_NETLIST) rtl/ldp_pkg.sv tb/ldp_tb_pkg.sv tb/ldp_tb.sv tb/ldp_activity_probe.sv > $@
 
-$(POWER_DIR)/%.saif: $(POWER_DIR)/whole/Vldp_tb $(POWER_DIR)/traced/Vldp_tb scripts/saif_window.py
+POWER_SIM = timeout $(CHECKS_SIM_SECONDS) poppy sim -f $(POWER_DIR)/files.f --top ldp_tb --timescale 1ns/1ps --seed 1 \
+  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(POWER_DIR)/cache +period_ns=9.009
+
+# --activity-from takes ticks, here picoseconds. The script checks the trace's length
+# against the window.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f tb/ldp_tb.sv tb/ldp_tb_pkg.sv tb/ldp_activity_probe.sv scripts/saif_window.py
 	@run=$(POWER_DIR)/$*; start=$$(date +%s); \
-	$(POWER_DIR)/whole/Vldp_tb +test=$* +period_ns=9.009 > $$run.whole.log 2>&1; rc=$$?; \
-	last=$$(grep -v '^- ' $$run.whole.log | tail -n 1); \
+	$(POWER_SIM) +test=$* > $$run.whole.log 2>&1; rc=$$?; \
+	last=$$(tail -n 1 $$run.whole.log); \
 	echo "$* whole gate-level run: $$(( $$(date +%s) - start )) s, exit $$rc, $$last"; \
 	[ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$run.whole.log \
 	  || { echo "FAIL gate-level run $*"; exit 1; }; \
 	from=$$(sed -n 's/^FIGURE $*_from_ns //p' $$run.whole.log); to=$$(sed -n 's/^FIGURE $*_to_ns //p' $$run.whole.log); \
 	[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL no window in $$run.whole.log"; exit 1; }; \
 	start=$$(date +%s); \
-	$(POWER_DIR)/traced/Vldp_tb +test=$* +period_ns=9.009 +activity_file=$$run.start.saif +activity_end_ns=$$from \
-	  > $$run.start.log 2>&1 && \
-	$(POWER_DIR)/traced/Vldp_tb +test=$* +period_ns=9.009 +activity_file=$$run.end.saif +activity_end_ns=$$to \
-	  > $$run.end.log 2>&1 || { echo "FAIL traced runs of $*"; exit 1; }; \
-	! grep -q 'BENCH FAIL' $$run.start.log $$run.end.log || { echo "FAIL traced run of $* failed"; exit 1; }; \
-	grep -q "^FIGURE $*_from_ns $$from$$" $$run.end.log || { echo "FAIL traced run of $* has another window"; exit 1; }; \
-	echo "$* traced runs: $$(( $$(date +%s) - start )) s, window $$from to $$to ns" | tee $$run.window; \
-	python3 scripts/saif_window.py --until-end $$run.end.saif --until-start $$run.start.saif --output $@ \
-	  --scope $(POWER_SCOPE) && rm -f $$run.start.saif $$run.end.saif
+	$(POWER_SIM) +test=$* +activity_end_ns=$$to --activity $$run.trace.saif \
+	  --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $$(( from * 1000 )) > $$run.traced.log 2>&1 \
+	  || { echo "FAIL traced run of $*"; exit 1; }; \
+	! grep -q 'BENCH FAIL' $$run.traced.log || { echo "FAIL traced run of $* failed"; exit 1; }; \
+	grep -q "^FIGURE $*_from_ns $$from$$" $$run.traced.log && grep -q "^ACTIVITY END $$to ns$$" $$run.traced.log \
+	  || { echo "FAIL traced run of $* has another window"; exit 1; }; \
+	echo "$* traced run: $$(( $$(date +%s) - start )) s, window $$from to $$to ns" | tee $$run.window; \
+	python3 scripts/saif_window.py --trace $$run.trace.saif --from-ns $$from --to-ns $$to --scope $(POWER_SCOPE) \
+	  --output $@ && rm -f $$run.trace.saif
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(CHECKS_SPEF) scripts/power_report.tcl
 	POWER_LIBS="$(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB)" POWER_NETLIST=$(CHECKS_NETLIST) POWER_SPEF=$(CHECKS_SPEF) \
