@@ -156,49 +156,95 @@ layout-no-topmetal2:
 	$(LAYOUT_PYTHON) scripts/check_no_topmetal2.py $(LAYOUT_WORK)/final.gds
 
 # HAND-OFF VIEWS
-# Collected from the final database. The netlist without physical-only cells and the SPEF
-# come from the rule of the project's own checks. Each timing model is written in a session
-# of its own, because with several corners loaded the fast model takes the slow corner's
-# clock-to-output. The models are made from a copy of the functional constraints without the
-# input drivers, since the model would count the clock port's driver into every arc.
+# Collected from the final database, one laypnr session for each view and corner, because with
+# several corners loaded the fast model takes the slow corner's clock-to-output. laypnr's own
+# extraction read 141 ps less setup slack than the sign-off's on route-12, so the parasitics
+# come from openroad's, on the final DEF with the kit's rules, scaled to each corner as the
+# sign-off scales them. laypnr's timer reads an output budget with a reference pin against
+# another arrival of the pin than the sign-off's (149 ps of output setup at typ), so sta writes
+# the hand-off constraints. The timing models are made from the functional hand-off
+# constraints without the input drivers, which the model would count into every arc, and
+# without the OCV derate, which the chip applies. sta then reads every hand-off file back.
 LAYOUT_VIEWS_DIR ?= $(BUILD)/views
 LAYOUT_VIEWS_WORK = $(LAYOUT_WORK)/views
 LAYOUT_VIEWS_CORNERS ?= slow typ fast
+LAYOUT_VIEWS_MODES ?= func shift
+LAYOUT_VIEWS_SIGNOFF ?= $(BUILD)/signoff/full/report.json
+LAYOUT_VIEWS_EXTRACT_EXE ?= openroad
+LAYOUT_VIEWS_TIMER_EXE ?= sta
 LAYOUT_LIBS_typ = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
-LAYOUT_CELL_LEFS = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
+LAYOUT_CORNER_slow = slow_1p08V_125C
+LAYOUT_CORNER_typ = typ_1p20V_25C
+LAYOUT_CORNER_fast = fast_1p32V_m40C
+LAYOUT_CAPACITANCE_slow = 1.12
+LAYOUT_CAPACITANCE_typ = 1
+LAYOUT_CAPACITANCE_fast = 0.88
+LAYOUT_CELL_LEFS = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+LAYOUT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYOUT_VIEWS_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl
+LAYOUT_VIEWS_TIME = $(LAYOUT_VIEWS_TIMER_EXE) -no_init -exit -threads $(LAYOUT_THREADS)
 
 views:
-	@test -n "$(CHECKS_NETLIST)" || { echo "views: no rule for the final netlist and SPEF"; exit 1; }
 	@test $(LAYOUT_WORK)/final.gds -nt $(LAYOUT_RESULTS)/6_final.odb && test $(LAYOUT_WORK)/final.def -nt $(LAYOUT_RESULTS)/6_final.odb \
 	  || { echo "views: final.gds or final.def is older than 6_final.odb, run make gds"; exit 1; }
-	$(MAKE) --no-print-directory $(CHECKS_NETLIST) $(CHECKS_SPEF)
 	rm -rf $(LAYOUT_VIEWS_DIR) $(LAYOUT_VIEWS_WORK)
 	mkdir -p $(LAYOUT_VIEWS_DIR) $(LAYOUT_VIEWS_WORK)
 	cp $(LAYOUT_WORK)/final.gds $(LAYOUT_VIEWS_DIR)/lensel_ldp.gds
-	cp $(CHECKS_NETLIST) $(LAYOUT_VIEWS_DIR)/lensel_ldp.v
-	cp $(CHECKS_SPEF) $(LAYOUT_VIEWS_DIR)/lensel_ldp.spef
-	cp constraints/lensel_ldp.common.sdc constraints/lensel_ldp.func.sdc constraints/lensel_ldp.shift.sdc $(LAYOUT_VIEWS_DIR)/
-	cp constraints/lensel_ldp.func.sdc $(LAYOUT_VIEWS_WORK)/
-	sed '/^ *set_driving_cell /d' constraints/lensel_ldp.common.sdc > $(LAYOUT_VIEWS_WORK)/lensel_ldp.common.sdc
-	grep -q '^ *set_driving_cell ' constraints/lensel_ldp.common.sdc
-	! grep -q 'set_driving_cell' $(LAYOUT_VIEWS_WORK)/lensel_ldp.common.sdc
-	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LEF=$(LAYOUT_VIEWS_DIR)/lensel_ldp.lef \
-	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(LAYOUT_VIEWS_WORK)/lef.log 2>&1 \
-	  || { tail -5 $(LAYOUT_VIEWS_WORK)/lef.log; exit 1; }
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v \
+	LAYOUT_PHYSICAL_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp_physical.v \
+	$(LAYOUT_VIEWS_RUN) > $(LAYOUT_VIEWS_WORK)/netlist.log 2>&1 || { tail -5 $(LAYOUT_VIEWS_WORK)/netlist.log; exit 1; }
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LEF=$(LAYOUT_VIEWS_WORK)/abstract.lef \
+	$(LAYOUT_VIEWS_RUN) > $(LAYOUT_VIEWS_WORK)/lef.log 2>&1 || { tail -5 $(LAYOUT_VIEWS_WORK)/lef.log; exit 1; }
+	$(PYTHON) scripts/lef_antenna.py --def $(LAYOUT_WORK)/final.def --cell-lef $(LAYOUT_CELL_LEFS) \
+	  --lef $(LAYOUT_VIEWS_WORK)/abstract.lef --output $(LAYOUT_VIEWS_DIR)/lensel_ldp.lef
+	LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_CELL_LEFS)" LAYOUT_DEF=$(LAYOUT_WORK)/final.def \
+	LAYOUT_RCX_RULES=$(LAYOUT_RCX_RULES) LAYOUT_SPEF=$(LAYOUT_VIEWS_WORK)/nominal.spef \
+	$(LAYOUT_VIEWS_EXTRACT_EXE) -no_splash -no_init -exit -threads 1 flow/write_views_spef.tcl > $(LAYOUT_VIEWS_WORK)/spef.log 2>&1 \
+	  || { tail -5 $(LAYOUT_VIEWS_WORK)/spef.log; exit 1; }
 	@set -e; for corner in $(LAYOUT_VIEWS_CORNERS); do \
-	  case $$corner in slow) libs="$(LAYOUT_LIBS_slow)";; typ) libs="$(LAYOUT_LIBS_typ)";; fast) libs="$(LAYOUT_LIBS_fast)";; esac; \
+	  case $$corner in \
+	    slow) libs="$(LAYOUT_LIBS_slow)"; name=$(LAYOUT_CORNER_slow); scale=$(LAYOUT_CAPACITANCE_slow);; \
+	    typ) libs="$(LAYOUT_LIBS_typ)"; name=$(LAYOUT_CORNER_typ); scale=$(LAYOUT_CAPACITANCE_typ);; \
+	    fast) libs="$(LAYOUT_LIBS_fast)"; name=$(LAYOUT_CORNER_fast); scale=$(LAYOUT_CAPACITANCE_fast);; \
+	  esac; \
+	  spef=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.spef; \
+	  $(PYTHON) scripts/scale_spef.py $(LAYOUT_VIEWS_WORK)/nominal.spef $$spef --corner $$name --capacitance-scale $$scale; \
+	  for mode in $(LAYOUT_VIEWS_MODES); do \
+	    echo "constraints, $$mode mode, $$corner corner"; \
+	    sdc=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$${mode}_$$corner.sdc; \
+	    VIEW_LIBS="$$libs" VIEW_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v VIEW_CELL=lensel_ldp VIEW_SPEF=$$spef \
+	    VIEW_SDC=constraints/lensel_ldp.$$mode.sdc VIEW_HANDOFF_SDC=$$sdc VIEW_MODE=$$mode VIEW_CORNER=$$name \
+	    $(LAYOUT_VIEWS_TIME) scripts/handoff_sdc.tcl > $(LAYOUT_VIEWS_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(LAYOUT_VIEWS_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    VIEW_LIBS="$$libs" VIEW_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v VIEW_CELL=lensel_ldp VIEW_SDC=$$sdc VIEW_SPEF=$$spef \
+	    $(LAYOUT_VIEWS_TIME) scripts/handoff_timing.tcl > $(LAYOUT_VIEWS_WORK)/timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(LAYOUT_VIEWS_WORK)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	  echo "timing model, $$corner corner"; \
-	  LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" LAYOUT_SDC=$(LAYOUT_VIEWS_WORK)/lensel_ldp.func.sdc \
-	  LAYOUT_SPEF=$(LAYOUT_VIEWS_DIR)/lensel_ldp.spef LAYOUT_LIBERTY=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(LAYOUT_VIEWS_WORK)/$$corner.log 2>&1 \
-	    || { tail -5 $(LAYOUT_VIEWS_WORK)/$$corner.log; exit 1; }; \
+	  model_sdc=$(LAYOUT_VIEWS_WORK)/model_$$corner.sdc; \
+	  grep -q '^set_driving_cell ' $(LAYOUT_VIEWS_DIR)/lensel_ldp_func_$$corner.sdc; \
+	  grep -q '^set_timing_derate ' $(LAYOUT_VIEWS_DIR)/lensel_ldp_func_$$corner.sdc; \
+	  sed '/^set_driving_cell /d; /^set_timing_derate /d' $(LAYOUT_VIEWS_DIR)/lensel_ldp_func_$$corner.sdc > $$model_sdc; \
+	  ! grep -q 'set_driving_cell\|set_timing_derate' $$model_sdc; \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" LAYOUT_SDC=$$model_sdc LAYOUT_SPEF=$$spef \
+	  LAYOUT_LIBERTY=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib \
+	  $(LAYOUT_VIEWS_RUN) > $(LAYOUT_VIEWS_WORK)/model_$$corner.log 2>&1 || { tail -5 $(LAYOUT_VIEWS_WORK)/model_$$corner.log; exit 1; }; \
 	  test -s $(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib; \
 	  VIEW_LIBERTY=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$$corner.lib VIEW_CELL=lensel_ldp VIEW_WRAPPER=$(LAYOUT_VIEWS_WORK)/wrapper_$$corner.v \
-	  sta -no_init -exit -threads $(LAYOUT_THREADS) scripts/read_view.tcl > $(LAYOUT_VIEWS_WORK)/read_$$corner.log 2>&1 \
+	  $(LAYOUT_VIEWS_TIME) scripts/read_view.tcl > $(LAYOUT_VIEWS_WORK)/read_$$corner.log 2>&1 \
 	    || { tail -5 $(LAYOUT_VIEWS_WORK)/read_$$corner.log; exit 1; }; \
+	  VIEW_LIBS="$$libs" VIEW_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v VIEW_CELL=lensel_ldp VIEW_SPEF=$$spef \
+	  $(LAYOUT_VIEWS_TIME) scripts/flat_arcs.tcl > $(LAYOUT_VIEWS_WORK)/flat_$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT_VIEWS_WORK)/flat_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_views.py --lef $(LAYOUT_VIEWS_DIR)/lensel_ldp.lef --def $(LAYOUT_WORK)/final.def \
-	  --netlist $(LAYOUT_VIEWS_DIR)/lensel_ldp.v --cell-lef $(LAYOUT_CELL_LEFS) \
+	  --netlist $(LAYOUT_VIEWS_DIR)/lensel_ldp.v --physical-netlist $(LAYOUT_VIEWS_DIR)/lensel_ldp_physical.v \
+	  --cell-lef $(LAYOUT_CELL_LEFS) \
 	  --liberty $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(corner)=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(corner).lib) \
 	  --readback $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(corner)=$(LAYOUT_VIEWS_WORK)/read_$(corner).log) \
+	  --flat $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(corner)=$(LAYOUT_VIEWS_WORK)/flat_$(corner).log) \
+	  --sdc $(foreach mode,$(LAYOUT_VIEWS_MODES),$(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(mode):$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(mode)_$(corner).sdc)) \
+	  --timing $(foreach mode,$(LAYOUT_VIEWS_MODES),$(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(mode):$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_WORK)/timing_$(mode)_$(corner).log)) \
+	  --spef $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(corner).spef) \
+	  --signoff-report $(LAYOUT_VIEWS_SIGNOFF) \
 	  | tee $(LAYOUT_VIEWS_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
