@@ -1,125 +1,166 @@
 Hand-off views of the final layout
 ==================================
 
-``make views`` collects the block's views under ``build/views`` from the final database of
-``route-12`` (``6_final.odb`` and ``final.gds`` of 20:57). The run recorded here took 23 s
-on 4 threads (25 s when the netlist and SPEF were copied first), most of it in the three
-timing models (about 8 s each).
+``make views LAYOUT_THREADS=3`` collects the block's views under ``build/views`` from the
+final database of ``route-12`` (``6_final.odb``, ``final.def`` and ``final.gds`` of 20:57) and
+checks them. The run recorded here took 9 min 19 s on 3 threads, most of it in the timer
+sessions that read the 82,657-instance netlist (about 20 to 40 s each).
 
-=========================  ===========================================================
-file                       made by
-=========================  ===========================================================
-``lensel_ldp.gds``         a copy of ``build/flow/final.gds``
-``lensel_ldp.lef``         ``write_abstract_lef -bloat_occupied_layers``, in a session of
-                           its own
-``lensel_ldp_slow.lib``    ``write_timing_model``, one session for each corner with only
-``lensel_ldp_typ.lib``     that corner's cell and SRAM Liberty loaded
-``lensel_ldp_fast.lib``
-``lensel_ldp.v``           the final netlist of the project's own checks, without fill,
-                           decap, antenna and tap cells
-``lensel_ldp.spef``        the same rule's extraction, with the kit's nominal rules
-``lensel_ldp.*.sdc``       copies of ``constraints/``: ``func`` and ``shift`` both
-                           source ``common``
-=========================  ===========================================================
+====================================  ================================================================
+file                                  made by
+====================================  ================================================================
+``lensel_ldp.gds``                    a copy of ``build/flow/final.gds``
+``lensel_ldp.lef``                    the router's abstract, with the antenna figures of
+                                      ``scripts/lef_antenna.py``
+``lensel_ldp_<corner>.lib``           the router's timing model, one session for each corner, from
+                                      the functional hand-off constraints without input drivers
+                                      and without the OCV derate
+``lensel_ldp.v``                      the final netlist without fill, decap and tap cells (masters
+                                      with no signal pin). The 16 antenna diodes stay in.
+``lensel_ldp_physical.v``             every instance, with supply connections
+``lensel_ldp_<corner>.spef``          OpenROAD's extraction of the final DEF with the kit's rules,
+                                      capacitance scaled by 1.12 (slow), 1 (typ) and 0.88 (fast)
+``lensel_ldp_<mode>_<corner>.sdc``    plain SDC for ``func`` and ``shift`` at each corner, written by
+                                      ``scripts/handoff_sdc.tcl``
+====================================  ================================================================
 
-The timing models are written from the functional constraints with the extracted
-parasitics and propagated clocks. The recipe copies the constraints and deletes the
-``set_driving_cell`` line from the copy. It fails if the original has no such line or the
-copy still has one. The sign-off reads ``constraints/`` unchanged.
+Corners are ``slow`` (slow_1p08V_125C), ``typ`` (typ_1p20V_25C) and ``fast``
+(fast_1p32V_m40C), and every SPEF and SDC names its corner in its first lines.
+
+Constraints
+-----------
+
+The project's constraints take each port budget from the mean clock arrival of the block's
+registers, through a reference pin that the sign-off installation's helper picks. A chip team
+has neither the helper nor a reason to name a pin inside the block. ``scripts/handoff_sdc.tcl``
+therefore reads the project's constraints in a timer session on the final netlist and
+parasitics with the tree built, writes them back with ``write_sdc``, and moves every budget
+onto virtual clocks (``clk_input``, ``clk_output``, ``hclk_input``, ``hclk_output``) whose
+latencies are the reference pin's early and late arrival at that corner. The virtual clocks
+join their clock's crossing exceptions, so ``-ignore_clock_latency`` still drops them.
+
+Two findings decided the form:
+
+- Folding the arrival into each delay value made the crossing bound from ``rst_n`` to
+  ``s_axis_tready`` in ``shift`` 2.2 ns optimistic, because ``-ignore_clock_latency`` no
+  longer removed it. Latency on a virtual clock is removed as the reference pin was.
+- The sign-off's timer checks an output for setup against the reference pin's late arrival
+  and for hold against its early one. The output clocks' latencies are therefore swapped
+  (``-min`` late, ``-max`` early), and the file says so. With the same latencies as the
+  inputs, ``func`` setup at typ read 2.0989 ns against the sign-off's 2.2481 ns.
+
+The router's timer reads such an output budget differently (early arrival and a clock
+reconvergence credit, 2.157 ns on that path), so the constraints are written with OpenSTA,
+the timer of the sign-off.
+
+Parasitics
+----------
+
+The sign-off extracts once with the kit's rules and times the slow and fast corners with the
+capacitance scaled (``*C_UNIT 1.12 PF`` and ``0.88 PF`` in its SPEF files), resistance
+unchanged. The router's own extraction with the same rules gave 2.7% more capacitance in all,
+8.7% apart on the median net, and 0.062 ns of ``func`` setup slack at slow against the
+sign-off's 0.204 ns. OpenROAD's extraction of the final DEF gave a file identical to the
+sign-off's nominal one apart from the date. ``scripts/scale_spef.py`` writes each corner with
+the values scaled and ``*C_UNIT 1 PF``, since some readers take only a unit of 1.
 
 Checks
 ------
 
-The recipe reads every model back into the open timer (``scripts/read_view.tcl``). The
-timer builds a wrapper from the model's own pins, times it with propagated clocks, 15 fF on
-every output and 0.1 ns input slew, and prints the clock-to-output of five outputs and the
-setup and hold paths of four inputs. ``scripts/check_views.py`` then checks the following
-and fails on any miss:
+Every hand-off SDC is read into a fresh OpenSTA session with the hand-off netlist and the
+SPEF of its corner (``scripts/handoff_timing.tcl``). ``scripts/check_views.py`` keeps its
+earlier checks (LEF against the DEF, slow against fast models and read-back) and adds:
 
-- The LEF's size is the same as the DEF's die, and its pins are the DEF's pins, with the
-  same direction, use and shapes (to 1 nm).
-- Signal pins are on Metal2 to Metal5, supply pins on TopMetal1, obstructions are present,
-  and nothing is on TopMetal2.
-- The netlist holds no instance of a master that the cell LEF classes as spacer,
-  antenna, well tap or end cap.
-- Every clock-to-output table of the fast model lies below the matching table of the slow
-  model (first entry of every rise and fall table, early and late groups).
-- Every read-back clock-to-output figure, maximum and minimum, is smaller at the fast
+- Each hand-off SDC holds only SDC commands, no ``source``, variable, reference pin or
+  query other than ``get_*`` and ``all_*``, and its first line names its mode and corner.
+- The worst setup and hold slack of each mode and corner lie within 10 ps of the sign-off's
+  figures in ``build/signoff/full/report.json``, whose hash of ``final.def`` must be that of
+  the DEF in use.
+- Each SPEF's total capacitance lies within 0.1% of the sign-off's wire capacitance at its
   corner.
+- Each model's read-back (``scripts/read_view.tcl``) lies within 2% of the block timed flat
+  under the same conditions without derates (``scripts/flat_arcs.tcl``): 15 fF loads, 0.1 ns
+  input slew, propagated clocks. The figures are the setup arcs of ``s_axis_tdata[0]`` and
+  ``hwdata[0]`` and the clock-to-output, maximum and minimum, of five outputs of both clocks.
+- Every signal pin of the LEF carries ``ANTENNAGATEAREA`` (inputs, and outputs with loads
+  inside) or ``ANTENNADIFFAREA`` (outputs, and inputs with a diode on the net), equal to the
+  sum over the pins on its net in the netlist, from the cell LEFs.
+- The netlist holds no fill, decap or tap cell, and the physical netlist holds those and
+  otherwise the same instances.
 
 Results of the run::
 
-    LEF lensel_ldp size 2533.92 x 2302.02 um, DEF die 2533.92 x 2302.02 um
-    pins: 189 in the LEF, 189 in the DEF
-    pins by layer: Metal2 66, Metal3 56, Metal4 65, TopMetal1 2; pin shapes differing from the DEF: 0
-    supply pins: VDD VSS
-    obstructions on: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-    netlist: 82641 instances, 0 of the 7 physical-only masters
+    netlist: 82657 instances (16 antenna diodes), 0 of the 6 physical-only masters; 187 ports, 0 assign statements
+    netlist with physical-only cells: 150402 instances, 67745 of them physical-only
+    antenna figures of 187 signal pins against the netlist: gate area 16.7089 um2, diffusion area 93.6218 um2 in all
     clock-to-output arcs where the fast view is not faster than the slow one: 0
+    lensel_ldp_slow.spef: 87481 nets, 1226.97 pF, sign-off 1226.9695019320584 pF
     VIEWS PASS
 
-Clock-to-output at the least slew and load of the tables (all 86 outputs with an arc), and
-as the timer read it back:
+======  ======  ================  ================  ===============  ===============
+mode    corner  setup, hand-off   setup, sign-off   hold, hand-off   hold, sign-off
+======  ======  ================  ================  ===============  ===============
+func    slow    0.2035            0.2035            0.2270           0.2270
+func    typ     2.2474            2.2481            0.1602           0.1602
+func    fast    3.0970            3.0965            0.0836           0.0836
+shift   slow    0.2956            0.2956            0.2982           0.2982
+shift   typ     2.0643            2.0643            0.1602           0.1602
+shift   fast    3.1018            3.1018            0.0836           0.0836
+======  ======  ================  ================  ===============  ===============
 
-=======================================  =============  =============  =============
-figure                                   slow           typ            fast
-=======================================  =============  =============  =============
-from ``clk``, table range (50 outputs)   2.744 - 6.032  1.755 - 3.920  1.201 - 2.700
-from ``hclk``, table range (36 outputs)  1.644 - 4.257  1.035 - 2.685  0.703 - 1.782
-``clk`` to ``m_axis_tdata[0]``           3.075 / 3.069  1.984 / 1.971  1.359 / 1.352
-``clk`` to ``s_axis_tready``             6.087 / 5.899  3.970 / 3.822  2.739 / 2.661
-``hclk`` to ``hrdata[0]``                3.589 / 3.019  2.296 / 1.881  1.518 / 1.267
-``clk`` insertion, min - max             1.036 - 2.675  0.684 - 1.780  0.480 - 1.249
-``clk`` minimum period                   8.589          5.485          3.711
-``hclk`` minimum period                  4.420          2.985          2.143
-=======================================  =============  =============  =============
+Slack in ns. The model against flat timing agreed within 0.3% on every figure, for example
+at the slow corner (ns):
 
-Read-back figures are maximum / minimum, in ns. The insertion is the model's clock tree
-path at the clock pin, over its slew index.
+========================================  =======  =======
+figure                                    model    flat
+========================================  =======  =======
+setup arc, ``s_axis_tdata[0]``            -1.261   -1.260
+``clk`` to ``m_axis_tdata[0]``, max       3.248    3.244
+``hclk`` to ``hrdata[0]``, max            3.824    3.825
+``hclk`` to ``hrdata[0]``, min            3.216    3.224
+========================================  =======  =======
 
-The check was seen to fail on bad inputs (scratch copies in ``build/flow/views_trial``):
-a LEF without ``scan_out[3]`` and with ``clk`` moved up by 0.48 um, a netlist with one
-``sg13g2_fill_1`` added, and the slow and fast models and read-back logs swapped. It
-exited with 1 and printed 14 FAIL lines, among them::
+The antenna figures that the script wrote agree to 0.0001 um2 with the 172 that the
+router's abstract had already given. The router gave none to the 29 inputs that reach no gate
+(``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``, ``hwdata[31:16]``,
+``s_axis_tdata[15:12]``), which now carry an ``ANTENNAGATEAREA`` of 0. 14 inputs have a
+router's diode on the net and carry its ``ANTENNADIFFAREA`` (2.0154 um2 for each diode).
 
-    FAIL pin scan_out[3] of the DEF is missing from the LEF
-    FAIL pin clk: shapes differ from the DEF's
-    FAIL netlist holds 1 physical-only instances
-    FAIL hclk to hrdata[0]: fast 3.474 ns, slow 1.210 ns
+Without the derate the slow model's ``clk`` minimum period is 8.323 ns. The earlier model,
+with the derate and the nominal SPEF, gave 8.589 ns.
+
+The check was seen to fail on bad inputs (scratch copies in ``build/flow/views/trial``): an
+SDC with a ``source`` line and a reference pin, the typ SDC with the output clock's latencies
+unswapped (timed at 2.0985 ns), a LEF without the gate area of ``hsel`` and with 0.1 as the
+diffusion area of ``m_axis_tvalid``, the logical netlist given as the physical one, the fast
+flat timing against the slow model, the typ SPEF given as the slow one and a DEF with one
+comment line added. It exited with 1 and printed 21 FAIL lines, among them::
+
+    FAIL the netlist with physical-only cells holds none
+    FAIL pin hsel: no ANTENNAGATEAREA in the LEF
+    FAIL pin m_axis_tvalid: ANTENNADIFFAREA 0.1000 in the LEF, 0.6772 from the netlist
+    FAIL slow: clock_to_output max clk m_axis_tdata[0] model 3.248 ns, flat 1.421 ns
+    FAIL build/flow/views/trial/func_slow.sdc:614: source is no SDC command of the hand-off
+    FAIL build/signoff/full/report.json is of another layout than build/flow/views/trial/final.def
+    FAIL func typ_1p20V_25C setup slack 2.0985 ns, sign-off 2.2481 ns
+    FAIL build/views/lensel_ldp_typ.spef: 1095.51 pF of wire capacitance, sign-off 1226.9695019320584 pF
 
 Findings
 --------
 
-- With ideal clocks, the open timer takes the model's clock tree delay off each
-  clock-to-output arc. It then read 0.799 ns as the maximum and 1.908 ns as the minimum
-  from ``clk`` to ``m_axis_tdata[0]`` at the slow corner. The read-back therefore uses
-  propagated clocks, and the chip must time the block in the same way.
-- The model's clock-to-output does not depend on the input drivers here. A slow model
-  written from the constraints with the drivers left in was the same file line for line
-  apart from the library name. We leave them out anyway, as planned.
-- The constraints' 5% OCV derate goes into the models' setup, hold, pulse width and
-  period figures, but not into the clock-to-output arcs. Without the derate, the slow
-  ``clk`` minimum period reads 8.122 ns instead of 8.589 ns. A chip that derates the
-  block's arcs again counts the margin twice on those checks.
-- The router's timer warns that the models leave out path exceptions with ``-through`` or
-  ``-to``. In the constraints these are the ``set_max_delay`` bounds between ``clk`` and
-  ``hclk``, which stay inside the block.
-- 31 inputs have no setup or hold arc in the functional model: ``test_mode`` and
-  ``scan_en`` (held by case analysis), the ignored ``hburst``, ``hprot``, ``hmastlock``,
-  ``htrans[0]`` and ``s_axis_tdata[15:12]``, and ``hwdata[31:16]``, which no register
-  takes. The scan inputs do carry arcs into the first flop of each chain.
+- Only the worst slack of each mode and corner was compared with the sign-off, not the
+  slack of each port. The sign-off's reference pin shares the block's clock tree with the
+  launching registers and the virtual clocks share none, so a port's slack could differ
+  where the timer credits that common path.
+- The models' early groups are marked with ``sdf_cond`` (87 in the slow model). The open
+  timer takes both groups, and a chip's timer may read them otherwise.
+- Antenna diodes have a signal pin and a timing view, and the SPEF lists them as loads. They
+  are kept in the logical netlist, as the sign-off keeps them, so that netlist and SPEF agree.
 
 Not checked
 -----------
 
-- The models against the block's own flat timing, and how the chip's timer reads the
-  early groups (marked with ``sdf_cond``) and the clock tree paths. The open timer takes the
-  minimum and maximum of both groups.
-- The shift mode, which has no timing model, and power, since the models hold no power
-  data.
-- The ``area`` attribute of the models (5,234,891 um2), which is not the outline's area.
-- The LEF in a router at the chip level, and its antenna figures.
-- The GDS against the LEF beyond the source that they share, and the SPEF at any corner
-  but nominal. The sign-off extracts on its own.
-- Why ``s_axis_tready`` has the longest ``clk`` clock-to-output (6.09 ns at the slow
-  corner) although it comes from a flop. We did not trace that path.
+- The LEF in a router at the chip level, and its antenna figures against a chip's rule deck.
+- The shift mode has no timing model, and the models hold no power data.
+- The GDS against the LEF beyond the source that they share.
+- The hand-off files in a timer other than OpenSTA.

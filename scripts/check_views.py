@@ -2,14 +2,30 @@
 """Checks the block's hand-off views against the final layout and against each other."""
 
 import argparse
+import hashlib
+import json
+import os
 import re
 import sys
+
+from lef_antenna import port_figures, read_cell_antennas
 
 SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = {"TopMetal1"}
 CHIP_LAYERS = {"TopMetal2"}
-PHYSICAL_ONLY = {"CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP"}
 TOLERANCE_UM = 0.001
+ANTENNA_TOLERANCE_UM2 = 0.0001
+SLACK_TOLERANCE_NS = 0.010
+ARC_TOLERANCE = 0.02
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_latency", "set_clock_uncertainty",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+    "set_disable_timing", "set_timing_derate", "set_load", "set_driving_cell", "set_input_transition",
+    "set_operating_conditions", "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "all_inputs",
+               "all_outputs", "all_clocks", "all_registers"}
 
 
 def read_lef(path):
@@ -27,8 +43,12 @@ def read_lef(path):
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"layers": set(), "shapes": [], "direction": None, "use": None}
+                pin = {"layers": set(), "shapes": [], "direction": None, "use": None, "antenna": {}}
                 macro["pins"][words[1]] = pin
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin is not None:
+                if words[0] in pin["antenna"]:
+                    pin["antenna"]["repeated"] = True
+                pin["antenna"][words[0]] = float(words[1])
             elif words[0] == "OBS":
                 in_obstruction = True
             elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
@@ -181,41 +201,234 @@ def check_lef(lef_path, def_path, errors):
         errors.append(f"LEF uses {sorted(used & CHIP_LAYERS)}, which is left to the chip")
 
 
-def physical_only_masters(cell_lefs):
-    masters = set()
-    for path in cell_lefs:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["CLASS"] and name and " ".join(words[1:]).rstrip(" ;") in PHYSICAL_ONLY:
-                    masters.add(name)
-    return masters
+def physical_only_masters(cells):
+    """Masters with no signal pin: fill, decap and tap cells."""
+    return {master for master, pins in cells.items()
+            if pins and all(direction in ("POWER", "GROUND") for direction, _, _ in pins.values())}
 
 
-def check_netlist(netlist_path, cell_lefs, errors):
-    masters = physical_only_masters(cell_lefs)
+def read_netlist(path):
+    """Instances by name with their master and connections, and the top module's ports."""
+    with open(path) as netlist:
+        text = netlist.read()
+    text = re.sub(r"//[^\n]*", "", text)
+    instances = {}
+    ports = set()
+    assigns = 0
+    for statement in re.split(r";(?=\s)", text):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] in ("input", "output", "inout"):
+            match = re.match(r"\s*\w+\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)", statement)
+            if match.group(1) is None:
+                ports.add(match.group(3))
+            else:
+                high, low = int(match.group(1)), int(match.group(2))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports.add(f"{match.group(3)}[{bit}]")
+            continue
+        if words[0] == "assign":
+            assigns += 1
+            continue
+        if words[0] in ("module", "endmodule", "wire", "supply0", "supply1") or len(words) < 2:
+            continue
+        master, name = words[0], words[1]
+        connections = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)", statement))
+        instances[name] = (master, {pin: net.lstrip("\\") for pin, net in connections.items()})
+    return instances, ports, assigns
+
+
+def check_netlist(netlist_path, physical_path, cells, diodes, errors):
+    masters = physical_only_masters(cells)
     if not masters:
         errors.append("no physical-only cell found in the cell LEFs")
-        return
-    instances = 0
-    physical = 0
-    pattern = re.compile(r"^\s*(\S+)\s+\S+\s*\(")
-    with open(netlist_path) as netlist:
-        for line in netlist:
-            match = pattern.match(line)
-            if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
-                continue
-            instances += 1
-            if match.group(1) in masters:
-                physical += 1
-    print(f"netlist: {instances} instances, {physical} of the {len(masters)} physical-only masters")
-    if instances == 0:
+        return None
+    logical, ports, assigns = read_netlist(netlist_path)
+    physical, _, _ = read_netlist(physical_path)
+    kept = sum(1 for master, _ in logical.values() if master in masters)
+    added = {name for name, (master, _) in physical.items() if master in masters}
+    held_diodes = sum(1 for master, _ in logical.values() if master in diodes)
+    print(f"netlist: {len(logical)} instances ({held_diodes} antenna diodes), {kept} of the "
+          f"{len(masters)} physical-only masters; {len(ports)} ports, {assigns} assign statements")
+    print(f"netlist with physical-only cells: {len(physical)} instances, {len(added)} of them physical-only")
+    if not logical:
         errors.append("no instance in the netlist")
-    if physical:
-        errors.append(f"netlist holds {physical} physical-only instances")
+    if kept:
+        errors.append(f"netlist holds {kept} physical-only instances")
+    if not added:
+        errors.append("the netlist with physical-only cells holds none")
+    if set(physical) - added != set(logical):
+        errors.append("the two netlists differ in other than physical-only instances")
+    if assigns:
+        errors.append(f"netlist has {assigns} assign statements, which the antenna check does not follow")
+    return logical, ports
+
+
+def check_antennas(lef_path, netlist, cells, diodes, errors):
+    """Each signal pin's gate and diffusion areas, against the loads and drivers on its net in the netlist."""
+    macro = read_lef(lef_path)
+    instances, ports = netlist
+    members = {}
+    for master, connections in instances.values():
+        for pin, net in connections.items():
+            if net in ports:
+                members.setdefault(net, []).append((master, pin))
+    checked = 0
+    totals = {"ANTENNAGATEAREA": 0.0, "ANTENNADIFFAREA": 0.0}
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        expected = port_figures(pin["direction"], members.get(name, []), cells, diodes)
+        if "repeated" in pin["antenna"]:
+            errors.append(f"pin {name}: an antenna figure is given twice")
+        for keyword, value in expected.items():
+            if keyword not in pin["antenna"]:
+                errors.append(f"pin {name}: no {keyword} in the LEF")
+            elif abs(pin["antenna"][keyword] - value) > ANTENNA_TOLERANCE_UM2:
+                errors.append(f"pin {name}: {keyword} {pin['antenna'][keyword]:.4f} in the LEF, "
+                              f"{value:.4f} from the netlist")
+            totals[keyword] += value
+        for keyword in set(pin["antenna"]) - set(expected) - {"repeated"}:
+            errors.append(f"pin {name}: {keyword} in the LEF, none from the netlist")
+        checked += 1
+    print(f"antenna figures of {checked} signal pins against the netlist: gate area {totals['ANTENNAGATEAREA']:.4f} um2, "
+          f"diffusion area {totals['ANTENNADIFFAREA']:.4f} um2 in all")
+
+
+def sdc_statements(path):
+    statement = ""
+    with open(path) as sdc:
+        for number, line in enumerate(sdc, 1):
+            if not statement and line.lstrip().startswith("#"):
+                continue
+            statement += line.rstrip("\n")
+            if statement.endswith("\\"):
+                statement = statement[:-1] + " "
+                continue
+            if statement.strip():
+                yield number, statement.strip()
+            statement = ""
+
+
+def check_sdc(files, errors):
+    for key, path in files:
+        with open(path) as sdc:
+            title = sdc.readline()
+        mode, corner = key.split(":")
+        if not title.startswith("#") or f"mode {mode}," not in title or corner not in title:
+            errors.append(f"{path}: the first line does not name mode {mode} and corner {corner}")
+        commands = {}
+        for number, statement in sdc_statements(path):
+            command = statement.split()[0]
+            commands[command] = commands.get(command, 0) + 1
+            if command not in SDC_COMMANDS:
+                errors.append(f"{path}:{number}: {command} is no SDC command of the hand-off")
+            if "$" in statement or "-reference_pin" in statement or ";" in statement:
+                errors.append(f"{path}:{number}: a variable, reference pin or second command")
+            for query in re.findall(r"\[\s*(\S+)", re.sub(r"\{[^{}]*\}", "{}", statement)):
+                if query not in SDC_QUERIES:
+                    errors.append(f"{path}:{number}: {query} inside brackets")
+        if not commands.get("set_input_delay") or not commands.get("create_clock"):
+            errors.append(f"{path}: no clock or input delay")
+        print(f"{os.path.basename(path)}: {sum(commands.values())} commands, "
+              f"{commands.get('set_input_delay', 0)} input and {commands.get('set_output_delay', 0)} output delays")
+
+
+def read_signoff(report_path, def_path, errors):
+    with open(report_path) as report:
+        data = json.load(report)
+    with open(def_path, "rb") as layout:
+        digest = hashlib.sha256(layout.read()).hexdigest()
+    signed = [value for key, value in data.get("inputs", {}).items() if key.endswith(os.path.basename(def_path))]
+    if signed != [digest]:
+        errors.append(f"{report_path} is of another layout than {def_path}")
+    return data.get("figures", {})
+
+
+def check_timing(logs, figures, report_path, errors):
+    for key, path in logs:
+        mode, corner = key.split(":")
+        found = {}
+        with open(path) as log:
+            for line in log:
+                words = line.split()
+                if words[:1] == ["worst_slack"] and len(words) == 3:
+                    found[words[1]] = float(words[2])
+        for check in ("setup", "hold"):
+            figure = f"{check}_slack_{mode}_{corner}_ns"
+            if check not in found:
+                errors.append(f"{path}: no worst {check} slack")
+            elif figure not in figures:
+                errors.append(f"{report_path}: no figure {figure}")
+            else:
+                apart = found[check] - figures[figure]
+                print(f"{mode} {corner} {check}: {found[check]:.4f} ns from the hand-off files, "
+                      f"{figures[figure]:.4f} ns at sign-off ({apart * 1000:+.1f} ps)")
+                if abs(apart) > SLACK_TOLERANCE_NS:
+                    errors.append(f"{mode} {corner} {check} slack {found[check]:.4f} ns, sign-off {figures[figure]:.4f} ns")
+
+
+def spef_capacitance(path):
+    total = 0.0
+    nets = 0
+    unit = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                unit = line.split()[1:]
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+                nets += 1
+    return nets, total if unit == ["1", "PF"] else None
+
+
+def check_spef(files, figures, errors):
+    for corner, path in files:
+        with open(path) as spef:
+            head = [spef.readline() for _ in range(2)]
+        if not any(line.startswith("//") and corner in line for line in head):
+            errors.append(f"{path} does not name corner {corner}")
+        nets, total = spef_capacitance(path)
+        figure = figures.get(f"wire_capacitance_{corner}_pf")
+        if total is None:
+            errors.append(f"{path}: capacitance not in 1 PF")
+            continue
+        print(f"{os.path.basename(path)}: {nets} nets, {total:.2f} pF, sign-off {figure} pF")
+        if figure is None or abs(total - figure) > 0.001 * figure:
+            errors.append(f"{path}: {total:.2f} pF of wire capacitance, sign-off {figure} pF")
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as log:
+        for line in log:
+            words = line.split()
+            if words[:1] == ["clock_to_output"] and len(words) == 7:
+                figures[("clock_to_output max", words[1], words[2])] = float(words[4])
+                figures[("clock_to_output min", words[1], words[2])] = float(words[6])
+            elif words[:1] == ["setup_arc"] and len(words) == 4:
+                figures[("setup_arc", words[1], words[2])] = float(words[3])
+    return figures
+
+
+def check_model_arcs(readback, flat, errors):
+    flat_logs = dict(flat)
+    for corner, path in readback:
+        model = read_figures(path)
+        timed = read_figures(flat_logs[corner]) if corner in flat_logs else {}
+        if not timed:
+            errors.append(f"no flat timing at corner {corner}")
+            continue
+        for key in sorted(timed):
+            kind, clock, port = key
+            if key not in model:
+                errors.append(f"{corner}: {kind} {clock} {port} missing from the model's read-back")
+                continue
+            apart = (model[key] - timed[key]) / timed[key]
+            print(f"{corner} {kind} {clock} {port}: model {model[key]:.3f} ns, flat {timed[key]:.3f} ns ({apart * 100:+.1f}%)")
+            if abs(apart) > ARC_TOLERANCE:
+                errors.append(f"{corner}: {kind} {clock} {port} model {model[key]:.3f} ns, flat {timed[key]:.3f} ns")
 
 
 def read_clock_to_output(path):
@@ -316,16 +529,30 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--physical-netlist", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE")
     parser.add_argument("--readback", nargs="+", required=True, metavar="CORNER=LOG")
+    parser.add_argument("--flat", nargs="+", required=True, metavar="CORNER=LOG")
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE:CORNER=FILE")
+    parser.add_argument("--timing", nargs="+", required=True, metavar="MODE:CORNER=LOG")
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--signoff-report", required=True)
     args = parser.parse_args()
 
     errors = []
+    cells, diodes = read_cell_antennas(args.cell_lef)
     check_lef(args.lef, args.def_file, errors)
-    check_netlist(args.netlist, args.cell_lef, errors)
+    netlist = check_netlist(args.netlist, args.physical_netlist, cells, diodes, errors)
+    if netlist:
+        check_antennas(args.lef, netlist, cells, diodes, errors)
     check_liberty(corner_list(args.liberty), errors)
     check_readback(corner_list(args.readback), errors)
+    check_model_arcs(corner_list(args.readback), corner_list(args.flat), errors)
+    check_sdc(corner_list(args.sdc), errors)
+    figures = read_signoff(args.signoff_report, args.def_file, errors)
+    check_timing(corner_list(args.timing), figures, args.signoff_report, errors)
+    check_spef(corner_list(args.spef), figures, errors)
     for error in errors:
         print(f"FAIL {error}")
     print("VIEWS FAIL" if errors else "VIEWS PASS")

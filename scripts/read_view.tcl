@@ -56,22 +56,8 @@ set_load 0.015 [all_outputs]
 set_input_transition 0.1 [all_inputs]
 
 # FIGURES
-# Clock to output is the arrival at an unconstrained output from the clock port's edge.
-proc view_arrival { port delay } {
-  set path [find_timing_paths -unconstrained -path_delay $delay -to [get_ports $port]]
-  if { $path eq "" } {
-    error "no path to $port"
-  }
-  set endpoint [lindex [get_property $path points] end]
-  return [format %.3f [get_property $endpoint arrival]]
-}
+source [file join [file dirname [info script]] view_figures.tcl]
 
-foreach {clock port} {clk m_axis_tdata[0] clk m_axis_tvalid clk s_axis_tready hclk hrdata[0] hclk hreadyout} {
-  puts "clock_to_output $clock $port max [view_arrival $port max] min [view_arrival $port min]"
-}
-
-set_input_delay 0 -clock clk [get_ports {s_axis_tdata[0] m_axis_tready}]
-set_input_delay 0 -clock hclk [get_ports {hwdata[0] hsel}]
 foreach port {s_axis_tdata[0] m_axis_tready hwdata[0] hsel} {
   report_checks -from [get_ports $port] -path_delay max -format full -digits 3
   report_checks -from [get_ports $port] -path_delay min -format full -digits 3
