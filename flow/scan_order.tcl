@@ -151,15 +151,23 @@ foreach head [lsort -dictionary -index 0 $heads] {
   }
 
   # STITCH AGAIN
-  # The object that leads from the old last flop's output to scan_out moves to the new one's.
+  # The path to scan_out leaves the old last flop's fan-out where a net serves it alone,
+  # and moves from there to the new last flop's output. Buffers that also drive functional
+  # loads stay where they are.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tail_net [$scan_out getNet]
   set tail $scan_out
-  while { [set driver [net_driver $tail_net]] ne "NULL" && ![is_scan_flop [$driver getInst]] } {
+  set tail_net [$scan_out getNet]
+  while { 1 } {
+    set driver [net_driver $tail_net]
+    set loads [expr {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] - 1}]
+    if { $driver eq "NULL" || [is_scan_flop [$driver getInst]] || $loads != 1 } {
+      break
+    }
     set tail [[$driver getInst] findITerm A]
     set tail_net [$tail getNet]
   }
-  if { $driver eq "NULL" || [$driver getInst] ne [lindex $flops end] } {
+  lassign [scan_source $tail_net] kind source
+  if { $kind ne "flop" || $source ne [lindex $flops end] } {
     utl::error FLW 912 "Scan order: scan_out\[$chain\] is not fed by the chain's last flop"
   }
 
