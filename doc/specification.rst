@@ -727,8 +727,14 @@ Test and scan
 Every flop is a scan flop (sg13g2_sdfrbp_1), swapped in by the layout. There
 are 16 chains: 0 to 14 in the ``clk`` domain, balanced in length (739 or 740
 flops in the third netlist's run), and 15 in the ``hclk`` domain (101 flops),
-so no chain crosses a domain and none needs a lockup latch. The ``clk`` flops
-are chained by location, S1 before S2, in columns from west to east.
+so no chain crosses a domain and none needs a lockup latch. After global
+placement the ``clk`` flops are given to chains by location, S1 before S2, in
+columns from west to east. Once the clock tree is built, each chain keeps its
+flops and its first flop and is ordered again: from each flop the next is the
+nearest one, with 5 um added for every picosecond by which it is clocked later
+than the current flop beyond 5 ps. Neighbours in a chain then mostly share a
+clock leaf, and the chain steps from late branches to early ones, so shift
+paths need few hold buffers (run record *Hold buffers by class*).
 ``scan_in[i]`` and ``scan_out[i]`` are chain i. ``scan_out`` is tied low in the
 RTL and the chains are stitched in the layout.
 
