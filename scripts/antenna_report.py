@@ -27,10 +27,10 @@ EXPECTED_RULES = {"Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"} | set(RATIO_OF_RU
 
 # GDS LAYERS
 GATPOLY = (5, 0)
-CONT = (6, 0)
-METAL1 = (8, 0)
-METAL1_TEXT = (8, 25)
 BOUNDARY = (189, 4)
+STACK = [(5, 0), (6, 0), (8, 0), (19, 0), (10, 0), (29, 0), (30, 0), (49, 0), (50, 0)]
+PIN_TEXT = {(8, 0): (8, 25), (10, 0): (10, 25), (30, 0): (30, 25), (50, 0): (50, 25)}
+TRACE_WINDOW = 60000  # dbu each side of the gate, enough to reach a macro's pin row
 
 
 class ReportError(Exception):
@@ -170,35 +170,39 @@ def read_def(path):
 
 
 def cell_pin(layout, cell, point):
-    # flood from the poly under the gate through contacts and Metal1 to a pin label
-    def region(layer):
+    # flood from the poly under the gate, layer by layer up to Metal4, to a pin label of the cell
+    window = db.Box(point, point).enlarged(TRACE_WINDOW, TRACE_WINDOW)
+    regions = []
+    for layer in STACK:
         index = layout.find_layer(*layer)
-        if index is None:
-            return db.Region()
-        return db.Region(cell.begin_shapes_rec(index)).merged()
+        shapes = db.Region() if index is None else db.Region(cell.begin_shapes_rec_overlapping(index, window))
+        regions.append(shapes.merged())
 
-    poly, cont, metal1 = region(GATPOLY), region(CONT), region(METAL1)
     probe = db.Region(db.Box(point.x - 1, point.y - 1, point.x + 1, point.y + 1))
-    net_poly = poly.interacting(probe)
-    net_metal1 = db.Region()
+    net = [db.Region() for _ in STACK]
+    net[0] = regions[0].interacting(probe)
     while True:
-        contacts = cont.interacting(net_poly) + cont.interacting(net_metal1)
-        grown_poly = poly.interacting(contacts) + net_poly
-        grown_metal1 = metal1.interacting(contacts)
-        grown_poly.merge()
-        if grown_poly.count() == net_poly.count() and grown_metal1.count() == net_metal1.count():
+        grown = []
+        for level, region in enumerate(regions):
+            reached = net[level].dup()
+            if level > 0:
+                reached += region.interacting(net[level - 1])
+            if level + 1 < len(regions):
+                reached += region.interacting(net[level + 1])
+            grown.append(reached.merged())
+        if [region.count() for region in grown] == [region.count() for region in net]:
             break
-        net_poly, net_metal1 = grown_poly, grown_metal1
+        net = grown
 
-    text_index = layout.find_layer(*METAL1_TEXT)
-    if text_index is None:
-        return None
-    for shape in cell.shapes(text_index).each():
-        if shape.is_text():
-            spot = db.Region(db.Box(shape.text_pos.x - 1, shape.text_pos.y - 1,
-                                    shape.text_pos.x + 1, shape.text_pos.y + 1))
-            if not net_metal1.interacting(spot).is_empty():
-                return shape.text_string
+    for level, layer in enumerate(STACK):
+        text_index = layout.find_layer(*PIN_TEXT.get(layer, (-1, -1)))
+        if text_index is None or net[level].is_empty():
+            continue
+        for shape in cell.shapes(text_index).each():
+            if shape.is_text():
+                spot = shape.text_pos
+                if not net[level].interacting(db.Region(db.Box(spot.x - 1, spot.y - 1, spot.x + 1, spot.y + 1))).is_empty():
+                    return shape.text_string.replace("<", "[").replace(">", "]")
     return None
 
 
@@ -232,14 +236,10 @@ def find_nets(violations, gds_path, def_path):
             places[key] = {"master": master.name}
             continue
         outline = transform * master.bbox_per_layer(boundary_index)
-        places[key] = {"master": master.name, "at": (outline.left, outline.bottom), "pin": None}
-
-        # gates deeper down, inside a macro, are not traced
-        if len(shapes.path()) == 1:
-            cache_key = (master.name, (transform.inverted() * probe).center())
-            if cache_key not in pin_cache:
-                pin_cache[cache_key] = cell_pin(layout, master, cache_key[1])
-            places[key]["pin"] = pin_cache[cache_key]
+        cache_key = (master.name, (transform.inverted() * probe).center())
+        if cache_key not in pin_cache:
+            pin_cache[cache_key] = cell_pin(layout, master, cache_key[1])
+        places[key] = {"master": master.name, "at": (outline.left, outline.bottom), "pin": pin_cache[cache_key]}
 
     units, components, masters, nets = read_def(def_path)
     scale = units * layout.dbu
