@@ -57,7 +57,7 @@ power-ratios: gds
 	  --half $(BUILD)/signoff/power_half_rate/report.json --full $(BUILD)/signoff/power_workload/report.json
 
 # STRICT ANTENNA READING OF THE FINAL GDS
-# Not part of the sign-off or the landing checks: the deck takes over half an hour.
+# Not part of the sign-off or the landing checks: the deck takes about 20 minutes on one thread.
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 1
