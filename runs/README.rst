@@ -86,65 +86,73 @@ Worst paths of the final layout
 -------------------------------
 
 The five worst setup paths in ``func`` at the slow corner and the five worst hold paths at
-the fast corner of ``route-12``, from the sign-off's own timing reports of ``signoff-full``.
-The flow column is ``make worst-paths`` on the same final database (the kit's nominal
-extraction, one session for each mode and corner). It lists five paths for each group and
-mode, and a dash marks a path that it does not list. Register names are given without the
-suffix that synthesis adds (``$_DFFE_PP0P_``), slack in ns.
+the fast corner of ``route-14``, from the sign-off's own timing reports of its run
+``signoff-full-14`` in the release clone. The flow column is ``make worst-paths`` on the same
+final database (the kit's nominal extraction, one session for each mode and corner). It lists
+five paths for each group and mode, and a dash marks a path that it does not list. Register
+names are given without the suffix that synthesis adds (``$_DFF_PP0_``, ``$_DFFE_PP0P_``),
+slack in ns.
+
+Against ``route-12`` the worst setup slack rose from +0.204 to +0.474 ns and the worst hold
+slack from +0.084 to +0.102 ns. The scan-shift paths from ``cfg_weight`` into the flux unit's
+weights left the hold list, because 489 of the 496 weight registers now take their scan input
+from another weight register (259 on ``route-12``), and so did the weight load itself
+(``cfg_weight[222]`` to ``weight[222]/D``, now +0.126 ns).
 
 Setup, ``func``, slow corner:
 
-========  ======  ====================  ========================  ==================================
-sign-off  flow    kind                  start                     end
-========  ======  ====================  ========================  ==================================
-+0.204    +0.420  register to register  ``u_flux.u_sum.step[2]``  ``u_flux.u_sum.covariance[85]/D``
-+0.214    +0.432  register to register  ``u_flux.u_sum.step[2]``  ``u_flux.u_sum.covariance[86]/D``
-+0.247    +0.464  register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[57]/D``
-+0.249    +0.456  register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[56]/D``
-+0.318    --      register to register  ``u_flux.u_sum.step[0]``  ``u_flux.u_sum.covariance[54]/D``
-========  ======  ====================  ========================  ==================================
+========  ======  ====================  ================================  ==========================================================
+sign-off  flow    kind                  start                             end
+========  ======  ====================  ================================  ==========================================================
++0.474    +0.570  register to register  ``u_pipe.u_window.current[39]``   ``u_pipe.u_correlator.g_lane[23].u_lane.product[23]/D``
++0.579    --      register to register  ``u_flux.u_sum.step[2]``          ``u_flux.u_sum.covariance[54]/D``
++0.599    --      register to register  ``u_flux.u_sum.step[2]``          ``u_flux.u_sum.covariance[57]/D``
++0.646    --      register to register  ``u_flux.u_sum.step[2]``          ``u_flux.u_sum.covariance[55]/D``
++0.658    +0.740  register to register  ``u_pipe.u_window.current[28]``   ``u_pipe.u_correlator.g_lane[19].u_lane.product[23]/D``
+========  ======  ====================  ================================  ==========================================================
 
-The flow's fifth path is ``u_flux.u_sum.factor[51]`` to ``product_low[147]/D`` (+0.467 ns),
-through one of the weighted sum's multipliers.
+The flow's other three are two more lane products, ``current[38]`` to
+``g_lane[26].u_lane.product[23]`` (+0.760 ns) and ``current[26]`` to
+``g_lane[18].u_lane.product[21]`` (+0.801 ns), and ``u_flux.u_sum.sum_valid`` to
+``u_flux.g_divider[0].u_divider.g_quotient[1].remainder[1]/D`` (+0.770 ns).
 
-Hold, fast corner (the sign-off lists the same five paths in ``func`` and ``shift``):
+Hold, fast corner (the scan-shift paths in ``func`` and ``shift`` alike, the SRAM input in
+``func`` only):
 
-========  ======  ====================  ==========================  ===================================
-sign-off  flow    kind                  start                       end
-========  ======  ====================  ==========================  ===================================
-+0.084    +0.091  scan shift            ``u_regs.cfg_weight[221]``  ``u_flux.u_sum.weight[223]/SCD``
-+0.087    +0.096  register to register  ``u_regs.cfg_weight[222]``  ``u_flux.u_sum.weight[222]/D``
-+0.089    +0.099  scan shift            ``u_regs.cfg_weight[13]``   ``u_flux.u_sum.weight[125]/SCD``
-+0.093    --      scan shift            ``u_regs.cfg_weight[317]``  ``u_flux.u_sum.weight[94]/SCD``
-+0.096    --      register to register  ``u_regs.cfg_weight[223]``  ``u_flux.u_sum.weight[223]/D``
-========  ======  ====================  ==========================  ===================================
+========  ======  ==========  ==========================================================  ==========================================================
+sign-off  flow    kind        start                                                       end
+========  ======  ==========  ==========================================================  ==========================================================
++0.102    --      scan shift  ``u_pipe.u_scheduler.hist_addr[19]``                        ``u_pipe.u_correlator.g_lane[15].u_lane.sum[13]/SCD``
++0.110    +0.089  SRAM input  ``u_pipe.u_window.hist_din[82]``                            ``u_hist1.u_macro/A_DIN[18]``
++0.112    --      scan shift  ``u_pipe.u_update_wide.g_slice[5].u_slice.half1[13]``       ``u_pipe.u_update_wide.g_slice[5].u_slice.base[21]/SCD``
++0.113    --      scan shift  ``u_pipe.u_update_wide.g_slice[2].u_slice.write_data[24]``  ``u_pipe.u_update_wide.g_slice[2].u_slice.step[25]/SCD``
++0.113    --      scan shift  ``u_pipe.u_update_wide.g_slice[6].u_slice.step[20]``        ``u_pipe.u_update_wide.g_slice[6].u_slice.step[23]/SCD``
+========  ======  ==========  ==========================================================  ==========================================================
 
-The flow's own five also hold two SRAM inputs in ``func``: ``u_pipe.u_window.hist_din[81]``
-to ``u_hist1.u_macro/A_DIN[17]`` (+0.096 ns) and ``hist_din[86]`` to ``A_DIN[22]``
-(+0.097 ns). The next kinds in the sign-off's reports are reset recovery (+1.650 ns) for
-setup, and reset removal (``hresetn`` to ``u_ahb.read_data[30]``, +0.111 ns) and the AHB
-input ``hwdata[5]`` (+0.123 ns) for hold.
+The flow's own five are all SRAM inputs in ``func``, ``hist_din`` into ``u_hist1`` and
+``u_hist2`` at +0.089 to +0.096 ns. Over every endpoint of the sign-off's timing, the next
+kinds for setup are an output (``s_axis_tready``, +1.502 ns) and reset recovery
+(+1.894 ns). For hold they are register to register (``u_pipe.u_scheduler.hist_ren[0]`` to
+``u_hist0.read_issued/D``, +0.114 ns), the AHB input ``hwdata[11]`` (+0.143 ns) and reset
+removal (``hresetn`` to ``u_ahb.read_data[16]``, +0.152 ns).
 
 What we would try next on the worst path of each kind:
 
-- Register to register, setup. The path is the operand select of the weighted sum.
-  ``step[2]`` is decoded by a ``nand2_1`` and an ``or2_2`` that drives 96 fF, then an
-  ``inv_1`` with eight loads, and the decode and its fan-out take 1.9 ns after the
-  register's output before the 8:1 field select. The 28-bit subtract C = 4A - D follows.
-  Repair sized these drivers for the met slack only, so the first step is a setup margin
-  for repair. The next is a one-hot step register, copied for each group of multipliers,
-  which takes the decode and its fan-out off the path.
-- Scan shift, hold. The chain passes from the register file into the flux unit. The launch
-  clock comes through one gate (``clockgate$_239``, 0.940 ns) and the capture clock through
-  two (``u_flux.u_flux_gate`` and ``clockgate$_494``, 1.089 ns), and a ``buf_1`` hold
-  buffer makes up the difference. We would order the chains so that a scan input is fed
-  from a flop whose clock arrives no earlier than its own, which also removes scan-shift
-  hold buffers elsewhere (*Hold buffers by class*).
-- Register to register, hold. The weights are loaded from ``cfg_weight`` at the start of a
-  frame across the same two clock branches. Without its buffer (0.045 ns) the path would
-  still meet hold by about 0.04 ns, so the buffer pads it to the repair's margin. We would
-  balance the weight registers' gated branch against the register file's, so that these
-  496 bits need no buffer. They take 874 of the 1,121 functional hold buffers.
-- SRAM input, hold (flow only). The SRAM clock of ``u_hist1`` arrives 0.33 ns before the
-  feeding register at the fast corner and covers the SRAM's 0.364 ns hold with no buffer.
-  Nothing is needed.
+- Register to register, setup. The path is a correlator lane's multiplier. ``current[39]``
+  is bit 3 of the copy of the current sample that serves lanes 23 to 30. A ``nand2b_1``, two
+  ``nand2_1`` and six buffers in series (``buf_1`` and ``buf_2``, six to eight loads each)
+  take 2.44 ns after the register's output, and the multiply 4.94 ns more. Its last
+  ``xnor2_1`` drives 36 fF with a 0.49 ns slew, so the product register's setup time is
+  0.470 ns. Repair works to a setup margin of 0 (``SETUP_SLACK_MARGIN``), so the first step
+  is a margin, which lets it size the fan-out and that last gate. The next is one copy of
+  the current sample for every four consumers instead of eight. The ``step[2]`` paths of
+  ``route-12`` follow at +0.579 ns, and a one-hot step register, copied for each group of
+  multipliers, would still take the step decode off them.
+- Scan shift, hold. The reordered chains leave no hold buffer on these four paths. Each
+  links flops under two clock gates, with the capture clock 0.114 to 0.138 ns after the
+  launch clock (on the worst, ``clockgate$_314`` at 0.920 ns and ``u_pipe.u_lane_gate`` at
+  1.058 ns), and the launching flop's clock to output delay of 0.153 ns meets hold by
+  0.10 ns. Nothing is needed.
+- SRAM input, hold. As on ``route-12``, the SRAM clock of ``u_hist1`` arrives 0.338 ns
+  before the feeding register (0.609 against 0.947 ns) and covers the SRAM's 0.362 ns hold
+  time with no buffer. Nothing is needed.
