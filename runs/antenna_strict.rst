@@ -39,8 +39,21 @@ million on GatPoly and 32 diode marker shapes (two in each of the layout's 16
 
 No net needs repair, and the 220 allowance was not needed.
 
+Layout ``route-14`` (``final.gds`` md5 ``bd3e18b3``, ``final.def`` md5 ``ca9a2c69``), the
+final layout with a diode beside the first gate of each of the 72 read inputs, in the
+release clone, one thread at nice 10::
+
+    make antenna-strict BUILD=/var/cache/lensel_ldp/rel
+
+It took 27 min 2 s beside a full sign-off and found nothing::
+
+    0 violations on 0 gates, 0 gates with a real one
+    antenna check: passed
+
 Margin at half the limits
 -------------------------
+
+This probe was run on ``route-12`` only.
 
 A zero alone does not show how close the layout comes to the rule. The same strict deck was
 run once more on the same GDS with a run-time copy of the kit's rule values that halves the

@@ -46,17 +46,87 @@ Results
       reaching their endpoints through logic: 2
       masters: sg13g2_buf_1 1725, sg13g2_buf_2 30, sg13g2_dlygate4sd1_1 339, sg13g2_dlygate4sd2_1 104, sg13g2_dlygate4sd3_1 54
 
-The "after" column is for the next layout, from the same target.
+Scan order by clock arrival
+---------------------------
 
-==================  ==========  ===========  ===================  ===================
-class               before      before um2   after (next layout)  after um2
-==================  ==========  ===========  ===================  ===================
-scan shift          1,004       9,747.0      (to be filled)       (to be filled)
-SRAM inputs         127         921.7        (to be filled)       (to be filled)
-crossings           0           0.0          (to be filled)       (to be filled)
-functional other    1,121       9,434.9      (to be filled)       (to be filled)
-all                 2,252       20,103.6     (to be filled)       (to be filled)
-==================  ==========  ===========  ===================  ===================
+On ``route-12`` the chain order came from the placement stitch alone. Timed alone at the
+fast corner on its tree-stage database, 647 of the 11,183 links had their capturing flop
+clocked more than 0.02 ns after the launching one and 144 more than 0.06 ns. ``flow/scan_order.tcl`` now runs in the tree hook before repair. Each
+chain keeps its flops and its first flop, and is ordered again from there by nearest
+neighbour, with 5,000 um added for every nanosecond by which the next flop's early clock
+arrival is later than the current one's beyond 0.005 ns. In the tree stage of ``route-14``::
+
+    Scan order: chain  9,  740 flops,   17914 to   14670 um of links, 181 to   3 links clocked over 0.02 ns later than their source
+    Scan order: chain 15,  101 flops,    2869 to    2202 um of links,   0 to   0 links clocked over 0.02 ns later than their source
+
+Over all chains the links fell from 483 to 213 mm, and the links clocked more than 0.02 ns
+later than their source from 588 to 44 (the hook's figures, on the early arrivals of its
+two-corner session). Timed alone at the fast corner on the tree-stage databases, 5,266
+links of ``route-14`` join two flops of one clock leaf, against 3,324 on ``route-12``.
+
+``route-13``, the first run with the new order, failed the equivalence check of the routed
+netlist (``make equiv-layout``: ``u_acc1.u_macro.A_DIN[10]`` fed from
+``u_regs.frame_count[25]``), and the sign-off's gate-level workload run failed with it. When
+a chain's last flop changed, the script moved the input of the buffer that led to
+``scan_out``, and on chain 13 that buffer also fed an SRAM data pin. The walk back from
+``scan_out`` now stops at the first net that has other loads. ``route-14`` is the same run
+with that fix, and its routed netlist is proved equal to the RTL.
+
+Before and after
+----------------
+
+``make hold-buffers`` on ``route-12`` (before) and ``route-14`` (after). Both layouts come
+from the same netlist, placement and clock tree.
+
+==================  ==========  ===========  ==========  ===========
+class               before      before um2   after       after um2
+==================  ==========  ===========  ==========  ===========
+scan shift          1,004       9,747.0      270         2,088.4
+SRAM inputs         127         921.7        211         1,625.7
+crossings           0           0.0          0           0.0
+functional other    1,121       9,434.9      1,157       10,438.2
+all                 2,252       20,103.6     1,638       14,152.3
+==================  ==========  ===========  ==========  ===========
+
+Of the 1,638 buffers of ``route-14``, 61 came from repair in the tree stage, 306 from repair
+after global routing and 1,271 from the routed ECO (counted on the stage databases). Only
+16 buffers now serve a scan input and another class (337 before). The functional class is
+still the weights: 892 of its 1,157 buffers serve ``u_flux.u_sum.weight``.
+
+The sign-off figures of both layouts (full runs ``signoff-full`` on ``route-12`` and
+``signoff-14`` on ``route-14``; power from the sign-off's power check on each bench
+run's activity, standard cells at the typical corner, ``make power-ratios``):
+
+=====================================  ================  ================
+figure                                 ``route-12``      ``route-14``
+=====================================  ================  ================
+hold buffers                           2,252             1,638
+hold buffer area                       20,104 um2        14,152 um2
+standard-cell area                     1,452,683 um2     1,446,255 um2
+leakage, typical corner                27.9 uW           27.8 uW
+power, idle                            4.11 mW           4.09 mW
+power, half rate                       35.00 mW          34.97 mW
+power, full rate                       71.08 mW          71.08 mW
+hold, ``func``, fast corner            +0.084 ns         +0.102 ns
+hold, ``func``, slow corner            +0.227 ns         +0.231 ns
+hold, ``shift``, fast corner           +0.084 ns         +0.102 ns
+hold, ``shift``, slow corner           +0.298 ns         +0.337 ns
+setup, ``func``, slow corner           +0.204 ns         +0.474 ns
+setup, ``shift``, slow corner          +0.296 ns         +0.287 ns
+=====================================  ================  ================
+
+The shift power does not appear among the three figures, since the bench runs are
+functional. The hold buffers take 5,952 um2 less, and the functional power figures barely
+move. The two layouts differ only from the tree stage on (chain order, hold buffers, port
+diodes and routes), so the ``func`` setup gain comes from different routes and repair. The
+scan links are 270 mm shorter by cell distance and the routed wire 80 mm shorter, but which
+routes gave the gain was not studied.
+
+What we would try next on the functional class: the weight registers' clock branch reads
+about 0.05 ns earlier than the register file's on the tree stage's estimated wires and about
+0.04 ns later once extracted (``route-14``, fast corner), so repair after global routing and
+the routed ECO pad the 496 weight bits. Balancing that branch on extracted wires, or with a
+margin for the estimate's error, is the next step; it was not tried.
 
 Delay cells not named ``hold<N>`` are counted apart. There are 54: 16 input and 34 output
 port buffers that repair sized into delay cells, three ``load_slew`` and one ``rebuffer``
