@@ -4,7 +4,8 @@ Lensel-LDP design review
 
 The design was reviewed twice before any RTL. The first review (R1 to R11)
 was made by readers who had only the statement of work and the design, and the
-second (S1 to S4) went over the fixed design again. Both worked concrete cases
+second (S1 to S4) went over the fixed design again. A third reading (L1 to L3)
+went over the signed-off layout of ``route-12`` and its records. Both worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -177,6 +178,42 @@ Findings
        flux unit that takes the weights again at pixel 511, run record
        *WEIGHT rewrites during one-block frames*); random (WEIGHT written during
        frames of one to three blocks)
+   * - L1
+     - The routed hold ECO added about 1,400 hold buffers, and 1,004 of the
+       layout's 2,252 served scan inputs alone (335 more served a scan input
+       and a functional pin). Neighbours in a chain sat on clock branches up to
+       0.1 ns apart at the fast corner, and 647 links had their capturing flop
+       clocked more than 0.02 ns after the launching one.
+     - minor
+     - After the clock tree each chain is ordered again by clock arrival and
+       distance, so that the chain steps from late branches to early ones and
+       neighbours share a leaf (*Lensel-LDP specification*, section Test and
+       scan).
+     - ``route-14``: 270 scan-shift hold buffers, 1,638 in all, scan shift
+       simulation and chain trace pass (run record *Hold buffers by class*)
+   * - L2
+     - The traced gate-level power runs and the scan shift simulation had been
+       tried only in Verilator, which stops with an internal error when it
+       traces the routed netlist, so the three power figures rested on the
+       sign-off's power check alone.
+     - minor
+     - Both run in the team's simulator on the routed netlist, four-state from
+       X, with cell models from the kit's Liberty for the power runs.
+     - ``make scan-check`` and ``make power-figures`` on ``route-12`` and
+       ``route-14`` (run record *Gate-level runs in the team's simulator*)
+   * - L3
+     - No antenna diode stood at the block's inputs, and the abstract LEF
+       carried no antenna figures, so the chip's wires to our input pins were
+       checked against gates alone. The kit's antenna deck also counts a diode
+       that only a higher metal joins.
+     - minor
+     - A diode (sg13g2_antennanp) goes beside the first gate of every input
+       that a gate reads, before global routing, and the abstract LEF gives
+       every signal pin its gate and diffusion areas. The stricter reading of
+       the deck runs once on the final GDS (``make antenna-strict``).
+     - ``route-14`` (72 port diodes, the sign-off's antenna check);
+       ``make views`` (antenna figures on every pin, run record *Hand-off
+       views of the final layout*); run record *Strict antenna reading*
 
 Coverage
 ========
