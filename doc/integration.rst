@@ -10,8 +10,8 @@ and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
 whose BIST ports are tied off inside, so the chip gets no memory test access
 through the block.
 
-The final layout (``route-12``) is signed off, and the figures below come from
-it unless a run is named. Behaviour at the ports and
+The final layout (``route-14``, commit 51c9c5a) is signed off, and the figures
+below come from it unless a run is named. Behaviour at the ports and
 registers is given in *Lensel-LDP interface*, and the internal design in
 *Lensel-LDP specification*.
 
@@ -27,7 +27,7 @@ so a bus is split between the two layers. The north and south pins stand in the
 0.2 um rectangle at the die edge.
 
 The table is written by ``scripts/pin_table.py`` from the final DEF of
-``route-12`` (``python3 scripts/pin_table.py build/flow/final.def``). Positions
+``route-14`` (``python3 scripts/pin_table.py build/flow/final.def``). Positions
 are in um from the die's south-west corner, and a span runs from the first pin
 shape to the last.
 
@@ -73,14 +73,14 @@ clock       pin       func       shift     uncertainty     source and use
 Both clocks are taken as they come, with no divider or multiplexer inside, and
 every clock gate of the block sits below the pins. The specification allows an
 insertion delay of 3.0 ns at the slow corner. The clock tree report of
-``route-12`` and the sign-off's clock check gave these arrivals after the pin:
+``route-14`` and the sign-off's clock check gave these arrivals after the pin:
 
 =========  =======================  ==============  ===============  ===============
 clock      corner                   all sinks       registers        mean, registers
 =========  =======================  ==============  ===============  ===============
-``clk``    slow (1.08 V, 125 C)     1.173-2.338 ns  2.047-2.338 ns   2.284 ns
+``clk``    slow (1.08 V, 125 C)     1.174-2.427 ns  2.012-2.427 ns   2.227 ns
 ``clk``    typical (1.20 V, 25 C)   not reported    not reported     1.489 ns
-``clk``    fast (1.32 V, -40 C)     0.526-1.047 ns  0.903-1.047 ns   1.035 ns
+``clk``    fast (1.32 V, -40 C)     0.526-1.089 ns  0.893-1.089 ns   0.997 ns
 ``hclk``   slow                     0.992-1.027 ns  0.992-1.027 ns   0.998 ns
 ``hclk``   typical                  not reported    not reported     0.630 ns
 ``hclk``   fast                     0.429-0.442 ns  0.429-0.442 ns   0.429 ns
@@ -153,14 +153,23 @@ The result stream has the larger budget because its sink lies across the die.
 The scan ports get a quarter of their clock's period outside. ``test_mode`` and
 ``scan_en`` are held at 0 by case analysis in the functional mode and at 1 in
 the shift mode. At the slow corner the clock reached every port register within
-0.125 ns of the mean on ``clk`` and within 0.039 ns on ``hclk`` (sign-off of
-``route-12``).
+0.185 ns of the mean on ``clk`` and within 0.036 ns on ``hclk`` (sign-off of
+``route-14``).
 
 Timing models
 =============
 
-The timing models are written from the final layout at the slow, typical and
-fast corners, for the functional mode.
+The timing models (``lensel_ldp_slow.lib``, ``lensel_ldp_typ.lib`` and
+``lensel_ldp_fast.lib``) are written from the final layout for the functional
+mode, one corner a session, and carry no OCV derate. The block was signed off
+with a 5% derate on cell and net delays (0.95 early, 1.05 late), and the chip
+must apply the same derate to the models' arcs and to the paths of ``clk`` and
+``hclk`` up to the block's pins. Without it the chip would time the block with
+less margin than its sign-off used. Time the models with propagated clocks, and
+read each corner's model with that corner's hand-off constraints and SPEF.
+``make views`` checks that an input-to-register setup arc, a register-to-output
+arc and the clock-to-output arcs of the models lie within 2% of the same paths
+timed flat in the block (run record *Hand-off views of the final layout*).
 
 Supply
 ======
@@ -199,10 +208,10 @@ The block's figures sit well inside its share:
 ==========================================  ===========================  ================  ================
 analysis                                    run                          VDD               VSS
 ==========================================  ===========================  ================  ================
-sign-off, workload activity, typical        ``route-12``, full sign-off  0.05% (0.61 mV)   0.04% (0.53 mV)
+sign-off, workload activity, typical        ``route-14``, full sign-off  0.05% (0.61 mV)   0.04% (0.43 mV)
 corner, 84.1 mW
-flow's analysis, default activity, slow     ``route-10``, whose final    0.49% (5.8 mV)    0.51% (6.1 mV)
-corner, 202 mW                              DEF ``route-12`` rebuilt
+flow's analysis, default activity, slow     ``route-14``, the flow's     0.44% (5.3 mV)    0.46% (5.5 mV)
+corner, 128 mW                              final report
 ==========================================  ===========================  ================  ================
 
 Both analyses hold all 65 straps of each net at the ideal supply, and the
@@ -237,33 +246,37 @@ diode's diffusion and an output pin that of its driver. The 29 inputs that no
 gate reads (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``,
 ``hwdata[31:16]`` and ``s_axis_tdata[15:12]``) end at the pin and get no diode.
 The chip checks its own wires to the pins against *SG13G2 Layout Rules*,
-section 7.1 Antenna Rules. The sign-off's antenna check on ``route-12`` found no
-net inside the block that breaks a rule.
+section 7.1 Antenna Rules. The sign-off's antenna check on ``route-14`` found no
+net inside the block that breaks a rule, and neither did the stricter reading of
+the kit's deck, which counts a diode or driver only from the layer on which the
+net reaches it (``make antenna-strict``, run record *Strict antenna reading of
+the final layout*).
 
 Power
 =====
 
 The three figures are standard-cell power from the sign-off's power check, each
-on the activity of its own testbench run on the routed netlist of ``route-12``
+on the activity of its own testbench run on the routed netlist of ``route-14``
 with extracted parasitics (``make power-ratios``, run record *Power at idle,
-half and full rate*). The figures were made with the files of commit 4de6487.
-Every pin was annotated in each run, and glitch power is left out because the
-activity comes from a zero-delay simulation. The SRAMs add 0.01, 2.41 and
-13.03 mW, which rest on the kit's typical SRAM Liberty and are estimates. The
-last column takes the figures of the simulator's own gate-level power runs
-(``make power-figures``), which could not run on the routed netlist.
+half and full rate*), made with the files of commit 51c9c5a. Every pin was
+annotated in each run, and glitch power is left out because the activity comes
+from a zero-delay simulation. The SRAMs add 0.01, 2.41 and 13.03 mW, which rest
+on the kit's typical SRAM Liberty and are estimates. The last column gives the
+gate-level runs of the same netlist in the simulator over the same windows, with
+power from sta on the same SPEF (``make power-figures``, run record *Gate-level
+runs in the team's simulator*). They read about 2% higher, with the same ratios.
 
-===========  ===============  ====================  ====================  ===============  ===================  ==============
+===========  ===============  ====================  ====================  ===============  ===================  ==================
 figure       testbench run    window (ns)           corner                layout, commit   sign-off power       gate-level
                                                                                            check                simulation
-===========  ===============  ====================  ====================  ===============  ===================  ==============
-idle         ``idle``         9,988 to 118,108      typical, 1.20 V 25 C  route-12,        4.11 mW (5.8%)       not run
-                                                                          4de6487
-half rate    ``half_rate``    9,988 to 287,469      typical, 1.20 V 25 C  route-12,        35.00 mW (49.2%)     not run
-                                                                          4de6487
-full rate    ``workload``     9,988 to 287,469      typical, 1.20 V 25 C  route-12,        71.08 mW (100%)      not run
-                                                                          4de6487
-===========  ===============  ====================  ====================  ===============  ===================  ==============
+===========  ===============  ====================  ====================  ===============  ===================  ==================
+idle         ``idle``         9,988 to 118,108      typical, 1.20 V 25 C  route-14,        4.09 mW (5.8%)       4.18 mW (5.8%)
+                                                                          51c9c5a
+half rate    ``half_rate``    9,988 to 287,469      typical, 1.20 V 25 C  route-14,        34.97 mW (49.2%)     35.68 mW (49.2%)
+                                                                          51c9c5a
+full rate    ``workload``     9,988 to 287,469      typical, 1.20 V 25 C  route-14,        71.08 mW (100%)      72.50 mW (100%)
+                                                                          51c9c5a
+===========  ===============  ====================  ====================  ===============  ===================  ==================
 
 The specification allows idle at most 15% and half rate at most 65% of full
 load. Idle means both clocks running and no lines, half rate 100 kHz lines and
@@ -274,7 +287,7 @@ Scan
 
 There are 16 chains, and ``scan_in[i]`` and ``scan_out[i]`` are the ends of
 chain i. The scan shift simulation of the final netlist (``make scan-check``,
-run record *Own checks on the final layout*) traced them as follows.
+run record *Gate-level runs in the team's simulator*) traced them as follows.
 
 =========  ======  ===============  ===============================
 chains     clock   flops            scan pins (south edge)
@@ -284,14 +297,15 @@ chains     clock   flops            scan pins (south edge)
 15         hclk    101              east gap, x 1659.26 to 1718.98
 =========  ======  ===============  ===============================
 
-- The ``clk`` flops are ordered by location, the south strip (S1) before the
-  north strip (S2), in 40 um columns from west to east, with the rows of each
-  column taken up and down in turn. The order is cut into 15 runs of equal
-  length, and no synchronizer stage stands first or last in a chain.
+- The ``clk`` flops are given to chains by location, the south strip (S1)
+  before the north strip (S2), in 40 um columns from west to east, cut into 15
+  runs of equal length. After the clock tree each chain is ordered again by
+  distance and clock arrival, so that a flop mostly feeds one clocked no later
+  than itself. No synchronizer stage stands first or last in a chain.
 - No chain crosses a clock domain, so there is no lockup latch.
 - Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns
   (25 MHz). This is the constrained shift mode, and the sign-off gave it a setup
-  slack of +0.296 ns and a hold slack of +0.084 ns.
+  slack of +0.287 ns and a hold slack of +0.102 ns.
 - With ``test_mode`` at 1 the reset synchronizer is bypassed, every SRAM is held
   off (A_MEN low), and every clock gate opens on ``scan_en``.
 - ``scan_out`` is tied low in the RTL and the chains are stitched in the layout,
@@ -305,26 +319,35 @@ Hand-off views
 against the final DEF and reads every timing model back (run record *Hand-off
 views of the final layout*).
 
-============================  ==================================================  ======================
-view                          file                                                corner or mode
-============================  ==================================================  ======================
-GDS                           ``lensel_ldp.gds``, with the kit's cell and SRAM    none
-                              views merged in
-abstract LEF                  ``lensel_ldp.lef``                                  none
-Liberty                       ``lensel_ldp_slow.lib``, ``lensel_ldp_typ.lib``,    slow, typical, fast
-                              ``lensel_ldp_fast.lib``
-sign-off netlist              ``lensel_ldp.v``, with the scan chains, without     none
-                              fill, tap, decap and antenna cells, and a second
-                              netlist with them
-parasitics                    one SPEF for each extraction corner, named by it    slow, fast
-constraints                   one plain SDC file for each mode, with the clock    func, shift
-                              references of the port budgets written as numbers
-                              and nothing sourced
-============================  ==================================================  ======================
+==========================  =========================================================  ======================
+view                        file                                                       corner or mode
+==========================  =========================================================  ======================
+GDS                         ``lensel_ldp.gds``, with the kit's cell and SRAM views     none
+                            merged in
+abstract LEF                ``lensel_ldp.lef``, with antenna figures on every signal   none
+                            pin
+Liberty                     ``lensel_ldp_slow.lib``, ``lensel_ldp_typ.lib``,           slow, typical, fast
+                            ``lensel_ldp_fast.lib``, without OCV derate
+sign-off netlist            ``lensel_ldp.v``, with the scan chains and the antenna     none
+                            diodes, without fill, decap and tap cells
+physical netlist            ``lensel_ldp_physical.v``, every instance with its         none
+                            supply connections
+parasitics                  ``lensel_ldp_slow.spef``, ``lensel_ldp_typ.spef``,         slow, typical, fast
+                            ``lensel_ldp_fast.spef``, at the sign-off's extraction
+                            corners
+constraints                 ``lensel_ldp_func_<corner>.sdc`` and                       func, shift at each
+                            ``lensel_ldp_shift_<corner>.sdc``, plain SDC with the      corner
+                            port budgets on virtual clocks and nothing sourced
+==========================  =========================================================  ======================
 
 The constraints in ``constraints/`` stay as the sign-off reads them. They take
 the reference of the port budgets from the sign-off's own installation, which a
-chip team does not need, because the hand-off SDC holds the figures.
+chip team does not need, because the hand-off SDC holds the figures. The
+budgets sit on virtual clocks (``clk_input``, ``clk_output``, ``hclk_input``,
+``hclk_output``) whose latencies are the block's register arrivals at that
+corner. ``make views`` reads each hand-off SDC with the hand-off netlist and
+SPEF in a fresh timer session and fails unless the worst setup and hold slack
+of each mode and corner match the sign-off's within 10 ps.
 
 Not signed off
 ==============
@@ -333,10 +356,9 @@ The sign-off passed, and these points lie outside it:
 
 - scan capture (``test_mode`` at 1, ``scan_en`` at 0), which has no constrained
   mode of its own;
-- the stricter reading of the kit's antenna deck, which does not count a
-  driver or diode that only a higher metal joins to the net;
-- the simulator's own gate-level power runs, which stop with an internal error
-  on the routed netlist, so the power figures above come from the sign-off's
-  power check;
+- the stricter reading of the kit's antenna deck, which is our own target and
+  found nothing on ``route-14``;
+- the gate-level power runs in the simulator, which are our own check and agree
+  with the sign-off's power check within about 2%;
 - memory test, since the SRAMs are outside the scan chains and their BIST ports
   are tied off.
