@@ -86,6 +86,14 @@ Each target was run once on an input made to fail it, and failed.
 
 Log excerpts are in ``tools/logs/gate_level_sim.txt``.
 
+Final layout
+------------
+
+On ``route-14``, whose chains are ordered by clock arrival after the tree, both targets ran
+again unchanged in a clone at commit 51c9c5a. The scan shift traced 16 chains of the same
+lengths and ended ``SCAN PASS 4753 bits``, and the power runs passed with 4.184, 35.681 and
+72.501 mW (5.8% and 49.2%), every pin annotated.
+
 Not covered
 -----------
 

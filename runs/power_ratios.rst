@@ -45,6 +45,17 @@ full rate  71.075 mW                  72.598 mW
 The gate-level figures are 2.1 to 2.2% higher, and both give the same ratios. The SRAMs
 differ by under 0.4%.
 
+On ``route-14`` (commit 51c9c5a, in a clone; ``make power-ratios`` and ``make
+power-figures``):
+
+=========  =========================  ============================
+figure     sign-off power check       gate-level runs, OpenSTA
+=========  =========================  ============================
+idle       4.094 mW, 5.8%             4.184 mW, 5.8%
+half rate  34.972 mW, 49.2%           35.681 mW, 49.2%
+full rate  71.080 mW                  72.501 mW
+=========  =========================  ============================
+
 Before the gates that synthesis infers below the root gates (layout of 19:47, 83% of flops
 gated), the traced simulation gave idle at 15.4% of full rate, over the limit. With 98.5% of
 flops behind a gate, idle clock power is 3.27 mW of the 4.11 mW.
