@@ -24,6 +24,9 @@ route-7 to -9  third              ECO, GDS        +0.376            0           
 gating         fourth (gated)     synthesis       +0.24 (estimate)  not recorded    --                --                --            --   --           clock_gating.rst
 route-10, -12  fourth             ECO, GDS        +0.204            0               +0.084            0                 733           0    4.620        route_finish_grid_checks.rst
 signoff-full   fourth, route-12   full sign-off   +0.204            0               +0.084            0                 --            0    5.833 (die)  this file
+route-13       fourth             ECO, GDS        +0.419 (flow)     0               +0.092 (flow)     0                 --            0    --           hold_buffers.rst
+route-14       fourth             ECO, GDS        +0.474            0               +0.102            0                 --            0    --           hold_buffers.rst
+signoff-14     fourth, route-14   full sign-off   +0.474            0               +0.102            0                 --            0    5.833 (die)  this file
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -82,12 +85,63 @@ own equivalence step (``make equiv``, ``make equiv-layout``), exit 0.
 The landing script, run on a fresh clone with the sign-off limits beside it, passed all ten
 steps in about 11 minutes, and its final DEF and database were identical to those above.
 
+Full sign-off of route-14
+-------------------------
+
+``route-13`` ordered the scan chains by clock arrival after the tree and put a diode at each
+read input. Its routed netlist failed the equivalence check (one SRAM data pin moved to a
+new chain end), so it was not signed off (*Hold buffers by class*). ``route-14`` is the same
+run with that fix, from commit 51c9c5a. ``signoff run signoff/lensel_ldp.toml -j 10
+--record`` on a clone at that commit (``signoff-14``) took 65 minutes, DRC 62 of them, and
+wrote ``runs/signoff.csv`` (commit 839c2ff). Excerpts::
+
+    PASS  slack        42 of 42 items passed, 218 s
+    PASS  clocks       16 of 16 items passed, 426 s
+    PASS  ir           2 of 2 items passed, 1032 s
+    PASS  mutants      2 of 2 items passed, 1065 s
+    PASS  lvs          10 of 10 items passed, 1118 s
+    PASS  rtl          7 of 7 items passed, 1203 s
+    PASS  drc          3 of 3 items passed, 3915 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lensel_ldp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The rtl check again rests 933 of 37,102 compare points (the weighted sum's multiplier
+products) on 20,000 random cycles; our own equivalence step proves the routed netlist equal
+to the RTL (``make equiv-layout``, exit 0).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` on a fresh clone at commit 839c2ff
+(``release-1.0``) rebuilt the netlist and the layout, whose final DEF was the same as that
+of ``route-14``, ran the full sign-off with the release bars and then every own check. It
+took 51 minutes, the sign-off 22 of them (DRC 21, on a machine with no other load), and
+make ended with exit 0::
+
+    PASS  drc          3 of 3 items passed, 1253 s
+    PASS  rtl          7 of 7 items passed, 1294 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS lensel_ldp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    floorplan check: passed
+    Clock tree func slow: every limit met
+    SCAN PASS 4753 bits
+    PASS clock gate share
+    PASS power ratios
+    power ratios: passed
+
+The four-state and read-to-write checks passed as well (the read-to-write mutant failed on
+its bound, as it must). ``make views`` followed in the same clone and ended ``VIEWS PASS``: the hand-off
+constraints gave the sign-off's worst setup and hold slack in both modes at all three
+corners within 0.7 ps, the models' arcs lay within 0.6% of flat timing, and all 187 signal
+pins carry antenna figures, 72 of them with a port diode (*Hand-off views of the final
+layout*).
+
 Worst paths of the final layout
 -------------------------------
 
 The five worst setup paths in ``func`` at the slow corner and the five worst hold paths at
 the fast corner of ``route-14``, from the sign-off's own timing reports of its run
-``signoff-full-14`` in the release clone. The flow column is ``make worst-paths`` on the same
+``signoff-14`` in the release clone. The flow column is ``make worst-paths`` on the same
 final database (the kit's nominal extraction, one session for each mode and corner). It lists
 five paths for each group and mode, and a dash marks a path that it does not list. Register
 names are given without the suffix that synthesis adds (``$_DFF_PP0_``, ``$_DFFE_PP0P_``),

@@ -164,3 +164,19 @@ Not checked
 - The shift mode has no timing model, and the models hold no power data.
 - The GDS against the LEF beyond the source that they share.
 - The hand-off files in a timer other than OpenSTA.
+
+Final layout
+------------
+
+``make views`` ran on ``route-14`` in the fresh clone of the release run (commit 839c2ff),
+right after ``make signoff``, in about 8 minutes, and ended ``VIEWS PASS``. Excerpts::
+
+    antenna figures on 187 signal pins, 72 with a diode on the net, 29 inputs reach no gate
+    netlist: 81790 instances (72 antenna diodes), 0 of the 6 physical-only masters; 187 ports, 0 assign statements
+    slow setup_arc clk s_axis_tdata[0]: model -1.237 ns, flat -1.236 ns (+0.1%)
+    typ setup_arc hclk hwdata[0]: model -0.177 ns, flat -0.176 ns (+0.6%)
+    func slow_1p08V_125C setup: 0.4745 ns from the hand-off files, 0.4745 ns at sign-off (+0.0 ps)
+    func typ_1p20V_25C setup: 2.6450 ns from the hand-off files, 2.6443 ns at sign-off (+0.7 ps)
+    shift fast_1p32V_m40C hold: 0.1016 ns from the hand-off files, 0.1016 ns at sign-off (+0.0 ps)
+    lensel_ldp_slow.spef: 86558 nets, 1217.23 pF, sign-off 1217.228605641439 pF
+    VIEWS PASS
