@@ -20,6 +20,7 @@ LAYOUT_CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  WIRE_MODEL_TCL=$(abspath tools/wire_model.tcl) \
   WORK_HOME=$(LAYOUT_WORK) \
   SYNTH_DIR=$(abspath $(LAYOUT_SYNTH_DIR)) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
