@@ -74,12 +74,21 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_capture.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
+# The tree stage and the repair after global routing estimate wires with a model that
+# follows the routed extraction, given by the layout tool's own settings (WIRE_MODEL_TCL).
+export WIRE_MODEL_TCL ?=
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
 # The kit's fanout limit of 8 binds the tree's leaves too. A buffer distance (100 um,
 # which the tree builder raises to 40 rows) made the clk tree 1.2 ns longer, so none is set.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
+export WEIGHT_LAUNCH_REGISTERS = u_regs.cfg_weight*
+export WEIGHT_CAPTURE_REGISTERS = u_flux.u_sum.weight*
+export WEIGHT_HOLD_RESERVE_NS = 0.05
+export WEIGHT_CLOCK_DELAY_CELL = sg13g2_buf_2
+export WEIGHT_CLOCK_DELAY_MAX = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

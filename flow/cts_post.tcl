@@ -24,10 +24,10 @@ set block [ord::get_db_block]
 set early_min 0.8
 set early_max 1.1
 set early_aim 0.95
-# After routing, the extracted leads read up to 0.09 ns longer than on these estimated
-# wires, where the registers' branches gain more wire than the SRAM's, and up to 0.07 ns
-# shorter. Delay cells therefore hold each lead to 1.0 ns here.
-set early_max_estimated 1.0
+# With the wire model that follows the extraction, the routed leads read up to 0.1 ns
+# shorter than here (south strip SRAMs, after the repairs), and none read longer by more
+# than a few ps. Delay cells therefore hold each lead to 1.05 ns here.
+set early_max_estimated 1.05
 
 proc clock_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -226,6 +226,7 @@ dict for {gate measured} $gates {
   }
 }
 
+source [file join [file dirname [info script]] weight_clock.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # REPAIR WITH THE TREE

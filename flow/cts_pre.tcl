@@ -1,0 +1,3 @@
+if { $::env(WIRE_MODEL_TCL) ne "" } {
+  source $::env(WIRE_MODEL_TCL)
+}
