@@ -7,7 +7,17 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(LAYOUT_ODB)
-read_sdc $::env(LAYOUT_SDC)
+
+# The flow's constraints are read again here, with the tree built, in place of 5_route.sdc.
+# That copy froze the port budgets at the tree stage's clock arrivals and lost the derates,
+# so hold at scan_in[0] read 0.02 ns better than at sign-off. Read again, they time both
+# modes' paths as the sign-off's func and shift constraints do.
+set flow_dir [file dirname [file normalize [info script]]]
+if { ![info exists ::env(CONSTRAINTS_DIR)] } {
+  set ::env(CONSTRAINTS_DIR) [file join [file dirname $flow_dir] constraints]
+}
+set ::clock_tree_built 1
+read_sdc [file join $flow_dir constraints.sdc]
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LAYOUT_SPEF)
@@ -18,25 +28,321 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_capacitance -max_slew -violators
 
-# REPAIR ON EXTRACTED WIRES
-# Loads that the extraction finds over the limits get larger drivers or buffers, and ends
-# short of the hold margin get hold buffers. Cells that these push aside keep their pins
-# but lose their wires, and are routed again together with the new nets.
+# FILL CELLS OUT
+# Only the masters of FILL_CELLS are taken out. The kit's decap cells have the same LEF
+# class as its fill cells, and remove_fillers would take them too.
 set block [ord::get_db_block]
-remove_fillers
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "Routed ECO: $fill_removed fill cells removed"
+
+# Decap and other spacer cells stay where they are while the new cells are placed.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" && [$inst getPlacementStatus] ne "LOCKED" } {
+    dict set locked [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "Routed ECO: [dict size $locked] decap cells locked"
+
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# LOADS OVER THE LIMITS
+# Cells that these repairs push aside keep their pins but lose their wires, and are routed
+# again together with the new nets.
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+
+# HOLD CELLS
+# Hold is mended by the steps below rather than by repair_timing -hold, which put chains of
+# buf_1 in front of 861 ends on route-14 where 311 were short. Each short end gets one cell,
+# sized up through these masters in turn (about 0.04, 0.09, 0.13 and 0.25 ns at the fast corner).
+set delay_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set most_cells_per_end 3
+
+# Rerouting and the final extraction moved untouched ends by up to 0.01 ns. Ends are
+# therefore taken from 0.008 ns above the margin and padded to 0.01 ns above it, and an
+# earlier cell is taken out only where 0.02 ns above the margin remains without it.
+set hold_pick [expr {$hold_margin + 0.008}]
+set hold_aim [expr {$hold_margin + 0.01}]
+set hold_keep [expr {$hold_margin + 0.02}]
+
+# A step that leaves less setup than this at the slow corner is taken back, which keeps
+# 0.05 ns over the 0.2 ns that func needs at sign-off.
+set setup_floor 0.25
+
+proc is_hold_cell { name } {
+  return [regexp {^(eco_)?hold\d+$} $name]
+}
+
+proc hold_slack { pin } {
+  return [get_property [find_timing_paths -to $pin -path_delay min] slack]
+}
+
+proc hold_slack_through { cell } {
+  set paths [find_timing_paths -through [get_pins [get_full_name $cell]/X] -path_delay min]
+  if { $paths eq "" } {
+    return -1e9
+  }
+  return [get_property $paths slack]
+}
+
+proc setup_slack_through { cell } {
+  set paths [find_timing_paths -through [get_pins [get_full_name $cell]/X] -path_delay max]
+  if { $paths eq "" } {
+    return 1e9
+  }
+  return [get_property $paths slack]
+}
+
+# Worst hold slack over both corners that the paths through a cell would keep without it.
+proc hold_slack_without { cell } {
+  set name [get_full_name $cell]
+  set worst 1e9
+  foreach corner {slow fast} {
+    set path [find_timing_paths -through [get_pins $name/X] -path_delay min -corner $corner]
+    if { $path eq "" } {
+      return -1e9
+    }
+    set arrivals {}
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if { ![dict exists $arrivals $name/A] } {
+      return -1e9
+    }
+    set delay [expr {[dict get $arrivals $name/X] - [dict get $arrivals $name/A]}]
+    set worst [expr {min($worst, [get_property $path slack] - $delay)}]
+  }
+  return $worst
+}
+
+proc driver_cell { pin } {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc step_up { master } {
+  set index [lsearch -exact $::delay_steps $master]
+  if { $index < 0 } {
+    return [lindex $::delay_steps 1]
+  }
+  return [lindex $::delay_steps [expr {$index + 1}]]
+}
+
+proc step_down { master } {
+  set index [lsearch -exact $::delay_steps $master]
+  if { $index <= 0 } {
+    return ""
+  }
+  return [lindex $::delay_steps [expr {$index - 1}]]
+}
+
+proc insert_hold_cell { pin } {
+  set port [get_ports -quiet [get_full_name $pin]]
+  if { $port ne "" } {
+    return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -net [get_nets -of_objects $port] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -load_pins $pin \
+    -buffer_name eco_hold -net_name eco_hold_net -location [list $x $y]]
+}
+
+# The nets on both sides are kept by name, since the removal leaves one of them with wires
+# that no longer reach its pins.
+proc remove_hold_cells { names } {
+  foreach name $names {
+    set inst [$::block findInst $name]
+    foreach pin {A X} {
+      lappend ::joined_nets [[[$inst findITerm $pin] getNet] getName]
+    }
+  }
+  remove_buffers [get_cells $names]
+}
+
+proc ends_below { slack } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $slack \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set ends [get_full_name $pin] $pin
+  }
+  return $ends
+}
+
+proc sorted_insts { block } {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]]
+}
+
+set joined_nets {}
+puts [format "Routed ECO: %d ends below the hold margin of %.3f ns before the ECO" \
+  [dict size [ends_below $hold_margin]] $hold_margin]
+
+# CHAINS OF EARLIER HOLD CELLS
+# A hold cell whose only load is another hold cell heads a chain. The rest of the chain
+# goes, and the head is sized up below like any other cell in front of a short end.
+set chain_cells_removed 0
+set next_in_chain {}
+set inside_chain {}
+foreach inst [sorted_insts $block] {
+  if { ![is_hold_cell [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+  if { [llength $loads] == 1 && [is_hold_cell [[[lindex $loads 0] getInst] getName]] } {
+    dict set next_in_chain [$inst getName] [[[lindex $loads 0] getInst] getName]
+    dict set inside_chain [[[lindex $loads 0] getInst] getName] 1
+  }
+}
+foreach head [dict keys $next_in_chain] {
+  if { [dict exists $inside_chain $head] } {
+    continue
+  }
+  set tail {}
+  set cell $head
+  while { [dict exists $next_in_chain $cell] } {
+    set cell [dict get $next_in_chain $cell]
+    lappend tail $cell
+  }
+  remove_hold_cells $tail
+  incr chain_cells_removed [llength $tail]
+  puts "Hold chain: $head and [llength $tail] more, [llength $tail] removed"
+}
+
+# EARLIER CELLS NOT NEEDED
+# Repair before routing padded ends on estimated wires. A hold cell goes where its paths keep
+# enough slack without it, and a delay cell is sized down while they keep it.
+set spare_removed 0
+set sized_down 0
+foreach inst [sorted_insts $block] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![is_hold_cell $name] && ![string match sg13g2_dlygate* $master] } {
+    continue
+  }
+  set cell [get_cells $name]
+  if { [is_hold_cell $name] && [hold_slack_without $cell] >= $hold_keep } {
+    remove_hold_cells [list $name]
+    incr spare_removed
+    continue
+  }
+  while { [set smaller [step_down $master]] ne "" } {
+    replace_cell $name $smaller
+    if { [hold_slack_through $cell] < $hold_keep } {
+      replace_cell $name $master
+      break
+    }
+    set master $smaller
+    incr sized_down
+  }
+}
+puts [format "Routed ECO: %d earlier hold cells removed, %d size steps down" $spare_removed $sized_down]
+
+# ONE CELL PER SHORT END
+# A cell in front of one load also speeds up the driver for its other loads, so the ends
+# are taken up again until none is left below the pick.
+set inserted 0
+set resized 0
+set left_short {}
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set short_ends [ends_below $hold_pick]
+  puts [format "Routed ECO: pass %d, %d ends below %.3f ns" $pass [dict size $short_ends] $hold_pick]
+  if { [dict size $short_ends] == 0 } {
+    break
+  }
+  set left_short {}
+  foreach name [lsort [dict keys $short_ends]] {
+    set pin [dict get $short_ends $name]
+    set start [hold_slack $pin]
+    if { $start >= $hold_pick } {
+      continue
+    }
+    set cell [driver_cell $pin]
+    set cells 0
+    if { $cell eq "" || ![is_hold_cell [get_full_name $cell]] } {
+      set cell [insert_hold_cell $pin]
+      incr inserted
+      incr cells
+      if { [setup_slack_through $cell] < $setup_floor } {
+        remove_hold_cells [list [get_full_name $cell]]
+        incr inserted -1
+        lappend left_short $name
+        puts [format "Hold end: %s %.3f ns, no cell, setup below the floor" $name $start]
+        continue
+      }
+    }
+    while { [hold_slack $pin] < $hold_aim } {
+      set master [get_property $cell ref_name]
+      set step [step_up $master]
+      if { $step eq "" } {
+        if { $cells + 1 >= $most_cells_per_end } {
+          break
+        }
+        set cell [insert_hold_cell $pin]
+        incr inserted
+        incr cells
+        continue
+      }
+      replace_cell [get_full_name $cell] $step
+      if { [setup_slack_through $cell] < $setup_floor } {
+        replace_cell [get_full_name $cell] $master
+        break
+      }
+      incr resized
+    }
+    set end [hold_slack $pin]
+    if { $end < $hold_margin } {
+      lappend left_short $name
+    }
+    puts [format "Hold end: %s %.3f to %.3f ns, %s %s" $name $start $end \
+      [get_full_name $cell] [get_property $cell ref_name]]
+  }
+  if { [llength $left_short] > 0 } {
+    break
+  }
+}
+puts [format "Routed ECO: %d hold cells inserted, %d size steps up, %d chain cells removed" \
+  $inserted $resized $chain_cells_removed]
+puts [format "Routed ECO: %d ends left below the hold margin %s" [llength $left_short] $left_short]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 detailed_placement
 check_placement -verbose
+dict for {name status} $locked {
+  [$block findInst $name] setPlacementStatus $status
+}
 
+# NETS TO ROUTE AGAIN
 set changed 0
 set touched {}
+foreach name $joined_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
