@@ -85,11 +85,13 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/flow/final_picture.log 2>&1
 
-# HOLD BUFFERS OF THE FINAL LAYOUT BY CLASS
+# HOLD-REPAIR CELLS OF THE FINAL LAYOUT BY CLASS
+# The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers
 hold-buffers: $(BUILD)/flow/final.def
-	$(PYTHON) scripts/hold_buffers.py --def $< \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+	$(PYTHON) scripts/hold_buffers.py --def $< --netlist $(BUILD)/synth/lensel_ldp.v \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	  --endpoints $(BUILD)/flow/hold_endpoints.tsv
 
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.

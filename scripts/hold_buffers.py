@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""Count the hold buffers of a routed layout by the kind of endpoint that they serve."""
+"""Count the cells that hold repair added to a routed layout, by the kind of endpoint that they serve."""
 
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
 
-HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER_MASTER = re.compile(r"^sg13g2_inv_")
@@ -17,6 +16,25 @@ SRAM_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SYNC_FIRST_STAGE = re.compile(r"(^|\.)stage1\$")
 RESET_SYNC = re.compile(r"^u_(core|bus)_rst[._]")
 SCAN_OUT_PORT = re.compile(r"^scan_out(\[\d+\])?$")
+CLOCK_PINS = {"CLK", "A_CLK"}
+
+# Cells that hold repair adds, by name, and the rule that recognizes them.
+HOLD_NAMES = [
+    (re.compile(r"^hold\d+$"), "name hold<N> (repair)"),
+    (re.compile(r"^eco_hold\d+$"), "name eco_hold<N> (routed ECO)"),
+]
+SIZED_RULE = "delay master not in the synthesized netlist"
+
+# Every other buffer or delay cell outside the synthesized netlist must come from one of these
+# steps of the layout, or the count fails.
+LAYOUT_NAMES = [
+    (re.compile(r"^clkbuf_"), "clock tree"),
+    (re.compile(r"_clock_delay\d+$"), "SRAM clock lead"),
+    (re.compile(r"^(input|output)\d+$"), "port buffer"),
+    (re.compile(r"^(load_slew|max_cap|fanout|wire)\d+$"), "design repair"),
+    (re.compile(r"^(rebuffer|split|remap)\d+$"), "setup repair"),
+]
+NETLIST_INSTANCE = re.compile(r"^\s+(\S+)\s+(\\\S+|[A-Za-z_]\S*)\s*\($")
 
 # A buffer whose endpoints fall in several classes counts in the first of them here. Scan shift
 # comes last, so that it holds only the buffers that serve scan inputs alone.
@@ -62,6 +80,25 @@ def read_lef(paths):
     if not masters:
         raise Failure("no MACRO in the LEF files")
     return masters
+
+
+# SYNTHESIZED NETLIST
+def read_netlist(path):
+    instances = {}
+    modules = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("module "):
+                modules += 1
+                continue
+            match = NETLIST_INSTANCE.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                instances[unescape(match.group(2))] = match.group(1)
+    if modules != 1:
+        raise Failure(f"{path}: {modules} modules, a flat netlist has one")
+    if not instances:
+        raise Failure(f"{path}: no cell instances")
+    return instances
 
 
 # DEF
@@ -342,6 +379,10 @@ class Design:
 
 def classify(design, instance):
     endpoints, through_logic = design.endpoints(instance)
+    for load, pin in endpoints:
+        if load is not None and pin in CLOCK_PINS:
+            raise Failure(f"{instance} ({design.master(instance)}) reaches the clock pin {load}/{pin}, "
+                          "so it is no hold cell")
     source_net = design.input_nets(instance)
     if len(source_net) != 1:
         raise Failure(f"{instance}: {len(source_net)} connected inputs")
@@ -356,58 +397,159 @@ def area(design, instance):
     return width * height
 
 
+# RECOGNITION
+# Returns the rule that makes a cell a hold-repair cell, or None for a cell that is not one.
+def recognize(name, master, netlist):
+    for pattern, rule in HOLD_NAMES:
+        if pattern.match(name):
+            if not BUFFER_MASTER.match(master):
+                raise Failure(f"{name} is named as a hold cell but is a {master}")
+            return rule
+    if not BUFFER_MASTER.match(master) or netlist.get(name) == master:
+        return None
+    origin = next((origin for pattern, origin in LAYOUT_NAMES if pattern.search(name)), None)
+    if origin is None:
+        if name in netlist:
+            origin = f"netlist {netlist[name]}"
+        else:
+            raise Failure(f"{name} ({master}) is not in the synthesized netlist and its name "
+                          "matches no step of the layout")
+    if DELAY_MASTER.match(master):
+        return f"{SIZED_RULE}, {origin}"
+    return None
+
+
+# STAGE THAT ADDED A CELL
+def read_components(path):
+    masters = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return masters
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                masters[unescape(words[1])] = words[2]
+    raise Failure(f"{path}: no COMPONENTS section")
+
+
+# The first stage whose layout holds the cell with a buffer or delay master (with the delay
+# master for a cell recognized by it).
+def first_stage(name, master, rule, stages):
+    for stage, masters in stages:
+        earlier = masters.get(name)
+        if earlier is None:
+            continue
+        if rule.startswith(SIZED_RULE) and earlier != master:
+            continue
+        return stage
+    return "final"
+
+
+# CELLS IN FRONT OF EACH ENDPOINT
+def cells_in_front(design, endpoint, counted):
+    instance, pin = endpoint
+    if instance is None:
+        net = design.layout.port_nets[pin]
+    else:
+        net = design.layout.pin_net[endpoint]
+    cells = []
+    while True:
+        driver, _ = design.driver(net)
+        if driver is None or driver not in counted:
+            return cells
+        cells.append(driver)
+        net = design.input_nets(driver)[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF, for SIZE and pin directions")
-    parser.add_argument("--list", help="write one line for each buffer to this file")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, flat")
+    parser.add_argument("--stages", nargs="*", default=[], metavar="NAME=DEF",
+                        help="DEFs of earlier stages, in flow order, to tell which stage added each cell")
+    parser.add_argument("--list", help="write one line for each cell to this file")
+    parser.add_argument("--endpoints", help="write one line for each endpoint served to this file")
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef)
+        netlist = read_netlist(args.netlist)
         layout = Layout(args.def_path)
         design = Design(layout, masters)
-        hold = sorted(name for name in layout.masters if HOLD_NAME.match(name))
-        delays = sorted(name for name, master in layout.masters.items()
-                        if DELAY_MASTER.match(master) and not HOLD_NAME.match(name))
-        if not hold:
-            raise Failure("no hold buffer (hold<N>) in the DEF")
-        results = {}
-        for name in hold + delays:
-            results[name] = classify(design, name)
+        rules = {}
+        for name, master in sorted(layout.masters.items()):
+            rule = recognize(name, master, netlist)
+            if rule is not None:
+                rules[name] = rule
+        if not rules:
+            raise Failure("no hold-repair cell in the DEF")
+        results = {name: classify(design, name) for name in rules}
+        stages = []
+        for item in args.stages:
+            stage, _, path = item.partition("=")
+            if not path:
+                raise Failure(f"--stages {item}: NAME=DEF expected")
+            stages.append((stage, read_components(path)))
+        served = sorted({endpoint for result in results.values() for endpoint in result[2]},
+                        key=lambda e: (e[0] or "", e[1]))
+        in_front = {endpoint: cells_in_front(design, endpoint, rules) for endpoint in served}
     except (Failure, OSError) as failure:
         print(f"FAIL {failure}")
         print("hold buffers: FAILED")
         return 1
 
     # TABLES
-    for title, names in (("hold buffers (hold<N>)", hold), ("other delay cells", delays)):
-        count = Counter()
-        total = defaultdict(float)
-        for name in names:
-            count[results[name][0]] += 1
-            total[results[name][0]] += area(design, name)
-        print(f"{title}")
-        print(f"  {'class':18s} {'cells':>6s} {'area um2':>10s}")
-        for name in TABLE_ORDER:
-            print(f"  {name:18s} {count[name]:6d} {total[name]:10.1f}")
-        print(f"  {'all':18s} {sum(count.values()):6d} {sum(total.values()):10.1f}")
-        mixed = Counter(" + ".join(c for c in TABLE_ORDER if c in results[name][1])
-                        for name in names if len(results[name][1]) > 1)
-        for classes, number in sorted(mixed.items()):
-            print(f"  served several classes: {number} ({classes})")
-        logic = sum(1 for name in names if results[name][3])
-        print(f"  reaching their endpoints through logic: {logic}")
-        masters_used = Counter(design.master(name) for name in names)
-        print("  masters: " + ", ".join(f"{m} {n}" for m, n in sorted(masters_used.items())))
+    names = sorted(rules)
+    count = Counter()
+    total = defaultdict(float)
+    for name in names:
+        count[results[name][0]] += 1
+        total[results[name][0]] += area(design, name)
+    print("hold-repair cells")
+    print(f"  {'class':18s} {'cells':>6s} {'area um2':>10s}")
+    for name in TABLE_ORDER:
+        print(f"  {name:18s} {count[name]:6d} {total[name]:10.1f}")
+    print(f"  {'all':18s} {sum(count.values()):6d} {sum(total.values()):10.1f}")
+    mixed = Counter(" + ".join(c for c in TABLE_ORDER if c in results[name][1])
+                    for name in names if len(results[name][1]) > 1)
+    for classes, number in sorted(mixed.items()):
+        print(f"  served several classes: {number} ({classes})")
+    logic = sum(1 for name in names if results[name][3])
+    print(f"  reaching their endpoints through logic: {logic}")
+    masters_used = Counter(design.master(name) for name in names)
+    print("  masters: " + ", ".join(f"{m} {n}" for m, n in sorted(masters_used.items())))
+    print("recognized by")
+    for rule, number in sorted(Counter(rules.values()).items()):
+        print(f"  {rule}: {number}")
+    if stages:
+        added = Counter(first_stage(name, design.master(name), rules[name], stages) for name in names)
+        print("first seen in")
+        for stage in [stage for stage, _ in stages] + ["final"]:
+            print(f"  {stage}: {added[stage]}")
+    chained = sum(1 for name in names
+                  if any(load in rules for load, _ in design.loads(design.output_net(name))))
+    print(f"  driving another hold-repair cell: {chained}")
+    histogram = Counter(len(cells) for cells in in_front.values())
+    print(f"endpoints served: {len(served)}, by hold-repair cells straight in front: " +
+          ", ".join(f"{number} x{cells}" for cells, number in sorted(histogram.items())))
 
     if args.list:
         with open(args.list, "w") as handle:
-            for name in hold + delays:
+            for name in names:
                 chosen, classes, endpoints, _ = results[name]
                 pins = " ".join(f"{i if i is not None else 'PIN'}/{p}" for i, p in endpoints[:4])
                 more = f" and {len(endpoints) - 4} more" if len(endpoints) > 4 else ""
-                handle.write(f"{name}\t{design.master(name)}\t{chosen}\t{len(endpoints)}\t{pins}{more}\n")
+                handle.write(f"{name}\t{design.master(name)}\t{rules[name]}\t{chosen}\t{len(endpoints)}\t{pins}{more}\n")
+    if args.endpoints:
+        with open(args.endpoints, "w") as handle:
+            for endpoint in served:
+                instance, pin = endpoint
+                cells = in_front[endpoint]
+                handle.write(f"{instance if instance is not None else 'PIN'}/{pin}\t{len(cells)}\t{' '.join(cells)}\n")
     print("hold buffers: passed")
     return 0
 
