@@ -12,10 +12,10 @@ Recount on route-14
 -------------------
 
 Before the ECO, 311 ends lay at or below the margin at the fast corner (one at exactly
-+0.080 ns) and 7 at the slow corner (all 7 also at the fast one), worst +0.042 ns, in the ECO's own session (both corners,
-``5_route.sdc``, extracted wires). Timed with the sign-off constraints on the same
-database, ``func`` finds the same 311 ends (worst +0.041 ns) and ``shift`` 276 of them.
-They are:
++0.080 ns) and 7 at the slow corner (all 7 also at the fast one), worst +0.042 ns. That is
+the ECO's own session (both corners, ``5_route.sdc``, extracted wires). Timed with the
+sign-off constraints on the same database, ``func`` finds the same 311 ends (worst
++0.041 ns) and ``shift`` 276 of them. They are:
 
 - 270 weight loads, ``u_flux.u_sum.weight[*]/D`` from ``u_regs.cfg_weight``;
 - 35 SRAM data inputs of ``u_hist0`` to ``u_hist2`` (the 7 slow-corner misses among them);
@@ -51,9 +51,9 @@ port and load buffers sized into delay cells       12     36       1           4
 Cause
 -----
 
-Two things made the count. First, the repair's hold pass buffers with ``buf_1`` at about
-0.04 ns each and pads ends that already meet the margin, so it built chains and touched
-three ends for each short one. Second, the ECO timed with ``5_route.sdc``. That copy of the
+The repair's hold pass buffers with ``buf_1`` at about 0.04 ns each and pads ends that
+already meet the margin, so it built chains and touched three ends for each short one. A
+second fault concerns accuracy rather than count: the ECO timed with ``5_route.sdc``. That copy of the
 constraints was written at the tree stage, so its port budgets follow the tree stage's
 estimated clock arrivals, and it has lost the derates. Against the sign-off constraints it
 read up to 0.020 ns too much hold slack at ports (``u_pipe.u_buffer.data_q[0]/SCD`` from
@@ -79,7 +79,7 @@ order:
    A step that leaves less than 0.25 ns setup through the cell is taken back. This is
    repeated until no end is left below 0.088 ns (two passes on ``route-14``).
 
-The guards come from the failed runs below, where ends the ECO left at the margin read
+The guards come from the other runs below, where ends the ECO left at the margin read
 up to 0.01 ns less after rerouting and the final extraction. The ECO log of ``eco-4``::
 
     Routed ECO: 311 ends below the hold margin of 0.080 ns before the ECO
@@ -103,7 +103,7 @@ Counting hold-repair cells
 
 - it is named ``hold<N>`` (the repair's own name) or ``eco_hold<N>`` (this ECO);
 - or it has a delay master and is not in the synthesized netlist with that master. On
-  these layouts they are port buffers sized into delay cells, and one ``load_slew`` cell.
+  ``route-14`` these are 48 port buffers and one ``load_slew`` cell sized into delay cells.
 
 Every other buffer or delay cell outside the netlist must carry the name of a known step
 (tree, SRAM clock lead, port buffer, design repair, setup repair), or the count fails. A
@@ -146,6 +146,7 @@ scan shift                           272             29
 SRAM inputs                          212             58
 functional other                     1,203           458
 hold-repair cell area                14,942 um2      4,317 um2
+short ends with 1, 2, 3 cells        238, 41, 31     310, 0, 0
 cells driving another                548             0
 ends served                          1,152           549
 standard-cell area                   1,446,255 um2   1,435,893 um2
@@ -159,14 +160,17 @@ hold, ``shift``, fast                +0.118 ns       +0.081 ns
 
 The power is the sign-off's power check on the workload run (``signoff run ... --only power``
 as ``make power-ratios`` runs it), total less SRAMs: 84.087 mW less 13.028 mW on ``eco-6``.
-The ``route-14`` figure is the release one. Hold cells switch little in that run, so the
-saving is 0.02 mW.
+The ``route-14`` figure is the release one.
 
 On ``eco-4`` every end served has exactly one hold-repair cell in front (two are reached
 through logic), and each of the 310 ends that were short before the ECO has one. By the
 old count (``hold<N>`` alone) the layout holds 139 repair cells from before the ECO and 392
 ``eco_hold<N>``. The masters are 497 ``buf_1``, one ``buf_2``, 35 ``dlygate4sd1_1``, two
 ``dlygate4sd2_1`` and ten ``dlygate4sd3_1``.
+
+On the same layout (``eco-6``) the routed netlist proves equal to the RTL
+(``make equiv-layout``, exit 0), ``make layout-clock-tree`` meets every limit in both modes
+at both corners, and ``make scan-check`` shifts 4,753 bits with none wrong.
 
 The functional class stays above 300 because each of the 270 weight loads needs its own
 cell. Their capture clock arrives late against ``u_regs.cfg_weight``, which the ECO cannot
@@ -202,11 +206,7 @@ Not checked
   detailed placement moved 51 cells over 12 rows, one by 256 um. The other ECO cells lie
   within 29 um of their loads. The timing above includes the longer wires, but their power
   was not looked at apart.
-- On the same layout (``eco-6``) the routed netlist proves equal to the RTL
-  (``make equiv-layout``, exit 0), ``make layout-clock-tree`` meets every limit in both
-  modes at both corners, and ``make scan-check`` shifts 4,753 bits with none wrong. The
-  full sign-off, the kit's DRC, the idle and half-rate power runs and the gate-level runs
-  with delays were not run.
-- The guards (0.008, 0.01 and 0.02 ns over the margin) rest on these five runs of one
-  layout. ``eco-4`` has 0.001 ns over the margin at the fast corner.
+- The full sign-off, the kit's DRC, the idle and half-rate power runs and the gate-level
+  runs with delays were not run.
+- The guards (0.008, 0.01 and 0.02 ns over the margin) rest on these runs of one layout. ``eco-4`` has 0.001 ns over the margin at the fast corner.
 - The decap test used 22 planted cells, not a layout from the decap change.
