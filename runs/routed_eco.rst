@@ -15,7 +15,8 @@ Before the ECO, 311 ends lay at or below the margin at the fast corner (one at e
 +0.080 ns) and 7 at the slow corner (all 7 also at the fast one), worst +0.042 ns. That is
 the ECO's own session (both corners, ``5_route.sdc``, extracted wires). Timed with the
 sign-off constraints on the same database, ``func`` finds the same 311 ends (worst
-+0.041 ns) and ``shift`` 276 of them. They are:
++0.041 ns) and ``shift`` 276 of them (``scripts/hold_ends.tcl``, which lists the ends below
+a slack at both corners for one set of constraints). They are:
 
 - 270 weight loads, ``u_flux.u_sum.weight[*]/D`` from ``u_regs.cfg_weight``;
 - 35 SRAM data inputs of ``u_hist0`` to ``u_hist2`` (the 7 slow-corner misses among them);
