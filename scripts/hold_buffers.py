@@ -25,11 +25,16 @@ HOLD_NAMES = [
 ]
 SIZED_RULE = "delay master not in the synthesized netlist"
 
+# Tree cells that delay a launching clock for the hold of a functional load. They stand on
+# clock nets, so they are counted beside the hold-repair cells and added to the total.
+CLOCK_HOLD_NAME = re.compile(r"^weight_clock_delay_\d+$")
+
 # Every other buffer or delay cell outside the synthesized netlist must come from one of these
 # steps of the layout, or the count fails.
 LAYOUT_NAMES = [
     (re.compile(r"^clkbuf_"), "clock tree"),
     (re.compile(r"_clock_delay\d+$"), "SRAM clock lead"),
+    (CLOCK_HOLD_NAME, "weight launch clock delay"),
     (re.compile(r"^(input|output)\d+$"), "port buffer"),
     (re.compile(r"^(load_slew|max_cap|fanout|wire)\d+$"), "design repair"),
     (re.compile(r"^(rebuffer|split|remap)\d+$"), "setup repair"),
@@ -514,6 +519,12 @@ def main():
     for name in TABLE_ORDER:
         print(f"  {name:18s} {count[name]:6d} {total[name]:10.1f}")
     print(f"  {'all':18s} {sum(count.values()):6d} {sum(total.values()):10.1f}")
+    clock_cells = [name for name, master in sorted(layout.masters.items())
+                   if CLOCK_HOLD_NAME.match(name) and BUFFER_MASTER.match(master)]
+    clock_area = sum(area(design, name) for name in clock_cells)
+    print(f"  {'launch clock delay':18s} {len(clock_cells):6d} {clock_area:10.1f}   (functional, weight load)")
+    print(f"  {'all with those':18s} {sum(count.values()) + len(clock_cells):6d} "
+          f"{sum(total.values()) + clock_area:10.1f}")
     mixed = Counter(" + ".join(c for c in TABLE_ORDER if c in results[name][1])
                     for name in names if len(results[name][1]) > 1)
     for classes, number in sorted(mixed.items()):
