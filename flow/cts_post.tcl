@@ -231,6 +231,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 # REPAIR WITH THE TREE
 repair_timing -setup -hold -skip_last_gasp -repair_tns 100 -hold_margin $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [info script]] flop_power.tcl]
 detailed_placement
 check_placement -verbose
 report_wns -digits 3
