@@ -23,7 +23,13 @@ report_check_types -max_capacitance -max_slew -violators
 # short of the hold margin get hold buffers. Cells that these push aside keep their pins
 # but lose their wires, and are routed again together with the new nets.
 set block [ord::get_db_block]
-remove_fillers
+# Only the fill masters are removed, because remove_fillers also takes the decap cells,
+# which share their LEF class.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+    odb::dbInst_destroy $inst
+  }
+}
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
