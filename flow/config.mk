@@ -90,8 +90,18 @@ export PORT_DIODE_MASTER = sg13g2_antennanp
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# DECOUPLING
+# Decap cells fill the logic strips before detailed routing, since placed after it they
+# break rule M1.b. Each tile keeps part of its free sites for the routed ECO, more where
+# endpoints are close to hold.
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_TILE_UM = 40
+export DECAP_FREE_SHARE = 0.2
+export DECAP_HOLD_SLACK_NS = 0.15
+export DECAP_HOLD_RESERVE_UM2 = 15
+
 # FILL AND GDS
-# Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The GDS is merged from the kit's own views. Their pins lie on the kit's pin datatype,
 # which its deck reads, so no copy to another datatype is made.
