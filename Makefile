@@ -91,6 +91,36 @@ hold-buffers: $(BUILD)/flow/final.def
 	$(PYTHON) scripts/hold_buffers.py --def $< \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
+# DECAP CELLS OF THE FINAL LAYOUT
+# Capacitance and leakage from the kit's device models at the typical corner, since its views
+# give no capacitance. The DRC window is cut from the final GDS where decap cells are dense,
+# and markers within 2 um of its edge come from the cut.
+DECAP_DIR := $(BUILD)/decap
+DECAP_WINDOW ?= 700 1700 900 1900
+DECAP_DRC_THREADS ?= 4
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: decap-capacitance decap-tiles decap-drc-window
+
+decap-capacitance:
+	mkdir -p $(DECAP_DIR)/spice
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_DIR)/spice/
+	cd $(DECAP_DIR)/spice && PDK=ihp-sg13g2 ngspice -b $(abspath scripts/decap_capacitance.sp) > ngspice.log 2>&1
+	grep -E "^(c4|c8|l4|l8) = " $(DECAP_DIR)/spice/ngspice.log
+
+decap-tiles: $(BUILD)/flow/final.def
+	$(PYTHON) scripts/decap_tiles.py --def $< \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	  --power $(BUILD)/signoff/power_workload/power/instances.tsv --strip 381.70 740.80 --strip 1473.72 1920.32
+
+decap-drc-window: $(BUILD)/flow/final.gds
+	rm -rf $(DECAP_DIR)/drc
+	mkdir -p $(DECAP_DIR)/drc
+	$(PYTHON) scripts/gds_window.py cut $< $(DECAP_DIR)/drc/window.gds --window $(DECAP_WINDOW) --name lensel_ldp_window
+	$${PYTHON_EXE:-python3} $(KIT_DRC) --path=$(DECAP_DIR)/drc/window.gds --topcell=lensel_ldp_window \
+	  --mp=$(DECAP_DRC_THREADS) --no_density --run_dir=$(abspath $(DECAP_DIR)/drc/report) > $(DECAP_DIR)/drc/drc.log 2>&1 || true
+	$(PYTHON) scripts/gds_window.py count $(DECAP_DIR)/drc/report/*.lyrdb --window $(DECAP_WINDOW)
+
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
 .PHONY: worst-paths
