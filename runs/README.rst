@@ -27,6 +27,8 @@ signoff-full   fourth, route-12   full sign-off   +0.204            0           
 route-13       fourth             ECO, GDS        +0.419 (flow)     0               +0.092 (flow)     0                 --            0    --           hold_buffers.rst
 route-14       fourth             ECO, GDS        +0.474            0               +0.102            0                 --            0    --           hold_buffers.rst
 signoff-14     fourth, route-14   full sign-off   +0.474            0               +0.102            0                 --            0    5.833 (die)  this file
+decap-1        fourth             ECO, GDS        +0.606 (flow)     0               +0.085 (flow)     0                 --            0    --           decoupling.rst
+decap-6        fourth             ECO, GDS        +0.475            0               +0.102            0                 --            0    --           decoupling.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
