@@ -40,8 +40,8 @@ proc tile_of { x y } {
 # HOLD RESERVE
 # The routed ECO adds its hold cells beside endpoints that read close to the hold margin
 # on global-route wires. Each such endpoint keeps room for about two buffers in its tile.
-# The endpoints are found in a session of their own: with estimated wires in this one,
-# the router turns timing-driven and every route changes.
+# The endpoints are found in a session of their own, because estimated wires in this one
+# would make the router timing-driven and change every route.
 set hold_file $::env(REPORTS_DIR)/5_2_decap_hold.txt
 exec env DECAP_HOLD_FILE=$hold_file $::env(OPENROAD_EXE) -exit -no_init -no_splash \
   -threads $::env(NUM_CORES) $::env(DESIGN_DIR)/decap_hold.tcl >@ stdout 2>@ stderr
