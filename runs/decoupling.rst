@@ -100,7 +100,9 @@ all               34,349  356,310      961 pF             21.37 uW
 ================  ======  ===========  =================  ====================
 
 They take 61% of the 580,363 um2 that was free in the strips. S1 holds 17,266 cells and S2
-17,083. Fill fell from 67,914 cells (621,581 um2) to 46,656 cells (265,483 um2).
+17,083. Fill fell from 67,914 cells (621,581 um2) to 46,656 cells (265,483 um2). The hottest
+tiles are also the densest, so the hottest tenth of the tiles holds only 2,847 decap cells, and
+the hottest tile of all (200 mW/mm2, in the lanes of S1) holds 3.
 
 The kit's views give no capacitance for these cells. The Liberty cells have no pins, only area,
 leakage, ``dont_use``, ``dont_touch`` and ``is_decap_cell``. The LEF has geometry only. The CDL
@@ -117,7 +119,7 @@ gives the decap cells 21.37 uW in all, and its leakage figure rises from 27.8 uW
 Results
 -------
 
-``route-14`` against ``decap-6``. Power is the sign-off's power check on the workload run
+``route-14`` against ``decap-6``. Power is the sign-off's power check on each bench run
 (``--only power``, typical corner), standard cells being the total less the SRAMs. Slack is the
 sign-off's own timing (``--only slack`` on ``decap-6``, the full run ``signoff-14`` on
 ``route-14``), with the flow's extraction (``make layout-timing LAYOUT_TIMING_STAGE=6_final``)
@@ -129,6 +131,8 @@ figure                                     route-14              decap-6
 standard-cell area without decap and fill  1,446,255 um2         1,446,042 um2
 decap cells                                none                  34,349, 356,310 um2
 standard-cell power, full load             71.080 mW             71.106 mW
+standard-cell power, half rate             34.972 mW, 49.2%      34.996 mW, 49.2%
+standard-cell power, idle                  4.094 mW, 5.8%        4.116 mW, 5.8%
 leakage, typical                           27.8 uW               49.2 uW
 hold cells, all classes                    1,638                 1,616
 hold cells, functional other               1,157                 1,142
@@ -142,14 +146,19 @@ hold ``shift`` slow                        +0.337 (+0.349) ns    +0.337 (+0.349)
 hold ``shift`` fast                        +0.102 (+0.118) ns    +0.102 (+0.118) ns
 static drop VDD (sign-off)                 0.605 mV, 0.050%      0.605 mV, 0.050%
 static drop VSS (sign-off)                 0.434 mV, 0.036%      0.434 mV, 0.036%
+static drop VDD / VSS (flow)               5.28 / 5.48 mV        5.28 / 5.48 mV
 router DRC after the ECO                   0                     0
 =========================================  ====================  ====================
 
-The power rises by 0.026 mW, of which 0.021 mW is decap leakage. The router's seed alone moved
-it by 0.004 mW (``decap-0s``, 71.084 mW). The sign-off's static drop (``--only ir``) is the
+The power rises by 0.026 mW at full load, 0.024 mW at half rate and 0.022 mW at idle, and
+decap leakage accounts for 0.021 mW of each. The router's seed alone moved the full-load figure
+by 0.004 mW (``decap-0s``, 71.084 mW). The ratios pass (``scripts/power_ratios.py`` on the three
+``decap-6`` runs, with the ``route-14`` figures from *Power at idle, half and full rate*). The
+sign-off's static drop (``--only ir``) is the
 same to the microvolt, worst at a clock buffer in the middle band (x 853 um, y 1320 um) outside
-the strips. It cannot show decoupling, since the analysis sees only the decap cells' leakage
-current and not the charge they hold.
+the strips. The flow's own analysis in its final report (slow corner, default activity, 128 mW)
+is unchanged too. Neither can show decoupling, since a static analysis sees only the decap
+cells' leakage current and not the charge they hold.
 
 Routed ECO
 ----------
@@ -171,7 +180,11 @@ hold buffer to load, median            13.3 um         16.2 um
 hold buffer to load, 90th percentile   59.2 um         62.4 um
 =====================================  ==============  ==============
 
-The ECO found room for its buffers about 3 um further from their loads than before.
+The ECO found room for its buffers about 3 um further from their loads than before. On
+``decap-6``, ``make route-check`` passed (slack of every mode and corner, no router marker after
+routing or after the ECO), and the equivalence check of the routed netlist against the RTL
+(``make equiv-layout``) passed. The decap cells, like fill and antenna cells, stay out of that
+netlist.
 
 DRC
 ---
@@ -200,7 +213,6 @@ Not checked
 - The full DRC and LVS of the sign-off. The windows hold 1,207 of the 34,349 decap cells. The
   decap cells hold MOS devices in the GDS and, like the fill cells, are absent from the routed
   netlist (``6_final.v``). Whether the sign-off's LVS takes them from the DEF was not checked.
-- The idle and half-rate power runs.
 - Droop under switching. No dynamic analysis is available here, so the benefit of the 961 pF
   (estimate) is not measured.
 - The reserve was sized on the ECO of ``route-14`` only.
