@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
+if { $::env(WIRE_MODEL_TCL) ne "" } {
+  source $::env(WIRE_MODEL_TCL)
+}
 estimate_parasitics -global_routing
 
 set paths [find_timing_paths -path_delay min -slack_max $::env(DECAP_HOLD_SLACK_NS) \
