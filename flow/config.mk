@@ -80,6 +80,12 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
+# After the tree is built its cells go one size down within a slew limit at the pins they
+# drive, a limit on how much later their output arrives and a latency limit at the
+# registers below them (ns, slow corner, wires estimated from the placement).
+export CLOCK_POWER_MAX_SLEW ?= 0.20
+export CLOCK_POWER_MAX_DELAY ?= 0.045
+export CLOCK_POWER_MAX_LATENCY ?= 2.6
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 unset_clock_latency [get_pins */A_CLK]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_power.tcl]
 
 # EARLY SRAM CLOCK
 # Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead

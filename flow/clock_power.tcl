@@ -1,0 +1,169 @@
+# CLOCK TREE DOWNSIZING
+# Tree cells are taken one size down, latest first, within a slew limit on their net, a
+# limit on how much later their output arrives and a latency limit on the latest register
+# below them. A step that moves an SRAM clock lead out of 0.85 to 1.05 ns is taken back:
+# with such a lead the next step moves the SRAM's gate up the tree, and those leads read
+# 1.27 to 1.57 ns after routing.
+set clock_power_max_slew $::env(CLOCK_POWER_MAX_SLEW)
+set clock_power_max_delay $::env(CLOCK_POWER_MAX_DELAY)
+set clock_power_max_latency $::env(CLOCK_POWER_MAX_LATENCY)
+set clock_power_lead_min 0.85
+set clock_power_lead_max 1.05
+set smaller_cell {
+  sg13g2_buf_16 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_4
+  sg13g2_buf_4 sg13g2_buf_2
+  sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_inv_16 sg13g2_inv_8
+  sg13g2_inv_8 sg13g2_inv_4
+  sg13g2_inv_4 sg13g2_inv_2
+  sg13g2_inv_2 sg13g2_inv_1
+}
+
+proc clock_cell { inst } {
+  return [regexp {^sg13g2_(buf_|inv_|slgcp_)} [[$inst getMaster] getName]]
+}
+
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc arrival { iterm } {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+proc worst_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Latest register or SRAM clock pin below a net
+array unset latest_below
+proc latest_below { net } {
+  global latest_below
+  set name [$net getName]
+  if { [info exists latest_below($name)] } {
+    return $latest_below($name)
+  }
+  set latest [list NULL -1.0]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [clock_cell $inst] } {
+      set output [output_pin $inst]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set below [latest_below [$output getNet]]
+    } else {
+      set below [list $iterm [arrival $iterm]]
+    }
+    if { [lindex $below 1] > [lindex $latest 1] } {
+      set latest $below
+    }
+  }
+  set latest_below($name) $latest
+  return $latest
+}
+
+# Registers that feed and capture an SRAM
+proc lead_registers { block sram wrapper } {
+  set registers {}
+  set queue {}
+  foreach iterm [$sram getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A_CLK" && [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  array set seen {}
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [info exists seen([$net getName])] } {
+      continue
+    }
+    set seen([$net getName]) 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [[$driver getMaster] isSequential] } {
+        lappend registers [$driver findITerm CLK]
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match "${wrapper}?dout*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend registers [$inst findITerm CLK]
+    }
+  }
+  return [lsort -unique [lsearch -all -inline -not $registers NULL]]
+}
+
+proc leads_within { srams low high } {
+  foreach {clock_pin registers} $srams {
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [arrival $register]}]
+    }
+    set lead [expr {$total / [llength $registers] - [arrival $clock_pin]}]
+    if { $lead < $low || $lead > $high } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
+    regexp {^([^/.]+)} [$inst getName] -> wrapper
+    lappend srams [$inst findITerm A_CLK] [lead_registers $block $inst $wrapper]
+  }
+}
+set leads_checked [leads_within $srams $clock_power_lead_min $clock_power_lead_max]
+
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf* [$inst getName]] && [dict exists $smaller_cell [[$inst getMaster] getName]] } {
+    set output [output_pin $inst]
+    lappend tree_cells [list $inst [arrival $output] [lindex [latest_below [$output getNet]] 0]]
+  }
+}
+
+set resized 0
+foreach entry [lsort -real -decreasing -index 1 $tree_cells] {
+  lassign $entry inst - latest_pin
+  set master [[$inst getMaster] getName]
+  set output [output_pin $inst]
+  set before [arrival $output]
+  replace_cell [$inst getName] [dict get $smaller_cell $master]
+  if { [arrival $output] - $before > $clock_power_max_delay
+       || [worst_slew [$output getNet]] > $clock_power_max_slew
+       || ($latest_pin ne "NULL" && [arrival $latest_pin] > $clock_power_max_latency)
+       || ($leads_checked && ![leads_within $srams $clock_power_lead_min $clock_power_lead_max]) } {
+    replace_cell [$inst getName] $master
+    continue
+  }
+  incr resized
+}
+puts [format "Clock tree downsizing: %d of %d tree cells one size down, SRAM leads %s" \
+  $resized [llength $tree_cells] [expr {$leads_checked ? "held in the window" : "outside the window before, not checked"}]]
