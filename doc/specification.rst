@@ -497,6 +497,11 @@ The lead is built and checked in three steps.
   ``make layout-clock-tree``) measures every lead on extracted wires and fails
   where one lies outside 0.8 to 1.1 ns at the slow corner.
 
+Before the hook measures the leads, it takes the tree's cells one size down to
+save power (``flow/clock_power.tcl``, run record *Power recovery at full load*).
+It takes back any step that would move a lead out of 0.85 to 1.05 ns, so the
+hook starts from leads inside the window.
+
 =========================================  ==============================  ================
 run                                        wires                           SRAM clock leads
 =========================================  ==============================  ================

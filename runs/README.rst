@@ -29,6 +29,8 @@ route-14       fourth             ECO, GDS        +0.474            0           
 signoff-14     fourth, route-14   full sign-off   +0.474            0               +0.102            0                 --            0    5.833 (die)  this file
 decap-1        fourth             ECO, GDS        +0.606 (flow)     0               +0.085 (flow)     0                 --            0    --           decoupling.rst
 decap-6        fourth             ECO, GDS        +0.475            0               +0.102            0                 --            0    --           decoupling.rst
+power-1 to 19  fourth             ECO, GDS        +0.072 to +0.712  0               +0.072 to +0.121  0                 --            --   --           power_recovery.rst
+power-18       fourth             ECO, GDS        +0.510            0               +0.104            0                 --            0    4.614        power_recovery.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -37,7 +39,9 @@ same mode, corner and wires as the worst slack beside it, and is 0 wherever that
 met, also where the record gave only the worst slack. "not recorded" marks a figure that
 neither the record nor a kept report gives: the hold TNS of the failing placements and of
 ``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
-hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``).
+hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``). The
+``power`` runs give the flow's own timing on extracted wires, except ``power-18``, whose
+figures are the sign-off's slack check.
 
 Full sign-off of the final layout
 ---------------------------------
