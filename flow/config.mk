@@ -90,19 +90,21 @@ export WEIGHT_HOLD_RESERVE_NS = 0.05
 export WEIGHT_CLOCK_DELAY_CELL = sg13g2_buf_2
 export WEIGHT_CLOCK_DELAY_MAX = 3
 export FLOP_POWER_MASTERS = sg13g2_sdfrbp_2
-export FLOP_POWER_SETUP_MARGIN_NS = 0.5
+export FLOP_POWER_SETUP_MARGIN_NS ?= 0.5
 export FLOP_POWER_MAX_LOAD_PF = 0.24
 # After the tree is built its cells go one size down within a slew limit at the pins they
 # drive, a limit on how much later their output arrives and a latency limit at the
 # registers below them (ns, slow corner, wires estimated from the placement).
 export CLOCK_POWER_MAX_SLEW ?= 0.20
-export CLOCK_POWER_MAX_DELAY ?= 0.045
+export CLOCK_POWER_MAX_DELAY ?= 0.04
 export CLOCK_POWER_MAX_LATENCY ?= 2.6
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
+export POWER_RECOVERY_SETUP_MARGIN_NS ?= 0.45
 export PORT_DIODE_MASTER = sg13g2_antennanp
 # Antennas are repaired after global routing and again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
