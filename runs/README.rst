@@ -31,6 +31,16 @@ decap-1        fourth             ECO, GDS        +0.606 (flow)     0           
 decap-6        fourth             ECO, GDS        +0.475            0               +0.102            0                 --            0    --           decoupling.rst
 power-1 to 19  fourth             ECO, GDS        +0.072 to +0.712  0               +0.072 to +0.121  0                 --            --   --           power_recovery.rst
 power-18       fourth             ECO, GDS        +0.510            0               +0.104            0                 --            0    4.614        power_recovery.rst
+eco-1 to 8     fourth             ECO, GDS        +0.570 (flow)     0               +0.078 (flow)     0                 --            0    --           routed_eco.rst
+weight-1 to 5  fourth             ECO, GDS        +0.864 (flow)     0               +0.094 (flow)     0                 --            0    --           weight_clock.rst
+route-15       fourth             ECO, GDS        +0.863 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
+flops-1        fourth             ECO, GDS        +0.500 (flow)     0               +0.075 (flow)     0                 --            0    --           this file
+route-16       fourth             ECO, GDS        +0.496 (flow)     0               +0.077 (flow)     0                 --            0    --           this file
+route-17       fourth             ECO, GDS        +0.056 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
+route-18       fourth             ECO, GDS        +0.701 (flow)     0               +0.075 (flow)     0                 --            0    --           this file
+route-19       fourth             ECO, GDS        +0.759 (flow)     0               +0.067 (flow)     0                 --            0    --           this file
+route-20       fourth             ECO, GDS        +0.590 (flow)     0               +0.074 (flow)     0                 --            0    --           this file
+route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -216,3 +226,50 @@ What we would try next on the worst path of each kind:
 - SRAM input, hold. As on ``route-12``, the SRAM clock of ``u_hist1`` arrives 0.338 ns
   before the feeding register (0.609 against 0.947 ns) and covers the SRAM's 0.362 ns hold
   time with no buffer. Nothing is needed.
+
+Release 1.1 layout
+------------------
+
+Release 1.1 keeps the netlist, floorplan and placement of ``route-14`` and changes the flow
+from the clock tree on. The changes came from four records, *Weight load and the clock
+tree's wire model*, *Routed hold ECO*, *Decoupling cells in the logic strips* and *Power
+recovery at full load*, and were put together in the runs below, each a full flow at eight
+threads. Power is the sign-off's power check on the workload run, standard cells only. Hold
+cells are ``make hold-buffers`` with the launch clock delay cells included. Timing is the
+flow's own on its extraction of the final layout.
+
+==========  =====================================================  =======  =====  ======  ======
+run         change                                                 mW       hold   setup   hold
+                                                                            cells  ns      ns
+==========  =====================================================  =======  =====  ======  ======
+route-14    release 1.0                                            71.08    1,687  +0.570  +0.089
+route-15    wire model, weight launch delay, new routed ECO        70.90    222    +0.863  +0.076
+flops-1     route-15 and double-drive flops taken back             70.48    226    +0.500  +0.075
+route-16    flops-1 and decap                                      70.50    226    +0.496  +0.077
+route-17    route-16 and tree downsizing (0.045 ns delay limit)    --       --     +0.056  +0.076
+route-18    route-17 with size-only repair at the tree stage       69.05    297    +0.701  +0.075
+route-19    route-18 with a delay limit of 0.04 ns                 69.14    274    +0.759  +0.067
+route-20    route-19 and power recovery after global routing       68.37    269    +0.590  +0.074
+route-21    route-20 with a flop margin of 0.3 ns                  69.32    282    +0.911  +0.076
+==========  =====================================================  =======  =====  ======  ======
+
+- ``flops-1``. Setup repair at placement, on ideal clocks, leaves about 300 flops as the
+  double-drive scan flop (``sg13g2_sdfrbp_2``), which took 9.4 uW each at full load on
+  ``route-14`` against 3.3 uW for the single-drive flop. ``flow/flop_power.tcl`` takes them
+  back after the tree's repair where their paths keep 0.5 ns of setup on the estimates and
+  their load stays under 0.24 pF (237 of 292 here). It saved 0.42 mW and 0.36 ns of setup.
+- ``route-17`` missed setup: +0.056 ns in ``func`` and -0.052 ns in ``shift``, both on
+  ``s_axis_tready``. Its path from ``u_core_rst.stage2`` ran through 36 buffers of the reset
+  fan-out (14 on ``route-14``). The tree stage's setup repair had taken that fan-out apart
+  and built it again in its buffering step, which it does in every run (974 buffers out,
+  992 in), and this time it did not recover the output. The repair there now sizes cells
+  only. It then leaves 17 clock gate enables short (-1.6 ns), which the repair after global
+  routing meets.
+- ``route-20`` adds ``repair_timing -recover_power`` after the router's repair at global
+  routing (``flow/global_route_post.tcl``), keeping 0.45 ns of setup on the global routes.
+  It saved 0.77 mW, 0.66 mW of it in the sequential group, and cost 0.17 ns of setup. An
+  earlier trial at the tree stage changed nothing, and the stock flow's own recovery step
+  stops in this flow's two-corner session (STA-0103 from ``report_power``).
+- ``route-21`` shows how far a small change upstream of the tree moves the result: two more
+  flops went back, and power rose by 0.95 mW while setup rose by 0.32 ns. We kept
+  ``route-20``, the better of the two on power, as the release 1.1 layout.
