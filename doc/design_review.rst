@@ -5,7 +5,8 @@ Lensel-LDP design review
 The design was reviewed twice before any RTL. The first review (R1 to R11)
 was made by readers who had only the statement of work and the design, and the
 second (S1 to S4) went over the fixed design again. A third reading (L1 to L3)
-went over the signed-off layout of ``route-12`` and its records. Both worked concrete cases
+went over the signed-off layout of ``route-12`` and its records, and a fourth (L4 to L9) over
+the layout work of release 1.1. Both worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -214,6 +215,68 @@ Findings
      - ``route-14`` (72 port diodes, the sign-off's antenna check);
        ``make views`` (antenna figures on every pin, run record *Hand-off
        views of the final layout*); run record *Strict antenna reading*
+   * - L4
+     - The weight load (``u_regs.cfg_weight`` to ``u_flux.u_sum.weight``) has
+       no logic, and its clock branches part near the root. The tree stage's
+       estimates read the weights 0.052 ns early and the extraction 0.038 ns
+       late, so repair padded about 490 of the 496 bits after routing.
+     - minor
+     - The tree stage and the repair after global routing estimate wires
+       from the kit's extraction rules, and shared delay cells in front of
+       the register file's weight write gates keep the load 0.05 ns beyond
+       the hold margin. The fix is judged on the routed, extracted layout.
+     - ``route-20``: no hold cell on the weight load, worst slack +0.172 ns
+       fast and +0.489 ns slow on extracted wires, 32 clock delay cells (run
+       record *Weight load and the clock tree's wire model*)
+   * - L5
+     - The routed ECO's ``remove_fillers`` also removes decap cells, which
+       share the fill cells' LEF class, so decap placed before routing would
+       be gone from the final layout.
+     - major
+     - The ECO removes only the masters of ``FILL_CELLS`` and locks every
+       other spacer cell while it places its own cells.
+     - A planted test in *Routed hold ECO* (22 decap cells kept, none with
+       ``remove_fillers``); the final DEF of ``route-20`` holds all 35,522
+       decap cells placed before routing
+   * - L6
+     - The routed ECO padded ends with chains of ``buf_1`` (548 of 1,687 hold
+       cells drove another) and touched three ends for every short one,
+       timed against a copy of the constraints from the tree stage.
+     - minor
+     - One sized cell per short end, chains cut, spare hold cells removed
+       where 0.02 ns beyond the margin remains, constraints read again with
+       the tree. The margins stay 0.1 ns at the tree stage and global route
+       and 0.08 ns in the ECO, whose cells aim at 0.09 ns.
+     - ``route-20``: 269 hold-repair cells, 3 driving another; hold +0.074
+       ns on the flow's final extraction and the sign-off's hold in the run
+       table (run record *Routed hold ECO*)
+   * - L7
+     - The changes to the tree (delay cells, smaller tree cells) and the
+       routed ECO must leave every register on its clock and edge, since the
+       sign-off's equivalence compares them.
+     - minor
+     - Only non-inverting buffers go in front of gates, and the tree pass
+       swaps buffers for buffers and inverters for inverters of the same
+       function.
+     - The sign-off's equiv and rtl checks and ``make equiv-layout`` on
+       ``route-20`` (run table, Release 1.1 layout)
+   * - L8
+     - Setup repair at the tree stage rebuilt the reset fan-out in its
+       buffering step, and on ``route-17`` left ``s_axis_tready`` behind 36
+       buffers: -0.052 ns in ``shift``.
+     - major
+     - The repair there sizes cells only. The repair after global routing
+       meets the clock gate enables that it leaves short.
+     - ``route-18`` to ``route-20`` (run table, Release 1.1 layout)
+   * - L9
+     - Release bars and job targets differ. A missed power, hold-cell or area
+       target must not hold back a release that passes every bar, and a bar
+       missed must stop it.
+     - minor
+     - The README gives the bars (every check of the release run, setup at
+       least +0.20 ns, hold at least 0) apart from the targets, with release
+       1.0 and 1.1 side by side.
+     - README, Status and Targets and results
 
 Coverage
 ========

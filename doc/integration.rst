@@ -10,8 +10,10 @@ and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
 whose BIST ports are tied off inside, so the chip gets no memory test access
 through the block.
 
-The final layout (``route-14``, commit 51c9c5a) is signed off, and the figures
-below come from it unless a run is named. Behaviour at the ports and
+The final layout of release 1.1 (``route-20``, commit 89085c4) is signed off, and
+the figures below come from it unless a run is named. It has the netlist, pins,
+clocks and constraints of release 1.0 (``route-14``), whose figures are given
+beside where they changed. Behaviour at the ports and
 registers is given in *Lensel-LDP interface*, and the internal design in
 *Lensel-LDP specification*.
 
@@ -221,6 +223,20 @@ between the chip's TopVia2 landings, and a feed on fewer straps has not been
 analysed. The flow's figure is the larger one and uses about a third of the
 block's share. The full-load power of 84.1 mW (workload run, SRAMs included) is
 about 70 mA at 1.2 V.
+
+Decoupling
+----------
+
+The free rows of the two logic strips hold 35,522 decap cells (19,911
+``sg13g2_decap_8`` and 15,611 ``sg13g2_decap_4``, 366,184 um2), placed before
+detailed routing where the workload's power density is highest. Each tile of
+about 40 um keeps 20% of its free sites, and more beside ends near the hold
+margin, for the routed ECO. The SRAM rows and the gaps between the SRAMs have
+none. The kit's views give no capacitance for these cells. An ngspice run on
+the kit's typical models gives 17.9 and 35.5 fF a cell, about 0.99 nF in all,
+which is an estimate. Their leakage at the typical corner is 21.9 uW in all,
+and the power figures below include it. No dynamic drop analysis was made, so
+the chip should not count on the decap for its own supply budget.
 
 TopMetal2
 ---------

@@ -2,6 +2,86 @@
 Lensel-LDP release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 is the block as laid out in ``route-20``, from the same RTL (frozen at commit
+6959e8c, N_LAGS = 30), netlist, outline, SRAM placement, pins, clocks, modes and constraints
+as release 1.0. Only the flow from the clock tree on has changed. Its layout comes from
+commit 89085c4 and its recorded sign-off figures from commit @RECORD_COMMIT@. The release
+run (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone at @RELEASE_COMMIT@) gave
+``SIGNOFF PASS`` with @RELEASE_CHECKS@ checks, the record among them, and every own check
+passed (``runs/README.rst``, section Release run of 1.1).
+
+Contents
+--------
+
+The same as release 1.0, built from the 1.1 layout: the hand-off views of ``make views``,
+the sign-off configuration with the locked limits and the locked testbench, and the
+recorded figures in ``runs/signoff.csv``. The layout now carries decap cells in the free
+rows of the two logic strips.
+
+Changes from 1.0
+----------------
+
+- The tree stage and the repair after global routing estimate wires from the kit's
+  extraction rules, so that the tree is balanced on the arrivals that the routed layout
+  keeps (run record *Weight load and the clock tree's wire model*).
+- Shared delay cells in front of the register file's weight write gates (32 cells) replace
+  the hold buffers of the weight load (494 on ``route-14``).
+- The routed ECO gives each end short of the hold margin one sized cell, cuts chains, removes
+  spare hold cells and times with the constraints read again after the tree. It removes only
+  fill cells, so decap survives it (run record *Routed hold ECO*).
+- Tree cells go one size down after the tree within slew, delay, latency and SRAM lead
+  limits, double-drive scan flops go back to the single-drive flop where setup allows, and
+  cells off the critical paths go down in size after the router's repair (run records *Power
+  recovery at full load* and *Runs*, section Release 1.1 layout).
+- Setup repair at the tree stage sizes cells only, because its buffering step rebuilt the
+  reset fan-out and once broke the output ``s_axis_tready``.
+- 35,522 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 366,184 um2) fill the logic
+  strips before detailed routing, with room kept for the routed ECO (run record
+  *Decoupling cells in the logic strips*).
+- ``make hold-buffers`` counts every cell that hold repair adds, whatever its name, and the
+  launch clock delay cells beside them.
+
+============================================  ===========================  ===========================
+figure                                        1.0 (``route-14``)           1.1 (``route-20``)
+============================================  ===========================  ===========================
+full-load standard-cell power                 71.08 mW                     @FULL@ mW
+idle and half-rate share of full load         5.8%, 49.2%                  @IDLE_SHARE@, @HALF_SHARE@
+hold-repair cells, functional class           1,203                        118 (86 and 32 clock delay)
+hold-repair cells, all classes                1,687                        269
+standard-cell area without decap              1,446,255 um2                @AREA@ um2
+decap cells                                   none                         35,522, 366,184 um2
+setup, ``func``, slow corner                  +0.474 ns                    @SETUP@ ns
+hold, worst of both modes and corners         +0.102 ns                    @HOLD@ ns
+clock insertion, slow corner                  2.43 ns                      @INSERTION@ ns
+SRAM clock lead                               0.85 to 1.02 ns              @LEAD@ ns
+static IR drop VDD, VSS                       0.05%, 0.04%                 @IR@
+============================================  ===========================  ===========================
+
+The 1.0 hold-cell figures are counted as 1.1 counts them (1,638 ``hold<N>`` cells and 49
+delay cells from other repairs). Figures of 1.1 are from the release run and the own checks
+on it, hold cells from ``make hold-buffers`` on its final DEF.
+
+Open items
+----------
+
+Nothing is open in the sign-off. These weaknesses are known and written down where they
+belong:
+
+- The power target of 68.95 mW is met by @POWER_MARGIN@ mW. Small changes upstream of the tree
+  move the figure by up to 1 mW either way (``route-21``), so a later change to the flow must
+  measure it again.
+- The kit's views give no capacitance for the decap cells. The 0.99 nF of the layout is an
+  estimate from an ngspice run on the kit's typical models, and no dynamic drop analysis was
+  made, so the benefit of the decap is not measured.
+- The routed ECO aims at 0.09 ns of hold and the flow's final extraction reads +0.074 ns at
+  worst, 6 ps under the ECO's own 0.08 ns margin, after the ECO's rerouting.
+- The rtl check, the mutant survivors, scan capture, the memory test, the untested windows
+  and the gate-level power offset stand as in release 1.0. The grid still has Metal5 straps
+  over the SRAMs only.
+
 Release 1.0
 ===========
 

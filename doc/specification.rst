@@ -489,10 +489,11 @@ The lead is built and checked in three steps.
 - After the tree, a hook (``flow/cts_post.tcl``) measures each SRAM's lead over
   the registers that feed and capture it. A lead short of 0.8 ns moves the
   group's gate, then the SRAM pin, up its branch of the tree, never onto the
-  gate's output. A lead over 1.0 ns gets a delay cell (sg13g2_buf_2) in front
-  of the pin. The bound is 1.0 ns rather than 1.1 ns on these estimated wires,
-  because extraction lengthens the registers' branches more than the SRAM's
-  (0.04 to 0.09 ns).
+  gate's output. A lead over 1.05 ns gets a delay cell (sg13g2_buf_2) in front
+  of the pin. The tree stage estimates wires from the kit's extraction rules,
+  and on those the routed leads read up to 0.1 ns shorter and none more than a
+  few ps longer, so the bound is 1.05 ns rather than 1.1 ns. Before release 1.1
+  the estimates read leads up to 0.09 ns short, and the bound was 1.0 ns.
 - On the final layout the clock tree report (``flow/report_clock_tree.tcl``,
   ``make layout-clock-tree``) measures every lead on extracted wires and fails
   where one lies outside 0.8 to 1.1 ns at the slow corner.

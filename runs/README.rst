@@ -273,3 +273,49 @@ route-21    route-20 with a flop margin of 0.3 ns                  69.32    282 
 - ``route-21`` shows how far a small change upstream of the tree moves the result: two more
   flops went back, and power rose by 0.95 mW while setup rose by 0.32 ns. We kept
   ``route-20``, the better of the two on power, as the release 1.1 layout.
+
+Worst paths of the release 1.1 layout
+-------------------------------------
+
+From the sign-off's own timing reports of ``signoff-20`` (the recorded run of ``route-20``).
+Setup, ``func``, slow corner:
+
+========  ====================  ==================================  =================================================================
+sign-off  kind                  start                               end
+========  ====================  ==================================  =================================================================
++0.563    register to register  ``u_flux.u_sum.factor[58]``         ``u_flux.u_sum.product_high[143]/D``
++0.569    SRAM capture to reg   ``u_acc0.dout[0]``                  ``u_pipe.u_update_wide.g_slice[0].u_slice.step[22]/D``
++0.570    register to register  ``u_flux.u_sum.factor[34]``         ``u_flux.u_sum.product_low[110]/D``
++0.574    register to register  ``u_flux.u_sum.factor[1]``          ``u_flux.u_sum.product_low[36]/D``
++0.596    register to register  ``u_flux.u_sum.factor[34]``         ``u_flux.u_sum.product_low[109]/D``
+========  ====================  ==================================  =================================================================
+
+Hold, fast corner, the same in ``func`` and ``shift`` but for the SRAM input:
+
+========  ==========  ===================================================  =====================================================================
+sign-off  kind        start                                                end
+========  ==========  ===================================================  =====================================================================
++0.031    scan shift  ``u_pipe.u_correlator.g_lane[20].u_lane.product[4]``  ``u_acc6.dout[18]/SCD``
++0.034    scan shift  ``u_pipe.u_correlator.g_lane[19].u_lane.sum[0]``      ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.half1[22]``
++0.040    scan shift  ``u_pipe.u_window.current[6]``                        ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.base[5]``
++0.042    SRAM input  ``u_pipe.u_window.hist_din[165]``                     ``u_hist2.u_macro``
++0.043    scan shift  ``u_pipe.u_window.old_early[60]``                     ``u_pipe.g_narrow.u_update_narrow.g_slice[0].u_slice.base[20]``
+========  ==========  ===================================================  =====================================================================
+
+Hold is the thinner side of release 1.1. On ``route-14`` the worst hold was +0.102 ns. The
+routed ECO now removes hold cells that leave 0.02 ns beyond its 0.08 ns margin and aims new
+ones at 0.09 ns, both on the flow's extraction. That extraction reads the worst of these
+paths (a scan link from a lane's product register to ``u_acc6.dout[18]``, with the capture
+clock 0.22 ns after the launch clock) at +0.096 ns, and with the sign-off's 0.88 capacitance
+scaling at the fast corner at +0.111 ns, against +0.031 ns in the sign-off. So the gap is not
+the scaling alone, and we did not trace it further.
+
+What we would try next:
+
+- Hold. Run the routed ECO on the sign-off's own parasitics of each corner (read with
+  ``read_spef -corner``) rather than on the flow's extraction, so that its margin is measured
+  where the sign-off measures it, and keep spare hold cells only where that reading allows.
+- Setup. The weighted sum's multipliers lead, as the lanes did on ``route-14``: the factor
+  registers fan out to the partial products, and a copy of each factor for every group of
+  multipliers would shorten the first stage. The SRAM capture path from ``u_acc0.dout[0]``
+  runs the width of the strip to the update slice.

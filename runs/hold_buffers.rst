@@ -200,3 +200,14 @@ Not checked
 - The after column, which waits for the next layout.
 
 ``make hold-buffers`` takes about 2 s on the 105 MB DEF.
+
+Release 1.1
+-----------
+
+``make hold-buffers`` now counts every cell that hold repair adds, whatever its name: the
+repair's ``hold<N>``, the routed ECO's ``eco_hold<N>`` and any delay cell outside the
+synthesized netlist, and it lists the weight launch clock delay cells beside them (*Routed
+hold ECO*, *Weight load and the clock tree's wire model*). By that count ``route-14`` holds
+1,687 cells (1,203 functional, 272 scan shift, 212 SRAM inputs) and ``route-20``, the release
+1.1 layout, 269 (86 functional and 32 clock delay cells, 71 scan shift, 80 SRAM inputs). The
+weight load takes no hold cell on ``route-20``.
