@@ -75,22 +75,25 @@ clock       pin       func       shift     uncertainty     source and use
 Both clocks are taken as they come, with no divider or multiplexer inside, and
 every clock gate of the block sits below the pins. The specification allows an
 insertion delay of 3.0 ns at the slow corner. The clock tree report of
-``route-14`` and the sign-off's clock check gave these arrivals after the pin:
+``route-20`` and the sign-off's clock check gave these arrivals after the pin
+(``route-14`` in brackets):
 
 =========  =======================  ==============  ===============  ===============
 clock      corner                   all sinks       registers        mean, registers
 =========  =======================  ==============  ===============  ===============
-``clk``    slow (1.08 V, 125 C)     1.174-2.427 ns  2.012-2.427 ns   2.227 ns
-``clk``    typical (1.20 V, 25 C)   not reported    not reported     1.489 ns
-``clk``    fast (1.32 V, -40 C)     0.526-1.089 ns  0.893-1.089 ns   0.997 ns
-``hclk``   slow                     0.992-1.027 ns  0.992-1.027 ns   0.998 ns
-``hclk``   typical                  not reported    not reported     0.630 ns
-``hclk``   fast                     0.429-0.442 ns  0.429-0.442 ns   0.429 ns
+``clk``    slow (1.08 V, 125 C)     1.391-2.979 ns  2.303-2.979 ns   2.522 (2.227) ns
+``clk``    typical (1.20 V, 25 C)   not reported    not reported     1.604 (1.489) ns
+``clk``    fast (1.32 V, -40 C)     0.617-1.294 ns  1.006-1.294 ns   1.082 (0.997) ns
+``hclk``   slow                     1.014-1.155 ns  1.014-1.155 ns   1.065 (0.998) ns
+``hclk``   typical                  not reported    not reported     0.662 (0.630) ns
+``hclk``   fast                     0.433-0.496 ns  0.433-0.496 ns   0.438 (0.429) ns
 =========  =======================  ==============  ===============  ===============
 
 The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by
-0.88 to 1.02 ns by design (*Lensel-LDP specification*, section Early SRAM clock
-branch). Port budgets count from the mean arrival at the
+0.91 to 1.06 ns by design (*Lensel-LDP specification*, section Early SRAM clock
+branch). The tree of release 1.1 is later than that of 1.0, because its cells
+were taken a size down to save power, and its latest register lies 20 ps inside
+the limit. Port budgets count from the mean arrival at the
 block's registers. The chip should therefore clock the registers that face the
 block at about that arrival, or take the difference out of its own budget. Note
 that an earlier clock at the chip's launching registers also eats into the
@@ -210,10 +213,10 @@ The block's figures sit well inside its share:
 ==========================================  ===========================  ================  ================
 analysis                                    run                          VDD               VSS
 ==========================================  ===========================  ================  ================
-sign-off, workload activity, typical        ``route-14``, full sign-off  0.05% (0.61 mV)   0.04% (0.43 mV)
-corner, 84.1 mW
-flow's analysis, default activity, slow     ``route-14``, the flow's     0.44% (5.3 mV)    0.46% (5.5 mV)
-corner, 128 mW                              final report
+sign-off, workload activity, typical        ``route-20``, full sign-off  0.05% (0.66 mV)   0.04% (0.52 mV)
+corner, 81.4 mW
+flow's analysis, default activity, slow     ``route-20``, the flow's     0.49% (5.8 mV)    0.53% (6.3 mV)
+corner                                      final report
 ==========================================  ===========================  ================  ================
 
 Both analyses hold all 65 straps of each net at the ideal supply, and the
@@ -221,8 +224,8 @@ sign-off does so over the whole length of every strap. The chip's grid must
 therefore land on every strap. Neither analysis includes the drop along a strap
 between the chip's TopVia2 landings, and a feed on fewer straps has not been
 analysed. The flow's figure is the larger one and uses about a third of the
-block's share. The full-load power of 84.1 mW (workload run, SRAMs included) is
-about 70 mA at 1.2 V.
+block's share. The full-load power of 81.4 mW (workload run, SRAMs included) is
+about 68 mA at 1.2 V. On ``route-14`` the flow read 0.44% and 0.46%.
 
 Decoupling
 ----------

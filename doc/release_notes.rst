@@ -8,8 +8,8 @@ Release 1.1
 Release 1.1 is the block as laid out in ``route-20``, from the same RTL (frozen at commit
 6959e8c, N_LAGS = 30), netlist, outline, SRAM placement, pins, clocks, modes and constraints
 as release 1.0. Only the flow from the clock tree on has changed. Its layout comes from
-commit 89085c4 and its recorded sign-off figures from commit @RECORD_COMMIT@. The release
-run (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone at @RELEASE_COMMIT@) gave
+commit 89085c4 and its recorded sign-off figures from commit 9408d04. The release
+run (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone at 9408d04) gave
 ``SIGNOFF PASS`` with @RELEASE_CHECKS@ checks, the record among them, and every own check
 passed (``runs/README.rst``, section Release run of 1.1).
 
@@ -47,17 +47,17 @@ Changes from 1.0
 ============================================  ===========================  ===========================
 figure                                        1.0 (``route-14``)           1.1 (``route-20``)
 ============================================  ===========================  ===========================
-full-load standard-cell power                 71.08 mW                     @FULL@ mW
+full-load standard-cell power                 71.08 mW                     68.37 mW
 idle and half-rate share of full load         5.8%, 49.2%                  @IDLE_SHARE@, @HALF_SHARE@
 hold-repair cells, functional class           1,203                        118 (86 and 32 clock delay)
 hold-repair cells, all classes                1,687                        269
-standard-cell area without decap              1,446,255 um2                @AREA@ um2
+standard-cell area without decap              1,446,255 um2                1,414,479 um2
 decap cells                                   none                         35,522, 366,184 um2
-setup, ``func``, slow corner                  +0.474 ns                    @SETUP@ ns
-hold, worst of both modes and corners         +0.102 ns                    @HOLD@ ns
-clock insertion, slow corner                  2.43 ns                      @INSERTION@ ns
-SRAM clock lead                               0.85 to 1.02 ns              @LEAD@ ns
-static IR drop VDD, VSS                       0.05%, 0.04%                 @IR@
+setup, ``func``, slow corner                  +0.474 ns                    +0.563 ns
+hold, worst of both modes and corners         +0.102 ns                    +0.031 ns
+clock insertion, slow corner                  2.43 ns                      2.98 ns
+SRAM clock lead                               0.85 to 1.02 ns              0.91 to 1.06 ns
+static IR drop VDD, VSS                       0.05%, 0.04%                 0.05%, 0.04%
 ============================================  ===========================  ===========================
 
 The 1.0 hold-cell figures are counted as 1.1 counts them (1,638 ``hold<N>`` cells and 49
@@ -70,14 +70,20 @@ Open items
 Nothing is open in the sign-off. These weaknesses are known and written down where they
 belong:
 
-- The power target of 68.95 mW is met by @POWER_MARGIN@ mW. Small changes upstream of the tree
+- The power target of 68.95 mW is met by 0.58 mW. Small changes upstream of the tree
   move the figure by up to 1 mW either way (``route-21``), so a later change to the flow must
   measure it again.
 - The kit's views give no capacitance for the decap cells. The 0.99 nF of the layout is an
   estimate from an ngspice run on the kit's typical models, and no dynamic drop analysis was
   made, so the benefit of the decap is not measured.
-- The routed ECO aims at 0.09 ns of hold and the flow's final extraction reads +0.074 ns at
-  worst, 6 ps under the ECO's own 0.08 ns margin, after the ECO's rerouting.
+- Hold is thinner than in 1.0: +0.031 ns at the fast corner against +0.102 ns, on scan links
+  and an SRAM input. The routed ECO aims at 0.09 ns and removes hold cells that leave 0.02 ns
+  over its 0.08 ns margin, both on the flow's extraction, which reads the worst link 0.065 ns
+  higher than the sign-off. Running the ECO on the sign-off's own parasitics is the next step
+  (*Runs*, section Worst paths of the release 1.1 layout).
+- The latest ``clk`` register sits at 2.98 ns at the slow corner, 20 ps inside the 3.0 ns
+  insertion limit, because the tree's cells were downsized up to a latency of 2.6 ns on the
+  tree stage's estimates. A change to the tree must check the limit again.
 - The rtl check, the mutant survivors, scan capture, the memory test, the untested windows
   and the gate-level power offset stand as in release 1.0. The grid still has Metal5 straps
   over the SRAMs only.
