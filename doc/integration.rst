@@ -29,7 +29,8 @@ so a bus is split between the two layers. The north and south pins stand in the
 0.2 um rectangle at the die edge.
 
 The table is written by ``scripts/pin_table.py`` from the final DEF of
-``route-14`` (``python3 scripts/pin_table.py build/flow/final.def``). Positions
+``route-14`` (``python3 scripts/pin_table.py build/flow/final.def``), and the pins
+of ``route-20`` stand in the same places. Positions
 are in um from the die's south-west corner, and a span runs from the first pin
 shape to the last.
 
@@ -158,8 +159,10 @@ The result stream has the larger budget because its sink lies across the die.
 The scan ports get a quarter of their clock's period outside. ``test_mode`` and
 ``scan_en`` are held at 0 by case analysis in the functional mode and at 1 in
 the shift mode. At the slow corner the clock reached every port register within
-0.185 ns of the mean on ``clk`` and within 0.036 ns on ``hclk`` (sign-off of
-``route-14``).
+0.486 ns of the mean on ``clk`` and within 0.082 ns on ``hclk`` (sign-off of
+``route-20``, limits 0.5 and 0.6 ns). The latest ``clk`` port register is
+``u_regs.cfg_weight[219]``, whose write gate carries the weight launch delay. On
+``route-14`` the figures were 0.185 and 0.036 ns.
 
 Timing models
 =============
@@ -265,36 +268,38 @@ diode's diffusion and an output pin that of its driver. The 29 inputs that no
 gate reads (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``,
 ``hwdata[31:16]`` and ``s_axis_tdata[15:12]``) end at the pin and get no diode.
 The chip checks its own wires to the pins against *SG13G2 Layout Rules*,
-section 7.1 Antenna Rules. The sign-off's antenna check on ``route-14`` found no
-net inside the block that breaks a rule, and neither did the stricter reading of
-the kit's deck, which counts a diode or driver only from the layer on which the
-net reaches it (``make antenna-strict``, run record *Strict antenna reading of
-the final layout*).
+section 7.1 Antenna Rules. The sign-off's antenna check on ``route-20`` found no
+net inside the block that breaks a rule. On ``route-14`` neither did the stricter
+reading of the kit's deck, which counts a diode or driver only from the layer on
+which the net reaches it (``make antenna-strict``, run record *Strict antenna
+reading of the final layout*). That reading of ``route-20`` is given in the run
+table of ``runs/``.
 
 Power
 =====
 
 The three figures are standard-cell power from the sign-off's power check, each
-on the activity of its own testbench run on the routed netlist of ``route-14``
-with extracted parasitics (``make power-ratios``, run record *Power at idle,
-half and full rate*), made with the files of commit 51c9c5a. Every pin was
-annotated in each run, and glitch power is left out because the activity comes
-from a zero-delay simulation. The SRAMs add 0.01, 2.41 and 13.03 mW, which rest
-on the kit's typical SRAM Liberty and are estimates. The last column gives the
-gate-level runs of the same netlist in the simulator over the same windows, with
-power from sta on the same SPEF (``make power-figures``, run record *Gate-level
-runs in the team's simulator*). They read about 2% higher, with the same ratios.
+on the activity of its own testbench run on the routed netlist of ``route-20``
+with extracted parasitics (``make power-ratios``), made with the files of commit
+89085c4. Every pin was annotated in each run, and glitch power is left out
+because the activity comes from a zero-delay simulation. The SRAMs add 0.01,
+2.40 and 13.03 mW, which rest on the kit's typical SRAM Liberty and are
+estimates. The decap cells' leakage (21.9 uW) is included. The last column gives
+the gate-level runs of the same netlist in the simulator over the same windows,
+with power from sta on the same SPEF (``make power-figures``). They read about 2%
+higher, with the same ratios. Release 1.0 (``route-14``) gave 4.09, 34.97 and
+71.08 mW.
 
 ===========  ===============  ====================  ====================  ===============  ===================  ==================
 figure       testbench run    window (ns)           corner                layout, commit   sign-off power       gate-level
                                                                                            check                simulation
 ===========  ===============  ====================  ====================  ===============  ===================  ==================
-idle         ``idle``         9,988 to 118,108      typical, 1.20 V 25 C  route-14,        4.09 mW (5.8%)       4.18 mW (5.8%)
-                                                                          51c9c5a
-half rate    ``half_rate``    9,988 to 287,469      typical, 1.20 V 25 C  route-14,        34.97 mW (49.2%)     35.68 mW (49.2%)
-                                                                          51c9c5a
-full rate    ``workload``     9,988 to 287,469      typical, 1.20 V 25 C  route-14,        71.08 mW (100%)      72.50 mW (100%)
-                                                                          51c9c5a
+idle         ``idle``         9,988 to 118,108      typical, 1.20 V 25 C  route-20,        3.96 mW (5.8%)       4.02 mW (5.8%)
+                                                                          89085c4
+half rate    ``half_rate``    9,988 to 287,469      typical, 1.20 V 25 C  route-20,        33.61 mW (49.2%)     34.32 mW (49.1%)
+                                                                          89085c4
+full rate    ``workload``     9,988 to 287,469      typical, 1.20 V 25 C  route-20,        68.37 mW (100%)      69.84 mW (100%)
+                                                                          89085c4
 ===========  ===============  ====================  ====================  ===============  ===================  ==================
 
 The specification allows idle at most 15% and half rate at most 65% of full
@@ -323,8 +328,8 @@ chains     clock   flops            scan pins (south edge)
   than itself. No synchronizer stage stands first or last in a chain.
 - No chain crosses a clock domain, so there is no lockup latch.
 - Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns
-  (25 MHz). This is the constrained shift mode, and the sign-off gave it a setup
-  slack of +0.287 ns and a hold slack of +0.102 ns.
+  (25 MHz). This is the constrained shift mode, and the sign-off of ``route-20``
+  gave it a setup slack of +1.466 ns and a hold slack of +0.031 ns.
 - With ``test_mode`` at 1 the reset synchronizer is bypassed, every SRAM is held
   off (A_MEN low), and every clock gate opens on ``scan_en``.
 - ``scan_out`` is tied low in the RTL and the chains are stitched in the layout,
@@ -376,7 +381,8 @@ The sign-off passed, and these points lie outside it:
 - scan capture (``test_mode`` at 1, ``scan_en`` at 0), which has no constrained
   mode of its own;
 - the stricter reading of the kit's antenna deck, which is our own target and
-  found nothing on ``route-14``;
+  found nothing on ``route-14``, and whose reading of ``route-20`` is given in
+  ``runs/``;
 - the gate-level power runs in the simulator, which are our own check and agree
   with the sign-off's power check within about 2%;
 - memory test, since the SRAMs are outside the scan chains and their BIST ports

@@ -48,7 +48,7 @@ Changes from 1.0
 figure                                        1.0 (``route-14``)           1.1 (``route-20``)
 ============================================  ===========================  ===========================
 full-load standard-cell power                 71.08 mW                     68.37 mW
-idle and half-rate share of full load         5.8%, 49.2%                  @IDLE_SHARE@, @HALF_SHARE@
+idle and half-rate share of full load         5.8%, 49.2%                  5.8%, 49.2%
 hold-repair cells, functional class           1,203                        118 (86 and 32 clock delay)
 hold-repair cells, all classes                1,687                        269
 standard-cell area without decap              1,446,255 um2                1,414,479 um2
@@ -83,7 +83,9 @@ belong:
   (*Runs*, section Worst paths of the release 1.1 layout).
 - The latest ``clk`` register sits at 2.98 ns at the slow corner, 20 ps inside the 3.0 ns
   insertion limit, because the tree's cells were downsized up to a latency of 2.6 ns on the
-  tree stage's estimates. A change to the tree must check the limit again.
+  tree stage's estimates, and the port skew on ``clk`` is 0.486 ns against the sign-off's
+  0.5 ns, at a register file weight register behind the launch delay. A change to the tree
+  must check both again.
 - The rtl check, the mutant survivors, scan capture, the memory test, the untested windows
   and the gate-level power offset stand as in release 1.0. The grid still has Metal5 straps
   over the SRAMs only.

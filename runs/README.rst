@@ -41,6 +41,7 @@ route-18       fourth             ECO, GDS        +0.701 (flow)     0           
 route-19       fourth             ECO, GDS        +0.759 (flow)     0               +0.067 (flow)     0                 --            0    --           this file
 route-20       fourth             ECO, GDS        +0.590 (flow)     0               +0.074 (flow)     0                 --            0    --           this file
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
+signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -273,6 +274,42 @@ route-21    route-20 with a flop margin of 0.3 ns                  69.32    282 
 - ``route-21`` shows how far a small change upstream of the tree moves the result: two more
   flops went back, and power rose by 0.95 mW while setup rose by 0.32 ns. We kept
   ``route-20``, the better of the two on power, as the release 1.1 layout.
+
+Full sign-off of route-20
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on a clone at commit 89085c4
+(``signoff-20``) rebuilt the netlist and the layout, whose final DEF was the same as that of
+``route-20`` in the working tree, ran the full sign-off and then every own check. It took
+102 minutes, DRC 62 of the sign-off's 68, while other runs shared the machine. It wrote
+``runs/signoff.csv`` (commit 9408d04), and make ended with exit 0::
+
+    PASS  slack        42 of 42 items passed, 320 s
+    PASS  clocks       16 of 16 items passed, 566 s
+    PASS  power        4 of 4 items passed, 1021 s
+    PASS  ir           2 of 2 items passed, 1321 s
+            drop/VDD 0.054583 % (at most 3), 0.655 mV
+    PASS  lvs          10 of 10 items passed, 1409 s
+    PASS  mutants      2 of 2 items passed, 1435 s
+    PASS  rtl          7 of 7 items passed, 1490 s
+    PASS  drc          3 of 3 items passed, 4063 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lensel_ldp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    clock gate share 98.51% of 11199 flops (limit 90%)
+    half rate     33.612     2.411   49.2%  limit 65%  ok
+    idle           3.956     0.010    5.8%  limit 15%  ok
+    power ratios: passed
+
+The clock check's port skew on ``clk`` at the slow corner is 0.486 ns against its limit of
+0.5 ns, at ``u_regs.cfg_weight[219]``, whose write gate carries the weight launch delay, and
+the clock tree report puts the latest register at 2.979 ns against the 3.0 ns limit. Both
+pass with little to spare. The rtl check rests 933 of 37,102 compare points on random cycles
+as before, and ``make equiv-layout`` proved the routed netlist equal to the RTL in the
+landing script's run on a fresh clone at commit fe05dc5, whose flow is that of 89085c4.
+
+``make views`` on ``route-20`` with the report of ``signoff-20`` ended ``VIEWS PASS``: the
+hand-off constraints gave the sign-off's worst setup and hold slack in both modes at all
+three corners within 0.7 ps, and the SPEF totals equal the sign-off's.
 
 Worst paths of the release 1.1 layout
 -------------------------------------
