@@ -10,7 +10,7 @@ Release 1.1 is the block as laid out in ``route-20``, from the same RTL (frozen 
 as release 1.0. Only the flow from the clock tree on has changed. Its layout comes from
 commit 89085c4 and its recorded sign-off figures from commit 9408d04. The release
 run (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone at 9408d04) gave
-``SIGNOFF PASS`` with @RELEASE_CHECKS@ checks, the record among them, and every own check
+``SIGNOFF PASS`` with 30 checks, the record among them, and every own check
 passed (``runs/README.rst``, section Release run of 1.1).
 
 Contents

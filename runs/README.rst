@@ -42,6 +42,7 @@ route-19       fourth             ECO, GDS        +0.759 (flow)     0           
 route-20       fourth             ECO, GDS        +0.590 (flow)     0               +0.074 (flow)     0                 --            0    --           this file
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
+release-1.1    fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -310,6 +311,32 @@ landing script's run on a fresh clone at commit fe05dc5, whose flow is that of 8
 ``make views`` on ``route-20`` with the report of ``signoff-20`` ended ``VIEWS PASS``: the
 hand-off constraints gave the sign-off's worst setup and hold slack in both modes at all
 three corners within 0.7 ps, and the SPEF totals equal the sign-off's.
+
+Release run of 1.1
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` on a fresh clone at commit 9408d04
+(``release-1.1``) rebuilt the netlist and the layout, whose final DEF was the same as that of
+``route-20``, ran the full sign-off with the release bars and then every own check. It took
+53 minutes, the sign-off 22 of them, and make ended with exit 0::
+
+    PASS  lvs          10 of 10 items passed, 1208 s
+    PASS  rtl          7 of 7 items passed, 1271 s
+    PASS  drc          3 of 3 items passed, 1328 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS lensel_ldp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    floorplan check: passed
+    Clock tree func slow: every limit met
+    lensel_ldp: 0 shapes on TopMetal2 or TopVia2 (layers 133, 134 of sg13g2.map)
+    SCAN PASS 4753 bits
+    XCHECK PASS
+    PASS clock gate share
+    power ratios: passed
+
+The read-to-write check passed as well (its mutant failed on its bound, as it must), and so
+did the gate-level power runs (4.02, 34.32 and 69.84 mW). ``make views`` followed in the same
+clone and ended ``VIEWS PASS`` against that run's own report, with the same figures as on
+``signoff-20``.
 
 Worst paths of the release 1.1 layout
 -------------------------------------
