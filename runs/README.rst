@@ -336,7 +336,8 @@ Release run of 1.1
 The read-to-write check passed as well (its mutant failed on its bound, as it must), and so
 did the gate-level power runs (4.02, 34.32 and 69.84 mW). ``make views`` followed in the same
 clone and ended ``VIEWS PASS`` against that run's own report, with the same figures as on
-``signoff-20``.
+``signoff-20``. The landing script (``bash .ci/run``, empty HOME) passed 10 of 10 steps on a
+fresh clone at commit cb2df59 in 14 min 21 s.
 
 Worst paths of the release 1.1 layout
 -------------------------------------
