@@ -211,3 +211,25 @@ Not checked
   runs with delays were not run.
 - The guards (0.008, 0.01 and 0.02 ns over the margin) rest on these runs of one layout. ``eco-4`` has 0.001 ns over the margin at the fast corner.
 - The decap test used 22 planted cells, not a layout from the decap change.
+
+On the release 1.1 layout
+-------------------------
+
+On ``route-20`` the ECO found no end below the margin before it ran. It removed 94 earlier
+hold cells and 58 chain cells, took 22 delay cells a size down, and inserted one cell for the
+9 ends that the removals left under 0.088 ns. From its log::
+
+    Routed ECO: 35522 decap cells locked
+    Routed ECO: 0 ends below the hold margin of 0.080 ns before the ECO
+    Routed ECO: 94 earlier hold cells removed, 22 size steps down
+    Routed ECO: 1 hold cells inserted, 8 size steps up, 58 chain cells removed
+    Routed ECO: 0 ends left below the hold margin
+
+The removals bring ends down towards the margin on the flow's reading, which is how the ECO
+is meant to work, but they leave less in hand where the sign-off reads lower. ``make hold-buffers`` on its final DEF
+counts 237 hold-repair cells and 32 clock delay cells, and of the 245 ends served, 239 have
+one cell straight in front, 3 have two and 3 are reached through another end's cell. The
+35,522 decap cells placed before routing were all locked across the ECO and are all in the
+final DEF. The full sign-off of this layout read the worst hold at +0.031 ns, 0.065 ns under
+the flow's own reading of the same path (*Runs*, section Worst paths of the release 1.1
+layout).
