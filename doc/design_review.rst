@@ -265,7 +265,7 @@ Findings
        buffering step, and on ``route-17`` left ``s_axis_tready`` behind 36
        buffers: -0.052 ns in ``shift``.
      - major
-     - The repair there sizes cells only. The repair after global routing
+     - The repair there adds and removes no buffers. The repair after global routing
        meets the clock gate enables that it leaves short.
      - ``route-18`` to ``route-20`` (run table, Release 1.1 layout)
    * - L9

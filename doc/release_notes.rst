@@ -36,7 +36,7 @@ Changes from 1.0
   limits, double-drive scan flops go back to the single-drive flop where setup allows, and
   cells off the critical paths go down in size after the router's repair (run records *Power
   recovery at full load* and *Runs*, section Release 1.1 layout).
-- Setup repair at the tree stage sizes cells only, because its buffering step rebuilt the
+- Setup repair at the tree stage adds and removes no buffers, because its buffering step rebuilt the
   reset fan-out and once broke the output ``s_axis_tready``.
 - 35,522 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 366,184 um2) fill the logic
   strips before detailed routing, with room kept for the routed ECO (run record
