@@ -266,7 +266,7 @@ route-21    route-20 with a flop margin of 0.3 ns                  69.32    282 
   and built it again in its buffering step, which it does in every run (974 buffers out,
   992 in), and this time it did not recover the output. The repair there now adds and
   removes no buffers. It then keeps none of its steps and leaves 17 clock gate enables short
-  (-1.6 ns), which the repair after global routing meets by sizing.
+  (-1.6 ns), which the repair after global routing meets.
 - ``route-20`` adds ``repair_timing -recover_power`` after the router's repair at global
   routing (``flow/global_route_post.tcl``), keeping 0.45 ns of setup on the global routes.
   It saved 0.77 mW, 0.66 mW of it in the sequential group, and cost 0.17 ns of setup. An
