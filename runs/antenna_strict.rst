@@ -150,3 +150,15 @@ Not covered
 - The allowance of 10% over a limit applies to every rule with a ratio. The poly and contact
   rules (Ant.a, Ant.c) and the diode rules (Ant.g to Ant.i) give no ratio, so any violation
   of them counts as real.
+
+Release 1.1
+-----------
+
+``make antenna-strict ANTENNA_THREADS=2`` on ``route-20`` (``final.def`` md5 ``ea8f1357``)
+was started at 06:46 beside the other runs and stopped unfinished at 09:49. The deck's
+derivations took 15 minutes, as before, and it then stayed in its first rule, Ant.a, for
+2 h 48 min on one core at 10 GB, where ``route-14`` finished the whole deck in 27 minutes.
+The layout differs from ``route-14`` mostly by its 35,522 decap cells, whose gates sit on the
+supply nets, but we did not find out where the time goes. So the strict reading of the
+release 1.1 layout has no result. The sign-off's antenna check of ``route-20`` passed, and the
+72 port diodes and the signal nets at the ports are the same kind as on ``route-14``.
