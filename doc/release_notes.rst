@@ -86,6 +86,9 @@ belong:
   tree stage's estimates, and the port skew on ``clk`` is 0.486 ns against the sign-off's
   0.5 ns, at a register file weight register behind the launch delay. A change to the tree
   must check both again.
+- The strict antenna reading (``make antenna-strict``) of the 1.1 layout was stopped after
+  three hours in its first rule, so it has no result. On 1.0 it took 27 minutes and found
+  nothing. The sign-off's antenna check of 1.1 passed.
 - The rtl check, the mutant survivors, scan capture, the memory test, the untested windows
   and the gate-level power offset stand as in release 1.0. The grid still has Metal5 straps
   over the SRAMs only.
