@@ -1,9 +1,9 @@
 # CLOCK TREE DOWNSIZING
 # Tree cells are taken one size down, latest first, within a slew limit on their net, a
-# limit on how much later their output arrives and a latency limit on the latest register
-# below them. A step that moves an SRAM clock lead out of 0.85 to 1.05 ns is taken back:
-# with such a lead the next step moves the SRAM's gate up the tree, and those leads read
-# 1.27 to 1.57 ns after routing.
+# limit on how much later their output arrives and a latency limit on every register
+# below them, the weight launch delay included. A step that moves an SRAM clock lead out
+# of 0.85 to 1.05 ns is taken back: with such a lead the next step moves the SRAM's gate
+# up the tree, and those leads read 1.27 to 1.57 ns after routing.
 set clock_power_max_slew $::env(CLOCK_POWER_MAX_SLEW)
 set clock_power_max_delay $::env(CLOCK_POWER_MAX_DELAY)
 set clock_power_max_latency $::env(CLOCK_POWER_MAX_LATENCY)
@@ -45,15 +45,15 @@ proc worst_slew { net } {
   return $worst
 }
 
-# Latest register or SRAM clock pin below a net
-array unset latest_below
-proc latest_below { net } {
-  global latest_below
+# Register and SRAM clock pins below a net. Judging only the pin that was latest before
+# the pass let the tree end 0.085 ns over the limit (route-20).
+array unset ::sinks_below
+proc sinks_below { net } {
   set name [$net getName]
-  if { [info exists latest_below($name)] } {
-    return $latest_below($name)
+  if { [info exists ::sinks_below($name)] } {
+    return $::sinks_below($name)
   }
-  set latest [list NULL -1.0]
+  set sinks {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -61,18 +61,22 @@ proc latest_below { net } {
     set inst [$iterm getInst]
     if { [clock_cell $inst] } {
       set output [output_pin $inst]
-      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
-        continue
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend sinks {*}[sinks_below [$output getNet]]
       }
-      set below [latest_below [$output getNet]]
     } else {
-      set below [list $iterm [arrival $iterm]]
-    }
-    if { [lindex $below 1] > [lindex $latest 1] } {
-      set latest $below
+      lappend sinks [sta::find_pin [$iterm getName]]
     }
   }
-  set latest_below($name) $latest
+  set ::sinks_below($name) $sinks
+  return $sinks
+}
+
+proc latest_arrival { sinks } {
+  set latest 0.0
+  foreach pin $sinks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
   return $latest
 }
 
@@ -145,20 +149,20 @@ set tree_cells {}
 foreach inst [$block getInsts] {
   if { [string match clkbuf* [$inst getName]] && [dict exists $smaller_cell [[$inst getMaster] getName]] } {
     set output [output_pin $inst]
-    lappend tree_cells [list $inst [arrival $output] [lindex [latest_below [$output getNet]] 0]]
+    lappend tree_cells [list $inst [arrival $output] [sinks_below [$output getNet]]]
   }
 }
 
 set resized 0
 foreach entry [lsort -real -decreasing -index 1 $tree_cells] {
-  lassign $entry inst - latest_pin
+  lassign $entry inst - sinks
   set master [[$inst getMaster] getName]
   set output [output_pin $inst]
   set before [arrival $output]
   replace_cell [$inst getName] [dict get $smaller_cell $master]
   if { [arrival $output] - $before > $clock_power_max_delay
        || [worst_slew [$output getNet]] > $clock_power_max_slew
-       || ($latest_pin ne "NULL" && [arrival $latest_pin] > $clock_power_max_latency)
+       || [latest_arrival $sinks] > $clock_power_max_latency
        || ($leads_checked && ![leads_within $srams $clock_power_lead_min $clock_power_lead_max]) } {
     replace_cell [$inst getName] $master
     continue

@@ -93,11 +93,13 @@ export FLOP_POWER_MASTERS = sg13g2_sdfrbp_2
 export FLOP_POWER_SETUP_MARGIN_NS ?= 0.5
 export FLOP_POWER_MAX_LOAD_PF = 0.24
 # After the tree is built its cells go one size down within a slew limit at the pins they
-# drive, a limit on how much later their output arrives and a latency limit at the
-# registers below them (ns, slow corner, wires estimated from the placement).
+# drive, a limit on how much later their output arrives and a latency limit at every
+# register below them (ns, slow corner, wires estimated from the placement). The same
+# latency limit caps the weight launch delay. The tree stage reads about 0.03 ns below the
+# clock tree report of the final layout, which must stay under 2.85 ns.
 export CLOCK_POWER_MAX_SLEW ?= 0.20
 export CLOCK_POWER_MAX_DELAY ?= 0.04
-export CLOCK_POWER_MAX_LATENCY ?= 2.6
+export CLOCK_POWER_MAX_LATENCY ?= 2.75
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -5,31 +5,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 unset_clock_latency [get_pins */A_CLK]
 estimate_parasitics -placement
-source [file join [file dirname [info script]] clock_power.tcl]
 
-# EARLY SRAM CLOCK
-# Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead
-# of the registers that feed and capture that SRAM (the SRAM's input hold at the slow
-# corner is about 1 ns). Where the tree builder has built the lead from the latency that
-# the constraints give the SRAM pins before the tree, the steps below find every lead in
-# the window and change nothing. Where it balanced the pins against the registers, the
-# lead is made in three steps:
-#  1. the gate's own clock input moves up its branch of the tree, to the net of the same
-#     polarity that brings its SRAMs' leads closest to the window, above all none short;
-#  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
-#     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
-#     of a group would then load one gate with millimetres of wire);
-#  3. delay cells go in front of each pin whose lead is then above 1.0 ns.
-# Tree cells left without loads are removed.
-set block [ord::get_db_block]
-set early_min 0.8
-set early_max 1.1
-set early_aim 0.95
-# With the wire model that follows the extraction, the routed leads read up to 0.1 ns
-# shorter than here (south strip SRAMs, after the repairs), and none read longer by more
-# than a few ps. Delay cells therefore hold each lead to 1.05 ns here.
-set early_max_estimated 1.05
-
+# TREE HELPERS
 proc clock_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -83,6 +60,83 @@ proc move_pin { iterm net } {
   $iterm connect $net
   remove_unloaded $old
 }
+
+# Latest register clock pin of clk, the mean over its registers, and the latest register
+# on a port path (the sign-off's port skew is the latter's distance from the mean).
+proc clock_reading { step } {
+  set latest -1.0
+  set latest_pin ""
+  set total 0.0
+  set count 0
+  foreach pin [get_fanout -from [get_ports clk] -trace_arcs all] {
+    if { ![get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER) } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    incr count
+    if { $arrival > $latest } {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  set data_inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if { ![regexp {^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] } {
+      lappend data_inputs $port
+    }
+  }
+  set port_registers [concat \
+    [get_fanin -to [get_ports -filter "direction == output" *] -startpoints_only -trace_arcs enabled] \
+    [get_fanout -from $data_inputs -endpoints_only -trace_arcs enabled]]
+  set port_latest -1.0
+  set port_pin ""
+  foreach pin $port_registers {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      if { "clk" ni [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] } {
+        continue
+      }
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if { $arrival > $port_latest } {
+        set port_latest $arrival
+        set port_pin [get_full_name $clock_pin]
+      }
+    }
+  }
+  set mean [expr {$total / $count}]
+  puts [format "Clock reading %s: clk latest %.3f ns at %s, mean %.3f ns, latest port register %.3f ns at %s (%.3f over the mean)" \
+    $step $latest $latest_pin $mean $port_latest $port_pin [expr {$port_latest - $mean}]]
+}
+
+# LATENCY AND DOWNSIZING
+# The weight launch delay goes in first, so that the downsizing's latency limit covers
+# the registers behind it. It is topped up after the SRAM leads, within the same limit.
+source [file join [file dirname [info script]] weight_clock.tcl]
+source [file join [file dirname [info script]] clock_power.tcl]
+clock_reading "after downsizing"
+
+# EARLY SRAM CLOCK
+# Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead
+# of the registers that feed and capture that SRAM (the SRAM's input hold at the slow
+# corner is about 1 ns). Where the tree builder has built the lead from the latency that
+# the constraints give the SRAM pins before the tree, the steps below find every lead in
+# the window and change nothing. Where it balanced the pins against the registers, the
+# lead is made in three steps:
+#  1. the gate's own clock input moves up its branch of the tree, to the net of the same
+#     polarity that brings its SRAMs' leads closest to the window, above all none short;
+#  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
+#     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
+#     of a group would then load one gate with millimetres of wire);
+#  3. delay cells go in front of each pin whose lead is then above 1.0 ns.
+# Tree cells left without loads are removed.
+set block [ord::get_db_block]
+set early_min 0.8
+set early_max 1.1
+set early_aim 0.95
+# With the wire model that follows the extraction, the routed leads read up to 0.1 ns
+# shorter than here (south strip SRAMs, after the repairs), and none read longer by more
+# than a few ps. Delay cells therefore hold each lead to 1.05 ns here.
+set early_max_estimated 1.05
 
 # Registers in the fan-in of the SRAM's inputs, and its own capture registers.
 proc sram_registers { block sram wrapper } {
@@ -228,6 +282,7 @@ dict for {gate measured} $gates {
 }
 
 source [file join [file dirname [info script]] weight_clock.tcl]
+clock_reading "after the SRAM leads and weight launch"
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # REPAIR WITH THE TREE
@@ -243,3 +298,5 @@ check_placement -verbose
 report_wns -digits 3
 report_tns -digits 2
 report_worst_slack -min -digits 3
+estimate_parasitics -placement
+clock_reading "at the end of the tree stage"

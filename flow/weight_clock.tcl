@@ -7,7 +7,16 @@
 # weight write gates move the launch instead, shared by the gates of one clock net, until the weight
 # paths from its registers keep WEIGHT_HOLD_RESERVE_NS beyond the hold margin. Their own input
 # paths then lose that much hold slack, which repair recovers at the 16 write-data drivers.
+# A delay cell that takes a weight register past CLOCK_POWER_MAX_LATENCY is taken out again,
+# because these registers are the latest of the tree and one of them ends a scan chain, so
+# that they set both the insertion delay and the port skew. Repair pads what is left.
+# The script runs before the tree downsizing and again after the SRAM leads.
+set block [ord::get_db_block]
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(WEIGHT_HOLD_RESERVE_NS)}]
+set weight_latency_limit $::env(CLOCK_POWER_MAX_LATENCY)
+if { ![info exists ::weight_clock_cells] } {
+  set ::weight_clock_cells 0
+}
 
 proc weight_hold_slack { registers } {
   set worst 1e9
@@ -26,6 +35,14 @@ proc weight_hold_slack { registers } {
   return $worst
 }
 
+proc weight_latest { registers } {
+  set latest 0.0
+  foreach register $registers {
+    set latest [expr {max($latest, [clock_arrival [$register getName]/CLK])}]
+  }
+  return $latest
+}
+
 set gate_registers [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isSequential] && [string match $::env(WEIGHT_LAUNCH_REGISTERS) [$inst getName]] } {
@@ -42,6 +59,7 @@ dict for {gate registers} $gate_registers {
 
 set delayed 0
 set cells 0
+set capped 0
 set worst_before 1e9
 set worst_after 1e9
 dict for {net gates} $net_gates {
@@ -55,12 +73,22 @@ dict for {net gates} $net_gates {
   set worst_before [expr {min($worst_before, $slack)}]
   set count 0
   while { $slack < $hold_target && $count < $::env(WEIGHT_CLOCK_DELAY_MAX) } {
-    set name weight_clock_delay_[incr cells]
+    set name weight_clock_delay_[incr ::weight_clock_cells]
+    set upstream [[[lindex $gates 0] findITerm CLK] getNet]
     insert_buffer -buffer_cell $::env(WEIGHT_CLOCK_DELAY_CELL) -load_pins [get_pins $clock_pins] \
       -buffer_name $name -net_name $name
     estimate_parasitics -placement
+    if { [weight_latest $registers] > $weight_latency_limit } {
+      foreach gate $gates {
+        move_pin [$gate findITerm CLK] $upstream
+      }
+      estimate_parasitics -placement
+      incr capped
+      break
+    }
     set slack [weight_hold_slack $registers]
     incr count
+    incr cells
   }
   if { $count > 0 } {
     incr delayed [llength $gates]
@@ -68,5 +96,5 @@ dict for {net gates} $net_gates {
   set worst_after [expr {min($worst_after, $slack)}]
 }
 
-puts [format "Weight clock: %d of %d write gates on %d clock nets delayed by %d cells, worst weight hold slack %.3f to %.3f ns (aim %.3f)" \
-  $delayed [dict size $gate_registers] [dict size $net_gates] $cells $worst_before $worst_after $hold_target]
+puts [format "Weight clock: %d of %d write gates on %d clock nets delayed by %d more cells, %d nets held by the latency limit, worst weight hold slack %.3f to %.3f ns (aim %.3f)" \
+  $delayed [dict size $gate_registers] [dict size $net_gates] $cells $capped $worst_before $worst_after $hold_target]
