@@ -43,6 +43,9 @@ route-20       fourth             ECO, GDS        +0.590 (flow)     0           
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 release-1.1    fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
+clock-1        fourth             clock tree      +0.264 (regs)     --              +0.085 (flow)     0                 --            --   --           clock_tree_reading.rst
+clock-2        fourth             clock tree      +0.236 (regs)     --              +0.098 (flow)     0                 --            --   --           clock_tree_reading.rst
+clock-3        fourth             ECO, GDS        +0.435            0               +0.004            0                 --            0    --           clock_tree_reading.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -53,7 +56,9 @@ neither the record nor a kept report gives: the hold TNS of the failing placemen
 ``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
 hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``). The
 ``power`` runs give the flow's own timing on extracted wires, except ``power-18``, whose
-figures are the sign-off's slack check.
+figures are the sign-off's slack check. The tree-stage ``clock`` runs give setup at the worst
+register data pin ("regs"), because the tree stage leaves clock gate enables short for the
+repair after global routing, and hold as the tree stage's repair left it.
 
 Full sign-off of the final layout
 ---------------------------------

@@ -1,0 +1,157 @@
+Clock tree reading and the latency limit
+========================================
+
+Release 1.1 took the tree's cells one size down after the tree up to a latency of 2.6 ns
+(``flow/clock_power.tcl``, *Power recovery at full load*), and the clock tree report of its
+layout (``route-20``, ``make layout-clock-tree``) put the latest ``clk`` register at 2.979 ns.
+The sign-off's clock check read the same register, ``u_regs.cfg_weight[219]``, at 3.009 ns
+and gave it a port skew of 0.486 ns, since it ends a scan chain (``scan_out[8]``). For
+release 1.2 the latest register must stay under 2.85 ns in the clock tree report and the
+port skew on ``clk`` under 0.40 ns, with the SRAM clock leads in 0.8 to 1.1 ns. We traced
+the 0.38 ns between the limit and the report, and moved the limit onto a reading that
+follows the final layout.
+
+Every figure is at the slow corner, in ``func``, for ``clk``. "Own report" is ``make
+layout-clock-tree`` on the flow's extraction, with the 5% late derate of the constraints.
+The sign-off's clock check reads its own extraction (capacitance scaled by 1.12, 20 ohm
+vias) without the derate.
+
+Cause
+-----
+
+``clock-1`` rebuilt the tree stage of ``route-20`` (same netlist and placement, same tree,
+1,829 of 2,684 cells one size down) with the scripts of release 1.1 and a clock reading
+printed after each step. The database of each stage was also read on its own in a session
+of one corner with the functional constraints (the "fresh session" below).
+
+======================================================  ==========  ========
+step                                                    latest, ns  added
+======================================================  ==========  ========
+latency limit of the downsizing                         2.600
+after the downsizing (tree stage's session)             2.689       +0.089
+after the weight launch delay (32 cells)                2.938       +0.249
+end of the tree stage (tree stage's session)            2.940       +0.002
+same database, fresh session                            2.980       +0.040
+own report of the routed, extracted layout              2.979       -0.001
+sign-off's extraction, with the derate                  3.159       +0.180
+sign-off's clock check, without the derate              3.009       -0.150
+======================================================  ==========  ========
+
+The 0.38 ns has three parts:
+
+- The limit was checked on the register that was latest below each cell before the pass.
+  Other registers below it could end later, and did, by 0.089 ns.
+- The weight launch delay (``flow/weight_clock.tcl``, *Weight load and the clock tree's wire
+  model*) was inserted after the downsizing, so the pass never saw it. It put up to three
+  ``sg13g2_buf_2`` (0.10 to 0.25 ns) in front of the register file's weight write gates,
+  whose registers were already among the latest. They became the 30 latest registers of
+  the tree, and the scan order left two of them at chain ends (``cfg_weight[219]`` and
+  ``cfg_weight[302]``, on ``scan_out[8]`` and ``[9]``), so they also set the port skew.
+- The tree stage's own session reads these registers 0.03 to 0.04 ns earlier than a fresh
+  session on the database it writes. The means differ by only 0.006 ns, so it is local to
+  the branches that the hook changed last. We did not find what the session keeps.
+
+The wire model is not at fault: the fresh reading of the tree stage's database agrees with
+the own report of the routed layout within 0.003 ns on both ``route-20`` and ``clock-3``.
+Corner and derate cancel in part: the sign-off's extraction reads the clock 6% later
+than the flow's, and its clock check leaves out the 5% derate that the own report keeps.
+So the own report reads 0.03 to 0.04 ns below the sign-off's clock check on the latest
+registers (2.979 against 3.009, and 2.787 against 2.822 on ``clock-3``).
+
+Fix
+---
+
+- The downsizing checks the limit on every register and SRAM clock pin below the cell after
+  each step, not on one pin found before the pass.
+- The weight launch delay goes in before the downsizing, so its registers count against the
+  limit. It is topped up after the SRAM leads, and a delay cell that takes a weight register
+  past the limit is taken out again. Repair pads what the delay cells leave.
+- The limit (``CLOCK_POWER_MAX_LATENCY``) is 2.75 ns. In the tree stage's session that is
+  about 2.78 ns in a fresh session and in the own report, 2.82 ns in the sign-off's clock
+  check, and leaves 0.06 ns under the 2.85 ns bar.
+- The tree hook prints the latest register, the mean and the latest register on a port path
+  after the downsizing, after the SRAM leads and weight launch, and at the end of the stage
+  (``Clock reading ...`` in the tree stage's log).
+
+Runs
+----
+
+``clock-1`` to ``clock-3`` start from the placement of ``route-20``, at four threads.
+``clock-3`` rebuilt the whole flow at four threads and gave the same placement and tree
+stage as the tree-stage trial at that limit. Tree-stage figures are the fresh session's:
+setup is the worst register data pin at the slow corner on the functional constraints, hold
+cells those that the tree stage's repair inserted, and power the typical corner with the
+workload activity of ``route-20``'s sign-off (same tree cell names in every run) on
+estimated wires. That estimate is not the sign-off's (it gives 59.9 mW of standard-cell
+power on ``route-20``, against 68.37 mW), so only its differences are used.
+
+==========  ===========================================  ======  ======  ======  =======  =====  ========
+run         change                                       latest  mean    port    setup    hold   cells
+                                                         ns      ns      reg ns  ns       cells  mW diff
+==========  ===========================================  ======  ======  ======  =======  =====  ========
+clock-1     ``route-20``'s tree stage, with readings     2.980   2.467   2.980   +0.264   165    0
+clock-2     all registers, weight delay first, 2.80 ns   2.843   2.429   2.746   +0.236   168    +0.015
+clock-3     as ``clock-2`` at 2.75 ns                    2.784   2.427   2.784   +0.249   168    +0.081
+==========  ===========================================  ======  ======  ======  =======  =====  ========
+
+The port register column is ``cfg_weight[219]``, the chain end of ``route-20``. The
+downsizing took 1,837 cells one size down in ``clock-2`` and 1,834 in ``clock-3`` (1,829 in
+``clock-1``), so the latency limit binds only on the branches of the weight write gates.
+The weight launch delay then needs 30 cells before the downsizing and 12 (``clock-2``) or 18
+(``clock-3``) after it, and the limit held 5 and 10 of the 23 clock nets below their hold
+aim. The latency limit costs 0.08 mW and 0.015 ns of tree-stage setup at 2.75 ns. Its own
+power is small because the limit binds on a few branches, so no recovery is needed for the
+tree itself.
+
+Before and after
+----------------
+
+``route-20`` is release 1.1 (its full sign-off ``signoff-20``). ``clock-3`` was checked with
+``signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical`` (all three
+passed) and ``--only power`` on the workload run.
+
+=============================================  ==================  ==================  ==============
+figure                                         ``route-20``        ``clock-3``         bar
+=============================================  ==================  ==================  ==============
+latest ``clk`` register, own report            2.979 ns            2.787 ns            2.85 ns
+tree stage's reading of it (own session)       2.940 ns            2.752 ns
+``clk`` register skew, own report              0.676 ns            0.525 ns
+port skew on ``clk``, sign-off                 0.486 ns            0.334 ns            0.40 ns
+  register                                     ``cfg_weight[219]``  ``cfg_weight[479]``
+  its arrival and the mean                     3.009, 2.522 ns     2.810, 2.476 ns
+SRAM clock leads                               0.907 to 1.058 ns   0.909 to 1.040 ns   0.8 to 1.1 ns
+full-load standard-cell power                  68.37 mW            68.66 mW            68.95 mW
+  clock group                                  15.89 mW            15.94 mW
+  sequential group                             37.13 mW            37.72 mW
+  combinational group                          15.35 mW            15.01 mW
+setup, ``func``, slow corner, sign-off         +0.563 ns           +0.435 ns           +0.30 ns
+hold, worst of both modes and corners          +0.031 ns           +0.004 ns           +0.05 ns
+weight launch delay cells                      32                  48
+hold-repair cells (``make hold-buffers``)      237                 221
+=============================================  ==================  ==================  ==============
+
+The clock group rose by 0.05 mW. The rest of the 0.29 mW came after the tree: the flops
+drew 0.59 mW more at the same count (0.29 internal, 0.29 switching, most of it in the
+correlator and the link), and 198 fewer ``sg13g2_buf_1`` drew 0.34 mW less, so the repair
+after global routing left more load on flop outputs than in ``route-20``. Setup still leads
+with the weighted sum's factor registers (``factor[58]`` to ``product_high[143]``,
++0.435 ns).
+
+What failed or went unchecked
+-----------------------------
+
+- Hold: the sign-off read +0.004 ns at the fast corner on the SRAM input path
+  ``u_pipe.u_window.hist_din[156]`` to ``u_hist2`` (``route-20``: +0.042 ns on the same
+  kind of path), where the flow's extraction after the routed ECO read +0.088 ns. The SRAM
+  clock lead of ``u_hist2`` is the same as in ``route-20`` (0.959 ns, 0.872 ns over the
+  earliest register), so this is the routed ECO's reading of the data path, which is
+  taken up in the hold ECO on the sign-off's parasitics.
+- Why the tree stage's session reads the branches it changed last 0.03 ns early was not
+  found. The limit allows for it as measured on two runs. If the hook changes, the clock
+  reading at the end of the stage and the own report of the final layout should be compared
+  again.
+- The tree-stage power estimate reads the sequential group 8 mW below the sign-off's power
+  check and was used for differences only.
+- Not run on ``clock-3``: the full sign-off, DRC, LVS, IR drop, equivalence and the
+  simulator's gate-level runs. The changes only add and remove tree buffers and resize tree
+  cells.
