@@ -106,7 +106,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
-export POWER_RECOVERY_SETUP_MARGIN_NS ?= 0.45
+export POWER_RECOVERY_SETUP_MARGIN_NS ?= 0.40
 export PORT_DIODE_MASTER = sg13g2_antennanp
 # Antennas are repaired after global routing and again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
