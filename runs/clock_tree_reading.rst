@@ -103,55 +103,91 @@ aim. The latency limit costs 0.08 mW and 0.015 ns of tree-stage setup at 2.75 ns
 power is small because the limit binds on a few branches, so no recovery is needed for the
 tree itself.
 
+Power recovery
+--------------
+
+``clock-3`` came out at 68.66 mW, 0.29 mW over ``route-20`` and 0.29 mW under the bar, which
+leaves too little for the spares' clock gates. Its setup (+0.435 ns) left room, so
+``clock-4`` reran ``clock-3`` from its tree stage with the power recovery after global
+routing (``flow/global_route_post.tcl``) down to 0.40 ns of setup margin, from 0.45 ns. It
+took 0.33 mW off the sequential and combinational groups together, and the sign-off's setup
+came out at +0.451 ns, so the margin cost no setup that the sign-off could see (runs this
+close differ by more, see *Power recovery at full load*). The margin is now 0.40 ns in
+``flow/config.mk``.
+
 Before and after
 ----------------
 
-``route-20`` is release 1.1 (its full sign-off ``signoff-20``). ``clock-3`` was checked with
-``signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical`` (all three
-passed) and ``--only power`` on the workload run.
+``route-20`` is release 1.1 (its full sign-off ``signoff-20``). ``clock-3`` and ``clock-4``
+were checked with ``signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical``
+(all three passed on both) and ``--only power`` on the workload run.
 
-=============================================  ==================  ==================  ==============
-figure                                         ``route-20``        ``clock-3``         bar
-=============================================  ==================  ==================  ==============
-latest ``clk`` register, own report            2.979 ns            2.787 ns            2.85 ns
-tree stage's reading of it (own session)       2.940 ns            2.752 ns
-``clk`` register skew, own report              0.676 ns            0.525 ns
-port skew on ``clk``, sign-off                 0.486 ns            0.334 ns            0.40 ns
-  register                                     ``cfg_weight[219]``  ``cfg_weight[479]``
-  its arrival and the mean                     3.009, 2.522 ns     2.810, 2.476 ns
-SRAM clock leads                               0.907 to 1.058 ns   0.909 to 1.040 ns   0.8 to 1.1 ns
-full-load standard-cell power                  68.37 mW            68.66 mW            68.95 mW
-  clock group                                  15.89 mW            15.94 mW
-  sequential group                             37.13 mW            37.72 mW
-  combinational group                          15.35 mW            15.01 mW
-setup, ``func``, slow corner, sign-off         +0.563 ns           +0.435 ns           +0.30 ns
-hold, worst of both modes and corners          +0.031 ns           +0.004 ns           +0.05 ns
-weight launch delay cells                      32                  48
-hold-repair cells (``make hold-buffers``)      237                 221
-=============================================  ==================  ==================  ==============
+=============================================  =====================  =====================  =====================  ==============
+figure                                         ``route-20``           ``clock-3``            ``clock-4``            bar
+=============================================  =====================  =====================  =====================  ==============
+latest ``clk`` register, own report            2.979 ns               2.787 ns               2.783 ns               2.85 ns
+tree stage's reading of it (own session)       2.940 ns               2.752 ns               --
+``clk`` register skew, own report              0.676 ns               0.525 ns               0.528 ns
+port skew on ``clk``, sign-off                 0.486 ns               0.334 ns               0.344 ns               0.40 ns
+  register                                     ``cfg_weight[219]``    ``cfg_weight[479]``    ``cfg_weight[479]``
+  its arrival and the mean                     3.009, 2.522 ns        2.810, 2.476 ns        2.811, 2.468 ns
+SRAM clock leads                               0.907 to 1.058 ns      0.909 to 1.040 ns      0.902 to 1.039 ns      0.8 to 1.1 ns
+full-load standard-cell power                  68.37 mW               68.66 mW               68.33 mW               68.95 mW
+  clock group                                  15.89 mW               15.94 mW               15.92 mW
+  sequential group                             37.13 mW               37.72 mW               37.06 mW
+  combinational group                          15.35 mW               15.01 mW               15.35 mW
+setup, ``func``, slow corner, sign-off         +0.563 ns              +0.435 ns              +0.451 ns              +0.30 ns
+hold, worst of both modes and corners          +0.031 ns              +0.004 ns              +0.018 ns              +0.05 ns
+weight launch delay cells                      32                     48                     48
+hold-repair cells (``make hold-buffers``)      237                    221                    222
+=============================================  =====================  =====================  =====================  ==============
 
 The clock group rose by 0.05 mW. The rest of the 0.29 mW came after the tree: the flops
 drew 0.59 mW more at the same count (0.29 internal, 0.29 switching, most of it in the
 correlator and the link), and 198 fewer ``sg13g2_buf_1`` drew 0.34 mW less, so the repair
-after global routing left more load on flop outputs than in ``route-20``. Setup still leads
-with the weighted sum's factor registers (``factor[58]`` to ``product_high[143]``,
-+0.435 ns).
+after global routing left more load on flop outputs than in ``route-20``. ``clock-4``
+recovered it. Setup still leads with the weighted sum's factor registers (``factor[58]``
+to ``product_high[143]`` at +0.435 ns in ``clock-3``, ``factor[57]`` to the same end at
++0.451 ns in ``clock-4``). On that path the tree moved the launch and capture clocks by
+0.01 ns against each other, so the 0.11 to 0.13 ns against ``route-20`` lies in the data
+path that the repair after global routing left. We did not work on it, since the bar of
++0.30 ns is met.
 
 What failed or went unchecked
 -----------------------------
 
-- Hold: the sign-off read +0.004 ns at the fast corner on the SRAM input path
-  ``u_pipe.u_window.hist_din[156]`` to ``u_hist2`` (``route-20``: +0.042 ns on the same
-  kind of path), where the flow's extraction after the routed ECO read +0.088 ns. The SRAM
-  clock lead of ``u_hist2`` is the same as in ``route-20`` (0.959 ns, 0.872 ns over the
-  earliest register), so this is the routed ECO's reading of the data path, which is
-  taken up in the hold ECO on the sign-off's parasitics.
+- Hold: the sign-off read +0.004 ns (``clock-3``) and +0.018 ns (``clock-4``) at the fast
+  corner on SRAM input paths from ``u_pipe.u_window.hist_din`` to ``u_hist2`` (``route-20``:
+  +0.042 ns on the same kind of path), where the flow's extraction after the routed ECO read
+  +0.088 ns. Both miss the release bar of +0.05 ns. The SRAM clock lead of ``u_hist2`` is
+  the same as in ``route-20`` (0.959 ns, 0.872 ns over the earliest register), so this is
+  the routed ECO's reading of the data path, which the hold ECO on the sign-off's
+  parasitics takes up.
 - Why the tree stage's session reads the branches it changed last 0.03 ns early was not
   found. The limit allows for it as measured on two runs. If the hook changes, the clock
   reading at the end of the stage and the own report of the final layout should be compared
   again.
 - The tree-stage power estimate reads the sequential group 8 mW below the sign-off's power
   check and was used for differences only.
-- Not run on ``clock-3``: the full sign-off, DRC, LVS, IR drop, equivalence and the
-  simulator's gate-level runs. The changes only add and remove tree buffers and resize tree
-  cells.
+- Not run on ``clock-3`` and ``clock-4``: the full sign-off, DRC, LVS, IR drop, equivalence
+  and the simulator's gate-level runs. The changes add and remove tree buffers, resize tree
+  cells and let the power recovery resize more logic cells.
+- The spares are not in these runs. Their clock gates on ``clk`` will load the tree's
+  leaves, and the latency limit and the port skew should be read again with them.
+
+Reproducing
+-----------
+
+The settings are the defaults in ``flow/config.mk``, so ``make gds LAYOUT_THREADS=4`` builds
+``clock-4``. ``clock-2`` and ``clock-3`` set ``CLOCK_POWER_MAX_LATENCY`` (2.80, 2.75) and
+``clock-3`` also ``POWER_RECOVERY_SETUP_MARGIN_NS=0.45`` in the environment. The figures
+come from the ``Clock reading`` lines of the tree stage's log, ``make layout-clock-tree``,
+``make hold-buffers`` and::
+
+    signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical --out build/signoff/clk_4
+    signoff run signoff/lensel_ldp.toml -j 4 --only power -D power_run=test=workload \
+      -D power_from=workload_from_ns -D power_to=workload_to_ns --out build/signoff/power_4
+
+The fresh-session readings and the tree-stage power estimate were made with scratch scripts
+in the build folder (arrival of every ``clk`` register pin, and ``report_power`` with the
+sign-off's activity file), which are not kept.
