@@ -47,6 +47,8 @@ clock-1        fourth             clock tree      +0.264 (regs)     --          
 clock-2        fourth             clock tree      +0.236 (regs)     --              +0.098 (flow)     0                 --            --   --           clock_tree_reading.rst
 clock-3        fourth             ECO, GDS        +0.435            0               +0.004            0                 --            0    --           clock_tree_reading.rst
 clock-4        fourth             ECO, GDS        +0.451            0               +0.018            0                 --            0    --           clock_tree_reading.rst
+clock-5        fourth             clock tree      --                --              +0.098 (flow)     0                 --            --   --           clock_tree_reading.rst
+clock-6        fourth             ECO, GDS        not recorded      not recorded    not recorded      not recorded      --            0    --           clock_tree_reading.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing

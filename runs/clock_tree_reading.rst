@@ -48,8 +48,11 @@ The 0.38 ns has three parts:
   the tree, and the scan order left two of them at chain ends (``cfg_weight[219]`` and
   ``cfg_weight[302]``, on ``scan_out[8]`` and ``[9]``), so they also set the port skew.
 - The tree stage's own session reads these registers 0.03 to 0.04 ns earlier than a fresh
-  session on the database it writes. The means differ by only 0.006 ns, so it is local to
-  the branches that the hook changed last. We did not find what the session keeps.
+  session on the database it writes (the means differ by only 0.006 ns). The wire settings
+  that the session holds after the tree is built are the cause: ``clock-5`` gave the
+  platform's wire settings and the wire model again at the end of the tree stage, and the
+  session then read the latest register at 2.796 ns, against 2.752 ns before and 2.784 ns
+  in a fresh session (every register within -0.011 to +0.025 ns of the fresh session).
 
 The wire model is not at fault: the fresh reading of the tree stage's database agrees with
 the own report of the routed layout within 0.003 ns on both ``route-20`` and ``clock-3``.
@@ -72,11 +75,15 @@ Fix
 - The tree hook prints the latest register, the mean and the latest register on a port path
   after the downsizing, after the SRAM leads and weight launch, and at the end of the stage
   (``Clock reading ...`` in the tree stage's log).
+- The wire settings are not yet given again in the hook, so the limit is still judged on the
+  session's early reading, which the 2.75 ns allows for. ``clock-6`` tried it (below) and
+  lost its tree to a routing detour, so the change waits for a run that confirms it.
 
 Runs
 ----
 
-``clock-1`` to ``clock-3`` start from the placement of ``route-20``, at four threads.
+``clock-1`` to ``clock-3`` and ``clock-5`` start from the placement of ``route-20``, at four
+threads. ``clock-5`` is ``clock-3``'s tree stage with extra readings at its end.
 ``clock-3`` rebuilt the whole flow at four threads and gave the same placement and tree
 stage as the tree-stage trial at that limit. Tree-stage figures are the fresh session's:
 setup is the worst register data pin at the slow corner on the functional constraints, hold
@@ -153,8 +160,35 @@ to ``product_high[143]`` at +0.435 ns in ``clock-3``, ``factor[57]`` to the same
 path that the repair after global routing left. We did not work on it, since the bar of
 +0.30 ns is met.
 
+The wire settings given again
+-----------------------------
+
+``clock-6`` gave the wire settings again at the start of the tree hook, with the limit at
+2.78 ns (about the same tree as 2.75 ns on the session's early reading), from the placement
+of ``clock-3``. The tree stage read the latest register at 2.783 ns at its end and took
+1,798 cells one size down. The routed layout then failed the clock tree report::
+
+    Insertion func slow clk: 11110 sinks, 1.368 to 2.957 ns, within 3.0 ns
+    SRAM clock func slow u_acc6.u_macro A_CLK 1.460 ns, 116 registers ..., lead 1.260 ns ..., OUTSIDE 0.8 to 1.1 ns
+    Clock tree func slow: 1 limits broken
+
+The weight registers ended at 2.804 ns, as the tree stage had read them. The 369 registers
+over 2.8 ns (update slices, the bundle, ``u_acc2`` and the link) all hang below
+``clknet_4_4_0__000770_`` in the update gate's tree, which the router took round a detour
+from x = 873 to 2,513 um between cells 330 and 510 um apart: 0.434 pF extracted, against
+0.150 pF for the same net in ``clock-3``, with the driver and its two loads in the same
+places. A reading on the global routes of ``clock-6`` (``estimate_parasitics
+-global_routing`` on its global-route database) already puts ``upd_fields[801]`` at
+3.013 ns, against 2.576 ns on placement estimates, so the detour can be seen after global
+routing. The sign-off checks of ``clock-6`` were stopped.
+
 What failed or went unchecked
 -----------------------------
+
+- A detour of one clock net after the tree stage can add 0.4 ns to a branch (``clock-6``),
+  and neither the tree stage nor the repair after global routing looks at the clock. A
+  clock reading on the global routes, with the tree cells above a late branch taken back up
+  in size, would catch it before detailed routing. It is not written.
 
 - Hold: the sign-off read +0.004 ns (``clock-3``) and +0.018 ns (``clock-4``) at the fast
   corner on SRAM input paths from ``u_pipe.u_window.hist_din`` to ``u_hist2`` (``route-20``:
@@ -163,10 +197,12 @@ What failed or went unchecked
   the same as in ``route-20`` (0.959 ns, 0.872 ns over the earliest register), so this is
   the routed ECO's reading of the data path, which the hold ECO on the sign-off's
   parasitics takes up.
-- Why the tree stage's session reads the branches it changed last 0.03 ns early was not
-  found. The limit allows for it as measured on two runs. If the hook changes, the clock
-  reading at the end of the stage and the own report of the final layout should be compared
-  again.
+- The limit is still judged on the tree stage's own reading, which lies 0.07 ns under the
+  sign-off's clock check on ``clock-3`` (2.752 against 2.822 ns), not within 0.05 ns. A
+  fresh session on the same database (2.784 ns) and the own report (2.787 ns) lie within
+  0.04 ns of it. The 2.75 ns allows for the difference as measured on ``route-20`` and
+  ``clock-3``. Giving the wire settings again in the hook (``clock-5``) closes it, but is
+  not confirmed on a routed layout.
 - The tree-stage power estimate reads the sequential group 8 mW below the sign-off's power
   check and was used for differences only.
 - Not run on ``clock-3`` and ``clock-4``: the full sign-off, DRC, LVS, IR drop, equivalence
