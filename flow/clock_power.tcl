@@ -46,7 +46,7 @@ proc worst_slew { net } {
 }
 
 # Register and SRAM clock pins below a net. Judging only the pin that was latest before
-# the pass let the tree end 0.085 ns over the limit (route-20).
+# the pass let the tree end 0.09 ns over the limit (route-20).
 array unset ::sinks_below
 proc sinks_below { net } {
   set name [$net getName]
