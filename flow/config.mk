@@ -70,8 +70,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_capture.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_global_post.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# SPARE CELLS
+# Spare modules go in after global placement, beside the capture registers' move. Each holds
+# the logic cells below by role, two scan flops behind a spare clock gate, and tie cells
+# with at most SPARE_TIE_FANOUT loads each.
+export SPARE_LOGIC = nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 \
+  and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1 mux sg13g2_mux2_1 aoi sg13g2_a21oi_1 \
+  oai sg13g2_o21ai_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 strong sg13g2_buf_4 \
+  delay sg13g2_dlygate4sd3_1 buffer sg13g2_buf_1
+export SPARE_CLOCK_GATE = sg13g2_slgcp_1
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+# Grid over the strips, modules in the channels and the finer grid beside the focus groups
+export SPARE_PITCH_UM = 190
+export SPARE_ROW_PITCH_UM = 150
+export SPARE_STRIP_MODULE_ROWS = 3
+export SPARE_CHANNEL_MODULE_ROWS = 5
+export SPARE_CHANNEL_PITCH_UM = 250
+export SPARE_FOCUS_PITCH_UM = 130
+export SPARE_FOCUS_GROUPS = regs ahb handshake fifo flux
+export SPARE_BUS_GROUPS = ahb
+export SPARE_FOCUS_REGS = u_regs*
+export SPARE_FOCUS_AHB = u_ahb*
+export SPARE_FOCUS_HANDSHAKE = u_regs.u_req_sync* u_regs.serve* u_regs.core_ack* u_ahb.u_ack_sync* u_ahb.bus_req*
+export SPARE_FOCUS_FIFO = u_flux.u_fifo*
+export SPARE_FOCUS_FLUX = u_flux.next_divider* u_flux.g_divider*busy* u_flux.u_sum.*valid* \
+  u_flux.u_sum.*first* u_flux.u_sum.*final* u_flux.u_sum.step*
 
 # CLOCK TREE
 # The tree stage and the repair after global routing estimate wires with a model that

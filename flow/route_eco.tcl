@@ -242,6 +242,10 @@ foreach inst [sorted_insts $block] {
   if { ![is_hold_cell $name] && ![string match sg13g2_dlygate* $master] } {
     continue
   }
+  # Spare delay cells are dont_touch and keep their size.
+  if { [$inst isDoNotTouch] } {
+    continue
+  }
   set cell [get_cells $name]
   if { [is_hold_cell $name] && [hold_slack_without $cell] >= $hold_keep } {
     remove_hold_cells [list $name]
