@@ -123,6 +123,13 @@ decap-drc-window: $(BUILD)/flow/final.gds
 	  --mp=$(DECAP_DRC_THREADS) --no_density --run_dir=$(abspath $(DECAP_DIR)/drc/report) > $(DECAP_DIR)/drc/drc.log 2>&1 || true
 	$(PYTHON) scripts/gds_window.py count $(DECAP_DIR)/drc/report/*.lyrdb --window $(DECAP_WINDOW)
 
+# SPARE MODULES OF THE FINAL LAYOUT
+# Mix, ties, open outputs, chains, resets and coverage; the spares must stand where placement put them.
+.PHONY: spares
+spares: $(BUILD)/flow/final.def
+	$(PYTHON) scripts/check_spares.py --def $< --placed $(BUILD)/flow/placed.def --config flow/config.mk \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
 .PHONY: worst-paths
@@ -134,7 +141,8 @@ worst-paths:
 
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
-OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios
+OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios \
+  spares
 
 # SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
