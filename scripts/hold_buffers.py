@@ -25,6 +25,10 @@ HOLD_NAMES = [
 ]
 SIZED_RULE = "delay master not in the synthesized netlist"
 
+# Spare cells of the base layers carry this prefix. They are counted apart and are never
+# repair cells, whatever their master.
+SPARE_NAME = re.compile(r"^spare_")
+
 # Tree cells that delay a launching clock for the hold of a functional load. They stand on
 # clock nets, so they are counted beside the hold-repair cells and added to the total.
 CLOCK_HOLD_NAME = re.compile(r"^weight_clock_delay_\d+$")
@@ -405,6 +409,8 @@ def area(design, instance):
 # RECOGNITION
 # Returns the rule that makes a cell a hold-repair cell, or None for a cell that is not one.
 def recognize(name, master, netlist):
+    if SPARE_NAME.match(name):
+        return None
     for pattern, rule in HOLD_NAMES:
         if pattern.match(name):
             if not BUFFER_MASTER.match(master):
@@ -545,6 +551,13 @@ def main():
                   if any(load in rules for load, _ in design.loads(design.output_net(name))))
     print(f"  driving another hold-repair cell: {chained}")
     histogram = Counter(len(cells) for cells in in_front.values())
+    spares = [name for name in sorted(layout.masters) if SPARE_NAME.match(name)]
+    spare_masters = Counter(design.master(name) for name in spares)
+    spare_buffers = sum(1 for name in spares if BUFFER_MASTER.match(design.master(name)))
+    print(f"spare cells, apart from the count above: {len(spares)}, "
+          f"{sum(area(design, name) for name in spares):.1f} um2, {spare_buffers} of them buffers or delay cells")
+    if spares:
+        print("  masters: " + ", ".join(f"{m} {n}" for m, n in sorted(spare_masters.items())))
     print(f"endpoints served: {len(served)}, by hold-repair cells straight in front: " +
           ", ".join(f"{number} x{cells}" for cells, number in sorted(histogram.items())))
 
