@@ -71,7 +71,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_global_post.tcl
-export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/place_resize_post.tcl
 
 # SPARE CELLS
 # Spare modules go in after global placement, beside the capture registers' move. Each holds

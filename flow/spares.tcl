@@ -252,8 +252,8 @@ foreach channel $channels {
   }
 }
 
-# Focus groups: a finer grid over the middle 80% of the group's cells in each direction,
-# without spots that already have a module closer than half the finer pitch.
+# Focus groups: a finer grid over the middle half of the group's cells in each direction,
+# without further spots that already have a module closer than half the finer pitch.
 set focus_pitch [expr {double($::env(SPARE_FOCUS_PITCH_UM)) * $dbu}]
 foreach group $::env(SPARE_FOCUS_GROUPS) {
   set patterns $::env(SPARE_FOCUS_[string toupper $group])
@@ -276,10 +276,10 @@ foreach group $::env(SPARE_FOCUS_GROUPS) {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set count [llength $xs]
-  set gx0 [lindex $xs [expr {$count / 10}]]
-  set gx1 [lindex $xs [expr {$count * 9 / 10}]]
-  set gy0 [lindex $ys [expr {$count / 10}]]
-  set gy1 [lindex $ys [expr {$count * 9 / 10}]]
+  set gx0 [lindex $xs [expr {$count / 4}]]
+  set gx1 [lindex $xs [expr {$count * 3 / 4}]]
+  set gy0 [lindex $ys [expr {$count / 4}]]
+  set gy1 [lindex $ys [expr {$count * 3 / 4}]]
   set columns [expr {max(1, int(ceil(($gx1 - $gx0) / $focus_pitch)))}]
   set rows [expr {max(1, int(ceil(($gy1 - $gy0) / $focus_pitch)))}]
   # Spots go in the strip nearest the group's middle (part of u_ahb sits in a channel).
@@ -309,7 +309,8 @@ set modules {}
 set counters {}
 foreach spot $wanted {
   lassign $spot prefix x y kind area
-  if { $kind eq "focus" } {
+  # A focus group keeps its first spot in any case, so that each has a module of its own.
+  if { $kind eq "focus" && [dict exists $counters $prefix] } {
     set near 0
     foreach module $modules {
       lassign [lindex $module 2] mx0 my0 mx1 my1
@@ -341,11 +342,11 @@ foreach spot $wanted {
   lappend modules [list [format "%s_%02d" $prefix $number] $layout $box $prefix]
 }
 
-# CLOCK, RESET AND SCAN ENABLE BY DOMAIN
+# CLOCK AND RESET BY DOMAIN
 # A module of SPARE_BUS_GROUPS takes the bus clock, any other the clock of the scan flop
-# nearest to it. Its flops' reset is the root of
-# the reset net that the flops of that domain share most: back through buffers to a
-# driver that is not one, or to the buffer of a port. Scan enable is found the same way.
+# nearest to it. Its flops' reset is the root of the reset net that the flops of that
+# domain share most: back through buffers to a driver that is not one, or to the buffer
+# of a port. Scan enable follows after repair (flow/spares_scan_enable.tcl).
 set scan_family "[regsub {_[0-9]+$} $::env(SCAN_FLOP_MASTER) {}]_*"
 
 proc net_driver { net } {
@@ -402,7 +403,6 @@ proc clock_port { net } {
 
 set flops_by_domain {}
 set reset_votes {}
-set scan_enable_votes {}
 foreach inst [$block getInsts] {
   if { ![string match $scan_family [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
@@ -413,7 +413,6 @@ foreach inst [$block getInsts] {
   }
   dict lappend flops_by_domain $domain $inst
   dict incr reset_votes [list $domain [net_root [[$inst findITerm RESET_B] getNet]]]
-  dict incr scan_enable_votes [net_root [[$inst findITerm SCE] getNet]]
 }
 
 proc most_voted { votes } {
@@ -427,7 +426,6 @@ proc most_voted { votes } {
   }
   return $best
 }
-set scan_enable [most_voted $scan_enable_votes]
 foreach domain [dict keys $flops_by_domain] {
   set votes {}
   dict for {key count} $reset_votes {
@@ -440,7 +438,6 @@ foreach domain [dict keys $flops_by_domain] {
   puts "Spares: $domain reset [[dict get $reset_of $domain] getName],\
     [dict get $reset_votes [list $domain [dict get $reset_of $domain]]] of [llength [dict get $flops_by_domain $domain]] flops"
 }
-puts "Spares: scan enable [$scan_enable getName]"
 
 proc nearest_flop { x y only } {
   set best ""
@@ -517,18 +514,16 @@ foreach module $modules {
     incr tied
   }
 
-  # Clock gate and flops: gate enable tied, test enable on scan enable, flops on the
-  # gated clock and on their domain's reset; scan input and output come with the chains.
+  # Clock gate and flops: gate enable tied, flops on the gated clock and on their
+  # domain's reset; scan input and output come with the chains.
   set gate [dict get $insts gate]
   [$gate findITerm CLK] connect [dict get $clock_of $domain]
-  [$gate findITerm SCE] connect $scan_enable
   set gated [new_net spare_${name}_clock]
   [$gate findITerm GCLK] connect $gated
   foreach flop {flop0 flop1} {
     set inst [dict get $insts $flop]
     [$inst findITerm CLK] connect $gated
     [$inst findITerm RESET_B] connect [dict get $reset_of $domain]
-    [$inst findITerm SCE] connect $scan_enable
     lappend spare_flops [list $domain $inst $neighbour]
   }
   incr module_count
