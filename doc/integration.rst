@@ -335,6 +335,89 @@ chains     clock   flops            scan pins (south edge)
 - ``scan_out`` is tied low in the RTL and the chains are stitched in the layout,
   so patterns must be made from the layout's netlist.
 
+Spare cells
+===========
+
+The base layers hold 114 spare modules, so that a late functional change can be
+made in metal only. They are placed after global placement, and placement,
+repair and decap work around them. Each module holds 22 cells (345 um2):
+
+=================================  =====  ======================================
+cells                              count  roles in the instance name
+=================================  =====  ======================================
+``sg13g2_nand2_1``                 2      ``nand0``, ``nand1``
+``sg13g2_nor2_1``                  2      ``nor0``, ``nor1``
+``sg13g2_and2_1``                  1      ``and``
+``sg13g2_or2_1``                   1      ``or``
+``sg13g2_xor2_1``                  1      ``xor``
+``sg13g2_mux2_1``                  1      ``mux``
+``sg13g2_a21oi_1``                 1      ``aoi``
+``sg13g2_o21ai_1``                 1      ``oai``
+``sg13g2_inv_1``                   2      ``inv0``, ``inv1``
+``sg13g2_buf_4``                   1      ``strong``
+``sg13g2_dlygate4sd3_1``           1      ``delay``
+``sg13g2_buf_1``                   1      ``buffer``
+``sg13g2_slgcp_1``                 1      ``gate``
+``sg13g2_sdfrbp_1``                2      ``flop0``, ``flop1``
+``sg13g2_tielo``                   4      ``tie0`` to ``tie3``
+=================================  =====  ======================================
+
+Every spare cell is named ``spare_<module>_<role>``, for example
+``spare_s2_17_mux``. The modules are:
+
+============================  ======  ===========================================================
+modules                       count   where
+============================  ======  ===========================================================
+``s1_00`` to ``s1_41``        42      grid over the south strip (S1), 3 rows of 14
+``s2_00`` to ``s2_41``        42      grid over the north strip (S2), 3 rows of 14
+``chan_00`` to ``chan_13``    14      the six gaps between SRAM columns: 2 in each gap of the
+                                      outer rows (test and AHB-Lite pins), 3 in each gap of
+                                      the middle band
+``regs_00`` to ``regs_04``    5       beside the register file (``u_regs``)
+``ahb_00`` to ``ahb_05``      6       beside the AHB-Lite slave (``u_ahb``), on ``hclk``
+``handshake_00``              1       beside the bus-to-core handshake
+``fifo_00``, ``fifo_01``      2       beside the result FIFO
+``flux_00``, ``flux_01``      2       beside the flux unit's control
+============================  ======  ===========================================================
+
+A strip module takes 3 rows and about 31 um, a channel module 5 rows and
+18 um against the gap's west side, which leaves the east 11.5 um of each row
+to the wires that cross the gap. No site of either strip is more than 150 um
+(Manhattan) from a module, and ``make spares`` prints the distance for each
+site and channel.
+
+Ties and clocks:
+
+- Every logic input, the clock gate's ``GATE`` and the flops' ``D`` are tied
+  low through the module's own ``tielo`` cells, at most 8 loads each. Every
+  logic output is open.
+- The logic cells, the tie cells and their nets are ``dont_touch``, so no
+  repair step resized, moved or removed them.
+- Each module's two flops sit behind its own ``sg13g2_slgcp_1`` on ``clk``
+  (``hclk`` for the ``ahb`` modules and the others whose nearest flop is on
+  ``hclk``). ``SCE`` is on ``scan_en``, so the flops are clocked only in shift.
+  Their ``RESET_B`` is on the reset net of their clock domain, the core reset
+  for ``clk`` and ``hresetn`` for ``hclk``.
+- The flops are on the scan chains of their clock (``SCD`` from the chain,
+  ``Q`` to the next flop), so scan patterns must be made from the netlist of
+  this layout. They hold 0 in function.
+
+A metal-only change goes as follows:
+
+1. Take the logic from the spares of the nearest module (``make spares`` lists
+   the modules). Disconnect the inputs that are needed from the tie net and
+   connect them to the new signals; the tie cells keep the others.
+2. For a new register, connect a spare flop's ``D`` and its clock gate's
+   ``GATE`` (to 1 for a free-running register). The flop keeps its reset, its
+   chain and its scan enable. Move a flop to another domain only by
+   moving the gate's ``CLK`` pin, since the tree's leaves are at the kit's
+   fanout limit of 8.
+3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
+   long wire or a fanout of up to 8.
+4. Route the changed nets with the router's ECO and take the spares that were
+   used out of the ``dont_touch`` set. ``make spares`` then fails on the used
+   cells, which is expected: list them in the run record.
+
 Hand-off views
 ==============
 
