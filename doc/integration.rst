@@ -338,7 +338,7 @@ chains     clock   flops            scan pins (south edge)
 Spare cells
 ===========
 
-The base layers hold 114 spare modules, so that a late functional change can be
+The base layers hold 109 spare modules, so that a late functional change can be
 made in metal only. They are placed after global placement, and placement,
 repair and decap work around them. Each module holds 22 cells (345 um2):
 
@@ -373,11 +373,11 @@ modules                       count   where
 ``chan_00`` to ``chan_13``    14      the six gaps between SRAM columns: 2 in each gap of the
                                       outer rows (test and AHB-Lite pins), 3 in each gap of
                                       the middle band
-``regs_00`` to ``regs_04``    5       beside the register file (``u_regs``)
-``ahb_00`` to ``ahb_05``      6       beside the AHB-Lite slave (``u_ahb``), on ``hclk``
+``regs_00`` to ``regs_02``    3       beside the register file (``u_regs``)
+``ahb_00``                    1       beside the AHB-Lite slave (``u_ahb``), on ``hclk``
 ``handshake_00``              1       beside the bus-to-core handshake
-``fifo_00``, ``fifo_01``      2       beside the result FIFO
-``flux_00``, ``flux_01``      2       beside the flux unit's control
+``fifo_00`` to ``fifo_02``    3       beside the result FIFO
+``flux_00`` to ``flux_02``    3       beside the flux unit's control
 ============================  ======  ===========================================================
 
 A strip module takes 3 rows and about 31 um, a channel module 5 rows and
@@ -393,9 +393,9 @@ Ties and clocks:
   logic output is open.
 - The logic cells, the tie cells and their nets are ``dont_touch``, so no
   repair step resized, moved or removed them.
-- Each module's two flops sit behind its own ``sg13g2_slgcp_1`` on ``clk``
-  (``hclk`` for the ``ahb`` modules and the others whose nearest flop is on
-  ``hclk``). ``SCE`` is on ``scan_en``, so the flops are clocked only in shift.
+- Each module's two flops sit behind its own ``sg13g2_slgcp_1`` on ``clk``,
+  or on ``hclk`` for ``ahb_00`` and ``s2_29`` beside the AHB-Lite slave.
+  ``SCE`` is on ``scan_en``, so the flops are clocked only in shift.
   Their ``RESET_B`` is on the reset net of their clock domain, the core reset
   for ``clk`` and ``hresetn`` for ``hclk``.
 - The flops are on the scan chains of their clock (``SCD`` from the chain,
@@ -404,19 +404,20 @@ Ties and clocks:
 
 A metal-only change goes as follows:
 
-1. Take the logic from the spares of the nearest module (``make spares`` lists
-   the modules). Disconnect the inputs that are needed from the tie net and
-   connect them to the new signals; the tie cells keep the others.
+1. Take the cells from the nearest module (``make spares`` lists the modules
+   and their distances). Unset ``dont_touch`` on the cells and the tie net
+   first, since the database refuses to disconnect a pin of a ``dont_touch``
+   cell or net. Move the inputs that are needed from the tie net to the new
+   signals; the tie cells keep the others.
 2. For a new register, connect a spare flop's ``D`` and its clock gate's
-   ``GATE`` (to 1 for a free-running register). The flop keeps its reset, its
-   chain and its scan enable. Move a flop to another domain only by
-   moving the gate's ``CLK`` pin, since the tree's leaves are at the kit's
-   fanout limit of 8.
+   ``GATE`` (to an enable, or to 1 from a spare inverter on the tie net). The
+   flop keeps its reset, its chain and its scan enable. The gate's ``CLK`` can
+   move to the other clock, but a flop's ``CLK`` should stay on its gate, since
+   the tree's leaves are at the kit's fanout limit of 8.
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
-4. Route the changed nets with the router's ECO and take the spares that were
-   used out of the ``dont_touch`` set. ``make spares`` then fails on the used
-   cells, which is expected: list them in the run record.
+4. Route the changed nets with the router's ECO. ``make spares`` then fails on
+   the cells that were used, which is expected: list them in the run record.
 
 Hand-off views
 ==============
