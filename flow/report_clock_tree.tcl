@@ -65,9 +65,15 @@ foreach clock_name {clk hclk} {
   set register_first 1e9
   set register_last -1e9
   set count 0
+  set stopped 0
   foreach pin [register_clock_pins $tree_pins] {
     set name [get_full_name $pin]
     set value [arrival $pin]
+    # The spare flops' gates are shut in func, so their pins get no arrival there.
+    if { ![string is double -strict $value] || abs($value) > 1e6 } {
+      incr stopped
+      continue
+    }
     set kind [expr {$name in $sram_clock_pins ? "sram" : "register"}]
     puts $table [format "%s\t%s\t%s\t%.3f" $clock_name $name $kind $value]
     set first [expr {min($first, $value)}]
@@ -83,8 +89,9 @@ foreach clock_name {clk hclk} {
     set verdict "OVER"
     incr failures
   }
-  puts [format "Insertion %s %s %s: %d sinks, %.3f to %.3f ns, %s %.1f ns" \
-    $mode $corner $clock_name $count $first $last $verdict $insertion_limit]
+  puts [format "Insertion %s %s %s: %d sinks, %.3f to %.3f ns, %s %.1f ns%s" \
+    $mode $corner $clock_name $count $first $last $verdict $insertion_limit \
+    [expr {$stopped ? ", $stopped sinks with the clock shut" : ""}]]
   puts [format "Skew %s %s %s: registers %.3f to %.3f ns, skew %.3f ns" \
     $mode $corner $clock_name $register_first $register_last [expr {$register_last - $register_first}]]
 
