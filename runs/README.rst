@@ -43,6 +43,11 @@ route-20       fourth             ECO, GDS        +0.590 (flow)     0           
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 release-1.1    fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
+spares-0       fourth             ECO, GDS        +0.565 (flow)     0               +0.088 (flow)     0                 --            --   --           spares.rst
+spares-1       fourth             ECO, GDS        +0.334 (flow)     0               +0.088 (flow)     0                 --            0    --           spares.rst
+spares-2       fourth             sign-off part   -0.354            -1.05           +0.027            0                 --            --   --           spares.rst
+spares-3       fourth             sign-off part   +0.439            0               -0.012            -0.04             --            0    --           spares.rst
+spares-4       fourth             ECO, GDS        +0.511 (flow)     0               +0.089 (flow)     0                 --            --   --           spares.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing

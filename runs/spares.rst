@@ -128,11 +128,13 @@ spares-2    allowed in the link regions                                143.1 um 
                                                                                   (-0.354)   (+0.027)
 spares-3    spare scan enable after the resize stage, focus boxes on   143.1 um   +0.555     +0.088
             the middle half, one module per focus group at least                  (+0.439)   (-0.012)
+spares-4    as spares-3, with the spare gates joined to the built      143.1 um   +0.511     +0.089
+            tree's nearest leaf instead of the clock port (not kept)
 ==========  =========================================================  =========  =========  ========
 
 Setup and hold are the routed ECO's own reading (flow extraction), in brackets the
 sign-off's (``signoff run ... --only equiv,structure,crossings,electrical,clocks,placement,slack``).
-Release 1.1 (``route-20``) had +0.590 ns and +0.074 ns in the flow, +0.563 and +0.031 ns
+``spares-3`` was run twice and gave the same placement both times. Release 1.1 (``route-20``) had +0.590 ns and +0.074 ns in the flow, +0.563 and +0.031 ns
 at sign-off.
 
 ``spares-1`` kept the modules out of the link regions, which pushed the bottom row of S2
@@ -162,20 +164,66 @@ routed ECO read at least +0.088 ns on the flow's extraction. That is the gap bet
 flow's and the sign-off's reading that the routed ECO on the sign-off's parasitics is to
 close, and these ends are not spare cells.
 
+``spares-4`` left the spare gates off the clock until the tree was built, then put each
+on the nearest tree net of its clock with room under the fanout limit. The gates stood
+149 um from their nets on average and 707 um at most, the tree came out as large as in
+``spares-3``, and the SRAM and weight leads read worse at the tree stage, so the change
+was taken back.
+
 Cost
 ----
 
-=============================  =================  ==================  =================
-figure                         release 1.1        spares-3            run
-=============================  =================  ==================  =================
-cell area without decap        1,414,479 um2      1,457,422 um2       make spares
-spare area                     --                 37,576 um2          make spares
-clk chains                     739 or 740 flops   754 or 755 flops    placement log
-hclk chain                     101 flops          105 flops           placement log
-clk mean register arrival,     2.522 ns           2.579 ns            sign-off clocks
-slow
-port skew on clk, slow         0.486 ns           0.323 ns            sign-off clocks
-=============================  =================  ==================  =================
+A run of the same flow without the spares at the same four threads (``spares-0``,
+hooks of release 1.1 given on the command line, in ``build/base``) placed every cell
+where ``route-20`` has it and read the same routed ECO slacks (+0.565 and +0.088 ns), so
+the figures of release 1.1 stand for the flow without spares. Power is the sign-off's
+power check at full load (``signoff run signoff/lensel_ldp.toml -j 4 --only power``), the
+spare cells' share summed from its ``power/instances.tsv``.
+
+==================================  =================  =================  ======================
+figure                              release 1.1        spares-3           run
+==================================  =================  =================  ======================
+standard-cell power, full load      68.37 mW           69.82 mW           sign-off power
+of it clock power                   15.89 mW           16.98 mW           sign-off power
+of it tree cells (``clkbuf_*``)     12.46 mW           13.56 mW           instances.tsv
+tree cells                          4,436              4,872              final DEF
+spare cells                         --                 0.192 mW           instances.tsv
+- spare clock gates (109)           --                 0.177 mW           instances.tsv
+- spare flops (218)                 --                 0.015 mW           instances.tsv
+- spare leakage, all 2,398 cells    --                 0.46 uW            instances.tsv
+cell area without decap             1,414,479 um2      1,457,422 um2      make spares
+hold-repair cells, functional, all  118, 269           221, 364           make hold-buffers
+clk chains                          739 or 740 flops   754 or 755 flops   placement log
+hclk chain                          101 flops          105 flops          placement log
+clk mean register arrival, slow     2.522 ns           2.579 ns           sign-off clocks
+port skew on clk, slow              0.486 ns           0.323 ns           sign-off clocks
+==================================  =================  =================  ======================
+
+- The spares draw 0.192 mW, nearly all of it in the clock pins of their gates, which see
+  the clock in function. Their flops take 67 nW each, so their clocks are off in
+  function, and their leakage is 0.46 uW in all.
+- The tree grew by 436 cells and its power by 1.10 mW. That is not the spare gates as
+  sinks: ``spares-4`` joined the gates to the built tree instead, so that the tree
+  builder saw the 11,110 sinks of release 1.1 alone, and it still built 4,807 buffers
+  (1.1: 4,372) and ended with 4,866 tree cells. The tree builder answers the placement
+  around the modules with more, smaller clusters (fanout 3 in 968 of its buffers, 534
+  in 1.1), and that, not the spares' own pins, takes the power over the target of
+  68.95 mW.
+- The clock tree report of the final layout (``make layout-clock-tree``) gives the
+  latest ``clk`` register at 2.879 ns at the slow corner (1.1: 2.979 ns), over 11,110
+  sinks in ``func`` and 11,324 in ``shift``, where the 218 spare flops are clocked. It
+  fails on the SRAM clock lead: six SRAMs lead their registers by 1.121 to 1.321 ns
+  (``u_acc0`` to ``u_acc2``, ``u_acc4`` to ``u_acc6``), over the 1.1 ns limit, where the
+  tree stage read 0.99 to 1.05 ns. Their registers arrive up to 0.3 ns later than in 1.1
+  after the larger tree was taken a size down (2,640 of 3,264 tree cells, 1.1: 1,829 of
+  2,684) on the tree stage's estimates. The report now leaves out sinks whose clock is
+  shut in the mode (the spare flops in ``func``), which read an arrival of -inf.
+- The area without decap grows by 42,943 um2, of it 37,576 um2 of spares, and passes
+  release 1.0's 1,446,255 um2.
+- The scan shift simulation (``make scan-check``) passed on ``spares-3``, 16 chains of
+  754 or 755 flops and one of 105, 1,011 shift cycles (1.1: 996), ``SCAN PASS 4775
+  bits``. ``make equiv-layout`` proved the routed netlist equal to the RTL (exit 0,
+  90 s), the spare flops being registers that feed only scan inputs.
 
 Bad inputs
 ----------
@@ -196,6 +244,19 @@ A module removed (the 22 cells of ``s2_20`` out of COMPONENTS and of every net):
 The removed module's neighbours on the chain lost their link, and the grid count found
 the module missing; the coverage alone would not have, since the neighbours still reach
 that part of S2 within 150 um.
+
+Open
+----
+
+- Full-load standard-cell power is 69.82 mW, over the target of 68.95 mW, because the
+  tree grows with the spares' placement (above). The spares' own share is 0.19 mW.
+- Six SRAM clock leads read over 1.1 ns on the routed layout.
+- Hold at the sign-off misses by 0.012 ns on six ``s_axis_tdata`` inputs.
+- The area without decap passes release 1.0's figure.
+
+Each was measured on ``spares-3`` alone. None of them is in a spare cell, and each must be
+read again on the layout that joins the other changes of this release, whose tree and
+routed ECO differ.
 
 Not checked
 -----------
