@@ -404,8 +404,8 @@ Ties and clocks:
 
 A metal-only change goes as follows:
 
-1. Take the cells from the nearest module (``make spares`` lists the modules
-   and their distances). Unset ``dont_touch`` on the cells and the tie net
+1. Take the cells from the nearest module (the final DEF places each cell by
+   its name). Unset ``dont_touch`` on the cells and the tie net
    first, since the database refuses to disconnect a pin of a ``dont_touch``
    cell or net. Move the inputs that are needed from the tie net to the new
    signals; the tie cells keep the others.
