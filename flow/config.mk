@@ -73,6 +73,16 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_capture.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
+# RESET TREES
+# The core and bus resets are built as buffer trees before the resize stage's repair, and
+# are marked so that no later repair buffers or sizes them. Fanout is the kit's limit, and
+# the slew at every tree load is held under RESET_TREE_MAX_SLEW (ns, slow corner, wires
+# estimated from the placement) while a larger buffer is left.
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/reset_tree.tcl
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_MAX_SLEW = 0.3
+
 # CLOCK TREE
 # The tree stage and the repair after global routing estimate wires with a model that
 # follows the routed extraction, given by the layout tool's own settings (WIRE_MODEL_TCL).
