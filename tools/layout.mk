@@ -37,7 +37,7 @@ LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
   $(LAYOUT_PICTURE_EXE) -exit -no_init -no_splash flow/picture.tcl
 
 .PHONY: floorplan place cts route gds views layout-picture layout-check layout-timing layout-clean layout-congestion \
-  layout-clock-tree layout-no-topmetal2
+  layout-clock-tree layout-no-topmetal2 layout-reset-tree
 
 # A new netlist restarts the flow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
@@ -150,6 +150,26 @@ layout-clock-tree:
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_clock_tree.tcl > $$report 2>&1 || failed=1; \
 	  grep -E "^(Insertion|Skew|Clock|SRAM clock)|Error" $$report || failed=1; \
 	done; done; exit $$failed
+
+# Reset trees of a saved stage, one session for each corner, on the final extraction once
+# the layout is final. Fails where a tree's clear pins stand at different depths, a fanout
+# is over the limit or another load is more than two levels down.
+LAYOUT_RESET_STAGE ?= 6_final
+LAYOUT_RESET_FANOUT := $(shell sed -n "s/^export RESET_TREE_FANOUT = //p" flow/config.mk)
+layout-reset-tree:
+	@if [ $(LAYOUT_RESET_STAGE) = 6_final ] && [ ! $(LAYOUT_WORK)/6_final.spef -nt $(LAYOUT_RESULTS)/6_final.odb ]; then \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_WORK)/6_final.spef LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_spef.tcl > $(LAYOUT_WORK)/6_final_spef.log 2>&1; fi
+	@failed=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LAYOUT_LIBS_slow)"; else libs="$(LAYOUT_LIBS_fast)"; fi; \
+	  report=$(LAYOUT_WORK)/reset_tree_$(LAYOUT_RESET_STAGE)_$$corner.rpt; \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_RESET_STAGE).odb LAYOUT_LIBS="$$libs" LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  LAYOUT_SDC=$(call LAYOUT_SDC_func,$(LAYOUT_RESET_STAGE)) CONSTRAINTS_DIR=$(abspath constraints) \
+	  LAYOUT_CLOCK_TREE_BUILT=$(call LAYOUT_TREE_BUILT,$(LAYOUT_RESET_STAGE)) RESET_TREE_FANOUT=$(LAYOUT_RESET_FANOUT) \
+	  LAYOUT_SPEF=$(if $(filter 6_final,$(LAYOUT_RESET_STAGE)),$(LAYOUT_WORK)/6_final.spef) LAYOUT_WIRE_MODEL=$(abspath tools/wire_model.tcl) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_reset_tree.tcl > $$report 2>&1 || failed=1; \
+	  echo "$$corner corner:"; grep -E "^Reset (core|bus)(:| insertion| recovery| removal)|^Reset tree|Error" $$report || failed=1; \
+	done; exit $$failed
 
 # The GDS leaves TopMetal2 to the chip.
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
