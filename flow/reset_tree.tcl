@@ -35,7 +35,7 @@ proc split_sinks { sinks groups } {
 
 proc add_buffer { block master name x y } {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType SIGNAL
   [$inst findITerm X] connect $net
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
