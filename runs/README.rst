@@ -43,6 +43,9 @@ route-20       fourth             ECO, GDS        +0.590 (flow)     0           
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 release-1.1    fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
+reset-1        fourth             ECO, GDS        +0.566 (flow)     0               +0.088 (flow)     0                 --            0    4.583        reset_tree.rst
+reset-2        fourth             ECO, GDS        +0.517 (flow)     0               +0.088 (flow)     0                 --            0    4.591        reset_tree.rst
+reset-3        fourth             ECO, GDS        +0.498            0               +0.055            0                 --            0    4.583        reset_tree.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -53,7 +56,7 @@ neither the record nor a kept report gives: the hold TNS of the failing placemen
 ``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
 hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``). The
 ``power`` runs give the flow's own timing on extracted wires, except ``power-18``, whose
-figures are the sign-off's slack check.
+figures are the sign-off's slack check, as are those of ``reset-3``.
 
 Full sign-off of the final layout
 ---------------------------------
