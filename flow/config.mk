@@ -75,13 +75,17 @@ export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # RESET TREES
 # The core and bus resets are built as buffer trees before the resize stage's repair, and
-# are marked so that no later repair buffers or sizes them. Fanout is the kit's limit, and
-# the slew at every tree load is held under RESET_TREE_MAX_SLEW (ns, slow corner, wires
-# estimated from the placement) while a larger buffer is left.
+# are marked so that no later repair buffers or sizes them. Fanout is the kit's limit. Above
+# the first level, repeaters keep every net under RESET_TREE_MAX_WIRE_UM. The slew at every
+# tree load is held under RESET_TREE_MAX_SLEW, and above the first level under
+# RESET_TREE_UPPER_MAX_SLEW (ns, slow corner, wires estimated from the placement), while a
+# larger buffer is left.
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/reset_tree.tcl
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_MAX_WIRE_UM = 800
 export RESET_TREE_MAX_SLEW = 0.3
+export RESET_TREE_UPPER_MAX_SLEW = 0.1
 
 # CLOCK TREE
 # The tree stage and the repair after global routing estimate wires with a model that

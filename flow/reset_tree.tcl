@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] reset_nets.tcl]
 set block [ord::get_db_block]
 set fanout $::env(RESET_TREE_FANOUT)
+set ::reset_tree_max_wire [expr {$::env(RESET_TREE_MAX_WIRE_UM) * [$block getDefUnits]}]
 set tree_masters {}
 foreach name $::env(RESET_TREE_BUFFERS) {
   lappend tree_masters [[ord::get_db] findMaster $name]
@@ -71,12 +72,44 @@ proc build_levels { block master prefix sinks fanout x y } {
           [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
       }
     }
+    # Repeaters on the way to each sink above the first level, the same number on every
+    # path of a level, cut the long nets near the top. Left long, those are the nets that
+    # a switching neighbour could pull low, and repair would cut them into chains.
+    set repeater_count 0
+    if { $level > 1 } {
+      set farthest 0
+      foreach group $groups place $places {
+        lassign $place group_x group_y
+        foreach sink $group {
+          set farthest [expr {max($farthest, abs([lindex $sink 0] - $group_x) + abs([lindex $sink 1] - $group_y))}]
+        }
+      }
+      set repeater_count [expr {max(0, int(ceil(double($farthest) / $::reset_tree_max_wire)) - 1)}]
+    }
     set next {}
     foreach group $groups place $places {
       lassign $place group_x group_y
-      set inst [add_buffer $block $master "${prefix}_${level}_[llength $next]" $group_x $group_y]
-      drive $inst $group
+      set index [llength $next]
+      set inst [add_buffer $block $master "${prefix}_${level}_$index" $group_x $group_y]
+      set driven {}
+      set count 0
+      foreach sink $group {
+        lassign $sink sink_x sink_y
+        for {set step $repeater_count} {$step >= 1} {incr step -1} {
+          set share [expr {double($step) / ($repeater_count + 1)}]
+          set repeater_x [expr {round($group_x + ($sink_x - $group_x) * $share)}]
+          set repeater_y [expr {round($group_y + ($sink_y - $group_y) * $share)}]
+          set repeater [add_buffer $block $master "${prefix}_${level}_${index}_[incr count]" $repeater_x $repeater_y]
+          drive $repeater [list $sink]
+          lappend ::reset_tree_cells $repeater
+          dict set ::reset_tree_level $repeater $level
+          set sink [list $repeater_x $repeater_y [$repeater findITerm A]]
+        }
+        lappend driven $sink
+      }
+      drive $inst $driven
       lappend ::reset_tree_cells $inst
+      dict set ::reset_tree_level $inst $level
       lappend next [list $group_x $group_y [$inst findITerm A]]
     }
     set sinks $next
@@ -85,6 +118,7 @@ proc build_levels { block master prefix sinks fanout x y } {
 }
 
 set ::reset_tree_cells {}
+set ::reset_tree_level {}
 foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $block]] {
   lassign [reset_walk $root] repeaters loads
   set old_cells 0
@@ -158,7 +192,9 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
 # SIZES
 # Every tree cell starts at the smallest master and goes up one size a round while the
 # slew at any of its loads is over the limit (slow corner, wires from the placement).
+# Above the first level the limit is tighter, for the same reason as the repeaters.
 set max_slew $::env(RESET_TREE_MAX_SLEW)
+set upper_max_slew $::env(RESET_TREE_UPPER_MAX_SLEW)
 set rounds 0
 while { 1 } {
   estimate_parasitics -placement
@@ -171,7 +207,8 @@ while { 1 } {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if { $worst > $max_slew } {
+    set limit [expr {[dict get $::reset_tree_level $inst] > 1 ? $upper_max_slew : $max_slew}]
+    if { $worst > $limit } {
       lappend over $inst $worst
     }
   }
@@ -183,7 +220,7 @@ while { 1 } {
       incr upsized
     }
   }
-  puts [format "Reset tree sizes, round %d: %d cells over %.2f ns, %d upsized" $rounds [expr {[llength $over] / 2}] $max_slew $upsized]
+  puts [format "Reset tree sizes, round %d: %d cells over their limit, %d upsized" $rounds [expr {[llength $over] / 2}] $upsized]
   if { $upsized == 0 } {
     break
   }
