@@ -231,11 +231,11 @@ source [file join [file dirname [info script]] weight_clock.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # REPAIR WITH THE TREE
-# Setup repair here adds and removes no buffers. Its buffering step took the reset fan-out
-# apart and built it again in every run, and once left s_axis_tready behind a chain of 33
-# buffers (route-17). Without it the stage leaves 17 clock gate enables short (-1.6 ns),
-# which the repair after global routing meets by sizing.
-repair_timing -setup -hold -skip_last_gasp -skip_buffering -skip_buffer_removal -repair_tns 100 \
+# Setup repair here buffers again. Its buffering step once took the reset fan-out apart and
+# left s_axis_tready behind a chain of 33 buffers (route-17), but the reset trees are now
+# built and marked dont_touch before the resize stage, so it no longer reaches them. Without
+# buffering the repair left up to 58 clock gate enables short (-2.4 ns on reset-4).
+repair_timing -setup -hold -skip_last_gasp -repair_tns 100 \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
 source [file join [file dirname [info script]] flop_power.tcl]
 detailed_placement
