@@ -46,6 +46,8 @@ release-1.1    fourth, route-20   full sign-off   +0.563            0           
 reset-1        fourth             ECO, GDS        +0.566 (flow)     0               +0.088 (flow)     0                 --            0    4.583        reset_tree.rst
 reset-2        fourth             ECO, GDS        +0.517 (flow)     0               +0.088 (flow)     0                 --            0    4.591        reset_tree.rst
 reset-3        fourth             ECO, GDS        +0.498            0               +0.055            0                 --            0    4.583        reset_tree.rst
+reset-4        fourth             ECO, GDS        +0.289            0               +0.028            0                 --            0    4.592        reset_tree.rst
+reset-5        fourth             ECO, GDS        +0.509            0               +0.024            0                 --            0    4.586        reset_tree.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -56,7 +58,7 @@ neither the record nor a kept report gives: the hold TNS of the failing placemen
 ``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
 hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``). The
 ``power`` runs give the flow's own timing on extracted wires, except ``power-18``, whose
-figures are the sign-off's slack check, as are those of ``reset-3``.
+figures are the sign-off's slack check, as are those of ``reset-3`` to ``reset-5``.
 
 Full sign-off of the final layout
 ---------------------------------
