@@ -54,6 +54,11 @@ spares-1       fourth             ECO, GDS        +0.334 (flow)     0           
 spares-2       fourth             sign-off part   -0.354            -1.05           +0.027            0                 --            --   --           spares.rst
 spares-3       fourth             sign-off part   +0.439            0               -0.012            -0.04             --            0    --           spares.rst
 spares-4       fourth             ECO, GDS        +0.511 (flow)     0               +0.089 (flow)     0                 --            --   --           spares.rst
+reset-1        fourth             ECO, GDS        +0.566 (flow)     0               +0.088 (flow)     0                 --            0    4.583        reset_tree.rst
+reset-2        fourth             ECO, GDS        +0.517 (flow)     0               +0.088 (flow)     0                 --            0    4.591        reset_tree.rst
+reset-3        fourth             ECO, GDS        +0.498            0               +0.055            0                 --            0    4.583        reset_tree.rst
+reset-4        fourth             ECO, GDS        +0.289            0               +0.028            0                 --            0    4.592        reset_tree.rst
+reset-5        fourth             ECO, GDS        +0.509            0               +0.024            0                 --            0    4.586        reset_tree.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -67,6 +72,7 @@ hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.r
 figures are the sign-off's slack check. The tree-stage ``clock`` runs give setup at the worst
 register data pin ("regs"), because the tree stage leaves clock gate enables short for the
 repair after global routing, and hold as the tree stage's repair left it.
+figures are the sign-off's slack check, as are those of ``reset-3`` to ``reset-5``.
 
 Full sign-off of the final layout
 ---------------------------------
