@@ -57,10 +57,12 @@ power-ratios: gds
 	  --half $(BUILD)/signoff/power_half_rate/report.json --full $(BUILD)/signoff/power_workload/report.json
 
 # STRICT ANTENNA READING OF THE FINAL GDS
-# Not part of the sign-off or the landing checks: the deck takes about 20 minutes on one thread.
+# Not part of the sign-off or the landing checks: the deck takes about 30 minutes and 4 GB on
+# one thread, in the deck's deep mode.
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 1
+ANTENNA_TIME_LIMIT ?= 2h
 
 .PHONY: antenna-strict
 
@@ -68,14 +70,25 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECKS)/antenna.drc scripts/antenna_stri
 	mkdir -p $(@D)
 	scripts/antenna_strict_deck.sh $(ANTENNA_KIT_DECKS) $@
 
+# A GDS merged without the cell LEFs has every flipped row and SRAM one cell height too low,
+# on top of its neighbours, and the deck then never gets past Ant.a. So the GDS is held against
+# the DEF first.
+$(ANTENNA_DIR)/placement.log: $(BUILD)/flow/final.gds $(BUILD)/flow/final.def scripts/gds_placement.py
+	mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON) scripts/gds_placement.py $(BUILD)/flow/final.gds $(BUILD)/flow/final.def > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # Paths are made absolute, because the deck writes a relative report path into the layout's folder.
-$(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_DIR)/strict.drc $(BUILD)/flow/final.gds
+$(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_DIR)/strict.drc $(BUILD)/flow/final.gds $(ANTENNA_DIR)/placement.log
 	rm -f $@ $@.tmp
-	klayout -b -r $< -rd input=$(abspath $(BUILD)/flow/final.gds) -rd topcell=lensel_ldp \
-	  -rd report=$(abspath $@.tmp) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1
+	timeout $(ANTENNA_TIME_LIMIT) klayout -b -r $< -rd input=$(abspath $(BUILD)/flow/final.gds) -rd topcell=lensel_ldp \
+	  -rd report=$(abspath $@.tmp) -rd run_mode=deep -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
+	  || { echo "antenna-strict: the deck failed or ran over $(ANTENNA_TIME_LIMIT), see $(ANTENNA_DIR)/strict.log"; exit 1; }
 	mv $@.tmp $@
 
 antenna-strict: $(ANTENNA_DIR)/strict.lyrdb
+	cat $(ANTENNA_DIR)/placement.log
 	$(PYTHON) scripts/antenna_report.py $< --gds $(BUILD)/flow/final.gds --def $(BUILD)/flow/final.def
 
 # README PICTURE OF THE FINAL LAYOUT

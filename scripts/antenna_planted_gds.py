@@ -56,4 +56,5 @@ layout.write(sys.argv[1])
 # DEF WITHOUT CELLS, FOR THE NET LOOKUP
 with open(sys.argv[2], "w") as def_file:
     def_file.write("VERSION 5.8 ;\nDESIGN lensel_ldp ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                   "DIEAREA ( -20000 -20000 ) ( 100000 20000 ) ;\n"
                    "COMPONENTS 0 ;\nEND COMPONENTS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
