@@ -21,6 +21,12 @@ standard cell or an SRAM), and that instance and pin are looked up in the final 
 that reaches a port or an SRAM pin is marked as such. The target is not part of the landing
 checks (``.ci/run``) or of ``make signoff``.
 
+Before the deck, ``scripts/gds_placement.py`` checks that every cell of the GDS sits at the
+place and in the orientation that the final DEF gives it (the lower left corner of its outline
+on layer 189/4), that the GDS holds no other cell, and that it stays inside the die. The deck
+runs in its deep mode on one thread (``ANTENNA_THREADS``) and is stopped after two hours
+(``ANTENNA_TIME_LIMIT``). A failed placement check or a stopped deck fails the target.
+
 Run on the final layout
 -----------------------
 
@@ -154,11 +160,138 @@ Not covered
 Release 1.1
 -----------
 
-``make antenna-strict ANTENNA_THREADS=2`` on ``route-20`` (``final.def`` md5 ``ea8f1357``)
-was started at 06:46 beside the other runs and stopped unfinished at 09:49. The deck's
-derivations took 15 minutes, as before, and it then stayed in its first rule, Ant.a, for
-2 h 48 min on one core at 10 GB, where ``route-14`` finished the whole deck in 27 minutes.
-The layout differs from ``route-14`` mostly by its 35,522 decap cells, whose gates sit on the
-supply nets, but we did not find out where the time goes. So the strict reading of the
-release 1.1 layout has no result. The sign-off's antenna check of ``route-20`` passed, and the
-72 port diodes and the signal nets at the ports are the same kind as on ``route-14``.
+``make antenna-strict ANTENNA_THREADS=2`` on ``route-20`` was started at 06:46 beside the
+other runs and stopped unfinished at 09:49. The deck's derivations took 14 min 17 s, and it
+then stayed in its first rule, Ant.a, for 2 h 48 min on one core at 10 GB. Its log gives a
+layout of 2533.92 x 2608.24 um, which is 306.22 um taller than the die area of the DEF
+(2533.92 x 2302.02 um). That is the first sign of the cause.
+
+Cause
+~~~~~
+
+The GDS that the run read was not the release GDS of ``route-20``. It was the merge of an
+experiment copy of the build, made in a folder one level deeper than the one that its layout
+technology file (``objects/.../klayout.lyt``) had been written for. That file names the cell
+LEFs by paths relative to the results folder, so from the deeper folder they led nowhere. The
+merge warned once for each of the 60 masters and went on::
+
+    Warning: Macro not found in LEF file: sg13g2_decap_8 - creating dummy macro (line=1039, cell=, file=6_final.def)
+
+Without the size of a cell, an instance flipped about the x axis (``FS``) is put at its DEF
+origin instead of one cell height above it. So every flipped row of standard cells lay on top
+of the row below it, three SRAMs lay 30 um off the three beside them, and three more hung
+306 um below the die. In that GDS ``scripts/gds_placement.py`` finds 98,325 of the 166,469
+cells away from their DEF place. The polygon count is that of the release GDS (109,197,377),
+so the deck's log shows nothing wrong besides the size. The DEF (md5 ``ea8f1357``) is the
+release DEF. A small DEF with one ``FS`` inverter, read from a folder one level deeper than its
+``klayout.lyt`` was written for, gave the same warning and the same shift of 3.78 um.
+
+Ant.a is the first rule that builds nets, from poly, contacts and diffusion. With two cells on
+top of each other the poly and diffusion of the one touch those of the other, so the nets run
+across cells, and the deck has to work out each overlap in the top cell rather than once in
+each cell. On the 250 um window below, the netlist extraction of the Ant.a layers with the
+klayout Python module (a one-off reading, not kept as a script) gave:
+
+==========================  ===============  =========================  ===============
+GDS                         nets at the top  joining two or more cells  largest (cells)
+==========================  ===============  =========================  ===============
+release                     2,157            2,157                      68
+merge without the LEFs      113,705          18,791                     275
+==========================  ===============  =========================  ===============
+
+On the release GDS the nets at the top are only the well-tap rows of abutting cells.
+
+Decap is not the cause
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same strict deck, with KLayout's per-operation timing switched on, was run on the whole
+GDS and on windows of it, with and without the decap cells and on the merge without LEFs, one
+thread each, two at a time beside the other runs. The windows were cut with
+``scripts/gds_window.py cut``, and the decap instances were deleted from the top cell with the
+klayout Python module. The strip window is x 0 to 2534 um, y 1250 to 2000 um (strip S2 with
+parts of three SRAMs), the small window x 750 to 1000 um, y 1500 to 1750 um (1,492 decap
+cells). The windows report false violations where the cut opens a net, so only their times
+count.
+
+==================================  ===========  ============  ===================  ============  ========
+run                                 decap cells  derivations   Ant.a                whole deck    peak
+==================================  ===========  ============  ===================  ============  ========
+small window                        1,492        3 s           0.15 s               38 s          0.5 GB
+small window, merge without LEFs    1,492        14 s          3.7 s                2 min 1 s     0.6 GB
+strip window                        18,079       26 s          2.9 s                11 min 31 s   2.3 GB
+strip window without decap          0            21 s          2.2 s                9 min 53 s    2.3 GB
+strip window, merge without LEFs    18,079       4 min 30 s    2 min 15 s           stopped       3.3 GB
+whole layout without decap          0            51 s          5 s                  21 min 46 s   4.0 GB
+whole layout                        35,522       56 s          5 s                  27 min 24 s   4.0 GB
+stalled run (2 threads)             35,522       14 min 17 s   over 2 h 48 min      stopped       10 GB
+==================================  ===========  ============  ===================  ============  ========
+
+The strip window of the merge without LEFs was stopped in the metal ratios once its Ant.a
+time was known. The decap cells cost the whole layout 5 min 38 s, most of it in the per-layer
+net evaluations (1,070 s against 832 s without decap), since each decap gate is a gate of the
+supply nets. They cost Ant.a under a second. The merge without LEFs makes Ant.a 25 times
+slower on the small window and 47 times slower on the strip window, and on the whole layout,
+where SRAMs lie on SRAMs as well, it did not end.
+
+Fix
+~~~
+
+Nothing in the deck or its rules was changed. The release GDS of ``route-20`` finishes in the
+deck's deep mode on one thread, so the target keeps that mode and count, and it now checks the
+GDS against the DEF first and stops the deck after two hours, as given at the top. The merge
+fault of the flow is not fixed here. A build folder that is copied to a folder of another depth
+must be laid out again from ``make layout-clean``, or its ``klayout.lyt`` must be deleted
+before the finish stage, and its ``6_1_merge.log`` must hold no ``Macro not found`` line.
+
+Run on route-20
+~~~~~~~~~~~~~~~
+
+``route-20`` as released (``final.gds`` md5 ``d865c62c``, ``final.def`` md5 ``ea8f1357``),
+one thread, beside other runs at a load of about 9 on 15 cores::
+
+    make antenna-strict
+
+It took 30 min 39 s of wall time (11:08:03 to 11:38:42) and peaked at 4.04 GB. The deck's
+derivations took 60 s and Ant.a 7 s, and the per-layer net evaluations took the next
+26 minutes. The placement check had run on the same two files at 11:06 in the time-limit
+test below (7 s), and make took its log from there::
+
+    166469 placed components in the DEF, 166469 cells with an outline in the GDS, 0 not at their DEF place, 0 in no DEF place
+    die (0 0) (2533920 2302020), GDS extent (0 0) (2533920 2302020)
+    gds placement: passed
+    0 violations on 0 gates, 0 gates with a real one
+    antenna check: passed
+
+So the strict reading of release 1.1 finds no gate over any limit, as on ``route-12`` and
+``route-14``. The run with per-operation timing (the whole-layout row of the table) gave the
+same empty report.
+
+Bad inputs of the new steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stalled merge of ``route-20`` with the release DEF
+  (``make antenna-strict BUILD=build/antenna/badmerge``) stopped at the placement check after
+  11 s, before the deck, and make failed (five lines of each kind are listed, two shown)::
+
+      166469 placed components in the DEF, 166469 cells with an outline in the GDS, 98325 not at their DEF place, 98325 in no DEF place
+        not in the GDS: sg13g2_decap_8 FS at (30.240, 381.780) x 1
+        only in the GDS: sg13g2_decap_8 FS at (1255.680, 506.520) x 1
+      die (0 0) (2533920 2302020), GDS extent (0 -306220) (2533920 2302020)
+      gds placement: the GDS reaches beyond the die
+      gds placement: FAILED
+
+- With ``ANTENNA_TIME_LIMIT=60s`` on the release GDS, the deck was stopped after 60 s and
+  make failed with ``antenna-strict: the deck failed or ran over 60s``.
+- The placement check also exited with 1 on a missing GDS, on a DEF without its die area and
+  on a DEF cut off inside its components.
+- The planted layout gave the same listing and failure as before. Its DEF now has a die area,
+  so that it passes the placement check and reaches the deck.
+
+Not checked
+~~~~~~~~~~~
+
+- The release GDS was not run with two threads, so we do not know whether the thread count
+  alone changes the run time. The target stays at one thread.
+- The deck's flat mode and tiling were not tried, because the deep mode finished.
+- No release 1.2 layout was read. Only the release GDS of ``route-20`` and the stalled merge
+  were checked against their DEF here.
