@@ -69,10 +69,10 @@ neither the record nor a kept report gives: the hold TNS of the failing placemen
 ``route-6``, and the TNS of the synthesis estimate, which is a single slack. The bracketed
 hold TNS of ``place-8`` comes from its kept placement report (``3_place_timing.rpt``). The
 ``power`` runs give the flow's own timing on extracted wires, except ``power-18``, whose
-figures are the sign-off's slack check. The tree-stage ``clock`` runs give setup at the worst
-register data pin ("regs"), because the tree stage leaves clock gate enables short for the
-repair after global routing, and hold as the tree stage's repair left it.
-figures are the sign-off's slack check, as are those of ``reset-3`` to ``reset-5``.
+figures are the sign-off's slack check, as are those of ``reset-3`` to ``reset-5``. The
+tree-stage ``clock`` runs give setup at the worst register data pin ("regs"), because the tree
+stage leaves clock gate enables short for the repair after global routing, and hold as the
+tree stage's repair left it.
 
 Full sign-off of the final layout
 ---------------------------------
