@@ -87,8 +87,15 @@ route: cts
 	fi
 	grep -E "^Routed ECO|^worst slack|Number of violations =" $(LAYOUT_WORK)/5_4_eco.log | tail -6
 
+# The merge's technology file gives the cell views relative to the results folder, so a copied
+# build folder merges without them (KLayout warns "Macro not found" and mirrored rows drop by a
+# cell height). It is written again on every call, and a merge that missed a view fails.
+LAYOUT_MERGE_LOG = $(LAYOUT_WORK)/logs/ihp-sg13g2/lensel_ldp/base/6_1_merge.log
+
 gds: route
+	rm -f $(LAYOUT_WORK)/objects/ihp-sg13g2/lensel_ldp/base/klayout.lyt
 	$(LAYOUT_FLOW) finish
+	! grep -m 5 "Macro not found" $(LAYOUT_MERGE_LOG)
 	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_WORK)/final.def)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
 
