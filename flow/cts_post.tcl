@@ -6,7 +6,7 @@ read_sdc $::env(CONSTRAINTS_SDC)
 unset_clock_latency [get_pins */A_CLK]
 estimate_parasitics -placement
 
-# TREE HELPERS
+# TREE QUERIES
 proc clock_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
