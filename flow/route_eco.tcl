@@ -19,9 +19,12 @@ if { ![info exists ::env(CONSTRAINTS_DIR)] } {
 set ::clock_tree_built 1
 read_sdc [file join $flow_dir constraints.sdc]
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LAYOUT_SPEF)
-}
+
+# Each corner gets the sign-off's own extraction of this database, with its capacitance
+# scaling. The flow's extraction, with vias of almost no resistance, read the worst hold
+# path of route-20 0.074 ns higher.
+read_spef -corner slow $::env(LAYOUT_SPEF_SLOW)
+read_spef -corner fast $::env(LAYOUT_SPEF_FAST)
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -41,15 +44,21 @@ foreach inst [$block getInsts] {
 }
 puts "Routed ECO: $fill_removed fill cells removed"
 
-# Decap and other spacer cells stay where they are while the new cells are placed.
+# Decap, other spacer cells and the spare cells stay where they are while the new cells
+# are placed.
+proc is_spare { name } {
+  return [string match spare_* $name]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "CORE_SPACER" && [$inst getPlacementStatus] ne "LOCKED" } {
+  set held [expr {[[$inst getMaster] getType] eq "CORE_SPACER" || [is_spare [$inst getName]]}]
+  if { $held && [$inst getPlacementStatus] ne "LOCKED" } {
     dict set locked [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
-puts "Routed ECO: [dict size $locked] decap cells locked"
+puts "Routed ECO: [dict size $locked] decap and spare cells locked"
 
 array set before {}
 foreach inst [$block getInsts] {
@@ -76,9 +85,8 @@ set hold_pick [expr {$hold_margin + 0.008}]
 set hold_aim [expr {$hold_margin + 0.01}]
 set hold_keep [expr {$hold_margin + 0.02}]
 
-# A step that leaves less setup than this at the slow corner is taken back, which keeps
-# 0.05 ns over the 0.2 ns that func needs at sign-off.
-set setup_floor 0.25
+# A step that leaves less setup than this at the slow corner is taken back.
+set setup_floor $::env(LAYOUT_ECO_SETUP_FLOOR)
 
 proc is_hold_cell { name } {
   return [regexp {^(eco_)?hold\d+$} $name]
@@ -233,19 +241,24 @@ foreach head [dict keys $next_in_chain] {
 
 # EARLIER CELLS NOT NEEDED
 # Repair before routing padded ends on estimated wires. A hold cell goes where its paths keep
-# enough slack without it, and a delay cell is sized down while they keep it.
-set spare_removed 0
+# enough slack without it, and a delay cell is sized down while they keep it. Only the first
+# round takes cells out: later ones only add, so that the rounds converge.
+set eco_round $::env(LAYOUT_ECO_ROUND)
+set unneeded_removed 0
 set sized_down 0
 foreach inst [sorted_insts $block] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if { $eco_round > 1 || [is_spare $name] } {
+    continue
+  }
   if { ![is_hold_cell $name] && ![string match sg13g2_dlygate* $master] } {
     continue
   }
   set cell [get_cells $name]
   if { [is_hold_cell $name] && [hold_slack_without $cell] >= $hold_keep } {
     remove_hold_cells [list $name]
-    incr spare_removed
+    incr unneeded_removed
     continue
   }
   while { [set smaller [step_down $master]] ne "" } {
@@ -258,7 +271,7 @@ foreach inst [sorted_insts $block] {
     incr sized_down
   }
 }
-puts [format "Routed ECO: %d earlier hold cells removed, %d size steps down" $spare_removed $sized_down]
+puts [format "Routed ECO: %d earlier hold cells removed, %d size steps down" $unneeded_removed $sized_down]
 
 # ONE CELL PER SHORT END
 # A cell in front of one load also speeds up the driver for its other loads, so the ends

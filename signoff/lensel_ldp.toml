@@ -7,10 +7,12 @@ patience = 3
 power_run = "test=workload"
 power_from = "workload_from_ns"
 power_to = "workload_to_ns"
+# the layout that timing and extraction read; the routed ECO points it at each round's DEF
+layout_def = "build/flow/final.def"
 
 [files]
 synth = "build/synth/lensel_ldp.v"
-def = "build/flow/final.def"
+def = "$layout_def"
 gds = "build/flow/final.gds"
 
 [[mode]]
