@@ -67,25 +67,52 @@ $(LAYOUT_DIR)/placed.def: floorplan
 cts: place
 	$(LAYOUT_FLOW) cts
 
-# ECO on the routed, filled database (loads and hold): the extraction is written by a session of
-# its own, and the result replaces 5_route.odb, which the flow's finish stage reads.
+# ECO on the routed, filled database (loads and hold), in rounds, and the result replaces
+# 5_route.odb, which the flow's finish stage reads. Each round times its database on the
+# sign-off's own extraction, one SPEF for each corner, from a slack run on its DEF. After
+# every round the sign-off extracts and times again, and the rounds go on until its worst
+# hold in both modes at both corners meets the bar. The last run is on the final DEF.
 LAYOUT_ECO_HOLD_MARGIN ?= 0.08
+LAYOUT_ECO_SETUP_FLOOR ?= 0.35
+LAYOUT_ECO_HOLD_BAR ?= 0.05
+LAYOUT_ECO_ROUNDS ?= 3
+LAYOUT_ECO_DIR = $(LAYOUT_WORK)/eco
 LAYOUT_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
 LAYOUT_ECO_ENV = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_SLOW_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_FAST_LIBS="$(LAYOUT_LIBS_fast)" \
-  LAYOUT_ODB=$(LAYOUT_RESULTS)/5_3_fillcell.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
-  LAYOUT_SPEF=$(LAYOUT_RESULTS)/5_3_fillcell.spef LAYOUT_ECO_HOLD_MARGIN=$(LAYOUT_ECO_HOLD_MARGIN) \
-  LAYOUT_ECO_ODB=$(LAYOUT_RESULTS)/5_4_eco.odb LAYOUT_ECO_DRC=$(LAYOUT_WORK)/reports/5_4_eco_drc.rpt \
-  FILL_CELLS="$(LAYOUT_FILL_CELLS)"
+  LAYOUT_ECO_HOLD_MARGIN=$(LAYOUT_ECO_HOLD_MARGIN) LAYOUT_ECO_SETUP_FLOOR=$(LAYOUT_ECO_SETUP_FLOOR) \
+  LAYOUT_ECO_DRC=$(LAYOUT_WORK)/reports/5_4_eco_drc.rpt FILL_CELLS="$(LAYOUT_FILL_CELLS)"
+LAYOUT_ECO_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack
+LAYOUT_ECO_BAR = --bar $(LAYOUT_ECO_HOLD_BAR) --corners $(LAYOUT_CORNER_slow) $(LAYOUT_CORNER_fast)
 
 route: cts
 	$(LAYOUT_FLOW) route
-	if [ $(LAYOUT_RESULTS)/5_3_fillcell.odb -nt $(LAYOUT_RESULTS)/5_4_eco.odb ]; then \
-	  mkdir -p $(LAYOUT_WORK)/reports && \
-	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_spef.tcl > $(LAYOUT_WORK)/5_4_eco_spef.log 2>&1 && \
-	  $(LAYOUT_ECO_ENV) $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/route_eco.tcl > $(LAYOUT_WORK)/5_4_eco.log 2>&1 && \
+	@set -e; if [ $(LAYOUT_RESULTS)/5_3_fillcell.odb -nt $(LAYOUT_RESULTS)/5_4_eco.odb ]; then \
+	  rm -rf $(LAYOUT_ECO_DIR); mkdir -p $(LAYOUT_ECO_DIR) $(LAYOUT_WORK)/reports; \
+	  cp $(LAYOUT_RESULTS)/5_3_fillcell.odb $(LAYOUT_ECO_DIR)/round_0.odb; \
+	  round=0; \
+	  while true; do \
+	    eco=$(LAYOUT_ECO_DIR)/round_$$round; \
+	    $(call LAYOUT_WRITE_DEF,$$eco.odb,$$eco.def) > $$eco.def.log 2>&1; \
+	    start=$$(date +%s); \
+	    $(LAYOUT_ECO_SIGNOFF) -D layout_def=$$eco.def --out $$eco.signoff > $$eco.signoff.log 2>&1 || true; \
+	    echo "Routed ECO round $$round: sign-off extraction and timing in $$(( $$(date +%s) - start )) s"; \
+	    status=0; $(PYTHON) scripts/hold_bar.py $$eco.signoff/report.json $(LAYOUT_ECO_BAR) || status=$$?; \
+	    if [ $$status -eq 2 ]; then tail -5 $$eco.signoff.log; exit 1; fi; \
+	    if [ $$status -eq 0 ] && [ $$round -gt 0 ]; then break; fi; \
+	    if [ $$round -eq $(LAYOUT_ECO_ROUNDS) ]; then echo "Routed ECO: hold bar not met after $$round rounds"; exit 1; fi; \
+	    round=$$((round + 1)); \
+	    $(LAYOUT_ECO_ENV) LAYOUT_ECO_ROUND=$$round LAYOUT_ODB=$$eco.odb LAYOUT_ECO_ODB=$(LAYOUT_ECO_DIR)/round_$$round.odb \
+	      LAYOUT_SPEF_SLOW=$$eco.signoff/parasitics/$(LAYOUT_CORNER_slow).spef \
+	      LAYOUT_SPEF_FAST=$$eco.signoff/parasitics/$(LAYOUT_CORNER_fast).spef \
+	      $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/route_eco.tcl > $(LAYOUT_ECO_DIR)/round_$$round.log 2>&1 \
+	      || { tail -5 $(LAYOUT_ECO_DIR)/round_$$round.log; exit 1; }; \
+	    grep -E "^Routed ECO: [0-9]+ (hold|ends left)|^worst slack" $(LAYOUT_ECO_DIR)/round_$$round.log | tail -4; \
+	    grep "Number of violations =" $(LAYOUT_ECO_DIR)/round_$$round.log | tail -1; \
+	  done; \
+	  cat $(LAYOUT_ECO_DIR)/round_[1-9].log > $(LAYOUT_WORK)/5_4_eco.log; \
+	  cp $(LAYOUT_ECO_DIR)/round_$$round.odb $(LAYOUT_RESULTS)/5_4_eco.odb; \
 	  cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/5_route.odb; \
 	fi
-	grep -E "^Routed ECO|^worst slack|Number of violations =" $(LAYOUT_WORK)/5_4_eco.log | tail -6
 
 gds: route
 	$(LAYOUT_FLOW) finish
