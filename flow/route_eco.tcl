@@ -165,8 +165,14 @@ proc insert_hold_cell { pin } {
     return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -net [get_nets -of_objects $port] \
       -buffer_name eco_hold -net_name eco_hold_net]
   }
+  # A cell in front of an SRAM goes to its pin. Put at the middle of the macro, it was
+  # legalized up to 256 um away, and its wire broke the pin's slew limit.
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] } {
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -load_pins $pin \
@@ -341,6 +347,7 @@ puts [format "Routed ECO: %d hold cells inserted, %d size steps up, %d chain cel
 puts [format "Routed ECO: %d ends left below the hold margin %s" [llength $left_short] $left_short]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_capacitance -max_slew -violators
 detailed_placement
 check_placement -verbose
 dict for {name status} $locked {
