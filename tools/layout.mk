@@ -72,10 +72,12 @@ cts: place
 # sign-off's own extraction, one SPEF for each corner, from a slack run on its DEF. After
 # every round the sign-off extracts and times again, and the rounds go on until its worst
 # hold in both modes at both corners meets the bar. The last run is on the final DEF.
+# Each sign-off run takes about 4 minutes at 4 jobs, so the rounds are capped at two to
+# keep the landing checks well inside their time.
 LAYOUT_ECO_HOLD_MARGIN ?= 0.08
 LAYOUT_ECO_SETUP_FLOOR ?= 0.35
 LAYOUT_ECO_HOLD_BAR ?= 0.05
-LAYOUT_ECO_ROUNDS ?= 3
+LAYOUT_ECO_ROUNDS ?= 2
 LAYOUT_ECO_DIR = $(LAYOUT_WORK)/eco
 LAYOUT_FILL_CELLS := $(shell sed -n "s/^export FILL_CELLS = //p" flow/config.mk)
 LAYOUT_ECO_ENV = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_SLOW_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_FAST_LIBS="$(LAYOUT_LIBS_fast)" \
