@@ -43,6 +43,9 @@ route-20       fourth             ECO, GDS        +0.590 (flow)     0           
 route-21       fourth             ECO, GDS        +0.911 (flow)     0               +0.076 (flow)     0                 --            0    --           this file
 signoff-20     fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
 release-1.1    fourth, route-20   full sign-off   +0.563            0               +0.031            0                 --            0    5.833 (die)  this file
+hold-1         fourth, route-20   ECO, GDS        +0.563            0               +0.072            0                 --            0    --           hold_eco_parasitics.rst
+hold-2         fourth, route-20   ECO, GDS        +0.563            0               +0.074            0                 --            0    --           hold_eco_parasitics.rst
+hold-3         fourth, route-20   ECO, GDS        +0.563            0               +0.083            0                 --            0    --           hold_eco_parasitics.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
