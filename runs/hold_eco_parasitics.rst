@@ -94,7 +94,21 @@ that the DEF holds (``5_4_eco`` and ``final.def`` of ``route-20`` are equal, and
 last round's DEF and ``final.def`` of ``hold-2``).
 
 ``flow/write_spef.tcl`` no longer sources ``setRC.tcl`` and sets the LEF's via resistance
-before it extracts. The ECO no longer uses it, but ``make layout-clock-tree`` does.
+before it extracts. Its total resistance on ``hold-2`` is then 0.995 times the sign-off's
+(0.171 before). The ECO no longer uses it, but ``make layout-clock-tree`` does, and on
+``hold-2`` that check now fails at the slow corner where it passed with the old extraction:
+
+==================================================  ==============  ==============
+``make layout-clock-tree``, ``func``, slow          old extraction  kit vias
+==================================================  ==============  ==============
+latest ``clk`` register                             2.979 ns        3.064 ns
+SRAM clock lead of ``u_acc0``                       1.059 ns        1.099 ns
+SRAM clock leads over 1.1 ns                        none            ``u_acc1`` 1.104, ``u_acc2`` 1.109
+==================================================  ==============  ==============
+
+The sign-off's own clock check put ``u_regs.cfg_weight[219]`` at 3.009 ns on ``route-20``,
+so its clock arrivals lie nearer the new reading. The tree on this layout is that of
+release 1.1; the limits are the tree's to meet.
 
 The record of release 1.1 gave the flow's reading of this link as +0.096 ns. That is the
 reading of ``make layout-timing`` and ``make worst-paths``, whose script extracts with
@@ -164,6 +178,7 @@ with launch clock delay cells          269             332             332
 area of those                          2,346 um2       3,128 um2       3,164 um2
 ends served with one cell in front     239 of 245      309 of 312      309 of 312
 router markers after the ECO           0               0               0
+standard-cell power, full load         68.37 mW        --              68.39 mW
 =====================================  ==============  ==============  ==============
 
 The functional count is the SRAM inputs, functional other and the launch clock delay
@@ -172,6 +187,10 @@ all 332 are within 700. No counted cell drives another, and the three ends witho
 straight in front are reached through another end's cell, as before. The masters on
 ``hold-2`` are 207 ``buf_1``, 68 ``dlygate4sd1_1``, 13 ``dlygate4sd2_1`` and 12
 ``dlygate4sd3_1``.
+
+The power is the sign-off's power check on the workload run (``--only power``), total less
+SRAMs: 81.422 less 13.028 mW on ``hold-2``, against 81.398 less 13.028 mW in the release run
+of ``route-20``, so the layout after the ECO draws 0.024 mW more.
 
 The flow's own reading of ``hold-2`` (``make route-check``, extraction with the database's
 vias) gives +0.072 ns in ``func`` and +0.077 ns in ``shift`` at the fast corner and
@@ -243,9 +262,8 @@ Not checked
   lock count is that of the decap cells alone). A hold cell in front of a spare flop's
   scan input would be inserted on the flop's net without touching the flop; whether the
   router accepts that on a ``dont_touch`` flop was not tried.
-- The power of the 63 extra hold-repair cells (818 um2 more than ``route-20``, mostly
-  ``dlygate4sd1_1``) was not measured, nor were the full sign-off, DRC, LVS and the
-  gate-level runs.
+- The full sign-off, DRC, LVS, the idle and half-rate power runs and the gate-level runs
+  were not run on these layouts.
 - The typical corner is not part of the bar. The sign-off read +0.1332 ns (``func``) on
   ``hold-2`` there.
 - The eight-job time of a sign-off run is an estimate; only four jobs were run here.
