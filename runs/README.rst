@@ -59,6 +59,9 @@ reset-2        fourth             ECO, GDS        +0.517 (flow)     0           
 reset-3        fourth             ECO, GDS        +0.498            0               +0.055            0                 --            0    4.583        reset_tree.rst
 reset-4        fourth             ECO, GDS        +0.289            0               +0.028            0                 --            0    4.592        reset_tree.rst
 reset-5        fourth             ECO, GDS        +0.509            0               +0.024            0                 --            0    4.586        reset_tree.rst
+hold-1         fourth, route-20   ECO, GDS        +0.563            0               +0.072            0                 --            0    --           hold_eco_parasitics.rst
+hold-2         fourth, route-20   ECO, GDS        +0.563            0               +0.074            0                 --            0    --           hold_eco_parasitics.rst
+hold-3         fourth, route-20   ECO, GDS        +0.563            0               +0.083            0                 --            0    --           hold_eco_parasitics.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
