@@ -84,6 +84,8 @@ export SPARE_LOGIC = nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_
 export SPARE_CLOCK_GATE = sg13g2_slgcp_1
 export SPARE_TIE_CELL = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8
+# Spare gates by group: the head on the clock, the others behind it
+export SPARE_CLOCK_GROUP = 6
 # Grid over the strips, modules in the channels and the finer grid beside the focus groups
 export SPARE_PITCH_UM = 190
 export SPARE_ROW_PITCH_UM = 150

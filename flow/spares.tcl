@@ -464,6 +464,7 @@ proc new_net { name } {
 }
 
 set spare_flops {}
+set spare_gates {}
 set protected_insts {}
 set protected_nets {}
 set module_count 0
@@ -526,9 +527,65 @@ foreach module $modules {
     [$inst findITerm RESET_B] connect [dict get $reset_of $domain]
     lappend spare_flops [list $domain $inst $neighbour]
   }
+  lappend spare_gates [list $domain $gate]
   incr module_count
   dict incr modules_by_domain $domain
 }
+
+# CLOCK GROUPS
+# Most design registers sit behind gates of their own, so the ungated tree has no net near
+# most modules, and the tree builder reached every spare gate with a branch of its own
+# (0.7 mW of clock power at the tree stage). The gates therefore go in groups of up to
+# SPARE_CLOCK_GROUP nearby modules of one clock. The head, nearest the group's middle,
+# stays on the clock port's net, and the others take their clock from the head's gated
+# clock, so that only the heads see the clock in function.
+set group_size $::env(SPARE_CLOCK_GROUP)
+set gates_by_domain {}
+foreach entry $spare_gates {
+  dict lappend gates_by_domain [lindex $entry 0] [lindex $entry 1]
+}
+
+proc gate_distance { gate x y } {
+  lassign [$gate getLocation] gx gy
+  return [expr {abs($gx - $x) + abs($gy - $y)}]
+}
+
+set heads 0
+dict for {domain left} $gates_by_domain {
+  while { [llength $left] > 0 } {
+    # The group grows from the westmost gate left, southmost first.
+    set seed [lindex [lsort -command {apply {{a b} {
+      lassign [$a getLocation] ax ay
+      lassign [$b getLocation] bx by
+      expr {$ax != $bx ? $ax - $bx : $ay - $by}
+    }}} $left] 0]
+    lassign [$seed getLocation] sx sy
+    set by_distance [lsort -integer -index 0 [lmap gate $left {list [gate_distance $gate $sx $sy] $gate}]]
+    set group [lmap entry [lrange $by_distance 0 [expr {$group_size - 1}]] {lindex $entry 1}]
+    set left [lmap gate $left {expr {$gate in $group ? [continue] : $gate}}]
+
+    set cx 0
+    set cy 0
+    foreach gate $group {
+      lassign [$gate getLocation] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set head [lindex [lsort -integer -index 0 [lmap gate $group {list [gate_distance $gate $cx $cy] $gate}]] 0 1]
+    set head_clock [[$head findITerm GCLK] getNet]
+    foreach gate $group {
+      if { $gate ne $head } {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $head_clock
+      }
+    }
+    incr heads
+  }
+}
+puts "Spares: [llength $spare_gates] clock gates in $heads groups of at most $group_size"
 foreach inst $protected_insts {
   $inst setDoNotTouch 1
 }
