@@ -345,6 +345,13 @@ def run(check, args):
 
     # TIES AND OPEN OUTPUTS
     problems = []
+    group_size = int(config["SPARE_CLOCK_GROUP"])
+    group_heads = 0
+    group_members = 0
+    gate_names = {cells["gate"] for cells in modules.values() if "gate" in cells}
+
+    def is_spare_gate(instance):
+        return instance in gate_names
     flops_by_domain = defaultdict(list)
     scan_root = design.root(layout.pin_net.get((None, "scan_en")))
     for module, cells in sorted(modules.items()):
@@ -377,10 +384,18 @@ def run(check, args):
                 net = design.net(name, pin)
                 loads = design.loads(net, (name, pin)) if net else []
                 if role == "gate" and pin == "GCLK":
+                    # A group's head gate also clocks the other gates of its group.
                     reached = design.forward(net) if net else []
-                    if sorted(instance for instance, _ in reached) != sorted([cells.get("flop0"), cells.get("flop1")]) \
+                    flops = sorted(instance for instance, _ in reached if not is_spare_gate(instance))
+                    if flops != sorted([cells.get("flop0"), cells.get("flop1")]) \
                             or any(p != "CLK" for _, p in reached):
-                        problems.append("%s/GCLK does not clock exactly its module's two flops" % name)
+                        problems.append("%s/GCLK does not clock exactly its module's two flops and other spare gates" % name)
+                    followers = [instance for instance, _ in reached if is_spare_gate(instance)]
+                    if followers:
+                        group_heads += 1
+                        group_members += len(followers) + 1
+                        if len(followers) + 1 > group_size:
+                            problems.append("%s heads a group of %d gates (at most %d)" % (name, len(followers) + 1, group_size))
                 elif role.startswith("flop") and pin == "Q":
                     reached = design.forward(net) if net else []
                     if not reached or any(not (instance is None and p.startswith("scan_out")) and p != "SCD"
@@ -391,6 +406,12 @@ def run(check, args):
         # Clock, reset and scan pins must join the tree, the reset net and the chains.
         if gate:
             clock_root = design.root(design.net(gate, "CLK"))[1]
+            if clock_root and clock_root[1] == "GCLK" and is_spare_gate(clock_root[0]):
+                head_root = design.root(design.net(clock_root[0], "CLK"))[1]
+                if not head_root or head_root[0] == "port":
+                    clock_root = head_root
+                else:
+                    problems.append("%s/CLK is behind %s, which is not on a clock port" % (gate, clock_root[0]))
             if not clock_root or clock_root[0] != "port":
                 problems.append("%s/CLK does not reach a clock port" % gate)
             domain = clock_root[1] if clock_root else None
@@ -410,7 +431,8 @@ def run(check, args):
                     problems.append("%s/SCD is not on a chain" % flop)
     check.report(not problems, "ties",
                  "every spare input tied to a tie cell of its module, every output open; clock gates on "
-                 "a clock port and scan_en, flops on their gate, scan_en and a chain"
+                 "a clock port (%d heads of %d gates in groups) or behind their group's head, and on "
+                 "scan_en, flops on their gate, scan_en and a chain" % (group_heads, group_members)
                  if not problems else "%d findings: %s" % (len(problems), "; ".join(problems[:8])))
 
     # RESETS
