@@ -396,6 +396,11 @@ Ties and clocks:
 - Each module's two flops sit behind its own ``sg13g2_slgcp_1`` on ``clk``,
   or on ``hclk`` for ``ahb_00`` and ``s2_29`` beside the AHB-Lite slave.
   ``SCE`` is on ``scan_en``, so the flops are clocked only in shift.
+- The gates go in groups of up to six nearby modules of one clock (19
+  groups). The head of a group, the gate nearest its middle, is on the clock
+  tree, and the other gates of the group take their ``CLK`` from the head's
+  ``GCLK``. Only the heads see the clock in function. The final DEF shows each
+  gate's clock net; a head's ``GCLK`` net also reaches the other gates' ``CLK``.
   Their ``RESET_B`` is on the reset net of their clock domain, the core reset
   for ``clk`` and ``hresetn`` for ``hclk``.
 - The flops are on the scan chains of their clock (``SCD`` from the chain,
@@ -411,9 +416,12 @@ A metal-only change goes as follows:
    signals; the tie cells keep the others.
 2. For a new register, connect a spare flop's ``D`` and its clock gate's
    ``GATE`` (to an enable, or to 1 from a spare inverter on the tie net). The
-   flop keeps its reset, its chain and its scan enable. The gate's ``CLK`` can
-   move to the other clock, but a flop's ``CLK`` should stay on its gate, since
-   the tree's leaves are at the kit's fanout limit of 8.
+   flop keeps its reset, its chain and its scan enable. Where the gate is not a
+   head, the head's ``GATE`` must be 1 as well. The clock then also reaches
+   the clock pins of the group's other gates, which stay shut while their own
+   ``GATE`` is tied low. The gate's ``CLK`` can move to the other clock, but a
+   flop's ``CLK`` should stay on its gate, since the tree's leaves are at the
+   kit's fanout limit of 8.
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
 4. Route the changed nets with the router's ECO. ``make spares`` then fails on
