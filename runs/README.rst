@@ -54,6 +54,8 @@ spares-1       fourth             ECO, GDS        +0.334 (flow)     0           
 spares-2       fourth             sign-off part   -0.354            -1.05           +0.027            0                 --            --   --           spares.rst
 spares-3       fourth             sign-off part   +0.439            0               -0.012            -0.04             --            0    --           spares.rst
 spares-4       fourth             ECO, GDS        +0.511 (flow)     0               +0.089 (flow)     0                 --            --   --           spares.rst
+spares-5       fourth             clock tree      --                --              --                --                --            --   --           spares.rst
+spares-6       fourth             ECO, GDS        +0.380 (flow)     0               +0.088 (flow)     0                 --            0    --           spares.rst
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing

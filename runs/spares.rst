@@ -105,8 +105,10 @@ Ties, protection and clocks
   sizes delay cells down by master, and now leaves dont_touch cells alone, since the
   spare ``dlygate4sd3_1`` would have stopped it.
 - The flops and the gate are left free, for the tree builder reconnects their clock pins.
-  Each module's gate sits on the clock port's net before the tree (``clk`` or ``hclk``),
-  ``GATE`` tied low and ``SCE`` on scan enable, so the flops are clocked in shift only.
+  Each module's gate has ``GATE`` tied low and ``SCE`` on scan enable, so the flops are
+  clocked in shift only. Since ``spares-6`` the gates go in groups of up to six modules of
+  one clock: the head sits on the clock port's net before the tree (``clk`` or
+  ``hclk``), and the others on the head's gated clock (*The tree with the spares*).
   Their ``RESET_B`` is on the root of their domain's reset net (the reset synchronizer's
   output for ``clk``, ``hresetn``'s port buffer for ``hclk``), so that a reset tree built
   later from that net's loads takes them in.
@@ -130,6 +132,10 @@ spares-3    spare scan enable after the resize stage, focus boxes on   143.1 um 
             the middle half, one module per focus group at least                  (+0.439)   (-0.012)
 spares-4    as spares-3, with the spare gates joined to the built      143.1 um   +0.511     +0.089
             tree's nearest leaf instead of the clock port (not kept)
+spares-5    tree stage alone, 5a to 5i and 5j (below)                  --         --         --
+spares-6    spare gates in groups of up to 6, the head on the clock,   143.1 um   +0.380     +0.088
+            the others behind its gated clock; flow after the clock
+            tree changes of this release
 ==========  =========================================================  =========  =========  ========
 
 Setup and hold are the routed ECO's own reading (flow extraction), in brackets the
@@ -202,13 +208,11 @@ port skew on clk, slow              0.486 ns           0.323 ns           sign-o
 - The spares draw 0.192 mW, nearly all of it in the clock pins of their gates, which see
   the clock in function. Their flops take 67 nW each, so their clocks are off in
   function, and their leakage is 0.46 uW in all.
-- The tree grew by 436 cells and its power by 1.10 mW. That is not the spare gates as
-  sinks: ``spares-4`` joined the gates to the built tree instead, so that the tree
-  builder saw the 11,110 sinks of release 1.1 alone, and it still built 4,807 buffers
-  (1.1: 4,372) and ended with 4,866 tree cells. The tree builder answers the placement
-  around the modules with more, smaller clusters (fanout 3 in 968 of its buffers, 534
-  in 1.1), and that, not the spares' own pins, takes the power over the target of
-  68.95 mW.
+- The tree grew by 436 cells and its power by 1.10 mW. ``spares-4`` joined the gates to
+  the built tree instead and still built 4,807 buffers (1.1: 4,372), so the cell count
+  was first taken for the cause. The ``spares-5`` runs below show that the count moves
+  with the room in the rows and that the power comes from the spare gates on the
+  ungated clock.
 - The clock tree report of the final layout (``make layout-clock-tree``) gives the
   latest ``clk`` register at 2.879 ns at the slow corner (1.1: 2.979 ns), over 11,110
   sinks in ``func`` and 11,324 in ``shift``, where the 218 spare flops are clocked. It
@@ -224,6 +228,129 @@ port skew on clk, slow              0.486 ns           0.323 ns           sign-o
   754 or 755 flops and one of 105, 1,011 shift cycles (1.1: 996), ``SCAN PASS 4775
   bits``. ``make equiv-layout`` proved the routed netlist equal to the RTL (exit 0,
   90 s), the spare flops being registers that feed only scan inputs.
+
+The tree with the spares
+------------------------
+
+The ``spares-5`` runs rebuilt the tree stage alone (``make cts`` on a saved placement,
+flow of this branch after the clock tree changes of this release, four threads). Power is
+the tree stage's estimate at the typical corner with the full-load activity of the
+sign-off's power check on ``spares-3``, wires from the placement. It reads the sequential
+group about 8 mW under the sign-off, so only differences between these runs count.
+
+=====  ============  ====================================================  =======  =======  =========  =======  =======
+run    placement     change before the tree                                clk      tree     clk tree   clock    total
+                                                                           buffers  cells    wire um    mW       mW
+=====  ============  ====================================================  =======  =======  =========  =======  =======
+5a     ``spares-3``  none (spares FIRM, every spare gate on ``clk``)       4,808    4,872    403,723    17.160   75.812
+5b     1.1           no spares (``spares-0``)                              4,372    4,436    378,410    16.212   74.842
+5c     ``spares-3``  spares PLACED for the tree, put back after            4,404    4,450    403,502    17.026   75.545
+5d     ``spares-3``  spares taken out                                      4,798    4,841    385,023    16.635   74.895
+5e     1.1           design cells inside the 109 module boxes FIRM         4,657    4,719    385,951    16.400   75.003
+5f     1.1           one design cell FIRM                                  4,372    4,436    378,326    16.196   74.807
+5g     ``spares-3``  spare gates off the clock for the tree, then on the   4,751    4,795    392,408    16.551   75.239
+                     nearest leaf net, behind design gates too
+5h     ``spares-3``  as 5g, spares PLACED for the tree                     4,856    4,915    383,950    16.386   74.877
+5i     ``spares-3``  spare gates in groups of up to 6, head on ``clk``     4,766    4,817    412,319    16.438   75.057
+=====  ============  ====================================================  =======  =======  =========  =======  =======
+
+Cause
+~~~~~
+
+The spare clock gates cost the power, not the count of tree cells.
+
+- Each spare gate on ``clk`` is a sink whose flops the tree builder balances with the
+  rest, so it wants the clock about as early as a design gate. In this design only 339
+  of the 1,373 design gates hang on the ungated tree (the other 1,034 sit behind another
+  gate), and in 5b only 209 nets of that tree have the clock's polarity. Most modules
+  have none of them nearby. In 5a the builder gathered the spare gates into clusters of
+  their own: 59 nets hold spare gates alone, span 489 um on average and are driven by
+  ``sg13g2_buf_8`` (nets of design gates: 168 um). These nets alone hold 28,900 um of
+  wire, which switches in function, and the clk tree has 25,300 um more wire than in 5b.
+- With the gates off the clock for the tree, the clock group read 0.61 mW (5a to 5g)
+  and 0.64 mW (5c to 5h) less, whatever the cell count.
+- The count is not the cause. It follows the room in the rows and moves by several
+  hundred cells with small changes (4,372 to 4,915 above). FIRM cells in the rows raise
+  it (5e, 285 buffers more on the 1.1 placement, 0.19 mW), as in ``spares-4``, which
+  kept the spares FIRM. PLACED spares lowered it once (5c) and raised it once (5h
+  against 5g). One FIRM cell changes nothing (5f).
+- The sinks did not move because of the modules alone. Between the ``spares-0`` and
+  ``spares-3`` placements 10,580 of 11,199 flops moved, by 5.5 um on average and by
+  more than 20 um only 141 times, because the resize stage's repair took another course
+  (3,605 buffers removed against 3,893). The leaves come out smaller over the whole
+  core, not only beside the modules (mean sinks per leaf buffer in 5a, by distance to
+  the nearest spare gate's place: 4.09 within 30 um, 3.88 beyond 100 um; 5b: 4.73 and
+  4.63).
+  With the spares taken out of that placement (5d) the count stays as high as in 5a,
+  but the clock group reads 0.53 mW less.
+
+5g and 5h are measurements, not fixes: they hung the spare gates on leaf nets behind
+design gates, which ``make spares`` rejects and a metal change could not use as a free
+clock. A run that put each gate on the nearest net of the ungated tree with the clock's
+polarity instead (``spares-5j``, spares PLACED as in 5h) found one 125 um away on
+average and 740 um at most. The added wire made the clk tree about 0.25 ns later on
+average (mean register 2.675 ns, 5b 2.421 ns), the
+weight launch delay was held by the latency limit on all 20 of its nets, and the tree
+stage's hold repair took 783 cells, so it was stopped after the tree stage.
+
+Fix
+~~~
+
+The spare gates go in groups of up to ``SPARE_CLOCK_GROUP`` (6) nearby modules of one
+clock (``flow/spares.tcl``, 19 groups). The head, the gate nearest the group's middle,
+stays on the clock port's net, and the other gates take their ``CLK`` from the head's
+``GCLK``. The tree builder then reaches 19 heads instead of 109 gates on the ungated
+tree, and the subtree below each head is clocked in shift only. Nothing else changes:
+the modules, their place and pattern, their ties, ``dont_touch``, the chains and the
+resets. A metal change that uses a spare flop outside a head module must also enable
+its group's head (*Lensel-LDP integration notes*, *Spare cells*). ``make spares``
+accepts a gate behind its group's head and checks the group size.
+
+The tree stage (5i) read 0.72 mW less clock power than 5a and 0.23 mW more than 5b, and
+the estimate still counts the subtrees below the heads as switching.
+
+``spares-6`` is the whole flow with the groups (``make gds``, four threads), from global
+placement on, so its placement is new. The tree stage built 4,482 ``clk`` buffers, kept
+the SRAM leads at 0.986 to 1.048 ns and ended met (``wns max 0.000``). The routed ECO read
++0.380 ns of setup and +0.088 ns of hold on the flow's extraction. Power is the sign-off's
+power check (``signoff run signoff/lensel_ldp.toml -j 4 --only power --out
+build/signoff/power_6``), the shares summed from its ``power/instances.tsv``. ``clock-4``
+is the same flow without spares (*Clock tree reading and the latency limit*).
+
+==================================  =============  =============  =============  ================
+figure                              ``clock-4``    ``spares-3``   ``spares-6``   run
+                                    no spares      earlier flow
+==================================  =============  =============  =============  ================
+standard-cell power, full load      68.33 mW       69.82 mW       69.19 mW       sign-off power
+of it clock power                   15.92 mW       16.98 mW       16.38 mW       sign-off power
+of it sequential power              37.06 mW       37.51 mW       37.62 mW       sign-off power
+tree cells (``clkbuf_*``)           4,436          4,872          4,531          instances.tsv
+their power                         12.46 mW       13.56 mW       12.97 mW       instances.tsv
+spare clock gates (109)             --             0.177 mW       0.031 mW       instances.tsv
+spare flops (218)                   --             0.015 mW       0.020 mW       instances.tsv
+latest ``clk`` register, slow       2.783 ns       2.879 ns       2.773 ns       clock tree report
+SRAM clock leads, slow              --             up to          0.960 to       clock tree report
+                                                   1.321 ns       1.042 ns
+hold-repair cells, functional, all  --             221, 364       133, 286       make hold-buffers
+==================================  =============  =============  =============  ================
+
+``make layout-clock-tree`` met every limit in both modes at both corners (``Clock tree
+func slow: every limit met``). ``make spares`` passed, its ``ties`` line now reads
+``clock gates on a clock port (19 heads of 109 gates in groups) or behind their group's
+head``, and ``make hold-buffers`` passed. A copy of the final DEF with
+``spare_s1_10_gate/CLK`` (a member of the group under ``s1_09``) moved onto the gated
+clock of a design gate made ``make spares``'s script exit with 1::
+
+    FAIL  ties          1 findings: spare_s1_10_gate/CLK does not reach a clock port
+    FAIL  resets        None: 2 spare flops on no reset; clk: 212 spare flops on net3976; hclk: 4 spare flops on hresetn; not on their domain's reset: spare_s1_10_flop0 spare_s1_10_flop1
+
+The groups took 0.63 mW off ``spares-3``, but ``spares-6`` is still 0.24 mW over the
+target of 68.95 mW and 0.86 mW over the same flow without spares. Of that, 0.45 mW is
+clock power (the tree 0.51 mW, with 95 cells more than ``clock-4``) and 0.57 mW
+sequential power, against 0.16 mW less combinational power. The sequential group holds
+11,417 flops against 11,199, 102 of them ``sg13g2_sdfrbp_2`` against 71. Between ``clock-3`` and ``clock-4``, which differ only in the power recovery's setup
+margin, the sequential power moved by 0.66 mW, so that part is not clearly the spares'
+own. ``make hold-buffers`` counts 20 weight launch delay cells on top of the 133 and 286.
 
 Bad inputs
 ----------
@@ -248,15 +375,20 @@ that part of S2 within 150 um.
 Open
 ----
 
-- Full-load standard-cell power is 69.82 mW, over the target of 68.95 mW, because the
-  tree grows with the spares' placement (above). The spares' own share is 0.19 mW.
-- Six SRAM clock leads read over 1.1 ns on the routed layout.
-- Hold at the sign-off misses by 0.012 ns on six ``s_axis_tdata`` inputs.
+- Full-load standard-cell power is 69.19 mW in ``spares-6``, 0.24 mW over the target of
+  68.95 mW and 0.86 mW over the same flow without spares (*The tree with the spares*).
+  Larger groups would take more branches off the ungated tree, but a metal change that
+  enables a head then clocks every gate of its group. The rest of the gap is for the
+  power recovery.
+- The tree builder's cell count moves by several hundred cells with small changes of the
+  rows' room, and FIRM cells raise it. No setting was found that fixes it.
+- Hold at the sign-off missed by 0.012 ns on six ``s_axis_tdata`` inputs in ``spares-3``;
+  ``spares-6`` has not been through the sign-off's slack check.
 - The area without decap passes release 1.0's figure.
 
-Each was measured on ``spares-3`` alone. None of them is in a spare cell, and each must be
-read again on the layout that joins the other changes of this release, whose tree and
-routed ECO differ.
+The SRAM clock leads of ``spares-3`` (six over 1.1 ns) are within 0.960 to 1.042 ns in
+``spares-6``. Each point was measured on this branch alone and must be read again on the
+layout that joins the other changes of this release, whose tree and routed ECO differ.
 
 Not checked
 -----------
@@ -266,3 +398,9 @@ Not checked
 - The count of focus modules, which depends on the placement: the check counts only the
   grid and channel modules against the settings.
 - A metal-only change that uses the spares has not been tried on this layout.
+- ``spares-6`` has not had the scan shift simulation (``make scan-check``), ``make
+  equiv-layout`` or the sign-off's groups other than power. Its spare flops behind a
+  group's head take the clock through two gates in shift.
+- The ``spares-5`` trials changed the database around the tree stage with scratch hooks in
+  the build folder, which are not part of the flow. Only 5i's grouping went into
+  ``flow/spares.tcl``, where it is done at placement.
