@@ -71,6 +71,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
 
+# SETUP BY SIZING
+# Ends under the setup floor on the sign-off's extraction have their cells sized up, with
+# no new buffers and no moves, so that the hold steps below start from the floor they keep.
+# The placement-stage repairs judged these paths on estimated wires, and the multiplier
+# products of the weighted sum ended 0.06 ns under the floor on the extraction.
+set setup_floor $::env(LAYOUT_ECO_SETUP_FLOOR)
+repair_timing -setup -setup_margin $setup_floor -sequence size -skip_last_gasp -repair_tns 100
+report_worst_slack -max -digits 3
+
 # HOLD CELLS
 # Hold is mended by the steps below rather than by repair_timing -hold, which put chains of
 # buf_1 in front of 861 ends on route-14 where 311 were short. Each short end gets one cell,
@@ -85,8 +94,7 @@ set hold_pick [expr {$hold_margin + 0.008}]
 set hold_aim [expr {$hold_margin + 0.01}]
 set hold_keep [expr {$hold_margin + 0.02}]
 
-# A step that leaves less setup than this at the slow corner is taken back.
-set setup_floor $::env(LAYOUT_ECO_SETUP_FLOOR)
+# A step that leaves less setup than the floor at the slow corner is taken back.
 
 proc is_hold_cell { name } {
   return [regexp {^(eco_)?hold\d+$} $name]
