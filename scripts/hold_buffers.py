@@ -42,6 +42,7 @@ LAYOUT_NAMES = [
     (re.compile(r"^(input|output)\d+$"), "port buffer"),
     (re.compile(r"^(load_slew|max_cap|fanout|wire)\d+$"), "design repair"),
     (re.compile(r"^(rebuffer|split|remap)\d+$"), "setup repair"),
+    (re.compile(r"^reset_(core|bus)_(tree|branch)_\d+(_\d+)+$"), "reset tree"),
 ]
 NETLIST_INSTANCE = re.compile(r"^\s+(\S+)\s+(\\\S+|[A-Za-z_]\S*)\s*\($")
 
