@@ -388,14 +388,19 @@ site and channel.
 
 Ties and clocks:
 
-- Every logic input, the clock gate's ``GATE`` and the flops' ``D`` are tied
+- Every logic input, the clock gate's ``SCE`` and the flops' ``D`` are tied
   low through the module's own ``tielo`` cells, at most 8 loads each. Every
   logic output is open.
 - The logic cells, the tie cells and their nets are ``dont_touch``, so no
   repair step resized, moved or removed them.
 - Each module's two flops sit behind its own ``sg13g2_slgcp_1`` on ``clk``,
   or on ``hclk`` for ``ahb_00`` and ``s2_29`` beside the AHB-Lite slave.
-  ``SCE`` is on ``scan_en``, so the flops are clocked only in shift.
+  The gate's ``GATE`` is on ``scan_en`` and its ``SCE`` is tied low. The gate's
+  latch opens on either pin, so the flops are clocked only in shift. The timer
+  reads a gate whose ``GATE`` is tied as shut in every mode, its test enable
+  notwithstanding, so the enable pin carries ``scan_en`` and the spare flops
+  and their chain links are timed and repaired in shift. In the functional
+  constraints each spare flop's ``Q`` holds 0 by case analysis.
 - The gates go in groups of up to six nearby modules of one clock (19
   groups). The head of a group, the gate nearest its middle, is on the clock
   tree, and the other gates of the group take their ``CLK`` from the head's
@@ -415,11 +420,13 @@ A metal-only change goes as follows:
    cell or net. Move the inputs that are needed from the tie net to the new
    signals; the tie cells keep the others.
 2. For a new register, connect a spare flop's ``D`` and its clock gate's
-   ``GATE`` (to an enable, or to 1 from a spare inverter on the tie net). The
-   flop keeps its reset, its chain and its scan enable. Where the gate is not a
-   head, the head's ``GATE`` must be 1 as well. The clock then also reaches
-   the clock pins of the group's other gates, which stay shut while their own
-   ``GATE`` is tied low. The gate's ``CLK`` can move to the other clock, but a
+   ``SCE`` (to an enable, or to 1 from a spare inverter on the tie net); the
+   gate's ``GATE`` stays on ``scan_en``. The flop keeps its reset, its chain
+   and its scan enable. Where the gate is not a head, the head's ``SCE`` must
+   be 1 as well. The clock then also reaches the clock pins of the group's
+   other gates, which stay shut while their own ``SCE`` is tied low. The case
+   analysis on the used flop's ``Q`` must then leave the functional
+   constraints (``constraints/lensel_ldp.func_spares.sdc``). The gate's ``CLK`` can move to the other clock, but a
    flop's ``CLK`` should stay on its gate, since the tree's leaves are at the
    kit's fanout limit of 8.
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a

@@ -506,7 +506,7 @@ foreach module $modules {
     }
     lappend protected_insts [dict get $insts $role]
   }
-  lappend tie_inputs [[dict get $insts gate] findITerm GATE]
+  lappend tie_inputs [[dict get $insts gate] findITerm SCE]
   foreach flop {flop0 flop1} {
     lappend tie_inputs [[dict get $insts $flop] findITerm D]
   }
@@ -515,7 +515,7 @@ foreach module $modules {
     incr tied
   }
 
-  # Clock gate and flops: gate enable tied, flops on the gated clock and on their
+  # Clock gate and flops: gate test enable tied, flops on the gated clock and on their
   # domain's reset; scan input and output come with the chains.
   set gate [dict get $insts gate]
   [$gate findITerm CLK] connect [dict get $clock_of $domain]

@@ -14,7 +14,14 @@ foreach inst [$block getInsts] {
   if { $master ne $gate_master && ![string match "[regsub {_[0-9]+$} $flop_master {}]_*" $master] } {
     continue
   }
-  set iterm [$inst findITerm SCE]
+  # A spare gate takes scan enable on its enable pin and has its test enable tied low. The
+  # latch opens on either pin, but the timer reads a gate whose enable is tied as shut for
+  # good, also in shift, and would leave the spare flops and their scan links untimed.
+  if { [string match spare_* [$inst getName]] && $master eq $gate_master } {
+    set iterm [$inst findITerm GATE]
+  } else {
+    set iterm [$inst findITerm SCE]
+  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

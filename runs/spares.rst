@@ -33,7 +33,8 @@ sdfrbp_1            2      the design's own scan flop with reset
 tielo               4      30 tied inputs at 8 loads each at most
 ==================  =====  ===============================================================
 
-Every logic input, the gate's ``GATE`` and the flops' ``D`` are tied low. The inputs of a
+Every logic input, the gate's ``SCE`` and the flops' ``D`` are tied low (``GATE`` and ``SCE``
+were the other way round up to ``spares-6``, see *Spare gate pins and the timer* below). The inputs of a
 module share its four tie cells in turn (``nand0`` to ``nor1`` on the first).
 
 Pitch and placement
@@ -105,8 +106,9 @@ Ties, protection and clocks
   sizes delay cells down by master, and now leaves dont_touch cells alone, since the
   spare ``dlygate4sd3_1`` would have stopped it.
 - The flops and the gate are left free, for the tree builder reconnects their clock pins.
-  Each module's gate has ``GATE`` tied low and ``SCE`` on scan enable, so the flops are
-  clocked in shift only. Since ``spares-6`` the gates go in groups of up to six modules of
+  Each module's gate had ``GATE`` tied low and ``SCE`` on scan enable up to ``spares-6``,
+  and has ``GATE`` on scan enable and ``SCE`` tied low since, so the flops are clocked in
+  shift only. Since ``spares-6`` the gates go in groups of up to six modules of
   one clock: the head sits on the clock port's net before the tree (``clk`` or
   ``hclk``), and the others on the head's gated clock (*The tree with the spares*).
   Their ``RESET_B`` is on the root of their domain's reset net (the reset synchronizer's
@@ -351,6 +353,54 @@ sequential power, against 0.16 mW less combinational power. The sequential group
 11,417 flops against 11,199, 102 of them ``sg13g2_sdfrbp_2`` against 71. Between ``clock-3`` and ``clock-4``, which differ only in the power recovery's setup
 margin, the sequential power moved by 0.66 mW, so that part is not clearly the spares'
 own. ``make hold-buffers`` counts 20 weight launch delay cells on top of the 133 and 286.
+
+Spare gate pins and the timer
+-----------------------------
+
+The integrated layout ``integ-4`` (spares-6's groups with the clock, reset and hold ECO
+changes) failed the sign-off's ``constrained`` check, in both modes, on the early DEF and on
+the final one::
+
+    FAIL  constrained  17 of 19 items passed
+            fail endpoints/func: 103 endpoints are unconstrained: scan_out[12], scan_out[3],
+            u_acc0.dout[16]$_DFFE_PP0P_/SCD, ...
+            fail endpoints/shift: 103 endpoints are unconstrained: ...
+
+Each of them is the scan input after a spare flop. The groups' runs had not run that check.
+In a timing session of our own on the final database of ``integ-4`` in ``shift`` the head
+gate ``spare_s2_06_gate`` had a clock on ``CLK``, ``GATE`` at 0 from its tie cell and ``SCE``
+at 1, and the timer still read ``GCLK`` as a constant 0. With ``GATE`` taken from a flop
+output instead, ``GCLK`` carried the clock. The timer thus reads a gate with a tied enable as
+shut for good and leaves out the test enable, which the kit's latch ORs in. The flow's own
+timing saw the same, so the spare flops and their chain links had no hold repair either.
+
+The fix keeps the gate's function. The enable pin ``GATE`` now takes ``scan_en`` and the test
+enable ``SCE`` is tied low: the latch still opens on either pin, so the spare flops are clocked
+in shift alone, and the timer sees their clock in shift. In the functional mode the flops are
+stopped, so their outputs reach the next scan inputs with no launching clock. The sign-off's
+functional constraints add ``constraints/lensel_ldp.func_spares.sdc``, a case analysis of 0 on
+every spare flop's ``Q``: with the gate shut the flop keeps the value that reset gave it.
+Synthesis does not read that file, since the spares come after it.
+
+``spares-7`` (``sgp-1``) is ``integ-4``'s flow with the swapped pins, at 8 threads:
+
+==================================  ==================  ==================
+figure                              integ-4             spares-7
+==================================  ==================  ==================
+constrained, exceptions, sdc        failed (103 ends)   passed
+slack, clocks, electrical           passed              passed
+setup, hold (sign-off)              +0.411, +0.074 ns   +0.382, +0.071 ns
+port skew on clk                    0.307 ns            0.256 ns
+standard-cell power, full load      68.49 mW            69.56 mW
+clock tree cells, their power       4,796, 12.42 mW     5,004, 13.28 mW
+==================================  ==================  ==================
+
+The tree grew by 208 cells and 0.86 mW, now that its builder sees 218 more clocked sinks
+behind the spare gates. ``make spares`` passed on the final DEF, and failed on a copy of it
+with ``spare_s1_05_gate/GATE`` moved onto its module's tie net::
+
+    FAIL  ties          1 findings: spare_s1_05_gate/GATE is not on scan_en
+    spares check: FAILED, 1 findings
 
 Bad inputs
 ----------

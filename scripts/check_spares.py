@@ -285,7 +285,7 @@ def run(check, args):
     logic = config["SPARE_LOGIC"].split()
     for role, master in zip(logic[0::2], logic[1::2]):
         roles[role] = master
-    # Logic inputs, the gate's enable and the flops' data inputs
+    # Logic inputs, the gate's test enable and the flops' data inputs
     tied_inputs = sum(len([p for p, w in lef[m]["pins"].items() if w == "INPUT"
                            and lef[m]["use"].get(p, "SIGNAL") not in ("POWER", "GROUND")])
                       for m in roles.values()) + 3
@@ -376,7 +376,7 @@ def run(check, args):
             for pin in design.signal_pins(name, "INPUT"):
                 net = design.net(name, pin)
                 if role.startswith("flop") and pin in ("CLK", "RESET_B", "SCD", "SCE") or \
-                        role == "gate" and pin in ("CLK", "SCE"):
+                        role == "gate" and pin in ("CLK", "GATE"):
                     continue
                 if net not in tie_nets:
                     problems.append("%s/%s %s" % (name, pin, "floating" if net is None else "on %s, not a tie of its module" % net))
@@ -415,8 +415,8 @@ def run(check, args):
             if not clock_root or clock_root[0] != "port":
                 problems.append("%s/CLK does not reach a clock port" % gate)
             domain = clock_root[1] if clock_root else None
-            if design.root(design.net(gate, "SCE"))[0] != scan_root[0]:
-                problems.append("%s/SCE is not on scan_en" % gate)
+            if design.root(design.net(gate, "GATE"))[0] != scan_root[0]:
+                problems.append("%s/GATE is not on scan_en" % gate)
             for role in ("flop0", "flop1"):
                 flop = cells.get(role)
                 if not flop:

@@ -17,7 +17,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lensel_ldp.func.sdc"]
+sdc = ["constraints/lensel_ldp.func.sdc", "constraints/lensel_ldp.func_spares.sdc"]
 
 [[mode]]
 name = "shift"
