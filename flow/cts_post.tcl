@@ -1,3 +1,13 @@
+# WIRE SETTINGS
+# The tree builder leaves wire settings of its own in the session, under which the latest
+# registers read 0.03 to 0.04 ns earlier than in a fresh session (clock-5), so the
+# platform's settings, the wire model and the kit's vias are given again.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { $::env(WIRE_MODEL_TCL) ne "" } {
+  source $::env(WIRE_MODEL_TCL)
+}
+source [file join [file dirname [info script]] kit_vias.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets and the crossings' bounds follow the built tree, and the SRAM pins' latency
 # from before the tree goes.
