@@ -182,6 +182,178 @@ places. A reading on the global routes of ``clock-6`` (``estimate_parasitics
 3.013 ns, against 2.576 ns on placement estimates, so the detour can be seen after global
 routing. The sign-off checks of ``clock-6`` were stopped.
 
+Vias in the tree stage's estimates
+----------------------------------
+
+The routed reports above read the clock with 2-ohm vias. ``flow/write_spef.tcl`` now
+extracts with the technology LEF's via resistance (see *Routed hold ECO on the sign-off's
+parasitics*), and ``clock-4``'s layout then reads its latest register at 2.877 ns instead
+of 2.783 ns, over the bar. The tree stage's placement estimates take each via's resistance
+from the session's ``set_layer_rc -via`` values, which the platform's ``setRC.tcl`` sets to
+2 ohms. Setting the database's cut layers instead, as ``write_spef.tcl`` does, leaves the
+estimate as it was. Read in a fresh session on ``clock-4``'s tree stage database (slow
+corner, ``func``, the flow's wire model):
+
+=================================================  ==========  ============
+reading of ``clock-4``                             latest, ns  mean step
+=================================================  ==========  ============
+tree stage's database, estimate, 2-ohm vias        2.784       --
+same, cut layers of the database at 20 ohms        2.784       --
+same, ``set_layer_rc -via`` at the LEF's values    2.849       --
+database after global routing, same estimate       2.855       +0.011
+final database, same estimate                      2.856       +0.001
+own report, extraction with the LEF's vias         2.877       +0.013
+=================================================  ==========  ============
+
+The mean step is the change over all ``clk`` sinks from the row above, in ns. With the
+LEF's vias the tree stage's estimate came within 0.03 ns of the routed report, against
+0.09 ns before. The SRAM leads agreed within 0.01 ns on the ``u_acc`` SRAMs and read
+0.04 to 0.08 ns shorter after routing on ``u_buf0``, ``u_buf1``, ``u_hist1`` and
+``u_hist2``, whose clock pins the routed wire reaches 0.04 to 0.06 ns later than the
+estimate.
+
+``flow/kit_vias.tcl`` now sets the LEF's via values with ``set_layer_rc -via``. The tree
+hook sources it before the tree is built, and again at its start after the platform's
+settings and the wire model, so that the wire settings that the tree builder leaves in
+the session (``clock-5``) are given again too.
+
+``clock-7`` and ``clock-8`` ran the flow of this branch with the spares, the reset trees
+and the routed hold ECO on the sign-off's parasitics, at four threads from one placement,
+with the limit at 2.80 and 2.75 ns. Their readings of the latest ``clk`` register:
+
+=================================================  ============  ============
+reading                                            ``clock-7``   ``clock-8``
+=================================================  ============  ============
+latency limit                                      2.80          2.75
+tree stage's session, end of the stage             2.794         2.744
+fresh session on the tree stage's database         2.777         2.729
+after global routing, placement estimate           2.808         2.753
+final database, placement estimate                 2.808         2.754
+global routes of that stage, estimate              2.855         --
+own report (``make layout-clock-tree``)            2.870         2.861
+=================================================  ============  ============
+
+So the tree stage's reading still lies 0.076 and 0.117 ns under the own report, and the
+0.05 ns is not met. The gap has three parts:
+
+- The session reads 0.015 to 0.017 ns later than a fresh session. The constraints do not
+  cause it (the flow's and the released ones read the same in a fresh session); it was not
+  traced.
+- The global-route stage adds 0.024 to 0.031 ns on the weight registers (0.006 to
+  0.011 ns on the mean), as its repair and legalizing lengthen upper tree nets (the net of
+  ``clkbuf_4_0_0_clk`` from 124 to 136 fF on ``clock-7``).
+- The rest, 0.06 ns on ``clock-7`` and 0.11 ns on ``clock-8``, lies between the placement
+  estimate and the extraction of the same routed database (0.057 ns on the mean of
+  ``clock-8``). It builds up stage by stage on the upper ``clk`` tree, where ``buf_16``
+  cells drive 0.13 to 0.28 pF, each stage 5 to 20 ps slower after routing at nearly the
+  same capacitance, so it is wire resistance that the estimate does not see.
+
+The estimate on the global routes of ``clock-7`` (LEF vias) put the latest register at
+2.855 ns, 0.015 ns under the own report, and read the slew of the long leaf below (0.357
+against 0.342 ns). A clock reading after global routing, with tree cells taken back up in
+size where a branch ends over the limit, is the fix that this points to. It is not written.
+
+SRAM leads, tree stage's session against the own report: ``clock-8`` within -0.050 to
++0.038 ns, all 0.95 to 1.08 ns in the own report; ``clock-7`` within 0.04 ns except
+``u_buf0`` and ``u_buf1`` (-0.063 and -0.069 ns), all 0.95 to 1.08 ns.
+
+Clock slew at the typical corner
+--------------------------------
+
+The sign-off limits the slew at register clock pins to 150 ps at the typical corner. The
+downsizing's ``CLOCK_POWER_MAX_SLEW`` (0.20 ns) is read at the slow corner on estimates.
+On the sign-off's parasitics of ``clock-7`` the typical slew of the 11,324 ``clk`` sink
+pins is 0.56 to 0.78 of the slow one (median 0.647); the ratio is highest where the wire
+sets the slew. 150 ps at the typical corner is thus 0.19 to 0.27 ns at the slow corner
+(0.23 ns at the median), and 0.20 ns on the slow estimate keeps the typical slew under
+150 ps wherever the routed net reads as estimated.
+
+``clock-7`` failed the sign-off's clock check on five pins of one leaf::
+
+    fail slew/func/typ_1p20V_25C: 297.5 ps (at most 150), u_pipe.u_update_wide.g_slice[7].u_slice.step[13]$_DFFE_PP0P_/CLK; 5 of 11199 pins over
+
+``clkbuf_leaf_0__001691_`` (``inv_8``) drives ``step[8]`` to ``step[13]`` of that slice.
+Global placement put ``step[12]`` and ``step[13]`` at y = 2,260 um, 500 um from the other
+four (y = 1,750 um), as it did in ``route-20`` and ``clock-4``. The net reads 0.127 pF on
+the placement estimate and 0.255 pF routed, and 0.342 ns of slow slew at ``step[13]``.
+The same two registers end the worst setup paths: ``base[1]`` to ``updated[25]`` of the
+slice at +0.297 ns in ``clock-7``, and ``u_acc2.dout[54]`` to ``step[12]/D`` at
+-0.108 ns in ``clock-8`` before the routed ECO, through a 91 fF wire from
+``rebuffer12169`` to ``step[12]``. In ``clock-8`` the same leaf drove the same six
+registers and the clock check passed (118.5 ps at the worst pin of the tree), with the
+driver in the same place, so whether the leaf fails depends on how its net is routed.
+
+The latency limit and its price
+-------------------------------
+
+Since the limit is judged on the tree stage's reading, it has to leave the measured gap
+below the 2.85 ns bar: up to 0.117 ns (``clock-8``), so 2.70 ns keeps 0.03 ns. ``clock-9``
+is the tree stage of ``clock-7`` without a limit, and ``clock-10`` the full flow at
+2.70 ns. Each price is read on the tree stage's database in a fresh session: setup at the
+worst register data pin at the slow corner, power at the typical corner with the workload
+activity of ``clock-4``'s sign-off on estimated wires (only the differences count, see
+above).
+
+==========  =======  ==========  =========  ========  ========  ========  ========
+run         limit    latest in   cells one  clock     total     diff      setup at
+            ns       session ns  size down  group mW  mW        mW        regs ns
+==========  =======  ==========  =========  ========  ========  ========  ========
+``clock-9`` none     2.862       1,901      16.884    76.407    0         +0.608
+``clock-7`` 2.80     2.794       1,899      16.921    76.426    +0.019    +0.505
+``clock-8`` 2.75     2.744       1,898      16.910    76.487    +0.080    +0.466
+``clock-10`` 2.70    2.695       1,894      16.941    76.542    +0.135    +0.607
+==========  =======  ==========  =========  ========  ========  ========  ========
+
+The limit binds at the top of the tree: without it only two more cells go down, yet every
+register reads 0.068 ns later (mean 2.488 against 2.420 ns). Its price in power at the
+tree stage is small and grows as it tightens, 0.02 mW at 2.80 ns to 0.14 mW at 2.70 ns.
+Setup at the tree stage shows no price in order (+0.466 to +0.608 ns, +0.607 ns at
+2.70 ns), so there it follows the tree stage's repair, not the limit. In the sign-off the
+weighted sum's factor to product paths read +0.347 ns on ``clock-7`` and +0.244 ns on
+``clock-8``, besides the slice's far registers, against +0.451 ns on ``clock-4``.
+
+The recovery that would pay for the limit is the power recovery after global routing
+(``POWER_RECOVERY_SETUP_MARGIN_NS``), whose step from 0.45 to 0.40 ns took 0.33 mW off
+``clock-4``. On these layouts it has no setup left to spend: the factor paths and the
+slice's two far registers have to be mended first.
+
+On the routed layouts
+---------------------
+
+Sign-off figures are ``signoff run signoff/lensel_ldp.toml -j 4 --only
+clocks,slack,electrical,power`` on each final DEF, power being the workload run less the
+SRAMs. The own report reads the LEF's vias in all three runs.
+
+=============================================  =====================  =====================  =====================  ==============
+figure                                         ``clock-7``            ``clock-8``            ``clock-10``           bar
+=============================================  =====================  =====================  =====================  ==============
+latency limit                                  2.80 ns                2.75 ns                2.70 ns
+tree stage's reading of the latest register    2.794 ns               2.744 ns               --       
+latest ``clk`` register, own report            2.870 ns               2.861 ns               --                     2.85 ns
+port skew on ``clk``, sign-off                 0.376 ns               0.310 ns               --                     0.40 ns
+  register                                     ``cfg_weight[203]``    ``cfg_weight[428]``    --     
+  its arrival: tree stage, own, sign-off       2.751, 2.827, 2.803    2.669, 2.786, 2.746    --     
+SRAM clock leads, own report                   0.951 to 1.080 ns      0.951 to 1.080 ns      --                     0.8 to 1.1 ns
+clock slew at the typical corner, sign-off     297.5 ps (5 pins)      118.5 ps               --                     150 ps
+full-load standard-cell power                  69.34 mW               69.69 mW               --                     68.95 mW
+  clock group                                  16.69 mW               16.71 mW               --     
+  sequential group                             37.02 mW               37.71 mW               --    
+  combinational group                          15.64 mW               15.27 mW               --     
+setup, ``func``, slow corner, sign-off         +0.297 ns              -0.108 ns              --                     +0.30 ns
+hold, worst of both modes and corners          +0.088 ns              +0.089 ns              --                     +0.05 ns
+=============================================  =====================  =====================  =====================  ==============
+
+``clock-7`` failed the clock check on the leaf above; ``clock-8`` failed setup on
+``step[12]`` and passed the clock check; every other check of the four passed on both
+(the electrical check also on slew, capacitance and fanout). ``clock-10`` was still running when this was written.
+
+The power is over the bar on all three. Against ``clock-4`` (68.33 mW) the clock group
+rose by 0.8 mW, which is the spare clock gates on the ungated clock and the reset trees in
+these runs, not the limit (see its price above). The sequential group differs by 0.7 mW
+between ``clock-7`` and ``clock-8``, where the tree stage read 0.05 mW, so that part
+comes after the tree, as in ``clock-3``. These runs were made before the spare clock gates
+were grouped behind head gates (*Spare cells in the base layers*).
+
 What failed or went unchecked
 -----------------------------
 
@@ -197,33 +369,48 @@ What failed or went unchecked
   the same as in ``route-20`` (0.959 ns, 0.872 ns over the earliest register), so this is
   the routed ECO's reading of the data path, which the hold ECO on the sign-off's
   parasitics takes up.
-- The limit is still judged on the tree stage's own reading, which lies 0.07 ns under the
-  sign-off's clock check on ``clock-3`` (2.752 against 2.822 ns), not within 0.05 ns. A
-  fresh session on the same database (2.784 ns) and the own report (2.787 ns) lie within
-  0.04 ns of it. The 2.75 ns allows for the difference as measured on ``route-20`` and
-  ``clock-3``. Giving the wire settings again in the hook (``clock-5``) closes it, but is
-  not confirmed on a routed layout.
+- The tree stage's reading, now with the LEF's vias and the wire settings given again,
+  still lies 0.076 ns (``clock-7``) and 0.117 ns (``clock-8``) under the own report, not
+  within 0.05 ns. Most of it is wire resistance on the upper ``clk`` tree that the
+  placement estimate does not see; a reading on the global routes came within 0.015 ns.
+  The limit allows for the gap as measured, which varies by 0.04 ns between runs.
+- A far pair of registers (``g_slice[7].step[12]`` and ``[13]``) stretches one leaf and
+  two data nets over 500 um. It failed the clock slew in ``clock-7`` and setup in
+  ``clock-8``. Placement was not changed here.
+- The session reads 0.015 ns later than a fresh session on its own database; not traced.
 - The tree-stage power estimate reads the sequential group 8 mW below the sign-off's power
   check and was used for differences only.
 - Not run on ``clock-3`` and ``clock-4``: the full sign-off, DRC, LVS, IR drop, equivalence
   and the simulator's gate-level runs. The changes add and remove tree buffers, resize tree
   cells and let the power recovery resize more logic cells.
-- The spares are not in these runs. Their clock gates on ``clk`` will load the tree's
-  leaves, and the latency limit and the port skew should be read again with them.
+- The spares are not in ``clock-1`` to ``clock-6``. ``clock-7`` to ``clock-10`` have them,
+  with each spare clock gate on the ungated clock.
+- Not run on ``clock-7`` to ``clock-10``: the full sign-off, DRC, LVS, IR drop, equivalence,
+  the gate-level runs, ``make hold-buffers`` and ``make spares``.
+- The databases of ``clock-4`` were removed from the build folder after the readings above,
+  to free disk space, so its rows cannot be read again without rebuilding it.
 
 Reproducing
 -----------
 
-The settings are the defaults in ``flow/config.mk``, so ``make gds LAYOUT_THREADS=4`` builds
-``clock-4``. ``clock-2`` and ``clock-3`` set ``CLOCK_POWER_MAX_LATENCY`` (2.80, 2.75) and
+The settings are the defaults in ``flow/config.mk``, so ``make gds LAYOUT_THREADS=4
+SIGNOFF_JOBS=4`` builds ``clock-10``. ``clock-7`` and ``clock-8`` set
+``CLOCK_POWER_MAX_LATENCY`` to 2.80 and 2.75 on make's command line, and ``clock-9`` is
+``make cts`` with 3.5 from the same placement. ``clock-4`` was built by the flow before the
+LEF's vias, and ``clock-2`` and ``clock-3`` set ``CLOCK_POWER_MAX_LATENCY`` (2.80, 2.75) and
 ``clock-3`` also ``POWER_RECOVERY_SETUP_MARGIN_NS=0.45`` in the environment. The figures
 come from the ``Clock reading`` lines of the tree stage's log, ``make layout-clock-tree``,
 ``make hold-buffers`` and::
 
     signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical --out build/signoff/clk_4
+    signoff run signoff/lensel_ldp.toml -j 4 --only clocks,slack,electrical,power \
+      -D layout_def=$PWD/build/flow/final.def --out build/signoff/clk_10
     signoff run signoff/lensel_ldp.toml -j 4 --only power -D power_run=test=workload \
       -D power_from=workload_from_ns -D power_to=workload_to_ns --out build/signoff/power_4
 
 The fresh-session readings and the tree-stage power estimate were made with scratch scripts
 in the build folder (arrival of every ``clk`` register pin, and ``report_power`` with the
-sign-off's activity file), which are not kept.
+sign-off's activity file), which are not kept. The later ones write the estimate as SPEF
+(``estimate_parasitics -placement -spef_file``) and read it with
+``flow/report_clock_tree.tcl``, so that they count the same pins as the own report, and
+set the vias with ``set_layer_rc -via`` as ``flow/kit_vias.tcl`` does.
