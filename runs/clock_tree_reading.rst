@@ -294,15 +294,15 @@ worst register data pin at the slow corner, power at the typical corner with the
 activity of ``clock-4``'s sign-off on estimated wires (only the differences count, see
 above).
 
-==========  =======  ==========  =========  ========  ========  ========  ========
-run         limit    latest in   cells one  clock     total     diff      setup at
-            ns       session ns  size down  group mW  mW        mW        regs ns
-==========  =======  ==========  =========  ========  ========  ========  ========
-``clock-9`` none     2.862       1,901      16.884    76.407    0         +0.608
-``clock-7`` 2.80     2.794       1,899      16.921    76.426    +0.019    +0.505
-``clock-8`` 2.75     2.744       1,898      16.910    76.487    +0.080    +0.466
-``clock-10`` 2.70    2.695       1,894      16.941    76.542    +0.135    +0.607
-==========  =======  ==========  =========  ========  ========  ========  ========
+============  =======  ==========  =========  ========  ========  ========  ========
+run           limit    latest in   cells one  clock     total     diff      setup at
+              ns       session ns  size down  group mW  mW        mW        regs ns
+============  =======  ==========  =========  ========  ========  ========  ========
+``clock-9``   none     2.862       1,901      16.884    76.407    0         +0.608
+``clock-7``   2.80     2.794       1,899      16.921    76.426    +0.019    +0.505
+``clock-8``   2.75     2.744       1,898      16.910    76.487    +0.080    +0.466
+``clock-10``  2.70     2.695       1,894      16.941    76.542    +0.135    +0.607
+============  =======  ==========  =========  ========  ========  ========  ========
 
 The limit binds at the top of the tree: without it only two more cells go down, yet every
 register reads 0.068 ns later (mean 2.488 against 2.420 ns). Its price in power at the
