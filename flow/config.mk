@@ -136,11 +136,13 @@ export FLOP_POWER_MAX_LOAD_PF = 0.24
 # After the tree is built its cells go one size down within a slew limit at the pins they
 # drive, a limit on how much later their output arrives and a latency limit at every
 # register below them (ns, slow corner, wires estimated from the placement). The same
-# latency limit caps the weight launch delay. The tree stage reads about 0.03 ns below the
-# clock tree report of the final layout, which must stay under 2.85 ns.
+# latency limit caps the weight launch delay. The tree stage reads the latest register 0.08
+# to 0.12 ns below the clock tree report of the final layout (clock-7, clock-8, clock-10),
+# which must stay under 2.85 ns. The slew limit of 0.20 ns at the slow corner is about
+# 130 to 155 ps at the typical corner, where the sign-off allows 150 ps.
 export CLOCK_POWER_MAX_SLEW ?= 0.20
 export CLOCK_POWER_MAX_DELAY ?= 0.04
-export CLOCK_POWER_MAX_LATENCY ?= 2.75
+export CLOCK_POWER_MAX_LATENCY ?= 2.70
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
