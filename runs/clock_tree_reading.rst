@@ -69,9 +69,9 @@ Fix
 - The weight launch delay goes in before the downsizing, so its registers count against the
   limit. It is topped up after the SRAM leads, and a delay cell that takes a weight register
   past the limit is taken out again. Repair pads what the delay cells leave.
-- The limit (``CLOCK_POWER_MAX_LATENCY``) is 2.75 ns. In the tree stage's session that is
-  about 2.78 ns in a fresh session and in the own report, 2.82 ns in the sign-off's clock
-  check, and leaves 0.06 ns under the 2.85 ns bar.
+- The limit (``CLOCK_POWER_MAX_LATENCY``) was set to 2.75 ns (2.70 ns since ``clock-10``,
+  below). With 2-ohm vias in the session that was about 2.78 ns in a fresh session and in
+  the own report, 2.82 ns in the sign-off's clock check, and left 0.06 ns under the bar.
 - The tree hook prints the latest register, the mean and the latest register on a port path
   after the downsizing, after the SRAM leads and weight launch, and at the end of the stage
   (``Clock reading ...`` in the tree stage's log).
@@ -233,8 +233,8 @@ global routes of that stage, estimate              2.855         --
 own report (``make layout-clock-tree``)            2.870         2.861
 =================================================  ============  ============
 
-So the tree stage's reading still lies 0.076 and 0.117 ns under the own report, and the
-0.05 ns is not met. The gap has three parts:
+So the tree stage's reading still lies 0.076 and 0.117 ns under the own report (0.081 ns
+on ``clock-10``: 2.695 against 2.776 ns), and the 0.05 ns is not met. The gap has three parts:
 
 - The session reads 0.015 to 0.017 ns later than a fresh session. The constraints do not
   cause it (the flow's and the released ones read the same in a fresh session); it was not
@@ -253,8 +253,8 @@ The estimate on the global routes of ``clock-7`` (LEF vias) put the latest regis
 against 0.342 ns). A clock reading after global routing, with tree cells taken back up in
 size where a branch ends over the limit, is the fix that this points to. It is not written.
 
-SRAM leads, tree stage's session against the own report: ``clock-8`` within -0.050 to
-+0.038 ns, all 0.95 to 1.08 ns in the own report; ``clock-7`` within 0.04 ns except
+SRAM leads, tree stage's session against the own report: ``clock-10`` within -0.036 to
++0.034 ns, all 0.94 to 1.08 ns in the own report; ``clock-8`` within -0.050 to +0.038 ns, all 0.95 to 1.08 ns in the own report; ``clock-7`` within 0.04 ns except
 ``u_buf0`` and ``u_buf1`` (-0.063 and -0.069 ns), all 0.95 to 1.08 ns.
 
 Clock slew at the typical corner
@@ -287,7 +287,8 @@ The latency limit and its price
 -------------------------------
 
 Since the limit is judged on the tree stage's reading, it has to leave the measured gap
-below the 2.85 ns bar: up to 0.117 ns (``clock-8``), so 2.70 ns keeps 0.03 ns. ``clock-9``
+below the 2.85 ns bar: up to 0.117 ns (``clock-8``), so 2.70 ns keeps 0.03 ns at the
+largest gap. ``clock-10`` read 2.776 ns, 0.074 ns under the bar. ``clock-9``
 is the tree stage of ``clock-7`` without a limit, and ``clock-10`` the full flow at
 2.70 ns. Each price is read on the tree stage's database in a fresh session: setup at the
 worst register data pin at the slow corner, power at the typical corner with the workload
@@ -328,12 +329,12 @@ SRAMs. The own report reads the LEF's vias in all three runs.
 figure                                         ``clock-7``            ``clock-8``            ``clock-10``           bar
 =============================================  =====================  =====================  =====================  ==============
 latency limit                                  2.80 ns                2.75 ns                2.70 ns
-tree stage's reading of the latest register    2.794 ns               2.744 ns               --       
-latest ``clk`` register, own report            2.870 ns               2.861 ns               --                     2.85 ns
+tree stage's reading of the latest register    2.794 ns               2.744 ns               2.695 ns
+latest ``clk`` register, own report            2.870 ns               2.861 ns               2.776 ns               2.85 ns
 port skew on ``clk``, sign-off                 0.376 ns               0.310 ns               --                     0.40 ns
   register                                     ``cfg_weight[203]``    ``cfg_weight[428]``    --     
   its arrival: tree stage, own, sign-off       2.751, 2.827, 2.803    2.669, 2.786, 2.746    --     
-SRAM clock leads, own report                   0.951 to 1.080 ns      0.951 to 1.080 ns      --                     0.8 to 1.1 ns
+SRAM clock leads, own report                   0.951 to 1.080 ns      0.951 to 1.080 ns      0.936 to 1.076 ns      0.8 to 1.1 ns
 clock slew at the typical corner, sign-off     297.5 ps (5 pins)      118.5 ps               --                     150 ps
 full-load standard-cell power                  69.34 mW               69.69 mW               --                     68.95 mW
   clock group                                  16.69 mW               16.71 mW               --     
@@ -370,8 +371,9 @@ What failed or went unchecked
   the routed ECO's reading of the data path, which the hold ECO on the sign-off's
   parasitics takes up.
 - The tree stage's reading, now with the LEF's vias and the wire settings given again,
-  still lies 0.076 ns (``clock-7``) and 0.117 ns (``clock-8``) under the own report, not
-  within 0.05 ns. Most of it is wire resistance on the upper ``clk`` tree that the
+  still lies 0.076 ns (``clock-7``), 0.117 ns (``clock-8``) and 0.081 ns (``clock-10``)
+  under the own report, not within 0.05 ns. The SRAM leads agree within 0.05 ns on
+  ``clock-8`` and ``clock-10``, not on ``clock-7``. Most of it is wire resistance on the upper ``clk`` tree that the
   placement estimate does not see; a reading on the global routes came within 0.015 ns.
   The limit allows for the gap as measured, which varies by 0.04 ns between runs.
 - A far pair of registers (``g_slice[7].step[12]`` and ``[13]``) stretches one leaf and
