@@ -52,7 +52,7 @@ clock-6        fourth             ECO, GDS        not recorded      not recorded
 clock-7        fourth             ECO, GDS        +0.297            0               +0.088            0                 --            0    --           clock_tree_reading.rst
 clock-8        fourth             ECO, GDS        -0.108            -0.11           +0.089            0                 --            0    --           clock_tree_reading.rst
 clock-9        fourth             clock tree      +0.608 (regs)     --              --                --                --            --   --           clock_tree_reading.rst
-clock-10       fourth             ECO, GDS        --                --              --                0                 --            0    --           clock_tree_reading.rst
+clock-10       fourth             ECO, GDS        +0.286            0               +0.088            0                 --            0    --           clock_tree_reading.rst
 spares-0       fourth             ECO, GDS        +0.565 (flow)     0               +0.088 (flow)     0                 --            --   --           spares.rst
 spares-1       fourth             ECO, GDS        +0.334 (flow)     0               +0.088 (flow)     0                 --            0    --           spares.rst
 spares-2       fourth             sign-off part   -0.354            -1.05           +0.027            0                 --            --   --           spares.rst

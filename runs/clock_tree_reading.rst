@@ -310,8 +310,9 @@ register reads 0.068 ns later (mean 2.488 against 2.420 ns). Its price in power 
 tree stage is small and grows as it tightens, 0.02 mW at 2.80 ns to 0.14 mW at 2.70 ns.
 Setup at the tree stage shows no price in order (+0.466 to +0.608 ns, +0.607 ns at
 2.70 ns), so there it follows the tree stage's repair, not the limit. In the sign-off the
-weighted sum's factor to product paths read +0.347 ns on ``clock-7`` and +0.244 ns on
-``clock-8``, besides the slice's far registers, against +0.451 ns on ``clock-4``.
+weighted sum's factor to product paths read +0.347 ns on ``clock-7``, +0.244 ns on
+``clock-8`` and +0.331 ns on ``clock-10``, besides the slice's far registers (+0.286 ns on
+``clock-10``), against +0.451 ns on ``clock-4``.
 
 The recovery that would pay for the limit is the power recovery after global routing
 (``POWER_RECOVERY_SETUP_MARGIN_NS``), whose step from 0.45 to 0.40 ns took 0.33 mW off
@@ -331,22 +332,24 @@ figure                                         ``clock-7``            ``clock-8`
 latency limit                                  2.80 ns                2.75 ns                2.70 ns
 tree stage's reading of the latest register    2.794 ns               2.744 ns               2.695 ns
 latest ``clk`` register, own report            2.870 ns               2.861 ns               2.776 ns               2.85 ns
-port skew on ``clk``, sign-off                 0.376 ns               0.310 ns               --                     0.40 ns
-  register                                     ``cfg_weight[203]``    ``cfg_weight[428]``    --     
-  its arrival: tree stage, own, sign-off       2.751, 2.827, 2.803    2.669, 2.786, 2.746    --     
+port skew on ``clk``, sign-off                 0.376 ns               0.310 ns               0.291 ns               0.40 ns
+  register                                     ``cfg_weight[203]``    ``cfg_weight[428]``    ``cfg_weight[187]``
+  its arrival: tree stage, own, sign-off       2.751, 2.827, 2.803    2.669, 2.786, 2.746    2.690, 2.759, 2.730
 SRAM clock leads, own report                   0.951 to 1.080 ns      0.951 to 1.080 ns      0.936 to 1.076 ns      0.8 to 1.1 ns
-clock slew at the typical corner, sign-off     297.5 ps (5 pins)      118.5 ps               --                     150 ps
-full-load standard-cell power                  69.34 mW               69.69 mW               --                     68.95 mW
-  clock group                                  16.69 mW               16.71 mW               --     
-  sequential group                             37.02 mW               37.71 mW               --    
-  combinational group                          15.64 mW               15.27 mW               --     
-setup, ``func``, slow corner, sign-off         +0.297 ns              -0.108 ns              --                     +0.30 ns
-hold, worst of both modes and corners          +0.088 ns              +0.089 ns              --                     +0.05 ns
+clock slew at the typical corner, sign-off     297.5 ps (5 pins)      118.5 ps               111.9 ps               150 ps
+full-load standard-cell power                  69.34 mW               69.69 mW               69.65 mW               68.95 mW
+  clock group                                  16.69 mW               16.71 mW               16.73 mW
+  sequential group                             37.02 mW               37.71 mW               37.62 mW
+  combinational group                          15.64 mW               15.27 mW               15.30 mW
+setup, ``func``, slow corner, sign-off         +0.297 ns              -0.108 ns              +0.286 ns              +0.30 ns
+hold, worst of both modes and corners          +0.088 ns              +0.089 ns              +0.088 ns              +0.05 ns
 =============================================  =====================  =====================  =====================  ==============
 
 ``clock-7`` failed the clock check on the leaf above; ``clock-8`` failed setup on
 ``step[12]`` and passed the clock check; every other check of the four passed on both
-(the electrical check also on slew, capacitance and fanout). ``clock-10`` was still running when this was written.
+(the electrical check also on slew, capacitance and fanout). ``clock-10`` passed all four,
+but its setup (+0.286 ns, ``u_acc2.dout[54]`` to ``step[13]``) and its power miss the
+release bars.
 
 The power is over the bar on all three. Against ``clock-4`` (68.33 mW) the clock group
 rose by 0.8 mW, which is the spare clock gates on the ungated clock and the reset trees in
