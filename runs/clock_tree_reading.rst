@@ -381,7 +381,9 @@ What failed or went unchecked
   The limit allows for the gap as measured, which varies by 0.04 ns between runs.
 - A far pair of registers (``g_slice[7].step[12]`` and ``[13]``) stretches one leaf and
   two data nets over 500 um. It failed the clock slew in ``clock-7`` and setup in
-  ``clock-8``. Placement was not changed here.
+  ``clock-8``, and sets setup at +0.286 ns in ``clock-10``. Placement was not changed here.
+- Power is over the 68.95 mW bar in ``clock-7``, ``clock-8`` and ``clock-10`` (69.34 to
+  69.69 mW), and no recovery was run for it.
 - The session reads 0.015 ns later than a fresh session on its own database; not traced.
 - The tree-stage power estimate reads the sequential group 8 mW below the sign-off's power
   check and was used for differences only.
