@@ -5,8 +5,9 @@ Lensel-LDP design review
 The design was reviewed twice before any RTL. The first review (R1 to R11)
 was made by readers who had only the statement of work and the design, and the
 second (S1 to S4) went over the fixed design again. A third reading (L1 to L3)
-went over the signed-off layout of ``route-12`` and its records, and a fourth (L4 to L9) over
-the layout work of release 1.1. Both worked concrete cases
+went over the signed-off layout of ``route-12`` and its records, a fourth (L4 to L9) over
+the layout work of release 1.1, and a fifth (M1 to M11) over the plan and the layout work of
+release 1.2. Each worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -277,6 +278,116 @@ Findings
        least +0.20 ns, hold at least 0) apart from the targets, with release
        1.0 and 1.1 side by side.
      - README, Status and Targets and results
+   * - M1
+     - Power had 0.58 mW left in release 1.1, and a tree held near 2.8 ns
+       had cost +0.3 to +1.0 mW in the power recovery runs. Clocked spare
+       flops would add about 0.4 mW, so the power target could fail while
+       every margin is met.
+     - major
+     - The latency limit's price is measured at the tree stage before a full
+       run, and the power recovery after global routing pays for it. Spare
+       flops sit behind shut spare gates, so they draw no clock power in
+       function.
+     - Run record *Clock tree reading and the latency limit* (price of the limit
+       at the tree stage, clock-9); power check of the release 1.2 layout
+       (README, Targets and results)
+   * - M2
+     - Spares inserted after global placement with every input tied are on
+       no scan chain, so the floorplan check fails them, and a spare that
+       turns functional later breaks full scan.
+     - major
+     - Spare flops are stitched into the chains of their clock when they are
+       placed, and the chains are cut again to equal length.
+     - ``make floorplan-check`` in CI; ``make scan-check`` on the final
+       netlist (run record *Spare cells in the base layers*)
+   * - M3
+     - A spare flop with its clock or reset tied off cannot be joined in
+       metal, because the tree's leaves and the reset tree sit at the kit's
+       fanout limit of 8. Without a delay cell in the mix a new short path
+       cannot be mended in metal.
+     - major
+     - Each module's two flops sit behind their own spare clock gate on the
+       module's clock, with resets on the reset tree. A delay cell and a
+       ``buf_1`` are in the mix.
+     - ``make spares`` on the final DEF; *Lensel-LDP integration notes*,
+       section Spare cells
+   * - M4
+     - Rows are cut only under the SRAMs and their halos, so the 30 um
+       channels hold port and repair logic up to 366 um from either strip,
+       beyond a 150 um reach counted over the strips alone.
+     - minor
+     - Each channel that holds logic gets modules of its own, against its
+       west side, clear of the wires that cross it.
+     - ``make spares`` (distance of each channel's farthest site)
+   * - M5
+     - The routed hold ECO read on the sign-off's parasitics before the ECO
+       no longer matches the layout after it, and its setup floor of 0.25 ns
+       lay under the new +0.30 ns setup bar.
+     - minor
+     - The ECO runs in rounds, each on the sign-off's extraction of the
+       round's DEF, until the sign-off's own reading meets +0.05 ns. The
+       setup floor is 0.35 ns, and ends under it are sized up first.
+     - Run record *Routed hold ECO on the sign-off's parasitics*; hold in
+       the release 1.2 sign-off
+   * - M6
+     - The flow's extraction took a via's resistance from the cut layers,
+       where the flow's RC settings leave 2 ohms against the kit's 20. The
+       routed ECO thus read the worst scan link 0.074 ns higher than the
+       sign-off, and the clock tree report read the latest register early.
+     - major
+     - The flow's extraction and the tree stage's estimates use the kit's
+       via resistance.
+     - Run records *Routed hold ECO on the sign-off's parasitics* and *Clock
+       tree reading and the latency limit*
+   * - M7
+     - The tree's cells were downsized up to 2.6 ns on the tree stage's
+       reading and the sign-off found 2.98 ns: the limit was checked only on
+       the pin that was latest before the pass, the weight launch delay went
+       in after it, and the estimates missed via and upper-tree wire
+       resistance.
+     - major
+     - Every register below a cell is judged, the weight launch delay goes in
+       first under the same limit, the estimates take the kit's vias, and the
+       limit (2.70 ns) covers the gap still measured to the routed report.
+     - Run record *Clock tree reading and the latency limit*; ``make
+       layout-clock-tree`` on the release 1.2 layout
+   * - M8
+     - Repair before and after the tree cut the reset nets into chains of up
+       to 29 buffers, against coupling on long nets, and one such chain fed
+       ``s_axis_tready``.
+     - minor
+     - The core and bus resets are built as balanced buffer trees before the
+       resize stage's repair and kept from later repairs;
+       ``s_axis_tready`` has its own branch beside the root.
+     - ``make layout-reset-tree`` (run record *Reset trees*); recovery and
+       removal slack in the release 1.2 sign-off
+   * - M9
+     - Spare clock gates on the ungated clock made the tree builder reach 109
+       extra sinks with clusters of their own, 0.6 mW of clock power.
+     - minor
+     - The gates go in groups of up to six modules; only each group's head
+       is on the clock, and the others take the head's gated clock.
+     - Run record *Spare cells in the base layers* (spares-5, spares-6)
+   * - M10
+     - The timer reads a ``sg13g2_slgcp_1`` whose enable pin is tied as shut
+       in every mode, its test enable notwithstanding. Spare flops then had
+       no clock in shift, their chain links got no hold repair, and the
+       sign-off found 103 unconstrained scan inputs in each mode.
+     - major
+     - The spare gate's enable pin takes ``scan_en`` and its test enable is
+       tied low, the same latch function. In the functional constraints each
+       spare flop's output holds its reset value by case analysis.
+     - The sign-off's constrained check on ``spares-7`` and on the release
+       1.2 layout
+   * - M11
+     - The strict antenna reading stalled on the release 1.1 GDS. That GDS
+       had been merged in a copied build folder whose technology file no
+       longer found the cell views, so mirrored rows lay a cell height low.
+     - minor
+     - The reading first holds the GDS against the DEF and stops after two
+       hours, and the GDS step writes the technology file again and fails on
+       a cell view that the merge missed.
+     - Run record *Strict antenna reading of the final layout*
 
 Coverage
 ========
