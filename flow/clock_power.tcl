@@ -6,7 +6,6 @@
 # up the tree, and those leads read 1.27 to 1.57 ns after routing.
 set clock_power_max_slew $::env(CLOCK_POWER_MAX_SLEW)
 set clock_power_max_delay $::env(CLOCK_POWER_MAX_DELAY)
-set clock_power_max_latency $::env(CLOCK_POWER_MAX_LATENCY)
 set clock_power_lead_min 0.85
 set clock_power_lead_max 1.05
 set smaller_cell {
@@ -72,12 +71,18 @@ proc sinks_below { net } {
   return $sinks
 }
 
-proc latest_arrival { sinks } {
-  set latest 0.0
+# A sink past its limit: the weight launch registers have a lower one (WEIGHT_LATENCY_LIMIT).
+proc over_latency { sinks } {
   foreach pin $sinks {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set limit $::env(CLOCK_POWER_MAX_LATENCY)
+    if { [string match $::env(WEIGHT_LAUNCH_REGISTERS) [get_full_name $pin]] } {
+      set limit $::env(WEIGHT_LATENCY_LIMIT)
+    }
+    if { [get_property $pin arrival_max_rise] > $limit } {
+      return 1
+    }
   }
-  return $latest
+  return 0
 }
 
 # Registers that feed and capture an SRAM
@@ -162,7 +167,7 @@ foreach entry [lsort -real -decreasing -index 1 $tree_cells] {
   replace_cell [$inst getName] [dict get $smaller_cell $master]
   if { [arrival $output] - $before > $clock_power_max_delay
        || [worst_slew [$output getNet]] > $clock_power_max_slew
-       || [latest_arrival $sinks] > $clock_power_max_latency
+       || [over_latency $sinks]
        || ($leads_checked && ![leads_within $srams $clock_power_lead_min $clock_power_lead_max]) } {
     replace_cell [$inst getName] $master
     continue

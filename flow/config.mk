@@ -132,6 +132,10 @@ export WEIGHT_CAPTURE_REGISTERS = u_flux.u_sum.weight*
 export WEIGHT_HOLD_RESERVE_NS = 0.05
 export WEIGHT_CLOCK_DELAY_CELL = sg13g2_buf_2
 export WEIGHT_CLOCK_DELAY_MAX = 3
+# The weight registers' branches read about 0.2 ns later once routed and extracted, against
+# about 0.1 ns for the rest of the tree (integ-6: 2.901 ns against 2.811 ns in the clock tree
+# report), so their launch delay stops 0.08 ns under the tree's latency limit.
+export WEIGHT_LATENCY_LIMIT ?= 2.62
 export FLOP_POWER_MASTERS = sg13g2_sdfrbp_2
 export FLOP_POWER_SETUP_MARGIN_NS ?= 0.5
 export FLOP_POWER_MAX_LOAD_PF = 0.24
@@ -151,7 +155,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_post.tcl
-export POWER_RECOVERY_SETUP_MARGIN_NS ?= 0.40
+export POWER_RECOVERY_SETUP_MARGIN_NS ?= 0.35
 export PORT_DIODE_MASTER = sg13g2_antennanp
 # Antennas are repaired after global routing and again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

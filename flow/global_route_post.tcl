@@ -1,7 +1,8 @@
 # POWER RECOVERY
 # After the router's repair, cells off the critical paths go down in size while every path
 # keeps POWER_RECOVERY_SETUP_MARGIN_NS of setup slack on the global routes. The margin
-# covers the slack that extraction takes from the global-route estimate.
+# covers most of the slack that extraction takes from the global-route estimate, and the
+# routed ECO sizes up the ends that still fall under its setup floor.
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_SETUP_MARGIN_NS)
 detailed_placement

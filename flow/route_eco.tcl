@@ -359,7 +359,14 @@ puts [format "Routed ECO: %d hold cells inserted, %d size steps up, %d chain cel
 puts [format "Routed ECO: %d ends left below the hold margin %s" [llength $left_short] $left_short]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# LOADS AFTER THE HOLD STEPS
+# Taking out a chain of earlier hold cells can leave a small repair buffer on the whole wire
+# to an SRAM pin (0.74 ns of slew into u_hist1 A_DIN[6] against 0.60 in integ-6), so the
+# loads are repaired once more.
+repair_design -cap_margin 10 -slew_margin 10
 report_check_types -max_capacitance -max_slew -violators
+report_worst_slack -min -digits 3
 detailed_placement
 check_placement -verbose
 dict for {name status} $locked {

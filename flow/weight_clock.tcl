@@ -7,13 +7,13 @@
 # weight write gates move the launch instead, shared by the gates of one clock net, until the weight
 # paths from its registers keep WEIGHT_HOLD_RESERVE_NS beyond the hold margin. Their own input
 # paths then lose that much hold slack, which repair recovers at the 16 write-data drivers.
-# A delay cell that takes a weight register past CLOCK_POWER_MAX_LATENCY is taken out again,
+# A delay cell that takes a weight register past WEIGHT_LATENCY_LIMIT is taken out again,
 # because these registers are the latest of the tree and one of them ends a scan chain, so
 # that they set both the insertion delay and the port skew. Repair pads what is left.
 # The script runs before the tree downsizing and again after the SRAM leads.
 set block [ord::get_db_block]
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(WEIGHT_HOLD_RESERVE_NS)}]
-set weight_latency_limit $::env(CLOCK_POWER_MAX_LATENCY)
+set weight_latency_limit $::env(WEIGHT_LATENCY_LIMIT)
 if { ![info exists ::weight_clock_cells] } {
   set ::weight_clock_cells 0
 }
