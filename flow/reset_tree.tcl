@@ -232,8 +232,13 @@ foreach {inst worst} $over {
 
 # KEPT FROM REPAIR
 # Later repairs (resize, tree stage, after global routing, power recovery, routed ECO)
-# neither buffer nor size what is marked here.
+# neither buffer nor size what is marked here. The branch to the other loads is left to
+# repair: its few loads lie up to 3.4 mm apart, and unrepaired its buffer drove the bus
+# side's synchronizer with 2.74 ns of slew at sign-off (spares-9).
 foreach inst $::reset_tree_cells {
+  if { [string match reset_*_branch_* [$inst getName]] } {
+    continue
+  }
   $inst setDoNotTouch 1
   [[$inst findITerm X] getNet] setDoNotTouch 1
 }

@@ -1,0 +1,20 @@
+# PORT BUFFERS
+# The buffer at each port is kept from the later repairs, whose buffer removal can take it
+# out with the buffers around it: scan_in[6] lost its buffer in integ-7, and the sign-off's
+# electrical check failed there. Such a buffer keeps the size that repair gave it.
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^(input|output)\d+$} [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Port buffers: $kept kept from repair"
