@@ -294,6 +294,7 @@ dict for {gate measured} $gates {
 source [file join [file dirname [info script]] weight_clock.tcl]
 clock_reading "after the SRAM leads and weight launch"
 source [file join [file dirname [info script]] scan_order.tcl]
+set ::port_buffers_scan_out 1
 source [file join [file dirname [info script]] port_buffers.tcl]
 
 # REPAIR WITH THE TREE
