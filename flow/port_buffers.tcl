@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || (![info exists ::port_buffers_scan_out] && [string match scan_out* [$bterm getName]]) } {
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+       || (![info exists ::port_buffers_scan_out] && [string match scan_out* [$bterm getName]]) } {
     continue
   }
   foreach iterm [$net getITerms] {
