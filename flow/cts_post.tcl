@@ -7,6 +7,7 @@ if { $::env(WIRE_MODEL_TCL) ne "" } {
   source $::env(WIRE_MODEL_TCL)
 }
 source [file join [file dirname [info script]] kit_vias.tcl]
+source [file join [file dirname [info script]] spares_gate_enable.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets and the crossings' bounds follow the built tree, and the SRAM pins' latency

@@ -136,7 +136,7 @@ dict for {role master} $logic_roles {
     }
   }
 }
-set tie_count [expr {($tied_inputs + 1 + $tie_fanout - 1) / $tie_fanout}]
+set tie_count [expr {($tied_inputs + 2 + $tie_fanout - 1) / $tie_fanout}]
 
 # Masters of one module, widest first, and the module's footprint in rows.
 set module_cells [list gate $gate_master flop0 $flop_master flop1 $flop_master]
@@ -506,7 +506,7 @@ foreach module $modules {
     }
     lappend protected_insts [dict get $insts $role]
   }
-  lappend tie_inputs [[dict get $insts gate] findITerm SCE]
+  lappend tie_inputs [[dict get $insts gate] findITerm SCE] [[dict get $insts gate] findITerm GATE]
   foreach flop {flop0 flop1} {
     lappend tie_inputs [[dict get $insts $flop] findITerm D]
   }
@@ -515,7 +515,7 @@ foreach module $modules {
     incr tied
   }
 
-  # Clock gate and flops: gate test enable tied, flops on the gated clock and on their
+  # Clock gate and flops: gate enables tied, flops on the gated clock and on their
   # domain's reset; scan input and output come with the chains.
   set gate [dict get $insts gate]
   [$gate findITerm CLK] connect [dict get $clock_of $domain]

@@ -1,5 +1,5 @@
 # SPARE SCAN ENABLE
-# The spare clock gates and flops take scan enable only now, from the net that serves the
+# The spare flops take scan enable only now, from the net that serves the
 # nearest scan flop or clock gate of the design. On the unbuffered scan_en net at global
 # placement they made the resize stage's buffer tree slower: its setup repair then stopped
 # on scan_en with -5.3 ns and left 186 other ends short, where release 1.1 ended met.
@@ -14,14 +14,11 @@ foreach inst [$block getInsts] {
   if { $master ne $gate_master && ![string match "[regsub {_[0-9]+$} $flop_master {}]_*" $master] } {
     continue
   }
-  # A spare gate takes scan enable on its enable pin and has its test enable tied low. The
-  # latch opens on either pin, but the timer reads a gate whose enable is tied as shut for
-  # good, also in shift, and would leave the spare flops and their scan links untimed.
+  # The spare gates take scan enable only after the tree (flow/spares_gate_enable.tcl).
   if { [string match spare_* [$inst getName]] && $master eq $gate_master } {
-    set iterm [$inst findITerm GATE]
-  } else {
-    set iterm [$inst findITerm SCE]
+    continue
   }
+  set iterm [$inst findITerm SCE]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
