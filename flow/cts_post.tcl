@@ -7,6 +7,7 @@ if { $::env(WIRE_MODEL_TCL) ne "" } {
   source $::env(WIRE_MODEL_TCL)
 }
 source [file join [file dirname [info script]] kit_vias.tcl]
+source [file join [file dirname [info script]] spares_gate_enable.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets and the crossings' bounds follow the built tree, and the SRAM pins' latency
@@ -294,6 +295,8 @@ dict for {gate measured} $gates {
 source [file join [file dirname [info script]] weight_clock.tcl]
 clock_reading "after the SRAM leads and weight launch"
 source [file join [file dirname [info script]] scan_order.tcl]
+set ::port_buffers_scan_out 1
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # REPAIR WITH THE TREE
 # Setup repair here buffers again. Its buffering step once took the reset fan-out apart and
