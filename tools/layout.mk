@@ -29,6 +29,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+LAYOUT_WRITE_PLACED_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/write_placed_def.tcl
 
 LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
   LAYOUT_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_PLATFORM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
@@ -61,7 +62,7 @@ place: $(LAYOUT_DIR)/placed.def
 # Rewritten on every call, since the flow decides itself whether placement is current.
 $(LAYOUT_DIR)/placed.def: floorplan
 	$(LAYOUT_FLOW) place
-	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_WORK)/placed.def)
+	$(call LAYOUT_WRITE_PLACED_DEF,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_WORK)/placed.def)
 	$(LAYOUT_DRAW)
 
 cts: place
