@@ -293,5 +293,17 @@ Not checked
 - The release GDS was not run with two threads, so we do not know whether the thread count
   alone changes the run time. The target stays at one thread.
 - The deck's flat mode and tiling were not tried, because the deep mode finished.
-- No release 1.2 layout was read. Only the release GDS of ``route-20`` and the stalled merge
-  were checked against their DEF here.
+- Of the release 1.2 work only the candidate's final GDS was read (below).
+
+The 1.2 candidate
+~~~~~~~~~~~~~~~~~
+
+``make antenna-strict`` on the final GDS of ``integ-10`` (commit fb6fa70, the same GDS as a
+fresh clone's ``make`` builds) ran the same deck in deep mode on one thread in 35 min 48 s,
+beside a full sign-off on the same machine, and found nothing::
+
+    162880 placed components in the DEF, 162880 cells with an outline in the GDS, 0 not at their DEF place, 0 in no DEF place
+    die (0 0) (2533920 2302020), GDS extent (0 0) (2533920 2302020)
+    gds placement: passed
+    0 violations on 0 gates, 0 gates with a real one
+    antenna check: passed
