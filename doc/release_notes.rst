@@ -2,6 +2,100 @@
 Lensel-LDP release notes
 ==========================
 
+Release 1.2 candidate
+=====================
+
+The 1.2 layout is ``integ-10``, from commit fb6fa70, with the same RTL (frozen at commit
+6959e8c, N_LAGS = 30), netlist, outline, SRAM placement, pins, clocks, modes and constraints
+as releases 1.0 and 1.1, and 109 spare modules in the base layers for a later change in metal
+only. Its full sign-off with ``--record`` (``signoff-1.2``) gave ``SIGNOFF PASS`` with 28 checks, and a fresh clone's ``make`` rebuilt the same final DEF. It is not cut as a release: it misses two of the targets that release 1.1
+met, full-load standard-cell power (69.21 mW against at most 68.95 mW) and functional
+hold-repair cells (528 against at most 300). Release 1.1 stays the release.
+
+Contents
+--------
+
+The same as release 1.1, built from the 1.2 layout, and the spare cells: 109 modules of 22
+cells (2,398 cells, 37,576 um2) over both logic strips, in the channels between SRAM columns
+that hold logic, and beside the register file, the AHB-Lite slave, the bus-to-core handshake,
+the result FIFO and the flux unit's control (*Lensel-LDP integration notes*, section Spare
+cells).
+
+Changes from 1.1
+----------------
+
+- Spare modules go in after global placement, inputs tied to their own tie cells, outputs
+  open, logic ``dont_touch``. Each module's two scan flops sit behind a spare clock gate on
+  the module's clock and on the scan chains, shut in function. The gates go in groups of up
+  to six, and only each group's head is on the clock tree (run record *Spare cells in the
+  base layers*).
+- A spare gate's enable pin carries ``scan_en`` and its test enable is tied low, because the
+  timer reads a gate with a tied enable as shut also in shift. The enable stays on its tie
+  net while the tree is built. The functional constraints hold each spare flop's output at
+  its reset value (``constraints/lensel_ldp.func_spares.sdc``).
+- The routed hold ECO works on the sign-off's own extraction of each corner, in rounds, until
+  the sign-off's reading meets +0.05 ns. Its setup floor is 0.35 ns, ends under it are sized
+  up first, and loads are repaired again after its hold steps. The flow's own extraction and
+  the tree stage's estimates take the kit's via resistance (20 ohms, where the flow's RC
+  settings gave 2) (run record *Routed hold ECO on the sign-off's parasitics*).
+- The tree's downsizing judges every register below a cell under a limit of 2.70 ns on the
+  tree stage's reading, 2.62 ns for the weight launch registers, and the weight launch delay
+  goes in under the same limit (run record *Clock tree reading and the latency limit*).
+- The core and bus resets are balanced buffer trees, built before the resize stage's repair
+  and kept from later repairs. ``s_axis_tready`` and the other non-register loads hang on a
+  branch beside the root, which repair may buffer. Setup repair at the tree stage buffers
+  again (run record *Reset trees*).
+- Port buffers are ``dont_touch`` from the resize stage on, since a repair took out the
+  buffer of ``scan_in[6]`` in ``integ-7``. Power recovery after global routing keeps 0.35 ns
+  of setup, where it kept 0.40 ns.
+- The strict antenna reading holds the GDS against the DEF first and stops after two hours,
+  and the GDS step fails on a merge that missed a cell view (run record *Strict antenna
+  reading of the final layout*).
+
+Figures
+-------
+
+============================================  ===========================  ===========================
+figure                                        1.1 (``route-20``)           1.2 candidate (``integ-10``)
+============================================  ===========================  ===========================
+full-load standard-cell power                 68.37 mW                     69.21 mW
+hold-repair cells, functional class           118 (86 and 32 clock delay)  528 (526 and 2 clock delay)
+hold-repair cells, all classes                269                          670
+standard-cell area without decap              1,414,479 um2                1,465,126 um2, 37,576 spares
+decap cells                                   35,522                       32,274
+spare modules                                 none                         109 (2,398 cells)
+setup, ``func``, slow corner                  +0.563 ns                    +0.402 ns
+hold, worst of both modes and corners         +0.031 ns                    +0.087 ns
+latest ``clk`` register, slow corner          2.979 ns                     2.704 ns
+port skew on ``clk``                          0.486 ns                     0.185 ns
+SRAM clock lead                               0.91 to 1.06 ns              0.87 to 1.01 ns
+static IR drop VDD, VSS                       0.05%, 0.04%                 0.05%, 0.05%
+strict antenna reading                        0 violations (31 min)        0 violations (36 min)
+============================================  ===========================  ===========================
+
+Figures of 1.2 are from its full sign-off (``signoff-1.2``), the clock tree report, ``make
+hold-buffers``, ``make spares`` and ``make antenna-strict`` on its final layout.
+
+Open items
+----------
+
+- Full-load standard-cell power is 69.21 mW, 0.26 mW over the target. Three fixes were
+  tried: spare gates in groups behind a head gate (0.63 mW off ``spares-3``), power recovery
+  down to 0.35 ns backed by the ECO's setup sizing (0.12 mW on ``integ-5``), and the spare
+  gates read shut or open while the tree is built. Runs of the same flow with small changes
+  upstream of the tree spread over 68.45 to 69.65 mW, mostly in the tree's own power
+  (12.3 to 13.3 mW), and the best of them each missed another bar (*Runs*, section Release
+  1.2 layout).
+- The weight launch registers are held to 2.62 ns, so only 2 launch delay cells stand, and
+  hold repair pads the weight load again: 528 functional hold-repair cells against 300.
+- The tree stage still reads the latest register 0.08 to 0.3 ns early on single branches.
+  ``integ-10`` meets 2.85 ns (2.704 ns), but ``integ-6`` to ``integ-8`` did not, so the bar
+  rests on this layout, not on the flow. A clock check on the global routes would close it.
+- The routed ECO can leave hold under its bar after its two rounds (``integ-9``: +0.037 ns),
+  since a round can also take hold from ends it did not touch.
+- The rtl check, the mutant survivors, scan capture, the memory test, the untested windows,
+  the gate-level power offset and the Metal5 straps stand as in release 1.1.
+
 Release 1.1
 ===========
 
@@ -86,9 +180,10 @@ belong:
   tree stage's estimates, and the port skew on ``clk`` is 0.486 ns against the sign-off's
   0.5 ns, at a register file weight register behind the launch delay. A change to the tree
   must check both again.
-- The strict antenna reading (``make antenna-strict``) of the 1.1 layout was stopped after
-  three hours in its first rule, so it has no result. On 1.0 it took 27 minutes and found
-  nothing. The sign-off's antenna check of 1.1 passed.
+- The strict antenna reading (``make antenna-strict``) of the 1.1 layout was first stopped
+  after three hours in its first rule. That run read a GDS merged without the cell views. On
+  the release GDS it found nothing in 31 minutes (run record *Strict antenna reading of the
+  final layout*).
 - The rtl check, the mutant survivors, scan capture, the memory test, the untested windows
   and the gate-level power offset stand as in release 1.0. The grid still has Metal5 straps
   over the SRAMs only.

@@ -68,6 +68,9 @@ reset-5        fourth             ECO, GDS        +0.509            0           
 hold-1         fourth, route-20   ECO, GDS        +0.563            0               +0.072            0                 --            0    --           hold_eco_parasitics.rst
 hold-2         fourth, route-20   ECO, GDS        +0.563            0               +0.074            0                 --            0    --           hold_eco_parasitics.rst
 hold-3         fourth, route-20   ECO, GDS        +0.563            0               +0.083            0                 --            0    --           hold_eco_parasitics.rst
+integ-1 to -9  fourth             ECO, GDS        +0.283 to +0.411  0               +0.000 to +0.087  0                 --            --   --           this file
+integ-10       fourth             ECO, GDS        +0.402            0               +0.087            0                 --            0    --           this file
+signoff-1.2    fourth, integ-10   full sign-off   +0.402            0               +0.087            0                 --            0    5.833 (die)  this file
 =============  =================  ==============  ================  ==============  ================  ================  ============  ===  ===========  ============================
 
 Figures of ``route-7`` onwards in the setup and hold columns are the sign-off's own timing
@@ -385,15 +388,15 @@ sign-off  kind                  start                               end
 
 Hold, fast corner, the same in ``func`` and ``shift`` but for the SRAM input:
 
-========  ==========  ===================================================  =====================================================================
-sign-off  kind        start                                                end
-========  ==========  ===================================================  =====================================================================
-+0.031    scan shift  ``u_pipe.u_correlator.g_lane[20].u_lane.product[4]``  ``u_acc6.dout[18]/SCD``
-+0.034    scan shift  ``u_pipe.u_correlator.g_lane[19].u_lane.sum[0]``      ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.half1[22]``
-+0.040    scan shift  ``u_pipe.u_window.current[6]``                        ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.base[5]``
-+0.042    SRAM input  ``u_pipe.u_window.hist_din[165]``                     ``u_hist2.u_macro``
-+0.043    scan shift  ``u_pipe.u_window.old_early[60]``                     ``u_pipe.g_narrow.u_update_narrow.g_slice[0].u_slice.base[20]``
-========  ==========  ===================================================  =====================================================================
+========  ==========  ====================================================  =====================================================================
+sign-off  kind        start                                                 end
+========  ==========  ====================================================  =====================================================================
++0.031    scan shift  ``u_pipe.u_correlator.g_lane[20].u_lane.product[4]``   ``u_acc6.dout[18]/SCD``
++0.034    scan shift  ``u_pipe.u_correlator.g_lane[19].u_lane.sum[0]``       ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.half1[22]``
++0.040    scan shift  ``u_pipe.u_window.current[6]``                         ``u_pipe.g_narrow.u_update_narrow.g_slice[1].u_slice.base[5]``
++0.042    SRAM input  ``u_pipe.u_window.hist_din[165]``                      ``u_hist2.u_macro``
++0.043    scan shift  ``u_pipe.u_window.old_early[60]``                      ``u_pipe.g_narrow.u_update_narrow.g_slice[0].u_slice.base[20]``
+========  ==========  ====================================================  =====================================================================
 
 Hold is the thinner side of release 1.1. On ``route-14`` the worst hold was +0.102 ns. The
 routed ECO now removes hold cells that leave 0.02 ns beyond its 0.08 ns margin and aims new
@@ -412,3 +415,136 @@ What we would try next:
   registers fan out to the partial products, and a copy of each factor for every group of
   multipliers would shorten the first stage. The SRAM capture path from ``u_acc0.dout[0]``
   runs the width of the strip to the update slice.
+
+Release 1.2 layout
+------------------
+
+Release 1.2 keeps the netlist, floorplan, SRAM placement, pins, clocks and constraints of
+releases 1.0 and 1.1, and adds the spare cells, the reset trees, the routed hold ECO on the
+sign-off's parasitics and the corrected clock reading (records *Spare cells in the base
+layers*, *Reset trees*, *Routed hold ECO on the sign-off's parasitics*, *Clock tree reading
+and the latency limit*). The parts were put together in the runs below, each a full flow at
+eight threads. Power is the sign-off's power check on the workload run, standard cells only.
+Setup, hold and port skew are the sign-off's, latest is the latest ``clk`` register at the
+slow corner in ``make layout-clock-tree`` (from ``integ-4`` on with the kit's via
+resistance). Checks are the sign-off groups ``power``, ``clocks``, ``slack`` and
+``electrical``, from ``integ-5`` on with ``constrained``.
+
+==========  ====================================================  =====  ======  ======  =====  ======  =================================
+run         change                                                mW     setup   hold    port   latest  checks
+                                                                         ns      ns      skew   ns
+==========  ====================================================  =====  ======  ======  =====  ======  =================================
+integ-1     clock tree reading fix and spares (``spares-3``)      69.94  +0.380  +0.000  0.402  2.897   passed; SRAM leads out
+integ-2     integ-1 and the reset trees                           69.62  +0.283  +0.053  0.343  2.773   electrical, clocks failed
+integ-3     integ-2 and the hold ECO on sign-off parasitics       --     +0.283  +0.086  --     --      slack only
+integ-4     integ-3 and the spare gate groups (``spares-6``)      68.49  +0.411  +0.074  0.307  2.888   passed; constrained failed
+spares-7    integ-4 with the spare gate pins swapped              69.56  +0.382  +0.071  0.256  --      passed
+integ-5     spares-7 with power recovery to 0.35 ns               69.44  +0.399  +0.082  0.255  --      passed
+integ-6     integ-5 and the tree stage on the kit's vias, 2.70    68.45  +0.351  +0.071  0.239  2.901   electrical failed
+spares-8    integ-6 at 0.40 ns, spare gates shut in the tree      69.23  +0.372  +0.076  0.174  --      passed
+integ-7     integ-6, weights at 2.62 ns, loads after the ECO      68.74  +0.373  +0.054  0.213  3.021   electrical failed
+spares-9    integ-7 with the spare gates shut in the tree         69.15  +0.354  +0.072  0.160  2.797   electrical failed
+integ-8     integ-7, port buffers kept, reset branch repaired     68.49  +0.382  +0.069  0.282  2.986   passed; u_acc2 lead 1.230 ns
+integ-9     integ-8 with the tree's limit at 2.62 ns              --     --      --      --     --      routed ECO stopped (hold +0.037)
+integ-10    integ-8 with the spare gates read shut in the tree    69.21  +0.402  +0.087  0.185  2.704   passed; every tree limit met
+==========  ====================================================  =====  ======  ======  =====  ======  =================================
+
+- ``integ-1`` to ``integ-3`` put the parts together as they came. The spare gates on the
+  ungated clock cost 1.1 mW of clock power (``integ-1``), the reset trees' repair change
+  left setup at +0.283 ns on the weighted sum's products (``integ-2``), and the routed ECO
+  on the sign-off's extraction brought hold from +0.053 to +0.086 ns (``integ-3``).
+- ``integ-4`` met power, but the sign-off's ``constrained`` check, which none of the part
+  runs had read, found the scan input after each spare flop unconstrained in both modes.
+  ``spares-7`` swapped the spare gate's enable pins (record *Spare cells in the base
+  layers*, section Spare gate pins and the timer) and passed every group, at 69.56 mW.
+- ``integ-6`` and ``integ-7`` brought power back under 68.95 mW, with the tree stage on the
+  kit's vias and the power recovery down to 0.35 ns, but each missed the latest-register
+  bar on a different branch: the weight launch registers (2.901 ns) and then two far
+  registers of update slice 7 (3.021 ns). Their electrical failures (a slew into
+  ``u_hist1`` ``A_DIN[6]`` after the ECO took out a hold chain, then the port buffer of
+  ``scan_in[6]`` removed by a repair) were fixed in the flow: the ECO repairs loads again
+  after its hold steps, and port buffers are ``dont_touch`` from the resize stage on.
+- ``spares-8`` and ``spares-9`` built the tree with the spare gates read shut: the latest
+  register then read 2.797 ns, but power stayed 0.7 mW over the open-gate runs, and the
+  reset branch, still ``dont_touch``, drove the bus side's reset synchronizer with 2.74 ns
+  of slew. The branch is now left to repair.
+- ``integ-8`` passed every sign-off group at 68.49 mW, but the clock tree report put the
+  ``u_acc2`` SRAM lead at 1.230 ns and the latest register at 2.986 ns, and 314 functional
+  hold-repair cells stand against the target of 300. ``integ-9`` lowered the tree's limit to
+  2.62 ns, and its routed ECO then left hold at +0.037 ns after two rounds.
+- ``integ-10`` is the layout of release 1.2's flow: ``integ-8`` with the spare gates read
+  shut while the tree is built. Every sign-off group run here and every own check read so
+  far passed, with the latest register at 2.704 ns, but full-load power is 69.21 mW, 0.26 mW
+  over the target, and the weight launch registers, held to 2.62 ns, took 2 launch delay
+  cells where 14 to 34 stood before, so hold repair padded the weight load again: 528
+  functional hold-repair cells against the target of 300 (``make hold-buffers``: 80 SRAM
+  inputs, 446 other functional, 2 launch delay cells; 670 in all against 700).
+
+Every run reads the clock later after routing than the tree stage did, by 0.08 to 0.3 ns on
+single branches (weights, far registers, the ``u_link`` arrivals), and which branch it is
+changes with each small change upstream. The tree stage's limit cannot hold the latest
+register under 2.85 ns by itself. The next step is a clock check on the global routes that
+takes tree cells back up where a branch ends over the limit (record *Clock tree reading and
+the latency limit*, section Open).
+
+Full sign-off of integ-10
+-------------------------
+
+``signoff run signoff/lensel_ldp.toml -j 8 --record`` on the final layout of ``integ-10``
+(``signoff-1.2``, commit fb6fa70's flow, in a work tree without the lock beside it, so the
+lock check had nothing to compare) took 69 minutes, DRC 4,124 s of it, with a strict antenna
+reading beside it, and renewed ``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.045167 % (at most 3), 0.542 mV
+    PASS  mutants      2 of 2 items passed
+            all 93.333 % (at least 85), 28 of 30 caught
+    SIGNOFF PASS lensel_ldp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+A fresh clone of commit fb6fa70 with the lock beside it rebuilt the same final DEF with
+``make`` (11 minutes at eight threads, the routed ECO's two sign-off extractions included).
+On the layout of ``integ-10`` these own checks passed: ``make floorplan-check``,
+``layout-clock-tree``, ``spares``, ``hold-buffers``, ``scan-check`` (``SCAN PASS 4775
+bits``), ``layout-no-topmetal2``, ``xcheck``, ``gating-check``, ``rw-bound-check`` and
+``early`` on the placed DEF. The release run (``make signoff SIGNOFF_FLAGS=--release``) was
+not made, since the candidate misses two targets and is not cut as a release.
+
+Worst paths of the 1.2 candidate
+--------------------------------
+
+The five worst setup paths in ``func`` at the slow corner and the five worst hold paths at
+the fast corner, from ``make worst-paths`` on ``integ-10`` (the flow's own timing on its
+extraction with the kit's via resistance; the sign-off read +0.402 and +0.087 ns):
+
+==========  ==========  ====================  ====================================================================================================
+slack ns    mode        class                 start and end
+==========  ==========  ====================  ====================================================================================================
++0.482      func        register              ``u_flux.u_sum.factor[34]`` to ``u_flux.u_sum.product_low[110]``
++0.529      func        register              ``u_flux.u_sum.factor[16]`` to ``u_flux.u_sum.product_low[73]``
++0.533      func        register              ``u_flux.u_sum.factor[34]`` to ``u_flux.u_sum.product_low[109]``
++0.538      func        register              ``u_flux.u_sum.product_first`` to ``u_flux.u_sum.sum_perfusion[48]``
++0.547      func        register              ``u_flux.u_sum.covariance[2]`` to ``u_flux.u_sum.product_low[36]``
++0.071      both        output port (hold)    ``u_flux.u_fifo.m_axis_tdata[8]`` to ``m_axis_tdata[8]``
++0.071      both        output port (hold)    ``u_flux.u_fifo.m_axis_tdata[9]`` to ``m_axis_tdata[9]``
++0.072      both        output port (hold)    ``u_flux.u_fifo.m_axis_tdata[10]`` to ``m_axis_tdata[10]``
++0.073      both        output port (hold)    ``u_flux.u_fifo.m_axis_tdata[11]`` to ``m_axis_tdata[11]``
++0.075      func        SRAM input (hold)     ``u_pipe.u_window.hist_din[77]`` to ``u_hist1.u_macro/A_DIN[13]``
+==========  ==========  ====================  ====================================================================================================
+
+What we would try next:
+
+- Setup: the weighted sum's multiplier products still lead, as in 1.0 and 1.1. The routed
+  ECO sizes them up to its 0.35 ns floor; a stage of registers inside the product, which the
+  RTL freeze leaves out, is the lasting fix.
+- Hold at the result stream's outputs: the output budget counts from the mean clock
+  arrival, and the FIFO's output registers sit early on the tree. A launch clock delay like
+  the weight load's, shared by the FIFO's output bits, would take the margin up without
+  hold cells.
+- Hold into the SRAM inputs: the cells that the ECO puts at the pins aim at 0.09 ns; the
+  SRAM clock lead of 0.87 to 1.01 ns leaves room to bring the lead closer to 0.95 ns for
+  ``u_hist1``.
