@@ -510,8 +510,9 @@ A fresh clone of commit fb6fa70 with the lock beside it rebuilt the same final D
 ``make`` (11 minutes at eight threads, the routed ECO's two sign-off extractions included).
 On the layout of ``integ-10`` these own checks passed: ``make floorplan-check``,
 ``layout-clock-tree``, ``spares``, ``hold-buffers``, ``scan-check`` (``SCAN PASS 4775
-bits``), ``layout-no-topmetal2``, ``xcheck``, ``gating-check``, ``rw-bound-check`` and
-``early`` on the placed DEF. The release run (``make signoff SIGNOFF_FLAGS=--release``) was
+bits``), ``layout-no-topmetal2``, ``xcheck``, ``gating-check``, ``rw-bound-check``,
+``equiv-layout``, ``power-ratios`` (idle 6.3%, half rate 49.5% of 69.21 mW) and ``early`` on
+the placed DEF. ``power-figures`` (the gate-level runs in the simulator) was not run. The release run (``make signoff SIGNOFF_FLAGS=--release``) was
 not made, since the candidate misses two targets and is not cut as a release.
 
 Worst paths of the 1.2 candidate
