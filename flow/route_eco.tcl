@@ -17,7 +17,6 @@ if { ![info exists ::env(CONSTRAINTS_DIR)] } {
   set ::env(CONSTRAINTS_DIR) [file join [file dirname $flow_dir] constraints]
 }
 set ::clock_tree_built 1
-read_sdc [file join $flow_dir constraints.sdc]
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
 
 # Each corner gets the sign-off's own extraction of this database, with its capacitance
@@ -25,6 +24,13 @@ source $::env(LAYOUT_PLATFORM)/setRC.tcl
 # path of route-20 0.074 ns higher.
 read_spef -corner slow $::env(LAYOUT_SPEF_SLOW)
 read_spef -corner fast $::env(LAYOUT_SPEF_FAST)
+
+# The port budgets count from the register whose clock arrives nearest the mean
+# (at_mean_arrival), chosen when the constraints are read. Read before the parasitics, the
+# choice went by wires of no length: the hold from the m_axis_tready input to the result
+# FIFO's valid register read +0.137 ns where the sign-off, which chooses on its extraction
+# one corner at a time, read +0.028 ns. Read after them it reads +0.015 ns.
+read_sdc [file join $flow_dir constraints.sdc]
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -89,10 +95,11 @@ set most_cells_per_end 3
 
 # Rerouting and the final extraction moved untouched ends by up to 0.01 ns. Ends are
 # therefore taken from 0.008 ns above the margin and padded to 0.01 ns above it, and an
-# earlier cell is taken out only where 0.02 ns above the margin remains without it.
+# earlier cell is taken out where 0.012 ns above the margin remains without it, just over
+# the aim, so that no end loses a cell that the next pass would put back.
 set hold_pick [expr {$hold_margin + 0.008}]
 set hold_aim [expr {$hold_margin + 0.01}]
-set hold_keep [expr {$hold_margin + 0.02}]
+set hold_keep [expr {$hold_margin + 0.012}]
 
 # A step that leaves less setup than the floor at the slow corner is taken back.
 
@@ -170,8 +177,20 @@ proc step_down { master } {
 proc insert_hold_cell { pin } {
   set port [get_ports -quiet [get_full_name $pin]]
   if { $port ne "" } {
-    return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -net [get_nets -of_objects $port] \
-      -buffer_name eco_hold -net_name eco_hold_net]
+    # A port buffer is dont_touch (flow/port_buffers.tcl), and the resizer refuses to buffer
+    # either side of it. The cell goes in front of it, with dont_touch lifted for the step.
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]]
+    if { ![$driver isDoNotTouch] } {
+      return [insert_buffer -buffer_cell [lindex $::delay_steps 0] -net [get_nets -of_objects $port] \
+        -buffer_name eco_hold -net_name eco_hold_net]
+    }
+    set box [$driver getBBox]
+    $driver setDoNotTouch 0
+    set cell [insert_buffer -buffer_cell [lindex $::delay_steps 0] -load_pins [get_pins [$driver getName]/A] \
+      -buffer_name eco_hold -net_name eco_hold_net \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
+    $driver setDoNotTouch 1
+    return $cell
   }
   # A cell in front of an SRAM goes to its pin. Put at the middle of the macro, it was
   # legalized up to 256 um away, and its wire broke the pin's slew limit.
@@ -396,13 +415,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The detailed router now and then takes a clock net far round: a leaf net of update slice
+# 11 ran 1,872 um for 443 um between its pins (integ-12), its registers' clock slew reached
+# 275 ps at the typical corner and the latest register 2.858 ns. A clock net routed longer
+# than twice the spread of its pins and 100 um is routed again. One of its pins is taken off
+# and put back, so that the global router also takes it as changed.
+set detoured 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set length [ord::dbu_to_microns [[$net getWire] getLength]]
+  if { $length > 2 * $spread + 100 } {
+    puts [format "Clock detour: %s routed %.0f um for %.0f um between its pins, routed again" \
+      [$net getName] $length $spread]
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+    incr detoured
+  }
+}
+
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts [format "Routed ECO: %d cells new, moved or resized, %d nets routed again" \
-  $changed [dict size $touched]]
+puts [format "Routed ECO: %d cells new, moved or resized, %d nets routed again, %d clock nets for a detour" \
+  $changed [dict size $touched] $detoured]
 global_route -end_incremental
 
 # ROUTE AND FILL AGAIN
