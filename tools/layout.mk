@@ -75,7 +75,7 @@ cts: place
 # hold in both modes at both corners meets the bar. The last run is on the final DEF.
 # Each sign-off run takes about 4 minutes at 4 jobs, so the rounds are capped at two to
 # keep the landing checks well inside their time.
-LAYOUT_ECO_HOLD_MARGIN ?= 0.08
+LAYOUT_ECO_HOLD_MARGIN ?= 0.06
 LAYOUT_ECO_SETUP_FLOOR ?= 0.35
 LAYOUT_ECO_HOLD_BAR ?= 0.05
 LAYOUT_ECO_ROUNDS ?= 2
