@@ -1,5 +1,5 @@
 # CLOCK TREE DOWNSIZING
-# Tree cells are taken one size down, latest first, within a slew limit on their net, a
+# Tree cells are taken down in size, latest first, within a slew limit on their net, a
 # limit on how much later their output arrives and a latency limit on every register
 # below them, the weight launch delay included. A step that moves an SRAM clock lead out
 # of 0.85 to 1.05 ns is taken back: with such a lead the next step moves the SRAM's gate
@@ -85,6 +85,21 @@ proc over_latency { sinks } {
   return 0
 }
 
+# Cells whose registers all capture the weight load keep their size. Their clock runs only
+# while the weights load, so they draw almost no power, and each step down made the load's
+# hold worse (worst weight hold slack -0.036 ns after three passes, against +0.009 ns).
+proc weight_capture_only { sinks } {
+  if { [llength $sinks] == 0 } {
+    return 0
+  }
+  foreach pin $sinks {
+    if { ![string match $::env(WEIGHT_CAPTURE_REGISTERS) [get_full_name $pin]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Registers that feed and capture an SRAM
 proc lead_registers { block sram wrapper } {
   set registers {}
@@ -150,29 +165,41 @@ foreach inst [$block getInsts] {
 }
 set leads_checked [leads_within $srams $clock_power_lead_min $clock_power_lead_max]
 
-set tree_cells {}
-foreach inst [$block getInsts] {
-  if { [string match clkbuf* [$inst getName]] && [dict exists $smaller_cell [[$inst getMaster] getName]] } {
-    set output [output_pin $inst]
-    lappend tree_cells [list $inst [arrival $output] [sinks_below [$output getNet]]]
+# A cell is taken one size down a pass. Passes repeat, each on the arrivals that the last one
+# left, while any cell moves, up to CLOCK_POWER_PASSES: after one pass most cells sat a size
+# above what the limits allow, and two more took 0.40 mW off the tree's estimate (clock-11).
+for { set pass 1 } { $pass <= $::env(CLOCK_POWER_PASSES) } { incr pass } {
+  set tree_cells {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf* [$inst getName]] && [dict exists $smaller_cell [[$inst getMaster] getName]] } {
+      set output [output_pin $inst]
+      set sinks [sinks_below [$output getNet]]
+      if { [weight_capture_only $sinks] } {
+        continue
+      }
+      lappend tree_cells [list $inst [arrival $output] $sinks]
+    }
   }
-}
 
-set resized 0
-foreach entry [lsort -real -decreasing -index 1 $tree_cells] {
-  lassign $entry inst - sinks
-  set master [[$inst getMaster] getName]
-  set output [output_pin $inst]
-  set before [arrival $output]
-  replace_cell [$inst getName] [dict get $smaller_cell $master]
-  if { [arrival $output] - $before > $clock_power_max_delay
-       || [worst_slew [$output getNet]] > $clock_power_max_slew
-       || [over_latency $sinks]
-       || ($leads_checked && ![leads_within $srams $clock_power_lead_min $clock_power_lead_max]) } {
-    replace_cell [$inst getName] $master
-    continue
+  set resized 0
+  foreach entry [lsort -real -decreasing -index 1 $tree_cells] {
+    lassign $entry inst - sinks
+    set master [[$inst getMaster] getName]
+    set output [output_pin $inst]
+    set before [arrival $output]
+    replace_cell [$inst getName] [dict get $smaller_cell $master]
+    if { [arrival $output] - $before > $clock_power_max_delay
+         || [worst_slew [$output getNet]] > $clock_power_max_slew
+         || [over_latency $sinks]
+         || ($leads_checked && ![leads_within $srams $clock_power_lead_min $clock_power_lead_max]) } {
+      replace_cell [$inst getName] $master
+      continue
+    }
+    incr resized
   }
-  incr resized
+  puts [format "Clock tree downsizing, pass %d: %d of %d tree cells one size down, SRAM leads %s" \
+    $pass $resized [llength $tree_cells] [expr {$leads_checked ? "held in the window" : "outside the window before, not checked"}]]
+  if { $resized == 0 } {
+    break
+  }
 }
-puts [format "Clock tree downsizing: %d of %d tree cells one size down, SRAM leads %s" \
-  $resized [llength $tree_cells] [expr {$leads_checked ? "held in the window" : "outside the window before, not checked"}]]

@@ -149,6 +149,8 @@ export FLOP_POWER_MAX_LOAD_PF = 0.24
 export CLOCK_POWER_MAX_SLEW ?= 0.20
 export CLOCK_POWER_MAX_DELAY ?= 0.04
 export CLOCK_POWER_MAX_LATENCY ?= 2.70
+# Passes of the downsizing, each one size down where the limits still allow it.
+export CLOCK_POWER_PASSES ?= 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
