@@ -7,7 +7,7 @@ was made by readers who had only the statement of work and the design, and the
 second (S1 to S4) went over the fixed design again. A third reading (L1 to L3)
 went over the signed-off layout of ``route-12`` and its records, a fourth (L4 to L9) over
 the layout work of release 1.1, and a fifth (M1 to M11) over the plan and the layout work of
-release 1.2. Each worked concrete cases
+release 1.2; M12 to M16 came out of the runs that closed release 1.2. Each worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -388,6 +388,55 @@ Findings
        hours, and the GDS step writes the technology file again and fails on
        a cell view that the merge missed.
      - Run record *Strict antenna reading of the final layout*
+   * - M12
+     - The routed ECO kept an earlier hold cell wherever 0.10 ns was not
+       left without it. On the sign-off's own parasitics 565 of 668 cells of
+       ``integ-11`` were not needed for +0.05 ns, and 528 functional cells
+       stood against the target of 300.
+     - minor
+     - The ECO's margin is 0.06 ns and a cell stays only where less than
+       0.072 ns remains without it; the rounds still run until the
+       sign-off's reading meets +0.05 ns.
+     - Run record *Routed hold ECO on the sign-off's parasitics* (eco-10,
+       integ-13); ``make hold-buffers`` on the release 1.2 layout
+   * - M13
+     - The ECO read the constraints before the sign-off's parasitics, so
+       the port budgets counted from a register chosen on wires of no
+       length: it read the hold from ``m_axis_tready`` at +0.137 ns where
+       the sign-off read +0.028 ns, and its rounds stopped under the bar.
+     - major
+     - The ECO reads the constraints after both SPEFs.
+     - Run record *Routed hold ECO on the sign-off's parasitics*
+       (power-21); hold in the release 1.2 sign-off
+   * - M14
+     - A hold cell for an output port went next to the port buffer, which
+       is ``dont_touch``, and the resizer stopped the ECO.
+     - minor
+     - The cell goes in front of the port buffer, with ``dont_touch``
+       lifted for that step.
+     - Run record *Routed hold ECO on the sign-off's parasitics* (power-20)
+   * - M15
+     - The detailed router now and then took a clock net far round (a leaf
+       net of 1,872 um for 443 um, a trunk net of 2,257 um for 1,314 um),
+       which set the latest register and broke the clock slew limit.
+       ``clock-6`` had lost its tree to such a detour; whether the other
+       early-read branches of the 1.2 runs were detours was not checked.
+     - major
+     - The routed ECO routes again any clock net longer than twice the
+       spread of its pins and 100 um.
+     - Run record *Routed hold ECO on the sign-off's parasitics*
+       (integ-12); ``make layout-clock-tree`` on the release 1.2 layout
+   * - M16
+     - The tree downsizing took each cell one size down at most, so the
+       latency limit cost almost nothing and the tree drew 0.59 mW more than
+       in release 1.1; taken further, it also took down the weight capture
+       branches, which made the weight load's hold worse for no power.
+     - minor
+     - The downsizing repeats up to three passes within the same limits,
+       and cells whose registers all capture the weight load keep their
+       size.
+     - Run record *Clock tree reading and the latency limit* (clock-11,
+       integ-12, integ-13); power in the release 1.2 sign-off
 
 Coverage
 ========

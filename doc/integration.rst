@@ -11,9 +11,9 @@ whose BIST ports are tied off inside, so the chip gets no memory test access
 through the block.
 
 The final layout of release 1.1 (``route-20``, commit 89085c4) is signed off, and
-the figures below come from it unless a run is named. The layout of the 1.2
-candidate (``integ-10``), which is built from the same netlist but not released,
-adds the spare cells and the changes in the section Release 1.2 candidate. It has the netlist, pins,
+the figures below come from it unless a run is named. The layout of release 1.2
+(``integ-13``, commit ba549d9), built from the same netlist, adds the spare cells
+and the changes in the section Release 1.2. It has the netlist, pins,
 clocks and constraints of release 1.0 (``route-14``), whose figures are given
 beside where they changed. Behaviour at the ports and
 registers is given in *Lensel-LDP interface*, and the internal design in
@@ -340,7 +340,7 @@ chains     clock   flops            scan pins (south edge)
 Spare cells
 ===========
 
-The spare cells stand in the 1.2 candidate's layout, not in release 1.1. Its
+The spare cells stand in release 1.2's layout, not in release 1.1. Its
 base layers hold 109 spare modules, so that a late functional change can be
 made in metal only. They are placed after global placement, and placement,
 repair and decap work around them. Each module holds 22 cells (345 um2):
@@ -437,24 +437,28 @@ A metal-only change goes as follows:
 4. Route the changed nets with the router's ECO. ``make spares`` then fails on
    the cells that were used, which is expected: list them in the run record.
 
-Release 1.2 candidate
-=====================
+Release 1.2
+===========
 
-Besides the spare cells, the 1.2 candidate (``integ-10``) differs from release
-1.1 where a chip team reads it:
+Besides the spare cells, release 1.2 (``integ-13``) differs from release 1.1
+where a chip team reads it:
 
 - The core reset reaches every clear pin through a balanced buffer tree, eight
   levels below the reset synchronizer, and ``s_axis_tready`` with the other
   non-register loads of the reset hangs on a branch beside the root. The bus
   reset is a tree of its own from ``hresetn``. Recovery and removal are timed
   as before (``make layout-reset-tree`` prints depth, insertion delay and slack).
-- The latest ``clk`` register arrives at 2.704 ns at the slow corner in the
+- The latest ``clk`` register arrives at 2.806 ns at the slow corner in the
   clock tree report (release 1.1: 2.979 ns), and the sign-off's port skew on
-  ``clk`` is 0.185 ns (0.486 ns).
-- Hold is at least +0.087 ns in both modes at both corners on the sign-off's
-  extraction, because the routed ECO works on it.
-- Full-load standard-cell power is 69.21 mW (release 1.1: 68.37 mW), of it
-  0.04 mW in the spare cells.
+  ``clk`` is 0.270 ns (0.486 ns). The SRAM clock leads stay in 0.8 to 1.1 ns.
+- Hold is at least +0.054 ns in both modes at both corners on the sign-off's
+  extraction, because the routed ECO works on it; it keeps a hold cell only
+  where the sign-off's reading needs it, so 219 hold-repair cells stand
+  (release 1.1: 269).
+- Full-load standard-cell power is 68.93 mW (release 1.1: 68.37 mW), 0.02 mW
+  under the target, of it 0.05 mW in the spare cells. Small changes to the
+  flow have moved this figure by 0.2 mW, so a metal change should be measured
+  again with the sign-off's power check.
 
 Hand-off views
 ==============

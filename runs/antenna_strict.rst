@@ -293,7 +293,7 @@ Not checked
 - The release GDS was not run with two threads, so we do not know whether the thread count
   alone changes the run time. The target stays at one thread.
 - The deck's flat mode and tiling were not tried, because the deep mode finished.
-- Of the release 1.2 work only the candidate's final GDS was read (below).
+- Of the release 1.2 work the candidate's final GDS and the release GDS were read (below).
 
 The 1.2 candidate
 ~~~~~~~~~~~~~~~~~
@@ -303,6 +303,20 @@ fresh clone's ``make`` builds) ran the same deck in deep mode on one thread in 3
 beside a full sign-off on the same machine, and found nothing::
 
     162880 placed components in the DEF, 162880 cells with an outline in the GDS, 0 not at their DEF place, 0 in no DEF place
+    die (0 0) (2533920 2302020), GDS extent (0 0) (2533920 2302020)
+    gds placement: passed
+    0 violations on 0 gates, 0 gates with a real one
+    antenna check: passed
+
+Release 1.2
+~~~~~~~~~~~
+
+``make antenna-strict`` on the final GDS of ``integ-13`` (commit ba549d9, the GDS that a
+fresh clone's ``make`` builds, same final DEF) ran the same deck in deep mode on one thread in
+37 min 48 s for the whole target, beside the recorded full sign-off on the same machine, and
+found nothing::
+
+    162945 placed components in the DEF, 162945 cells with an outline in the GDS, 0 not at their DEF place, 0 in no DEF place
     die (0 0) (2533920 2302020), GDS extent (0 0) (2533920 2302020)
     gds placement: passed
     0 violations on 0 gates, 0 gates with a real one

@@ -421,3 +421,93 @@ sign-off's activity file), which are not kept. The later ones write the estimate
 (``estimate_parasitics -placement -spef_file``) and read it with
 ``flow/report_clock_tree.tcl``, so that they count the same pins as the own report, and
 set the vias with ``set_layer_rc -via`` as ``flow/kit_vias.tcl`` does.
+
+Power against the latency bar (release 1.2)
+-------------------------------------------
+
+``integ-11`` (``integ-10`` built again, *Runs*) drew 69.21 mW at full load against the
+target of 68.95 mW. The sign-off's instance table of its power check, grouped by us:
+
+==============================================  =====  ========
+group                                           cells  mW
+==============================================  =====  ========
+flops                                           11,199  37.358
+other logic (repair, datapath)                  60,351  15.234
+clock tree cells (``clkbuf*``)                  4,976  13.246
+clock gates of the design                       1,380  3.250
+hold-repair cells                               668    0.036
+spare clock gates                               109    0.030
+spare flops                                     218    0.018
+weight launch delay cells                       2      0.014
+==============================================  =====  ========
+
+Against ``route-20`` (release 1.1, its own table) the tree drew 0.59 mW more (12.66 mW with
+the weight launch delay cells), in more ``sg13g2_buf_8`` (427 against 387) and more small
+inverters, while flops and logic stood within 0.23 mW. The spares cost 0.05 mW in their own
+cells; the spare gates of a group hang behind one head gate, whose ``GCLK`` is shut in
+``func``. The gated tree of the correlator lanes (``u_pipe.u_lane_gate``, 481 cells) drew
+4.02 mW, that of the update gate 2.77 mW and the ungated ``clk`` tree 2.79 mW, and its
+``sg13g2_buf_8`` cells drew 14 uW each, 6.6 uW of it internal. The tree stage's power
+estimate (the sign-off's activity file, typical Liberty, wires estimated from the placement,
+read in a session of our own) gave 69.07 mW for ``integ-11``'s tree stage, within 0.14 mW
+of the sign-off's figure on the routed layout, so tree changes can be judged there.
+
+Runs from the placement of ``integ-11``, each a full flow to GDS at eight threads with the
+routed ECO, read with ``signoff run ... --only power,clocks,slack`` (``electrical`` too on
+``integ-12`` and ``integ-13``), ``make layout-clock-tree`` and ``make hold-buffers``:
+
+=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
+run        change from ``integ-11``                      mW     setup   hold    port   latest  functional checks
+                                                                ns      ns      skew   ns      hold cells
+=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
+integ-11   none (``integ-10`` rebuilt)                   69.21  +0.402  +0.087  0.185  2.704   528        passed
+power-20   latency limit 2.78 ns                         68.97  +0.356  +0.053  --     2.813   538        ECO stopped first (port buffer)
+power-21   double spacing on every clock net             69.34  +0.357  +0.072  --     2.996   563        ECO stopped (port budgets)
+power-22   double spacing on the trunk nets              --     +0.404  +0.072  --     --      --         power not read
+power-23   power recovery margin 0.20 ns, ECO keep 0.092 69.22  +0.348  +0.080  0.185  2.702   394        passed
+weight-6   weight launch delay below each write gate     --     --      +0.063  --     3.174   572        latest over, stopped
+clock-11   two more downsizing passes, tree stage only   -0.40  --      --      --     --      --         estimate only
+integ-12   three passes and the ECO changes              68.84  +0.372  +0.066  0.250  2.858   321        clocks failed (clock slew)
+integ-13   ``integ-12`` with weight capture kept         68.93  +0.356  +0.054  0.270  2.806   166        passed
+=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
+
+- ``power-20`` raised the downsizing's latency limit to 2.78 ns. The pass took the same 1,919
+  cells one size down as at 2.70 ns: the limit binds on few branches, and the tree drew
+  0.035 mW less. The other 0.2 mW came from flops and logic after the repairs, where runs
+  this close differ by that much. The latest register rose to 2.813 ns.
+- ``power-21`` gave every clock net the tree builder's double-spacing rule before global
+  routing. The tree drew 0.16 mW less, the flops 0.17 mW more, and the trunk net
+  ``clknet_2_0_0_clk`` was routed 2,257 um against 1,314 um, which put a quarter of the
+  registers at up to 2.996 ns. ``power-22`` (trunk nets only) finished its ECO; its power and
+  tree were not read, since the rule saved no more than 0.16 mW in ``power-21``. Neither is kept.
+- ``power-23`` lowered the power recovery after global routing to 0.20 ns of setup margin.
+  It took 1,851 cells down against 1,802 and saved nothing measurable (69.22 mW); setup fell
+  to +0.348 ns. Not kept.
+- ``weight-6`` moved the weight launch delay from the write gates' clock inputs to their
+  outputs, one chain a gate, where it switches only while weights are written. It needed
+  119 cells against 2, and the downsizing moved 1,864 cells against 1,919, because the
+  delayed registers reached the latency limit. A trunk net was routed far round (0.502 pF
+  on ``clknet_2_0_0_clk`` against 0.263 pF), so the latest register read 3.174 ns. Not kept.
+- ``clock-11`` ran the downsizing pass twice more on ``integ-11``'s finished tree stage: 230
+  and 88 more cells went one size down within the same limits, and the tree stage's estimate
+  fell by 0.40 mW (16.97 to 16.57 mW in the clock group).
+- ``integ-12`` puts that into the flow: the pass repeats, each time one size down where the
+  slew (0.20 ns), step delay (0.04 ns), latency (2.70 ns, 2.62 ns for the weight launch
+  registers) and SRAM lead limits still hold, up to three passes (``CLOCK_POWER_PASSES``).
+  Passes 2 and 3 took 193 and 78 cells. The tree drew 0.34 mW less than ``integ-11``, but the
+  weight registers' branches were taken down too, the weight load's worst hold at the tree
+  stage fell from +0.009 to -0.036 ns, and 321 functional hold cells stood. One leaf net was
+  detoured by the router (*Routed hold ECO on the sign-off's parasitics*), which failed the
+  sign-off's clock slew check.
+- ``integ-13`` keeps every tree cell whose registers all capture the weight load at its
+  size. Those branches switch only while the weights load, so they cost no power at full
+  load, and the weight load kept its hold: 119 functional cells besides the SRAM inputs
+  (276 on ``integ-12``). It meets every bar of the job: 68.93 mW, setup +0.356 ns, hold
+  +0.054 ns, latest register 2.806 ns, port skew 0.270 ns, SRAM leads in the window.
+
+What the latency limit costs: at the tree stage of ``integ-11`` the limit of 2.70 ns against
+2.78 ns changed no cell count and 0.035 mW of tree power on the routed layout
+(``power-20``); the power in the tree came from the single pass, not from the limit. The
+passes pay for the 1.2 tree's extra cells: ``integ-13`` reads 68.93 mW, 0.02 mW under the
+target. That margin is thin: runs this close have differed by 0.2 mW in flops and logic
+alone.

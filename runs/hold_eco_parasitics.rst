@@ -277,3 +277,96 @@ Not checked
   2-ohm vias (``flow/report_timing.tcl``), and so does every estimate of the flow, the tree
   stage's among them, since ``setRC.tcl`` sets them. On ``route-20`` that reading was
   0.065 ns above the sign-off's on the worst link.
+
+Margin, keep threshold, port budgets and clock detours (release 1.2)
+-------------------------------------------------------------------
+
+``integ-11`` is ``integ-10`` built again from the same commit in an empty build folder (the
+same final DEF figures: setup +0.402 ns, hold +0.087 ns, 69.21 mW). Its routed ECO had left
+528 functional hold-repair cells (670 in all) against the target of 300.
+
+**Cells that the bar does not need.** The repairs before routing pad to 0.1 ns on estimated
+wires, and the ECO took a cell out only where 0.10 ns (its margin of 0.08 ns and 0.02 ns)
+remained without it. On the final layout of ``integ-11`` with the sign-off's own
+parasitics of both corners, each hold cell's path was timed without the cell (the ECO's own
+measure, in a session of our own that loaded the final database and the sign-off's SPEFs):
+
+======================  =====
+slack without the cell  cells
+======================  =====
+below 0.03 ns           28
+0.03 to 0.05 ns         75
+0.05 to 0.06 ns         81
+0.06 to 0.07 ns         103
+0.07 to 0.08 ns         119
+0.08 to 0.09 ns         140
+0.09 to 0.10 ns         121
+0.10 ns and more        1
+======================  =====
+
+565 of the 668 cells were not needed for the sign-off's +0.05 ns. The weight load alone
+(``u_flux.u_sum.weight*/D``, 305 cells in front of it) read, with its cells taken out,
+23 ends under 0.05 ns, 98 under 0.07 ns and 167 under 0.08 ns. The rounds of
+``integ-10`` and ``integ-11`` ended within 0.001 ns of the ECO's own reading, and every
+round so far within 0.011 ns below its pick.
+
+Fix: the margin is 0.06 ns (``LAYOUT_ECO_HOLD_MARGIN``, pick 0.068 ns, aim 0.07 ns) and an
+earlier cell is kept only where less than 0.012 ns over the margin (0.072 ns) remains
+without it, just over the aim, so that no end loses a cell that the next pass would put
+back. Both runs below restart from the routed, filled database of ``integ-11``:
+
+========  ==========================  =====  ==========  ==========  ============  =======
+run       ECO                         hold   functional  all cells   cells out/in  setup
+========  ==========================  =====  ==========  ==========  ============  =======
+integ-11  margin 0.08, keep 0.10      0.087  528         670         87 / 17       +0.402
+eco-9     margin 0.06, keep 0.08      0.057  359         422         --            +0.402
+eco-10    margin 0.06, keep 0.072     0.057  284         330         439 / 7       +0.402
+========  ==========================  =====  ==========  ==========  ============  =======
+
+Hold is the sign-off's worst of both modes at both corners after the round, and each run
+met the bar after one round. ``eco-9`` drew 69.197 mW at full load against 69.207 mW: the
+cells that go out sit mostly on the weight load, which is still during the workload.
+
+**Port budgets.** The constraints give each port its budget from the register whose clock
+arrives nearest the mean (the sign-off's ``at_mean_arrival``), chosen when they are read.
+The ECO read them before the parasitics, so the choice went by wires of no length. On
+``power-21`` (clock spacing, below) two rounds stopped at +0.028 ns, the hold from
+``m_axis_tready`` into ``u_flux.u_fifo.m_axis_tvalid``, while the ECO read no end under its
+margin. The same database and SPEFs, read in both orders:
+
+==========================================  =======================
+session                                     that end's hold slack
+==========================================  =======================
+constraints read before the parasitics      +0.137 ns
+constraints read after the parasitics       +0.015 ns
+sign-off, one corner a session              +0.028 ns
+==========================================  =======================
+
+The ECO now reads the constraints after both SPEFs. With both corners loaded it picks the
+reference register over both, so it reads that end 0.013 ns below the sign-off, on the
+safe side.
+
+**Port buffers.** Since release 1.2 the buffers at the ports are ``dont_touch``. A hold cell
+for an output port end went between the buffer and the port, and the resizer refused it on
+either side of a ``dont_touch`` buffer, which stopped the ECO on ``power-20``
+(``m_axis_tdata[14]``). The cell now goes in front of the buffer, at its place, with
+``dont_touch`` lifted for that one step and set again. ``power-20`` then finished.
+
+**Clock detours.** ``integ-12`` (below and *Clock tree reading and the latency limit*) put
+one register at 2.858 ns and 275 ps of clock slew at the typical corner (the sign-off's
+limit is 150 ps, six pins over). Its leaf net ``clknet_leaf_0__001824_`` was routed
+1,872 um for 443 um between its pins; its global-route guides were those of the other
+runs (58 guides in a 266 x 187 um box), so the detailed router made the detour, and it was
+there before the ECO. On the final layouts of ``integ-11``, ``integ-12`` and ``integ-13``
+only that net is longer than twice the spread of its pins and 100 um; three nets round the
+SRAMs stand at 1.5 to 2 times in every run. The ECO now routes such a clock net again: it
+takes one pin off and puts it back, so that the incremental global route takes the net as
+changed, and destroys its wire with those of the touched nets. Run again on the routed,
+filled database of ``integ-12`` (``integ-12b``), the ECO's first round logged::
+
+    Clock detour: clknet_leaf_0__001824_ routed 1872 um for 443 um between its pins, routed again
+    Routed ECO: 198 cells new, moved or resized, 847 nets routed again, 1 clock nets for a detour
+
+and the net came back at 521 um; the latest register read 2.813 ns in the clock tree report
+and hold +0.066 ns after the round. On the layout of ``integ-13`` it finds no such net and
+changes nothing.

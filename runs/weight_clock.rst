@@ -107,3 +107,29 @@ Not done
 - The reserve of 0.05 ns rests on these runs of one placement. The delay cells sit on clock
   nets, so the clock tree report and the sign-off's clock checks cover them, but no check of
   ours looks at them as a group.
+
+Release 1.2: launch delay below the gates, capture branches kept
+----------------------------------------------------------------
+
+Release 1.2 holds the weight launch registers (``u_regs.cfg_weight``) to 2.62 ns in the tree
+stage (``WEIGHT_LATENCY_LIMIT``), since they were the latest registers of release 1.1 and
+set its port skew. On ``integ-11`` (*Runs*) the launch delay then took only 2 cells, and the
+weight load's worst hold at the tree stage was +0.009 ns after the downsizing. Taken out of
+the final layout of ``integ-11`` and read on the sign-off's parasitics, the 305 hold cells
+in front of ``u_flux.u_sum.weight*/D`` left 23 ends under 0.05 ns, 98 under 0.07 ns and
+167 under 0.08 ns. At the fast corner the capture registers sat 0.03 to 0.19 ns after the
+launch registers: the capture side runs through two gates (the flux gate and a load gate)
+and six tree levels between them.
+
+- ``weight-6`` put the delay cells between each write gate and the tree below it, one
+  chain a gate, so that they switch only while the weights are written. It took 119 cells
+  (91 of 93 gates), and the delayed registers reached the latency limit sooner, which held
+  55 more tree cells at their size in the downsizing. Functional hold-repair cells rose to
+  572 and a trunk net detour put the latest register at 3.174 ns. Not kept.
+- The downsizing took the capture branches down like every other. They switch only while
+  the weights load, so it saved no power there and only made the load's hold worse: with
+  three passes the worst weight hold at the tree stage fell to -0.036 ns (``integ-12``).
+  Since ``integ-13`` a tree cell whose registers all capture the weight load keeps its
+  size (``flow/clock_power.tcl``). The worst weight hold at the tree stage was then -0.000 ns
+  with three passes, and the routed ECO left 119 functional hold cells besides the SRAM
+  inputs (276 on ``integ-12``, 446 on ``integ-11``).
