@@ -482,11 +482,16 @@ def check_liberty(corners, errors):
         slow, fast = figures["slow"], figures["fast"]
         if set(slow) != set(fast):
             errors.append("slow and fast views have different clock-to-output arcs")
-        slower = [key for key in set(slow) & set(fast) if max(fast[key]) >= min(slow[key])]
+        # Tables are compared in the order the views give them, rise and fall of each arc. An
+        # output with two arcs from one clock (a short and a long path) once failed here when
+        # the long arc of the fast view was set against the short arc of the slow one.
+        slower = [key for key in set(slow) & set(fast)
+                  if len(fast[key]) != len(slow[key]) or any(f >= s for f, s in zip(fast[key], slow[key]))]
         print(f"clock-to-output arcs where the fast view is not faster than the slow one: {len(slower)}")
         for pin, clock in sorted(slower)[:5]:
-            errors.append(f"{clock} to {pin}: fast {max(fast[(pin, clock)]):.3f} ns, "
-                          f"slow {min(slow[(pin, clock)]):.3f} ns")
+            pairs = ", ".join(f"{f:.3f}/{s:.3f}" for f, s in zip(fast[(pin, clock)], slow[(pin, clock)]))
+            errors.append(f"{clock} to {pin}: fast/slow by table {pairs} ns "
+                          f"({len(fast[(pin, clock)])} and {len(slow[(pin, clock)])} tables)")
     elif not {"slow", "fast"} <= set(names):
         errors.append("both slow and fast views are needed")
 
