@@ -2,15 +2,17 @@
 Lensel-LDP release notes
 ==========================
 
-Release 1.2 candidate
-=====================
+Release 1.2
+===========
 
-The 1.2 layout is ``integ-10``, from commit fb6fa70, with the same RTL (frozen at commit
-6959e8c, N_LAGS = 30), netlist, outline, SRAM placement, pins, clocks, modes and constraints
-as releases 1.0 and 1.1, and 109 spare modules in the base layers for a later change in metal
-only. Its full sign-off with ``--record`` (``signoff-1.2``) gave ``SIGNOFF PASS`` with 28 checks, and a fresh clone's ``make`` rebuilt the same final DEF. It is not cut as a release: it misses two of the targets that release 1.1
-met, full-load standard-cell power (69.21 mW against at most 68.95 mW) and functional
-hold-repair cells (528 against at most 300). Release 1.1 stays the release.
+Release 1.2 is the block as laid out in ``integ-13``, from commit ba549d9, with the same RTL
+(frozen at commit 6959e8c, N_LAGS = 30), netlist, outline, SRAM placement, pins, clocks,
+modes and constraints as releases 1.0 and 1.1, and 109 spare modules in the base layers for
+a later change in metal only. Its full sign-off with ``--record`` (``signoff-13``) gave
+``SIGNOFF PASS`` with 29 checks and renewed ``runs/signoff.csv``, and the release run
+(``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, ``release-1.2``) gave
+``SIGNOFF PASS`` with 30 checks, the record among them, and every own check passed
+(``runs/README.rst``, section Release run of 1.2). Release 1.1 is no longer current.
 
 Contents
 --------
@@ -34,13 +36,18 @@ Changes from 1.1
   net while the tree is built. The functional constraints hold each spare flop's output at
   its reset value (``constraints/lensel_ldp.func_spares.sdc``).
 - The routed hold ECO works on the sign-off's own extraction of each corner, in rounds, until
-  the sign-off's reading meets +0.05 ns. Its setup floor is 0.35 ns, ends under it are sized
-  up first, and loads are repaired again after its hold steps. The flow's own extraction and
-  the tree stage's estimates take the kit's via resistance (20 ohms, where the flow's RC
-  settings gave 2) (run record *Routed hold ECO on the sign-off's parasitics*).
+  the sign-off's reading meets +0.05 ns. Its margin is 0.06 ns, it keeps an earlier hold
+  cell only where less than 0.072 ns remains without it, its setup floor is 0.35 ns with
+  ends under it sized up first, and loads are repaired again after its hold steps. It reads
+  the constraints after the parasitics, so that the port budgets count from the same
+  register as at sign-off, puts a hold cell for an output port in front of the
+  ``dont_touch`` port buffer, and routes again any clock net that the router took far round.
+  The flow's own extraction and the tree stage's estimates take the kit's via resistance
+  (run record *Routed hold ECO on the sign-off's parasitics*).
 - The tree's downsizing judges every register below a cell under a limit of 2.70 ns on the
-  tree stage's reading, 2.62 ns for the weight launch registers, and the weight launch delay
-  goes in under the same limit (run record *Clock tree reading and the latency limit*).
+  tree stage's reading, 2.62 ns for the weight launch registers, runs up to three passes,
+  and keeps the weight capture branches at their size (run records *Clock tree reading and
+  the latency limit* and *Weight load and the clock tree's wire model*).
 - The core and bus resets are balanced buffer trees, built before the resize stage's repair
   and kept from later repairs. ``s_axis_tready`` and the other non-register loads hang on a
   branch beside the root, which repair may buffer. Setup repair at the tree stage buffers
@@ -55,44 +62,46 @@ Changes from 1.1
 Figures
 -------
 
-============================================  ===========================  ===========================
-figure                                        1.1 (``route-20``)           1.2 candidate (``integ-10``)
-============================================  ===========================  ===========================
-full-load standard-cell power                 68.37 mW                     69.21 mW
-hold-repair cells, functional class           118 (86 and 32 clock delay)  528 (526 and 2 clock delay)
-hold-repair cells, all classes                269                          670
-standard-cell area without decap              1,414,479 um2                1,465,126 um2, 37,576 spares
-decap cells                                   35,522                       32,274
+============================================  ===========================  ==============================
+figure                                        1.1 (``route-20``)           1.2 (``integ-13``)
+============================================  ===========================  ==============================
+full-load standard-cell power                 68.37 mW                     68.93 mW
+idle and half-rate share of full load         5.8%, 49.2%                  6.1%, 49.3%
+hold-repair cells, functional class           118 (86 and 32 clock delay)  166 (164 and 2 clock delay)
+hold-repair cells, all classes                269                          219
+standard-cell area without decap              1,414,479 um2                1,458,850 um2, 37,576 spares
+decap cells                                   35,522                       32,359
 spare modules                                 none                         109 (2,398 cells)
-setup, ``func``, slow corner                  +0.563 ns                    +0.402 ns
-hold, worst of both modes and corners         +0.031 ns                    +0.087 ns
-latest ``clk`` register, slow corner          2.979 ns                     2.704 ns
-port skew on ``clk``                          0.486 ns                     0.185 ns
-SRAM clock lead                               0.91 to 1.06 ns              0.87 to 1.01 ns
+setup, ``func``, slow corner                  +0.563 ns                    +0.356 ns
+hold, worst of both modes and corners         +0.031 ns                    +0.054 ns
+latest ``clk`` register, slow corner          2.979 ns                     2.806 ns
+port skew on ``clk``                          0.486 ns                     0.270 ns
+SRAM clock lead                               0.91 to 1.06 ns              0.87 to 1.03 ns
 static IR drop VDD, VSS                       0.05%, 0.04%                 0.05%, 0.05%
-strict antenna reading                        0 violations (31 min)        0 violations (36 min)
-============================================  ===========================  ===========================
+strict antenna reading                        0 violations (31 min)        0 violations (38 min)
+============================================  ===========================  ==============================
 
-Figures of 1.2 are from its full sign-off (``signoff-1.2``), the clock tree report, ``make
+Figures of 1.2 are from its full sign-off (``signoff-13``), the clock tree report, ``make
 hold-buffers``, ``make spares`` and ``make antenna-strict`` on its final layout.
 
 Open items
 ----------
 
-- Full-load standard-cell power is 69.21 mW, 0.26 mW over the target. Three fixes were
-  tried: spare gates in groups behind a head gate (0.63 mW off ``spares-3``), power recovery
-  down to 0.35 ns backed by the ECO's setup sizing (0.12 mW on ``integ-5``), and the spare
-  gates read shut or open while the tree is built. Runs of the same flow with small changes
-  upstream of the tree spread over 68.45 to 69.65 mW, mostly in the tree's own power
-  (12.3 to 13.3 mW), and the best of them each missed another bar (*Runs*, section Release
-  1.2 layout).
-- The weight launch registers are held to 2.62 ns, so only 2 launch delay cells stand, and
-  hold repair pads the weight load again: 528 functional hold-repair cells against 300.
-- The tree stage still reads the latest register 0.08 to 0.3 ns early on single branches.
-  ``integ-10`` meets 2.85 ns (2.704 ns), but ``integ-6`` to ``integ-8`` did not, so the bar
-  rests on this layout, not on the flow. A clock check on the global routes would close it.
-- The routed ECO can leave hold under its bar after its two rounds (``integ-9``: +0.037 ns),
-  since a round can also take hold from ends it did not touch.
+Nothing is open in the sign-off. These weaknesses are known and written down where they
+belong:
+
+- Power meets its target by 0.02 mW and hold its bar by 0.004 ns. The flow rebuilds this
+  layout exactly at eight threads, but runs with small changes upstream of the tree have
+  differed by 0.2 mW in flops and logic alone, so any change to the flow or a metal change
+  must measure both again.
+- The standard-cell area without decap is over release 1.0's by the spares (37,576 um2);
+  without them it is 1,421,274 um2.
+- The router now and then takes a single clock net far round. The routed ECO routes such a
+  net again, but only nets longer than twice the spread of their pins and 100 um; a smaller
+  detour is left, and the clock tree report is the check.
+- The weight launch registers are held to 2.62 ns, so the weight load still relies on
+  hold cells where its capture clock is late; 119 functional hold cells besides the SRAM
+  inputs stand.
 - The rtl check, the mutant survivors, scan capture, the memory test, the untested windows,
   the gate-level power offset and the Metal5 straps stand as in release 1.1.
 

@@ -428,18 +428,18 @@ Power against the latency bar (release 1.2)
 ``integ-11`` (``integ-10`` built again, *Runs*) drew 69.21 mW at full load against the
 target of 68.95 mW. The sign-off's instance table of its power check, grouped by us:
 
-==============================================  =====  ========
-group                                           cells  mW
-==============================================  =====  ========
+==============================================  ======  ========
+group                                           cells   mW
+==============================================  ======  ========
 flops                                           11,199  37.358
 other logic (repair, datapath)                  60,351  15.234
-clock tree cells (``clkbuf*``)                  4,976  13.246
-clock gates of the design                       1,380  3.250
-hold-repair cells                               668    0.036
-spare clock gates                               109    0.030
-spare flops                                     218    0.018
-weight launch delay cells                       2      0.014
-==============================================  =====  ========
+clock tree cells (``clkbuf*``)                  4,976   13.246
+clock gates of the design                       1,380   3.250
+hold-repair cells                               668     0.036
+spare clock gates                               109     0.030
+spare flops                                     218     0.018
+weight launch delay cells                       2       0.014
+==============================================  ======  ========
 
 Against ``route-20`` (release 1.1, its own table) the tree drew 0.59 mW more (12.66 mW with
 the weight launch delay cells), in more ``sg13g2_buf_8`` (427 against 387) and more small
@@ -456,20 +456,20 @@ Runs from the placement of ``integ-11``, each a full flow to GDS at eight thread
 routed ECO, read with ``signoff run ... --only power,clocks,slack`` (``electrical`` too on
 ``integ-12`` and ``integ-13``), ``make layout-clock-tree`` and ``make hold-buffers``:
 
-=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
-run        change from ``integ-11``                      mW     setup   hold    port   latest  functional checks
+========  =============================================  =====  ======  ======  =====  ======  ==========  ===============================
+run       change from ``integ-11``                       mW     setup   hold    port   latest  functional  checks
                                                                 ns      ns      skew   ns      hold cells
-=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
-integ-11   none (``integ-10`` rebuilt)                   69.21  +0.402  +0.087  0.185  2.704   528        passed
-power-20   latency limit 2.78 ns                         68.97  +0.356  +0.053  --     2.813   538        ECO stopped first (port buffer)
-power-21   double spacing on every clock net             69.34  +0.357  +0.072  --     2.996   563        ECO stopped (port budgets)
-power-22   double spacing on the trunk nets              --     +0.404  +0.072  --     --      --         power not read
-power-23   power recovery margin 0.20 ns, ECO keep 0.092 69.22  +0.348  +0.080  0.185  2.702   394        passed
-weight-6   weight launch delay below each write gate     --     --      +0.063  --     3.174   572        latest over, stopped
-clock-11   two more downsizing passes, tree stage only   -0.40  --      --      --     --      --         estimate only
-integ-12   three passes and the ECO changes              68.84  +0.372  +0.066  0.250  2.858   321        clocks failed (clock slew)
-integ-13   ``integ-12`` with weight capture kept         68.93  +0.356  +0.054  0.270  2.806   166        passed
-=========  ============================================  =====  ======  ======  =====  ======  =========  ===============================
+========  =============================================  =====  ======  ======  =====  ======  ==========  ===============================
+integ-11  none (``integ-10`` rebuilt)                    69.21  +0.402  +0.087  0.185  2.704   528         passed
+power-20  latency limit 2.78 ns                          68.97  +0.356  +0.053  --     2.813   538         ECO stopped first (port buffer)
+power-21  double spacing on every clock net              69.34  +0.357  +0.072  --     2.996   563         ECO stopped (port budgets)
+power-22  double spacing on the trunk nets               --     +0.404  +0.072  --     --      --          power not read
+power-23  power recovery margin 0.20 ns, ECO keep 0.092  69.22  +0.348  +0.080  0.185  2.702   394         passed
+weight-6  weight launch delay below each write gate      --     --      +0.063  --     3.174   572         latest over, stopped
+clock-11  two more downsizing passes, tree stage only    -0.40  --      --      --     --      --          estimate only
+integ-12  three passes and the ECO changes               68.84  +0.372  +0.066  0.250  2.858   321         clocks failed (clock slew)
+integ-13  ``integ-12`` with weight capture kept          68.93  +0.356  +0.054  0.270  2.806   166         passed
+========  =============================================  =====  ======  ======  =====  ======  ==========  ===============================
 
 - ``power-20`` raised the downsizing's latency limit to 2.78 ns. The pass took the same 1,919
   cells one size down as at 2.70 ns: the limit binds on few branches, and the tree drew
@@ -502,7 +502,7 @@ integ-13   ``integ-12`` with weight capture kept         68.93  +0.356  +0.054  
 - ``integ-13`` keeps every tree cell whose registers all capture the weight load at its
   size. Those branches switch only while the weights load, so they cost no power at full
   load, and the weight load kept its hold: 119 functional cells besides the SRAM inputs
-  (276 on ``integ-12``). It meets every bar of the job: 68.93 mW, setup +0.356 ns, hold
+  (276 on ``integ-12``). It meets every bar of release 1.2: 68.93 mW, setup +0.356 ns, hold
   +0.054 ns, latest register 2.806 ns, port skew 0.270 ns, SRAM leads in the window.
 
 What the latency limit costs: at the tree stage of ``integ-11`` the limit of 2.70 ns against

@@ -180,3 +180,32 @@ right after ``make signoff``, in about 8 minutes, and ended ``VIEWS PASS``. Exce
     shift fast_1p32V_m40C hold: 0.1016 ns from the hand-off files, 0.1016 ns at sign-off (+0.0 ps)
     lensel_ldp_slow.spef: 86558 nets, 1217.23 pF, sign-off 1217.228605641439 pF
     VIEWS PASS
+
+Release 1.2
+-----------
+
+``make views`` on ``integ-13`` (the build of the recorded sign-off ``signoff-13``, commit
+4f28d18) first ended ``VIEWS FAIL`` on four outputs::
+
+    FAIL hclk to hrdata[16]: fast 1.960 ns, slow 1.911 ns
+
+Each ``hrdata`` bit has two arcs from ``hclk`` in the models, a short one (fast 0.81 ns,
+slow 2.09 ns at the first entry) and a long one (fast 1.96 ns, slow 5.38 ns). The check set
+the largest first entry of the fast view against the smallest of the slow view, that is the
+long arc of one against the short arc of the other; in release 1.1 the two did not cross.
+Every table of the fast view was 2.3 to 2.7 times faster than its slow twin. The check now
+pairs the tables in the order the views give them (rise and fall of each arc) and fails
+where a pair is not faster or the counts differ. On the same views it found no such arc,
+and given the slow view as the fast one it failed on 85 outputs. Run again after the fix
+(the check's own commit), ``make views`` took 8 min 41 s and ended ``VIEWS PASS``::
+
+    netlist: 81935 instances (72 antenna diodes), 0 of the 6 physical-only masters; 187 ports, 0 assign statements
+    clock-to-output arcs where the fast view is not faster than the slow one: 0
+    slow setup_arc clk s_axis_tdata[0]: model -1.712 ns, flat -1.711 ns (+0.1%)
+    func slow_1p08V_125C setup: 0.3558 ns from the hand-off files, 0.3558 ns at sign-off (+0.0 ps)
+    func fast_1p32V_m40C hold: 0.0545 ns from the hand-off files, 0.0545 ns at sign-off (+0.0 ps)
+    lensel_ldp_slow.spef: 85068 nets, 1240.69 pF, sign-off 1240.6919325411454 pF
+    VIEWS PASS
+
+Each corner's timing model is written in a session of its own, so the fast view never
+holds the slow corner's delays.

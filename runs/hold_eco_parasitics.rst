@@ -279,7 +279,7 @@ Not checked
   0.065 ns above the sign-off's on the worst link.
 
 Margin, keep threshold, port budgets and clock detours (release 1.2)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 ``integ-11`` is ``integ-10`` built again from the same commit in an empty build folder (the
 same final DEF figures: setup +0.402 ns, hold +0.087 ns, 69.21 mW). Its routed ECO had left
@@ -307,8 +307,9 @@ below 0.03 ns           28
 565 of the 668 cells were not needed for the sign-off's +0.05 ns. The weight load alone
 (``u_flux.u_sum.weight*/D``, 305 cells in front of it) read, with its cells taken out,
 23 ends under 0.05 ns, 98 under 0.07 ns and 167 under 0.08 ns. The rounds of
-``integ-10`` and ``integ-11`` ended within 0.001 ns of the ECO's own reading, and every
-round so far within 0.011 ns below its pick.
+``integ-10`` and ``integ-11`` ended within 0.001 ns of the ECO's own reading, and those of
+``eco-10`` and ``integ-13`` 0.011 and 0.014 ns under the pick (+0.057 and +0.054 ns against
+0.068 ns), over the bar.
 
 Fix: the margin is 0.06 ns (``LAYOUT_ECO_HOLD_MARGIN``, pick 0.068 ns, aim 0.07 ns) and an
 earlier cell is kept only where less than 0.012 ns over the margin (0.072 ns) remains

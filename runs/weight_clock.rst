@@ -16,13 +16,13 @@ We dumped the early clock arrival of every register at the fast corner in three 
 ``route-14``: the tree stage on placement estimates, global routing on its estimates, and the
 final layout on the flow's extraction. Means in ns:
 
-====================  ==============  ===============  ==========
-registers             tree stage      global routing   extracted
-====================  ==============  ===============  ==========
-``u_regs.cfg_weight``  1.043           1.173            0.837
-``u_flux.u_sum.weight`` 0.991          1.137            0.875
-all 11,098             1.025           1.154            0.865
-====================  ==============  ===============  ==========
+========================  ==============  ===============  ==========
+registers                 tree stage      global routing   extracted
+========================  ==============  ===============  ==========
+``u_regs.cfg_weight``     1.043           1.173            0.837
+``u_flux.u_sum.weight``   0.991           1.137            0.875
+all 11,098                1.025           1.154            0.865
+========================  ==============  ===============  ==========
 
 On the estimates the weights read 0.052 ns earlier than the register file, once extracted
 0.038 ns later. The estimates price long clock wires far above the extraction (the median
