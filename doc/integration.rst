@@ -422,16 +422,22 @@ A metal-only change goes as follows:
    first, since the database refuses to disconnect a pin of a ``dont_touch``
    cell or net. Move the inputs that are needed from the tie net to the new
    signals; the tie cells keep the others.
-2. For a new register, connect a spare flop's ``D`` and its clock gate's
-   ``SCE`` (to an enable, or to 1 from a spare inverter on the tie net); the
-   gate's ``GATE`` stays on ``scan_en``. The flop keeps its reset, its chain
-   and its scan enable. Where the gate is not a head, the head's ``SCE`` must
-   be 1 as well. The clock then also reaches the clock pins of the group's
-   other gates, which stay shut while their own ``SCE`` is tied low. The case
-   analysis on the used flop's ``Q`` must then leave the functional
-   constraints (``constraints/lensel_ldp.func_spares.sdc``). The gate's ``CLK`` can move to the other clock, but a
-   flop's ``CLK`` should stay on its gate, since the tree's leaves are at the
-   kit's fanout limit of 8.
+2. For a new register, connect a spare flop's ``D`` and open its clock
+   gate by moving the gate's ``GATE`` from ``scan_en`` to 1, from a spare
+   inverter on the tie net. Do not open it by ``SCE`` alone: ``scan_en`` is 0
+   by case analysis in ``func``, and the timer reads a gate whose ``GATE`` is
+   constant 0 as shut whatever its test enable does, so the new flop would
+   have no clock in ``func`` and its ``D`` would fall out of the timed paths.
+   Prefer a head module, whose gate is on the clock tree, so that the flop
+   sits behind one gate level. Where the gate is not a head, the head's
+   ``GATE`` must be opened as well. The clock then also reaches the clock pins
+   of the group's other gates, which stay shut while their ``GATE`` is on
+   ``scan_en``. The flop keeps its reset, its chain and its scan enable. The
+   case analysis on the used flop's ``Q`` must then leave the functional
+   constraints of the change (release 1.2's
+   ``constraints/lensel_ldp.func_spares.sdc`` stays as released). The gate's
+   ``CLK`` can move to the other clock, but a flop's ``CLK`` should stay on
+   its gate, since the tree's leaves are at the kit's fanout limit of 8.
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
 4. Route the changed nets with the router's ECO. ``make spares`` then fails on

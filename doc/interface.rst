@@ -8,6 +8,10 @@ arithmetic and the internal schedule are in *Lensel-LDP specification*, and the
 Python reference model computes every expected value. L is N_LAGS, 30 in this
 design and legal from 8 to 30, which software reads from ID.
 
+This document gives revision 2 of the register interface, which adds the
+bus error flag. Releases 1.0 to 1.2 implement revision 1, and section
+Revision 1 lists where it differs.
+
 Ports
 =====
 
@@ -119,8 +123,8 @@ side column says where the register lives, which decides its reset and wait.
 =======  ================  ======  ============  ===========  ======================================
 offset   register, bits    access  reset         side         contents
 =======  ================  ======  ============  ===========  ======================================
-0x000    ID                RO      0x1D5001xx    bus          {16'h1D50, 8'h01, N_LAGS[7:0]},
-                                                              0x1D50011E for 30
+0x000    ID                RO      0x1D5002xx    bus          {16'h1D50, 8'h02, N_LAGS[7:0]},
+                                                              0x1D50021E for 30
 0x004    CTRL[0]           RW      0             core         ENABLE
 0x004    CTRL[1]           W1      0             core         CLEAR, reads 0
 0x008    STATUS[0]         RO      see below     core         CLEAR_BUSY, level
@@ -128,7 +132,8 @@ offset   register, bits    access  reset         side         contents
 0x008    STATUS[2]         W1C     0             core         RESULT_DROP
 0x008    STATUS[3]         W1C     0             core         FRAME_DONE
 0x008    STATUS[4]         W1C     1             bus          CORE_RESET
-0x00C    IRQ_ENABLE[4:0]   RW      0             bus          enables of STATUS[4:0]
+0x008    STATUS[5]         W1C     0             bus          BUS_ERROR
+0x00C    IRQ_ENABLE[5:0]   RW      0             bus          enables of STATUS[5:0]
 0x010    SHIFT[3:0]        RW      0             core         averaging shift, 0 to 15
 0x014    FRAME_BLOCKS      RW      0             core         blocks per frame, 0 = results off
          [15:0]
@@ -140,16 +145,28 @@ offset   register, bits    access  reset         side         contents
                                                               zero-extended
 =======  ================  ======  ============  ===========  ======================================
 
-- Unused bits read 0 and writes to them are ignored. Writes to ID,
-  FRAME_COUNT and DROP_COUNT are ignored with OKAY.
-- Core registers take their reset value on a core reset, bus registers on a
-  bus reset. CORE_RESET is also set on every entry into core reset.
+- Unused bits read 0 and writes to them are ignored. A write to ID,
+  FRAME_COUNT or DROP_COUNT gets ERROR and has no effect. Reads of them are
+  served as usual.
+- Core registers take their reset value on a core reset, bus registers (ID,
+  IRQ_ENABLE, CORE_RESET and BUS_ERROR) on a bus reset. CORE_RESET is also set
+  on every entry into core reset. A core reset alone leaves BUS_ERROR as it
+  is.
 - CLEAR_BUSY is 1 during the sweep that follows every core reset (1024
   ``clk`` cycles), and from a CLEAR write until its sweep ends.
+- BUS_ERROR is set by every ERROR response, whatever its cause (see Bus
+  transfers). It is set at the ``hclk`` edge that ends the response's first
+  cycle, so any access that follows the response, back to back or later,
+  sees it at 1 until software clears it.
 - A STATUS write clears each W1C bit written as 1. A STATUS read returns the
-  core flags and CORE_RESET together.
-- ``irq`` = OR of (STATUS & IRQ_ENABLE). The core flags reach it through level
-  synchronizers, two or three ``hclk`` edges after they change.
+  core flags, CORE_RESET and BUS_ERROR together, whether it is served on the
+  bus side (core in reset) or through the handshake (core running).
+- ``irq`` = OR of (STATUS & IRQ_ENABLE). CORE_RESET, BUS_ERROR and
+  IRQ_ENABLE reach it at the next ``hclk`` edge after they change, so with
+  IRQ_ENABLE[5] at 1 ``irq`` is 1 from the edge that ends an ERROR response,
+  and it falls at the edge after the one that ends the clearing STATUS write.
+  The core flags reach it through level synchronizers, two or three ``hclk``
+  edges after they change.
 
 Bus transfers
 =============
@@ -159,6 +176,9 @@ and ``htrans[1]`` are 1. SEQ is served like NONSEQ. IDLE and BUSY transfers
 get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
 
 - ID, IRQ_ENABLE, and STATUS while the core is in reset, answer with no wait.
+  An access that gets ERROR from its address phase alone (size, alignment,
+  address, a write to a read-only register, or a core register while the bus
+  side sees the core in reset) starts its ERROR response at once.
 - Every other access, STATUS included while the core runs, waits for the
   handshake with the core, with ``hreadyout`` low. The wait is about 6 ``hclk``
   cycles and never more than 16. The core has performed a write by the time
@@ -170,24 +190,28 @@ get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
   waits one or two cycles more, with ``hreadyout`` low, and is served as the
   state turns out: STATUS on the bus side or through the handshake, a core
   register through the handshake or with ERROR. ID and IRQ_ENABLE are still
-  served with no wait.
+  served with no wait, and a write to ID, FRAME_COUNT or DROP_COUNT gets
+  ERROR at once.
 - An ERROR response takes two cycles as AHB defines it (``hresp`` 1 with
   ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` carries no data
-  with it, and a write that gets ERROR leaves no effect.
+  with it, and a write that gets ERROR has no effect other than setting
+  BUS_ERROR.
 
 An access gets ERROR when:
 
 - ``hsize`` is not 32 bits;
 - ``haddr[1:0]`` is not 0;
 - the address is not in the map, WEIGHT[k] with k > L included;
+- it is a write to ID, FRAME_COUNT or DROP_COUNT, decided on the bus side
+  without the handshake, whatever the core's state;
 - it is for a core register (not ID, IRQ_ENABLE or STATUS) while the bus side
   sees the core in reset (in the first two cycles after ``hresetn`` releases it
   waits instead, see above);
 - it is waiting for the core when the core enters reset, including the case
   where the acknowledge and the entry into reset are seen in the same cycle.
 
-A STATUS write that ends with ERROR has no effect, so it does not clear
-CORE_RESET.
+Every ERROR response sets BUS_ERROR. A STATUS write that ends with ERROR has
+no other effect, so it clears neither CORE_RESET nor BUS_ERROR.
 
 Ordering rules
 ==============
@@ -246,6 +270,9 @@ between, the order is free and a testbench must accept either outcome.
      - Dropped, even if a beat leaves at the same edge (see Result stream).
    * - status event and its W1C clear in one cycle
      - The set wins and the flag stays 1.
+   * - ERROR response and a STATUS write that clears BUS_ERROR
+     - The set wins where they meet in one cycle. An access that gets ERROR
+       back to back after a clearing STATUS write leaves BUS_ERROR at 1.
    * - status event and a STATUS read in one cycle
      - The read returns the flag as before the event. The next read shows it.
    * - counter increment and a read in one cycle
@@ -256,12 +283,16 @@ between, the order is free and a testbench must accept either outcome.
        ERROR. Either way the core registers end at their reset values.
    * - CORE_RESET cleared in the cycle of entry into core reset
      - CORE_RESET stays 1.
+   * - write to ID, FRAME_COUNT or DROP_COUNT
+     - ERROR with no wait, in every state of the core and in the first two
+       cycles after ``hresetn`` releases. The core never sees it.
    * - bus reset against a pending access
      - The access is abandoned. A write is performed in the core or not,
        according to whether its request had crossed. The core never takes a
        half-written value.
    * - both resets together
-     - Every register takes its reset value, CORE_RESET reads 1.
+     - Every register takes its reset value, CORE_RESET reads 1 and
+       BUS_ERROR 0.
    * - access in the first cycle after ``hresetn`` releases
      - ID and IRQ_ENABLE are served with no wait. STATUS and core registers
        wait one or two cycles while the bus side learns the core's state, then
@@ -308,16 +339,21 @@ an 80 ns bus reset never leaves a stale acknowledge behind.
    * - CORE_RESET
      - set on entry into core reset
      - 1 (reset value)
+   * - BUS_ERROR
+     - unchanged, then set by each access that gets ERROR because of the
+       reset
+     - 0 (reset value)
    * - IRQ_ENABLE
      - unchanged
-     - 0
+     - 0, all six bits
    * - bus
      - ID, IRQ_ENABLE, STATUS served, other addresses ERROR, pending access
        ERROR unless already acknowledged
      - ``hreadyout`` 1, ``hresp`` OKAY, pending access abandoned, STATUS and
        core accesses in the first two cycles after the release wait
    * - ``irq``
-     - rises if IRQ_ENABLE[4] is 1
+     - rises if IRQ_ENABLE[4] is 1, or if IRQ_ENABLE[5] is 1 and an access
+       gets ERROR
      - 0 until software enables interrupts
 
 After both resets together every register takes its reset value and the
@@ -332,3 +368,22 @@ Test mode
 pins act on every flop directly and the SRAMs are disabled. With ``scan_en``
 at 1 every clock gate is open and the flops shift ``scan_in[i]`` to
 ``scan_out[i]`` along chain i.
+
+Revision 1
+==========
+
+Releases 1.0 to 1.2 implement revision 1, which differs from revision 2 as
+follows:
+
+- ID reads 0x1D50011E, with 0x01 in bits 15:8.
+- A write to ID, FRAME_COUNT or DROP_COUNT gets OKAY and has no effect. A
+  write to ID is served with no wait, and a write to FRAME_COUNT or DROP_COUNT
+  waits for the handshake like any core register (or gets ERROR while the
+  core is in reset).
+- STATUS[5] reads 0 and writes to it are ignored. Nothing records an ERROR
+  response.
+- IRQ_ENABLE has bits 4:0. Bit 5 reads 0 and writes to it are ignored.
+
+Software tells the two apart by ID bits 15:8, the revision (0x01 or 0x02),
+and uses BUS_ERROR and IRQ_ENABLE[5] only on revision 2. Everything else at
+the ports and registers is the same in both.

@@ -293,7 +293,7 @@ pass (4121 + d cycles) and the sweep (1024 cycles).
 Registers
 =========
 
-ID, IRQ_ENABLE and STATUS.CORE_RESET live on the bus side. Everything else
+ID, IRQ_ENABLE, STATUS.CORE_RESET and STATUS.BUS_ERROR live on the bus side. Everything else
 lives in the core domain and is reached through a four-phase handshake. Access
 types, reset values and the bus error cases are given in *Lensel-LDP
 interface*, section Registers.
@@ -301,12 +301,13 @@ interface*, section Registers.
 =======  ==============  =========================================================
 offset   register        contents
 =======  ==============  =========================================================
-0x000    ID              {16'h1D50, 8'h01, N_LAGS[7:0]}, bus side
+0x000    ID              {16'h1D50, 8'h02, N_LAGS[7:0]}, bus side
 0x004    CTRL            bit 0 ENABLE, bit 1 CLEAR (write 1, reads 0)
 0x008    STATUS          bit 0 CLEAR_BUSY, bits 1 to 3 LINE_ERROR, RESULT_DROP,
                          FRAME_DONE (core side, write 1 to clear), bit 4 CORE_RESET
-                         (bus side, write 1 to clear, reset value 1)
-0x00C    IRQ_ENABLE      bits 4:0 enable the STATUS bits of the same position
+                         (bus side, write 1 to clear, reset value 1), bit 5
+                         BUS_ERROR (bus side, write 1 to clear, reset value 0)
+0x00C    IRQ_ENABLE      bits 5:0 enable the STATUS bits of the same position
 0x010    SHIFT           bits 3:0
 0x014    FRAME_BLOCKS    bits 15:0
 0x018    FRAME_COUNT     frames sent, 32 bits, wraps
@@ -318,6 +319,12 @@ The core's STATUS flags are sticky levels in the core domain, read and cleared
 through the handshake. Each crosses to ``irq`` by a level synchronizer, so a
 reset on either side cannot create a false event. ``irq`` is the OR of
 STATUS & IRQ_ENABLE.
+
+The registers are revision 2 of the interface. BUS_ERROR records every ERROR
+response, and a write to ID, FRAME_COUNT or DROP_COUNT gets ERROR on the bus
+side instead of an OKAY that does nothing. Releases 1.0 to 1.2 are revision
+1, and the differences are listed in *Lensel-LDP interface*, section
+Revision 1.
 
 Clock domains and crossings
 ===========================
@@ -753,6 +760,40 @@ In ``test_mode``:
 
 A scan shift simulation (``make scan-check``) pushes a pattern through every
 chain of the final netlist in mode ``shift``.
+
+Revision 2 in metal
+===================
+
+Revision 2 changes the bus side only, and it is made on the release 1.2
+layout in metal only, with that layout's spare cells, so the base layers'
+masks are reused. The core, the data path, the streams, clocks, modes and
+ports stay as they are, and so do the constraints, except as below.
+
+- It needs two ``hclk`` flops (BUS_ERROR and IRQ_ENABLE[5]) and about thirty
+  gates. The set term is the first cycle of the ERROR response, through which
+  every ERROR cause passes, and the read-only write joins the address-phase
+  error decode.
+- Both flops come from the head module of the ``hclk`` spare group beside the
+  AHB-Lite slave, so they sit behind one gate level. That gate is opened by
+  tying its ``GATE`` pin to 1 from a spare inverter on a tie cell, because the
+  timer reads a gate whose ``GATE`` is constant 0 as shut whatever its test
+  enable does. The flops' resets are already on ``hresetn`` and their scan
+  pins on chain 15.
+- The gates come from the modules nearest the slave. Metal1 to Metal5 and
+  their vias may change. The cells, their places, the fill, the pins, the
+  outline and the TopMetal1 grid stay as released.
+- The change's own functional constraints leave the two used flops out of the
+  case analysis that holds every other spare flop's output at 0.
+
+The frozen RTL, synthesis and layout scripts stay as they are, so ``make``
+still builds release 1.2. The RTL change and the testbench change are patches
+in ``eco/`` that the build applies to copies. The testbench change comes
+first, written from *Lensel-LDP interface* with the revision 2 checks in the
+``registers`` run, and must fail on the revision 1 RTL where revision 2
+differs. The change then gets its own sign-off configuration, with the same
+limits, a [frozen] table that starts from the release 1.2 database, faults
+planted in the new logic, and equivalence against a new synthesis of the
+patched RTL.
 
 Verification
 ============
