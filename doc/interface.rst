@@ -155,16 +155,17 @@ offset   register, bits    access  reset         side         contents
 - CLEAR_BUSY is 1 during the sweep that follows every core reset (1024
   ``clk`` cycles), and from a CLEAR write until its sweep ends.
 - BUS_ERROR is set by every ERROR response, whatever its cause (see Bus
-  transfers). It is set at the ``hclk`` edge that ends the response's first
-  cycle, so any access that follows the response, back to back or later,
-  sees it at 1 until software clears it.
+  transfers). It is set at the ``hclk`` edge that starts the response (after
+  which ``hresp`` is 1 and ``hreadyout`` 0), so any access that follows the
+  response, back to back or later, sees it at 1 until software clears it.
 - A STATUS write clears each W1C bit written as 1. A STATUS read returns the
   core flags, CORE_RESET and BUS_ERROR together, whether it is served on the
   bus side (core in reset) or through the handshake (core running).
 - ``irq`` = OR of (STATUS & IRQ_ENABLE). CORE_RESET, BUS_ERROR and
   IRQ_ENABLE reach it at the next ``hclk`` edge after they change, so with
-  IRQ_ENABLE[5] at 1 ``irq`` is 1 from the edge that ends an ERROR response,
-  and it falls at the edge after the one that ends the clearing STATUS write.
+  IRQ_ENABLE[5] at 1 ``irq`` is 1 from the edge that ends the first cycle of
+  an ERROR response, and it falls at the edge after the one that ends the
+  clearing STATUS write.
   The core flags reach it through level synchronizers, two or three ``hclk``
   edges after they change.
 
@@ -271,8 +272,9 @@ between, the order is free and a testbench must accept either outcome.
    * - status event and its W1C clear in one cycle
      - The set wins and the flag stays 1.
    * - ERROR response and a STATUS write that clears BUS_ERROR
-     - The set wins where they meet in one cycle. An access that gets ERROR
-       back to back after a clearing STATUS write leaves BUS_ERROR at 1.
+     - The set wins. They meet when the address phase of an access that gets
+       ERROR at once is the last cycle of the clearing write's data phase, and
+       BUS_ERROR then stays 1.
    * - status event and a STATUS read in one cycle
      - The read returns the flag as before the event. The next read shows it.
    * - counter increment and a read in one cycle

@@ -770,9 +770,9 @@ masks are reused. The core, the data path, the streams, clocks, modes and
 ports stay as they are, and so do the constraints, except as below.
 
 - It needs two ``hclk`` flops (BUS_ERROR and IRQ_ENABLE[5]) and about thirty
-  gates. The set term is the first cycle of the ERROR response, through which
-  every ERROR cause passes, and the read-only write joins the address-phase
-  error decode.
+  gates. Every ERROR cause passes through the start of the two-cycle ERROR
+  response, which is the one set term, and the read-only write joins the
+  address-phase error decode.
 - Both flops come from the head module of the ``hclk`` spare group beside the
   AHB-Lite slave, so they sit behind one gate level. That gate is opened by
   tying its ``GATE`` pin to 1 from a spare inverter on a tie cell, because the
