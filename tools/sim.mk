@@ -57,3 +57,44 @@ bench-verilator: $(BENCH_DIR)/verilator/Vldp_tb
 	  $(bench_verdict); \
 	done < tb/runs.txt; \
 	exit $$fail
+
+# BENCH WITH THE REVISION 2 CHECKS
+# The released bench is copied and patched in a fresh folder, and every run of the patched
+# runs.txt starts in that copy, where model_vectors finds tests/cases. The RTL comes from
+# BENCH_RTL_DIR, which holds the files of rtl/files.f by their base names. The runs go one
+# at a time, each on BENCH_THREADS threads.
+REVISION2_DIR := $(BUILD)/bench_revision2
+REVISION2_PATCH ?= eco/revision2_tb.patch
+BENCH_RTL_DIR ?= rtl
+REVISION2_RTL := $(addprefix $(abspath $(BENCH_RTL_DIR))/,$(notdir $(RTL_FILES)))
+REVISION2_BENCH := $(abspath $(REVISION2_DIR))/bench
+
+.PHONY: bench-revision2
+
+# A hunk that needs fuzz or an offset means the released bench has moved, so it fails too.
+bench-revision2:
+	@rm -rf $(REVISION2_DIR)
+	@mkdir -p $(REVISION2_BENCH)/tests $(REVISION2_DIR)/logs
+	@cp -r tb $(REVISION2_BENCH)/tb
+	@cp -r tests/cases $(REVISION2_BENCH)/tests/cases
+	@cd $(REVISION2_BENCH) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(REVISION2_PATCH)) \
+	  > ../patch.log 2>&1 && ! grep -qi 'offset\|fuzz' ../patch.log \
+	  || { cat ../patch.log; echo "FAIL $(REVISION2_PATCH) does not apply cleanly"; exit 1; }
+	@for file in $(REVISION2_RTL); do \
+	  [ -f $$file ] || { echo "FAIL $$file is missing"; exit 1; }; \
+	done
+	@printf '%s\n' -DFUNCTIONAL $(filter-out tb/%,$(BENCH_MODELS)) \
+	  $(addprefix $(REVISION2_BENCH)/,$(filter tb/%,$(BENCH_MODELS))) $(REVISION2_RTL) \
+	  $(addprefix $(REVISION2_BENCH)/,$(BENCH_FILES)) > $(REVISION2_DIR)/files.f
+	@echo "bench with $(REVISION2_PATCH) on $(abspath $(BENCH_RTL_DIR))"
+	@fail=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$(bench_name); log=$(abspath $(REVISION2_DIR))/logs/$$name.log; start=$$(date +%s.%N); \
+	  (cd $(REVISION2_BENCH) && poppy sim -f ../files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache ../cache \
+	    $$args +period_ns=$(BENCH_CLK_PERIOD_NS)) > $$log 2>&1; rc=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.2f'); \
+	  $(bench_verdict); \
+	done < $(REVISION2_BENCH)/tb/runs.txt; \
+	exit $$fail
