@@ -7,7 +7,9 @@ was made by readers who had only the statement of work and the design, and the
 second (S1 to S4) went over the fixed design again. A third reading (L1 to L3)
 went over the signed-off layout of ``route-12`` and its records, a fourth (L4 to L9) over
 the layout work of release 1.1, and a fifth (M1 to M11) over the plan and the layout work of
-release 1.2; M12 to M16 came out of the runs that closed release 1.2. Each worked concrete cases
+release 1.2; M12 to M16 came out of the runs that closed release 1.2. A sixth reading (T1 to
+T5) went over the plan of revision 2 of the interface, to be made in metal on the release 1.2
+layout, against the bus slave's RTL, the spare cells' records and constraints. Each worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -437,11 +439,79 @@ Findings
        size.
      - Run record *Clock tree reading and the latency limit* (clock-11,
        integ-12, integ-13); power in the release 1.2 sign-off
+   * - T1
+     - The functional constraints hold every spare flop's ``Q`` at 0 by
+       case analysis, and the integration notes opened a used spare flop's
+       gate by its test enable while ``GATE`` stayed on ``scan_en``. The timer
+       reads that gate as shut in ``func``, so the two new flops of revision
+       2 would have no clock there, their ``D`` pins would leave the timed
+       paths, and a likely hold miss into IRQ_ENABLE[5] through two gate
+       levels (about 0.25 ns each) would pass unseen.
+     - blocks the release
+     - Both flops come from the head module of the ``hclk`` group beside the
+       slave, whose ``GATE`` is tied to 1 from a spare inverter on a tie
+       cell. The change's own functional constraints leave the two flops
+       out of the case analysis, and release 1.2's constraints stay as
+       released. The integration notes (section Spare cells) now open a gate
+       by ``GATE``.
+     - The change's sign-off, with the RTL change: setup and hold of the two
+       flops' ``D`` pins in ``func`` at both corners, and the constrained
+       check with no note on them. Not yet run.
+   * - T2
+     - If the testbench change were a patch written together with the RTL
+       patch and nothing locked it, an RTL patch that answers an ID write
+       with OKAY would pass the bench, coverage, equivalence and the lock,
+       with the bench patch edited to expect OKAY.
+     - blocks the release
+     - The testbench change is written first, from *Lensel-LDP interface*,
+       by an author other than the RTL patch's, and is locked beside the
+       released testbench before the RTL patch is made. It must fail on the
+       revision 1 RTL where revision 2 differs.
+     - Run record *Revision 2 testbench* (``make bench-revision2`` on the
+       revision 1 RTL). ``signoff lock`` once the patch is locked, and the
+       run on the patched RTL, come with the RTL change.
+   * - T3
+     - The sign-off draws 30 mutants over all modules by a hash of each
+       expression, so none may land in the few new expressions of the
+       slave. The bench already has twelve runs, the design check's
+       maximum, so a separate revision 2 run would fail that check.
+     - costs a target
+     - The revision 2 checks go into the ``registers`` run. The change's
+       configuration plants faults in the new logic (BUS_ERROR not set by a
+       read-only write, a clear winning over a set, IRQ_ENABLE[5] not
+       stored, the ID byte left at 0x01), each of which must fail the bench.
+       The interface sets BUS_ERROR at the edge that starts the ERROR
+       response, so a clearing STATUS write and a back-to-back ERROR meet in
+       one cycle and the second fault can be seen.
+     - The ``registers`` run of the testbench change (run record *Revision 2
+       testbench*). The planted faults come with the change's sign-off.
+   * - T4
+     - CI takes 21.6 minutes. A second synthesis, the ECO route, one or two
+       extractions with timing, two equivalence proofs and a GDS merge add
+       an estimated 9 to 13 minutes, past the 30-minute limit.
+     - costs a target
+     - The ECO stage is timed once before CI's steps are fixed. CI runs the
+       ECO stage, one timing run on the sign-off's extraction and one proof
+       against the patched RTL, and leaves the mending round and the second
+       proof to ``make signoff``.
+     - CI time on a fresh clone, with the RTL change. This change adds
+       nothing to CI.
+   * - T5
+     - If one part of revision 2 were left open, the patched RTL, the
+       locked bench and the interface would still carry it, so the bench and
+       equivalence would fail and no release run could pass with nothing
+       pending.
+     - minor
+     - If a part cannot be made in metal, no release 1.3 is cut, and the
+       record gives the failing case and the base-layer change it needs.
+     - The closing record of the change.
 
 Coverage
 ========
 
-Every entry above now has a test or run. The testbench's twelve runs (``+test=``
+Every entry up to M16 has a test or run, and T2 and T3 are covered in part by the
+testbench change of revision 2. T1, T4, T5 and the rest of T2 and T3 wait for the RTL change
+of revision 2 and its sign-off. The testbench's twelve runs (``+test=``
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
 bus_reset, both_resets, clear_during_pass, random and model_vectors) check
 every result beat, STATUS, the counters and ``irq``, and the assertions in the

@@ -161,6 +161,9 @@ offset   register, bits    access  reset         side         contents
 - A STATUS write clears each W1C bit written as 1. A STATUS read returns the
   core flags, CORE_RESET and BUS_ERROR together, whether it is served on the
   bus side (core in reset) or through the handshake (core running).
+- A write to IRQ_ENABLE, and a STATUS write's clear of CORE_RESET or
+  BUS_ERROR, take effect at the ``hclk`` edge that ends the write's data
+  phase, whether or not it waited for the handshake.
 - ``irq`` = OR of (STATUS & IRQ_ENABLE). CORE_RESET, BUS_ERROR and
   IRQ_ENABLE reach it at the next ``hclk`` edge after they change, so with
   IRQ_ENABLE[5] at 1 ``irq`` is 1 from the edge that ends the first cycle of
