@@ -1,5 +1,5 @@
-Bench with the revision 2 register checks
-=========================================
+Revision 2 testbench
+====================
 
 Revision 2 of the register interface reads 0x1D50021E from ID, answers a write to ID,
 FRAME_COUNT or DROP_COUNT with ERROR at once, records every ERROR response in BUS_ERROR
@@ -10,6 +10,11 @@ applies the patch there with ``patch -p1`` and runs every run of the patched ``r
 that copy on the RTL in ``BENCH_RTL_DIR`` (``rtl/`` by default). The patch changes
 ``tb/ldp_tb_pkg.sv`` and ``tb/ldp_tb.sv`` only, and the bench keeps its twelve runs.
 
+The first version of the patch was written before the interface gave the edge at which a write
+to IRQ_ENABLE, or a STATUS write's clear of CORE_RESET or BUS_ERROR, takes effect. In a second
+round we went through every rule of revision 2 against the code of each check, and added a check
+wherever a rule had none or only part of one. This record gives the patch as it now stands.
+
 What the patch changes
 ----------------------
 
@@ -19,11 +24,18 @@ The shared scoreboard and bus monitor, which every run uses, now model revision 
 - A write to ID, FRAME_COUNT or DROP_COUNT must get ERROR, and the response must start at once
   (one cycle with HREADYOUT low, then the second cycle), whatever the state of the core. Such a
   write cut by a bus reset no longer marks its register as unsure.
+- Every other ERROR decided in the address phase must start at once too: a wrong size, a
+  misaligned or unmapped address, and a core register while the bus side surely sees the core in
+  reset. The first two cycles after ``hresetn`` releases are left out for core registers, since
+  such an access waits there instead.
 - BUS_ERROR is a sixth STATUS flag. The monitor sets it at the ``hclk`` edge that started each
   ERROR response it sees. A STATUS write that ends OKAY with bit 5 at 1 clears it at the edge
   that ends the write, and a bus reset clears it. The monitor sees a response one edge after it
   starts, so a set at the edge of a clear is entered after the clear and wins, as the interface
   requires. Every STATUS read is checked on bits 5:0 against this model and on bits 31:6 for 0.
+- CORE_RESET now keeps its value until the edge that ends a clearing STATUS write and is 0 from
+  that edge, unless the set of a core reset that began less than four ``hclk`` cycles before may
+  still land. Before, it was unknown from the start of the write to 40 ns after its end.
 - IRQ_ENABLE has six bits, and ``irq`` is expected from all six.
 
 Expected values of other runs change only where revision 2 changes them. The ``registers`` run
@@ -31,17 +43,22 @@ reads IRQ_ENABLE back through mask 0x3F. The ``core_reset`` run provokes ERROR r
 reset, so four of its STATUS values now carry BUS_ERROR (0x30, or 0x10 if the access cut by the
 reset got OKAY, then 0x20, 0x20 and 0x28).
 
-The ``registers`` run goes on after a failure, up to 200 errors unless ``+max_errors`` is given,
+The ``registers`` run goes on after a failure, up to 500 errors unless ``+max_errors`` is given,
 so that it reports every revision 2 rule that differs. A wrong ``irq`` is reported once for each
-stretch instead of at every edge, which keeps that log readable. Any failure still ends the run
-with ``BENCH FAIL``, and the other runs stop at their first failure as before.
+stretch by the shared check instead of at every edge. Any failure still ends the run with
+``BENCH FAIL``, and the other runs stop at their first failure as before.
 
 Revision 2 checks
 -----------------
 
 The checks below run at the end of the ``registers`` run, after its older tests. A failing check
-prints ``BENCH FAIL`` with ``revision 2:`` and its message. There are 100 check points in all, and
-the last column gives what the revision 1 RTL does with each (run below).
+prints ``BENCH FAIL`` with ``revision 2:`` and its message. The run has 257 such check points,
+against 100 in the first version, and the scoreboard's check that an address-phase ERROR starts
+at once runs on every ERROR response of every run. The exact ``irq`` edges are read from a
+record of ``irq`` before each ``hclk`` edge, against the edge at which the monitor saw the ERROR
+response start or the write end. The last column gives what the revision 1 RTL does (run below).
+
+These checks come from the first version:
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +155,10 @@ the last column gives what the revision 1 RTL does with each (run below).
    * - no irq from BUS_ERROR while IRQ_ENABLE[5] is 0
      - ``irq raised by BUS_ERROR with IRQ_ENABLE[5] at 0``
      - passes
-   * - irq from BUS_ERROR once IRQ_ENABLE[5] is set
+   * - irq from BUS_ERROR once IRQ_ENABLE[5] is set, within three edges
      - ``irq not raised by BUS_ERROR when IRQ_ENABLE[5] was set``
      - fails
-   * - irq falls at the edge after the one that ends the clearing write
+   * - irq falls at the edge after the one that ends the clearing write (handshake)
      - ``irq %b in the cycle after the clearing STATUS write, expected 1 until the next edge``,
        ``irq %b from the edge after the one that ended the clearing STATUS write, expected 0``
      - first fails
@@ -153,164 +170,385 @@ the last column gives what the revision 1 RTL does with each (run below).
      - ``irq fell where a clearing STATUS write met a back-to-back ERROR``
      - fails
 
-The exact ``irq`` edges are read from a record of ``irq`` before each ``hclk`` edge, against
-the edge at which the monitor saw the ERROR response start or the clearing write end.
+These were added in the second round. WHAT names the access, for example ``a write of 008 with
+hsize 1`` or ``an access cut by a core reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - rule
+     - message after ``revision 2:``
+     - revision 1
+   * - every address-phase ERROR starts at once (scoreboard, every run)
+     - ``read of %03h size %0d got ERROR after %0d wait state(s), expected at once for an error of
+       its address phase`` (or ``write of``)
+     - passes
+   * - each ERROR cause, with IRQ_ENABLE = 0x20 and BUS_ERROR cleared first (33 causes: hsize 0,
+       1 and 3 to 7, misaligned 1 to 3, unmapped 0x020, 0x0FC, 0xFFC, WEIGHT[31] read and write,
+       the three read-only writes, all with the core running, then seven core registers, the three
+       read-only writes, a size, an alignment and an address error in core reset, an access cut by
+       a core reset, and SHIFT read in the second cycle after a bus reset with the core in reset)
+     - ``WHAT not answered with ERROR at once (error %0d, waits %0d)`` (``not answered with
+       ERROR`` where it may wait), ``BUS_ERROR reads %b in a STATUS read straight after WHAT``,
+       ``irq %b then %b in the two cycles of the ERROR response to WHAT, expected 0 then 1``
+     - first passes where revision 1 answers ERROR, the other two fail, 66 lines in all
+   * - an IRQ_ENABLE write reaches irq at the edge after the one that ends it (bit 3 with
+       FRAME_DONE set and bit 5 with BUS_ERROR set, on and off, bit 4 with CORE_RESET set, on)
+     - ``irq %b then %b in the two cycles after the write of %08h to IRQ_ENABLE with FLAG set,
+       expected %b then %b``
+     - bits 3 and 4 pass, bit 5 fails, 2 lines
+   * - a STATUS write's clear reaches irq at the edge after the one that ends it (BUS_ERROR with
+       no wait, CORE_RESET with no wait and through the handshake)
+     - ``irq %b then %b in the two cycles after the STATUS write of %08h that clears FLAG, core in
+       reset`` (or ``through the handshake``)
+     - CORE_RESET passes, BUS_ERROR fails
+   * - a CLEAR keeps BUS_ERROR
+     - ``BUS_ERROR cleared by a CLEAR and its sweep``
+     - fails
+   * - a core reset alone keeps IRQ_ENABLE[5], sets no BUS_ERROR and raises no irq from bit 5
+     - ``IRQ_ENABLE reads %08h in a core reset alone, expected 00000020``, ``IRQ_ENABLE reads
+       %08h after a core reset alone, expected 00000030``, ``BUS_ERROR set by a core reset alone
+       without an ERROR response``, ``irq raised by a core reset alone with IRQ_ENABLE[5] set and
+       no ERROR response``
+     - the two reads fail
+   * - a STATUS write of 0x30 with hsize 0 changes neither flag, an IRQ_ENABLE write with hsize 1
+       changes nothing
+     - ``STATUS reads %08h after a STATUS write of 00000030 that got ERROR, CORE_RESET and
+       BUS_ERROR expected at 1``, ``irq not held at 1 across a STATUS write of 00000030 that got
+       ERROR``, ``IRQ_ENABLE reads %08h after a write of 0000003F that got ERROR, expected
+       00000020``
+     - fail, 3 lines
+   * - read-only writes in the first two cycles after a bus reset (DROP_COUNT in the second,
+       core running; ID in the first and FRAME_COUNT in the second, core in reset)
+     - ``write to NAME in the first (second) cycle after a bus reset[, core in reset,] not
+       answered with ERROR at once (...)``, ``BUS_ERROR not set by a write to NAME in ...``
+     - fail, 6 lines
+   * - read-only writes during the sweep
+     - ``write to NAME during the sweep not answered with ERROR at once (...)``, ``BUS_ERROR not
+       set by writes to read-only registers during the sweep``
+     - fail, 4 lines
+   * - 36 read-only writes back to back while the core enters and leaves reset
+     - ``%0d of %0d back-to-back writes to read-only registers across a core reset not answered
+       with ERROR at once``
+     - fails
+   * - IRQ_ENABLE after both resets, irq after a bus reset and after both resets
+     - ``IRQ_ENABLE reads %08h after both resets, expected 0``, ``irq raised after a bus reset
+       (both resets) before IRQ_ENABLE was written``
+     - passes
 
 Run on the revision 1 RTL
 -------------------------
 
-Command, at commit ``f91ac04`` on the released RTL::
+Command, at commit ``c6dd018`` on the released RTL::
 
     make bench-revision2
 
-The whole target took 6.19 s of wall time (11.56 s user), patch and runs included, one run at
-a time on 4 threads. It exits with 2.
+The whole target took 5.95 s of wall time (11.41 s user), patch and runs included, one run at
+a time on 4 threads. It exits with 2. The patch applied without fuzz or offset.
 
-=================  =======  =======
-run                result   seconds
-=================  =======  =======
-workload           PASS     1.28
-back_to_back       PASS     0.38
-half_rate          PASS     0.74
-idle               PASS     0.18
-registers          FAIL     0.61
-line_errors        PASS     0.50
-core_reset         FAIL     0.37
-bus_reset          FAIL     0.10
-both_resets        FAIL     0.13
-clear_during_pass  PASS     0.64
-random, seed 1     FAIL     0.46
-model_vectors      PASS     0.54
-=================  =======  =======
+=================  =======  =======  ===========================
+run                result   seconds  first version, ``f91ac04``
+=================  =======  =======  ===========================
+workload           PASS     1.33     PASS
+back_to_back       PASS     0.38     PASS
+half_rate          PASS     0.44     PASS
+idle               PASS     0.15     PASS
+registers          FAIL     0.56     FAIL
+line_errors        PASS     0.75     PASS
+core_reset         FAIL     0.31     FAIL
+bus_reset          FAIL     0.09     FAIL
+both_resets        FAIL     0.09     FAIL
+clear_during_pass  PASS     0.67     PASS
+random, seed 1     FAIL     0.37     FAIL
+model_vectors      PASS     0.55     PASS
+=================  =======  =======  ===========================
 
-``registers`` ends with ``BENCH FAIL 104 error(s) in test registers``. 46 of the lines are
-revision 2 checks, and every check that revision 1 fails in the table above has its line. The
-other 58 come from the shared scoreboard and the older checks of the run on the same
-differences: 22 ``STATUS bit 5 reads 0, expected 1``, 12 writes to read-only registers with
-``OKAY where ERROR is expected``, 21 ID and IRQ_ENABLE reads and 3 ``irq 0, expected 1``. The
-revision 2 lines, as logged::
+``registers`` ends with ``BENCH FAIL 300 error(s) in test registers``, against 104 before.
+132 of the lines are revision 2 checks (46 before), and every check that the tables give as
+failing on revision 1 has its line. The other 168 come from the shared scoreboard and the older
+checks of the run on the same differences: 53 ``STATUS bit 5 reads 0, expected 1``, 55 writes
+to read-only registers with ``OKAY where ERROR is expected`` and 2 with ``ERROR after N wait
+state(s)`` (the FRAME_COUNT write in the second cycle after a bus reset, and one write of the
+train cut by the core reset), 25 ID and IRQ_ENABLE reads and
+33 ``irq 0, expected 1``. The scoreboard's new check of address-phase errors gave no line in any
+run, and its exact model of the CORE_RESET clear raised no new line. Some of the new revision 2
+lines, as logged::
 
-    BENCH FAIL at 98921.050 ns (clk cycle 10979): revision 2: ID reads 1d50011e, expected 1d50021e
-    BENCH FAIL at 99041.050 ns (clk cycle 10992): revision 2: IRQ_ENABLE reads 0000001f after a write of FFFFFFFF, expected 0000003F
-    BENCH FAIL at 99161.050 ns (clk cycle 11006): revision 2: IRQ_ENABLE reads 00000000 after a write of 00000020, IRQ_ENABLE[5] not stored
-    BENCH FAIL at 186601.050 ns (clk cycle 20710): revision 2: write of 00000000 to ID got OKAY, expected ERROR
-    BENCH FAIL at 186761.050 ns (clk cycle 20728): revision 2: BUS_ERROR not set by a write to ID
-    BENCH FAIL at 187261.050 ns (clk cycle 20784): revision 2: write of ffffffff to ID got OKAY, expected ERROR
-    BENCH FAIL at 187421.050 ns (clk cycle 20801): revision 2: BUS_ERROR not set by a write to ID
-    BENCH FAIL at 188121.050 ns (clk cycle 20879): revision 2: write of 00000000 to FRAME_COUNT got OKAY, expected ERROR
-    BENCH FAIL at 188281.050 ns (clk cycle 20897): revision 2: BUS_ERROR not set by a write to FRAME_COUNT
-    BENCH FAIL at 189081.050 ns (clk cycle 20986): revision 2: write of ffffffff to FRAME_COUNT got OKAY, expected ERROR
-    BENCH FAIL at 189241.050 ns (clk cycle 21003): revision 2: BUS_ERROR not set by a write to FRAME_COUNT
-    BENCH FAIL at 190041.050 ns (clk cycle 21092): revision 2: write of 00000000 to DROP_COUNT got OKAY, expected ERROR
-    BENCH FAIL at 190201.050 ns (clk cycle 21110): revision 2: BUS_ERROR not set by a write to DROP_COUNT
-    BENCH FAIL at 191001.050 ns (clk cycle 21199): revision 2: write of ffffffff to DROP_COUNT got OKAY, expected ERROR
-    BENCH FAIL at 191161.050 ns (clk cycle 21217): revision 2: BUS_ERROR not set by a write to DROP_COUNT
-    BENCH FAIL at 258541.050 ns (clk cycle 28695): revision 2: BUS_ERROR not set by an access with hsize 0
-    BENCH FAIL at 259101.050 ns (clk cycle 28757): revision 2: BUS_ERROR not set by an access with hsize 1
-    BENCH FAIL at 259661.050 ns (clk cycle 28819): revision 2: BUS_ERROR not set by an access with hsize 3
-    BENCH FAIL at 260221.050 ns (clk cycle 28881): revision 2: BUS_ERROR not set by a misaligned access (haddr[1:0] = 1)
-    BENCH FAIL at 260781.050 ns (clk cycle 28944): revision 2: BUS_ERROR not set by a misaligned access (haddr[1:0] = 2)
-    BENCH FAIL at 261341.050 ns (clk cycle 29006): revision 2: BUS_ERROR not set by a misaligned access (haddr[1:0] = 3)
-    BENCH FAIL at 261901.050 ns (clk cycle 29068): revision 2: BUS_ERROR not set by an access to unmapped address 020
-    BENCH FAIL at 262461.050 ns (clk cycle 29130): revision 2: BUS_ERROR not set by an access to unmapped address 0fc
-    BENCH FAIL at 263021.050 ns (clk cycle 29192): revision 2: BUS_ERROR not set by an access to unmapped address ffc
-    BENCH FAIL at 263581.050 ns (clk cycle 29254): revision 2: BUS_ERROR not set by a read of WEIGHT[31], beyond N_LAGS
-    BENCH FAIL at 264141.050 ns (clk cycle 29316): revision 2: BUS_ERROR not set by a write of WEIGHT[31], beyond N_LAGS
-    BENCH FAIL at 264301.050 ns (clk cycle 29334): revision 2: STATUS[5] reads 0 through the handshake with BUS_ERROR set (waits 5)
-    BENCH FAIL at 264621.050 ns (clk cycle 29370): revision 2: BUS_ERROR cleared by a STATUS write with bit 5 at 0
-    BENCH FAIL at 264981.050 ns (clk cycle 29410): revision 2: BUS_ERROR cleared by a STATUS write that met a back-to-back ERROR, core running
-    BENCH FAIL at 265421.050 ns (clk cycle 29458): revision 2: BUS_ERROR lost by a core reset alone
-    BENCH FAIL at 266061.050 ns (clk cycle 29530): revision 2: BUS_ERROR not set by an access abandoned by a core reset
-    BENCH FAIL at 266121.050 ns (clk cycle 29536): revision 2: STATUS[5] reads 0 on the bus side in core reset with BUS_ERROR set (waits 0)
-    BENCH FAIL at 266381.050 ns (clk cycle 29565): revision 2: BUS_ERROR not set by a core register access in core reset
-    BENCH FAIL at 266561.050 ns (clk cycle 29585): revision 2: write to ID in core reset not answered with ERROR at once (error 0, waits 0)
-    BENCH FAIL at 266621.050 ns (clk cycle 29592): revision 2: BUS_ERROR not set by a write to ID in core reset
-    BENCH FAIL at 266881.050 ns (clk cycle 29621): revision 2: BUS_ERROR not set by a write to FRAME_COUNT in core reset
-    BENCH FAIL at 267141.050 ns (clk cycle 29649): revision 2: BUS_ERROR not set by a write to DROP_COUNT in core reset
-    BENCH FAIL at 267221.050 ns (clk cycle 29658): revision 2: a write to ID after the clearing STATUS write not answered with ERROR at once
-    BENCH FAIL at 267281.050 ns (clk cycle 29665): revision 2: BUS_ERROR cleared by a STATUS write that met a back-to-back write to ID, core in reset
-    BENCH FAIL at 268141.050 ns (clk cycle 29760): revision 2: write to FRAME_COUNT in the first cycle after a bus reset not answered with ERROR at once (error 0, waits 7)
-    BENCH FAIL at 268301.050 ns (clk cycle 29778): revision 2: BUS_ERROR not set by a write to FRAME_COUNT in the first cycle after a bus reset
-    BENCH FAIL at 278641.050 ns (clk cycle 30926): revision 2: irq not raised by BUS_ERROR when IRQ_ENABLE[5] was set
-    BENCH FAIL at 278981.050 ns (clk cycle 30963): revision 2: irq 0 in the cycle after the clearing STATUS write, expected 1 until the next edge
-    BENCH FAIL at 279181.050 ns (clk cycle 30986): revision 2: irq 0 from the edge that ended the first cycle of the ERROR response, expected 1
-    BENCH FAIL at 279461.050 ns (clk cycle 31017): revision 2: irq fell where a clearing STATUS write met a back-to-back ERROR
-    BENCH FAIL at 279621.050 ns (clk cycle 31035): revision 2: BUS_ERROR cleared by a STATUS write that met a back-to-back ERROR, irq enabled
+    BENCH FAIL at 266181.050 ns (clk cycle 29543): revision 2: BUS_ERROR reads 0 in a STATUS read straight after a read of 010 with hsize 0
+    BENCH FAIL at 266241.050 ns (clk cycle 29550): revision 2: irq 0 then 0 in the two cycles of the ERROR response to a read of 010 with hsize 0, expected 0 then 1
+    BENCH FAIL at 276821.050 ns (clk cycle 30724): revision 2: a write to DROP_COUNT not answered with ERROR at once (error 0, waits 5)
+    BENCH FAIL at 286801.050 ns (clk cycle 31831): revision 2: BUS_ERROR cleared by a CLEAR and its sweep
+    BENCH FAIL at 289681.050 ns (clk cycle 32151): revision 2: IRQ_ENABLE reads 00000000 in a core reset alone, expected 00000020
+    BENCH FAIL at 294181.050 ns (clk cycle 32651): revision 2: IRQ_ENABLE reads 00000000 after a write of 0000003F that got ERROR, expected 00000020
+    BENCH FAIL at 294301.050 ns (clk cycle 32664): revision 2: irq 0 then 0 in the two cycles after the STATUS write of 00000020 that clears BUS_ERROR, core in reset, expected 1 then 0
+    BENCH FAIL at 295801.050 ns (clk cycle 32830): revision 2: BUS_ERROR reads 0 in a STATUS read straight after an access cut by a core reset
+    BENCH FAIL at 295861.050 ns (clk cycle 32837): revision 2: irq 0 then 0 in the two cycles of the ERROR response to an access cut by a core reset, expected 0 then 1
+    BENCH FAIL at 297241.050 ns (clk cycle 32990): revision 2: write to DROP_COUNT in the second cycle after a bus reset not answered with ERROR at once (error 0, waits 6)
+    BENCH FAIL at 298341.050 ns (clk cycle 33112): revision 2: irq 0 then 0 in the two cycles of the ERROR response to a read of SHIFT in the second cycle after a bus reset, core in reset, expected 0 then 1
+    BENCH FAIL at 299181.050 ns (clk cycle 33205): revision 2: write to ID during the sweep not answered with ERROR at once (error 0, waits 0)
+    BENCH FAIL at 311921.050 ns (clk cycle 34619): revision 2: 35 of 36 back-to-back writes to read-only registers across a core reset not answered with ERROR at once
+    BENCH FAIL at 318881.050 ns (clk cycle 35392): revision 2: irq 0 then 0 in the two cycles after the write of 0000003F to IRQ_ENABLE with BUS_ERROR set, expected 0 then 1
 
-Four other runs fail, each at its first read of ID, where revision 2 does differ::
+Four other runs fail, each at its first read of ID, where revision 2 does differ. The lines
+are the same as with the first version::
 
     core_reset:   BENCH FAIL at 133561.050 ns (clk cycle 14824): register 000 reads 1d50011e, expected 1d50021e
     bus_reset:    BENCH FAIL at 25001.050 ns (clk cycle 2775): register 000 reads 1d50011e, expected 1d50021e
     both_resets:  BENCH FAIL at 54121.050 ns (clk cycle 6007): register 000 reads 1d50011e, expected 1d50021e
     random:       BENCH FAIL at 316581.050 ns (clk cycle 35137): register 000 reads 1d50011e, expected 1d50021e
 
-These stay as they are. Run by hand from the same copy with ``+max_errors=100``, ``bus_reset``,
-``both_resets`` and ``random`` fail only on ID reads (1, 4 and 4 lines). ``core_reset`` also
-fails on BUS_ERROR, which revision 1 never sets after the ERROR responses of that run: its four
-changed STATUS values and 15 ``STATUS bit 5 reads 0, expected 1``, 21 lines in all.
+Run by hand from the same copy with ``+max_errors=100``, ``bus_reset``, ``both_resets`` and
+``random`` fail only on ID reads (1, 4 and 4 lines), and ``core_reset`` also on BUS_ERROR (15
+``STATUS bit 5 reads 0, expected 1`` and its four changed STATUS values, 21 lines in all), line
+for line as with the first version. The same held for seeds 2 to 4 of ``core_reset``,
+``bus_reset``, ``both_resets``, ``random``, ``line_errors``, ``clear_during_pass`` and
+``workload``, compared run by run with the first version of the patch.
+
+``registers`` with seeds 2 to 8 gave the same 132 revision 2 messages as seed 1, between 298
+and 306 failure lines in all, and no ``bench schedule`` line.
 
 Verilator
 ---------
 
 The patched copy was built once in Verilator as ``make bench-verilator`` builds the bench, in a
-scratch folder under the build folder (``--binary --timing -j 4``, 252 s). It gave the same nine
-ZERODLY warnings as the released bench and no other. ``+test=registers`` on the released RTL
-ended with ``BENCH FAIL 106 error(s) in test registers`` in 0.25 s. Its 46 revision 2 lines
-carry the same messages as in the simulator. The two extra lines are ``STATUS bit 5 reads 0,
-expected 1`` from the random transfers of the older part of the run, whose order differs
-between the two simulators.
+scratch folder under the build folder (``--binary --timing -j 4``, 451 s). It gave
+the same nine ZERODLY warnings as the released bench and no other. ``+test=registers`` on the
+released RTL ended with ``BENCH FAIL 302 error(s) in test registers`` in 0.40 s.
+Its 132 revision 2 lines carry the same messages, in the same order, as in the simulator. The two
+extra lines are ``STATUS bit 5 reads 0, expected 1`` from the random transfers of the older part of
+the run, whose order differs between the two simulators.
 
 Trial on a revision 2 stand-in
 ------------------------------
 
-No revision 2 RTL exists yet, so the checks have not passed on one. To see that they do not
-fail a design that keeps the rules, we wrote a port-level stand-in of revision 2 from the
-interface and wrapped it around the released core, in the build folder only and not committed.
-It answers read-only writes itself, keeps BUS_ERROR and IRQ_ENABLE[5], puts the ID revision
-byte and STATUS[5] into ``hrdata`` and adds ``irq`` from bit 5. It sets BUS_ERROR at the start
-of the response for every address-phase error, but one edge late for the errors of a core
-reset, which it cannot foresee.
-
-- On the stand-in all twelve runs pass in the simulator, ``registers`` also with seeds 1 to 40,
-  and ``core_reset``, ``bus_reset``, ``both_resets``, ``random``, ``line_errors``,
-  ``clear_during_pass`` and ``workload`` with seeds 1 to 12. ``registers`` passes in Verilator.
-- On the released RTL, seeds 1 to 40 of ``registers`` print the same 46 revision 2 messages and
-  no ``bench schedule`` failure.
-- The four faults to be planted later, each built into the stand-in, fail ``registers``. The
-  table gives the run's count of failure lines.
-
-==================================================  =====  ==========================================
-fault in the stand-in                               fails  revision 2 checks that fail
-==================================================  =====  ==========================================
-BUS_ERROR not set by a read-only write              40     the ten read-only write set checks and the
-                                                           back-to-back write to ID in core reset
-clear wins over a set in the same cycle             8      the three back-to-back checks and the irq
-                                                           check of the same case
-IRQ_ENABLE[5] not stored                            15     both IRQ_ENABLE read-backs and all four
-                                                           irq checks that need the enable
-ID revision byte left at 0x01                       16     the ID check, and every ID read of the run
-==================================================  =====  ==========================================
-
-Five more faults were tried the same way and each failed ``registers``: BUS_ERROR set one edge
-late, a write of 0 to bit 5 clearing it, a core reset clearing it, and ``irq`` one edge late or
-one edge early.
-
-Not run or checked
-------------------
-
-- The bench has not run on revision 2 RTL, which does not exist yet, only on the stand-in above.
-- ``make bench-revision2`` runs seed 1 only, like the sign-off. The seed sweeps above were run
-  by hand.
-- Verilator ran ``registers`` only, on the released RTL and on the stand-in.
-- The sign-off's bench, mutant and coverage checks still run the locked bench and were not run
-  on the patched one. ``signoff lock`` printed ``LOCK PASS`` after the commits.
-- ``irq`` after a change of IRQ_ENABLE[5] is checked within three ``hclk`` edges, not at one,
-  because the interface does not give the edge at which a zero-wait IRQ_ENABLE write takes
-  effect. ``irq`` after the ERROR of a core reset is checked only by the scoreboard's window.
-- A STATUS read that meets a change of BUS_ERROR accepts either value, as for the other flags.
-- That an ERROR for size, alignment or address starts at once is a revision 1 rule as well, and
-  the scoreboard still does not check it. Only the back-to-back cases require it.
-- A read-only write in the second cycle after a bus reset is not tried, only in the first.
+No revision 2 RTL exists yet. For the first version of the patch, a port-level stand-in of
+revision 2 was written from the interface around the released core, in the build folder only.
+All twelve runs passed on it, and the four faults to be planted later each failed
+``registers`` (BUS_ERROR not set by a read-only write, 40 lines; a clear winning over a set, 8;
+IRQ_ENABLE[5] not stored, 15; the ID revision byte left at 0x01, 16). That stand-in set
+BUS_ERROR one edge late for the errors of a core reset, which the exact check added in this
+round reports. The checks of this round have not run on it or on any other revision 2 design.
+Those that revision 1 shares with revision 2 (the IRQ_ENABLE edge for bits 3 and 4, the
+CORE_RESET clear edge, address-phase errors at once, and the placement of every access in its
+intended cycle) pass on the released RTL.
 
 Rules and checks
 ----------------
+
+Each rule of revision 2 is given once, split into statements that can be checked on their own,
+with the section of *Lensel-LDP interface* that states it. A check in the ``registers`` run is
+named by its message after ``revision 2:``, and a check of the shared scoreboard by its message
+and the runs it covers. The last column gives what this round added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 10 24
+
+   * - rule (section)
+     - check (message, place)
+     - cover
+     - added in this round
+   * - ID reads {16'h1D50, 8'h02, N_LAGS}, 0x1D50021E for 30 (Registers)
+     - ``ID reads %08h, expected 1d50021e`` (registers), ``register 000 reads`` on every ID read
+       (scoreboard, every run)
+     - full
+     -
+   * - IRQ_ENABLE stores bits 5:0, bits 31:6 read 0 (Registers)
+     - ``IRQ_ENABLE reads %08h after a write of FFFFFFFF``, ``... IRQ_ENABLE[5] not stored``
+       (registers), pattern test through mask 0x3F
+     - full
+     -
+   * - STATUS[5] is BUS_ERROR and bits 31:6 read 0 (Registers)
+     - ``STATUS reads %08h, unused bits set`` on every STATUS read (scoreboard), ``STATUS reads
+       %08h, bits 31:6 not 0`` (registers)
+     - full
+     -
+   * - a write to ID, FRAME_COUNT or DROP_COUNT gets ERROR (Registers, Bus transfers)
+     - ``OKAY where ERROR is expected`` (scoreboard, every run), ``write of %08h to NAME got
+       OKAY`` (registers)
+     - full
+     -
+   * - that write has no effect, the core never sees it (Registers, Ordering rules)
+     - ``NAME reads %08h after a write``, configuration, counters and frame after the writes
+       (registers)
+     - full
+     -
+   * - reads of ID, FRAME_COUNT and DROP_COUNT are served as usual (Registers)
+     - ``ERROR where OKAY is expected`` and the counter checks (scoreboard, every run)
+     - full
+     -
+   * - BUS_ERROR resets to 0 on a bus reset (Registers, Resets)
+     - ``BUS_ERROR kept through a bus reset`` (registers), model cleared at ``hresetn`` (scoreboard)
+     - full
+     -
+   * - IRQ_ENABLE, all six bits, resets to 0 on a bus reset (Registers, Resets)
+     - ``IRQ_ENABLE reads %08h after a bus reset``, ``... after both resets, expected 0``
+       (registers, from 0x20 and 0x3F), bits 4:0 in ``bus_reset``
+     - full
+     - the read after both resets from 0x3F
+   * - a core reset alone leaves BUS_ERROR as it is, at 1 and at 0 (Registers, Resets)
+     - ``BUS_ERROR lost by a core reset alone``, ``BUS_ERROR set by a core reset alone without an
+       ERROR response`` (registers)
+     - full
+     - the case at 0 (was partial)
+   * - BUS_ERROR changes only by an ERROR, its W1C and a bus reset, so a CLEAR keeps it
+       (Registers)
+     - ``BUS_ERROR cleared by a CLEAR and its sweep`` (registers)
+     - full
+     - the check (was none)
+   * - every ERROR response sets BUS_ERROR, whatever its cause (Registers, Bus transfers)
+     - BUS_ERROR model set by each response seen and checked at every STATUS read (scoreboard,
+       every run), ``BUS_ERROR not set by ...`` and ``BUS_ERROR reads %b in a STATUS read straight
+       after WHAT`` for 33 causes (registers)
+     - full
+     - every hsize, core registers, misaligned and unmapped in core reset, a core register that
+       waited after a bus reset
+   * - BUS_ERROR is set at the edge that starts the response, so the access straight after it
+       sees 1 (Registers)
+     - ``BUS_ERROR reads %b in a STATUS read straight after WHAT``, ``irq %b then %b in the two
+       cycles of the ERROR response to WHAT`` (registers, 33 causes), set-wins checks
+     - full
+     - back-to-back reads and exact edges for every cause, the ERROR of a core reset among them
+       (was partial, one cause, and an 80 ns window for core reset errors)
+   * - a STATUS write clears BUS_ERROR where bit 5 is 1 and keeps it where it is 0 (Registers)
+     - ``BUS_ERROR not cleared by a W1C write of STATUS bit 5 WHERE``, ``BUS_ERROR cleared by a
+       STATUS write with bit 5 at 0`` (registers)
+     - full
+     -
+   * - a STATUS read returns BUS_ERROR on the bus side and through the handshake (Registers)
+     - ``STATUS[5] reads %0d on the bus side ...``, ``... through the handshake ...`` (registers)
+     - full
+     -
+   * - a write to IRQ_ENABLE takes effect at the edge that ends it, and reaches ``irq`` at the
+       next edge (Registers)
+     - ``irq %b then %b in the two cycles after the write of %08h to IRQ_ENABLE with FLAG set``
+       for bits 3, 4 and 5, on and off (registers)
+     - full
+     - the exact edge (was within three edges)
+   * - a STATUS write's clear of BUS_ERROR takes effect at the edge that ends it, with or without
+       the handshake, and ``irq`` falls at the next edge (Registers)
+     - ``irq %b in the cycle after the clearing STATUS write`` (handshake), ``irq %b then %b in
+       the two cycles after the STATUS write of 00000020 that clears BUS_ERROR, core in reset``
+       (registers)
+     - full
+     - the case with no wait (was partial)
+   * - the same for CORE_RESET (Registers)
+     - ``irq %b then %b in the two cycles after the STATUS write of 00000010 that clears
+       CORE_RESET, core in reset`` and ``... through the handshake`` (registers), CORE_RESET
+       model exact at the end of the write (scoreboard, every run)
+     - full
+     - both checks (was none, the model allowed 40 ns)
+   * - ``irq`` is the OR of STATUS & IRQ_ENABLE over six bits (Registers)
+     - ``irq %b, expected %0d`` at every edge outside an 80 ns window (scoreboard, every run),
+       ``irq raised by BUS_ERROR with IRQ_ENABLE[5] at 0`` (registers)
+     - full
+     -
+   * - with IRQ_ENABLE[5] at 1, ``irq`` is 1 from the edge that ends the first cycle of an ERROR
+       response (Registers, Resets)
+     - ``irq %b then %b in the two cycles of the ERROR response to WHAT`` (registers, 33 causes)
+     - full
+     - every cause (was one misaligned read)
+   * - CORE_RESET set on entry into core reset reaches ``irq`` at the next edge (Registers)
+     - ``irq %b, expected %0d`` within the 80 ns window (scoreboard)
+     - partial
+     - nothing, see below
+   * - an ERROR decided in the address phase starts at once: size, alignment, address (Bus
+       transfers)
+     - ``... got ERROR after %0d wait state(s), expected at once for an error of its address
+       phase`` (scoreboard, every run), ``WHAT not answered with ERROR at once`` (registers)
+     - full
+     - both checks (was none)
+   * - the same for a write to a read-only register (Bus transfers)
+     - ``write of %03h: ERROR after %0d wait state(s), expected at once`` (scoreboard),
+       ``... not answered with ERROR at once`` (registers)
+     - full
+     -
+   * - the same for a core register while the bus side sees the core in reset (Bus transfers)
+     - the scoreboard's address-phase check outside the first two cycles after ``hresetn``,
+       ``WHAT in core reset not answered with ERROR at once`` (registers)
+     - full
+     - both checks (was none)
+   * - a write that gets ERROR has no effect other than setting BUS_ERROR (Bus transfers)
+     - ``SHIFT after failed writes`` (older), ``IRQ_ENABLE reads %08h after a write of 0000003F
+       that got ERROR`` (registers)
+     - full
+     - IRQ_ENABLE (was core registers only)
+   * - a STATUS write that ends with ERROR clears neither CORE_RESET nor BUS_ERROR (Bus
+       transfers)
+     - ``STATUS reads %08h after a STATUS write of 00000030 that got ERROR``, ``irq not held at 1
+       across ...`` (registers)
+     - full
+     - the check (was none)
+   * - an ERROR response and a STATUS write that clears BUS_ERROR meet, the set wins (Ordering
+       rules)
+     - ``BUS_ERROR cleared by a STATUS write that met a back-to-back ...`` in three cases, ``irq
+       fell where ...`` (registers), model order (scoreboard)
+     - full
+     -
+   * - a write to ID, FRAME_COUNT or DROP_COUNT gets ERROR with no wait in every state of the
+       core (Ordering rules, Bus transfers)
+     - ``write of %03h: ERROR after ...`` (scoreboard, every run), ``... not answered with ERROR
+       at once`` while streaming, in core reset, ``during the sweep``, and ``... across a core
+       reset`` (registers)
+     - full
+     - the sweep and the train across entry into and release of core reset (was partial)
+   * - the same in the first two cycles after ``hresetn`` releases (Ordering rules, Bus
+       transfers)
+     - ``write to NAME in the first (second) cycle after a bus reset ...`` with the core running
+       and in reset (registers)
+     - full
+     - the second cycle and the core in reset (was the first cycle, core running)
+   * - both resets: every register at its reset value, CORE_RESET 1, BUS_ERROR 0 (Ordering
+       rules, Resets)
+     - ``BUS_ERROR kept through both resets``, ``IRQ_ENABLE reads %08h after both resets``
+       (registers), ``both_resets`` run
+     - full
+     - IRQ_ENABLE[5]
+   * - a pending access cut by a core reset gets ERROR and sets BUS_ERROR (Ordering rules,
+       Resets)
+     - ``BUS_ERROR not set by an access abandoned by a core reset``, the cut access among the
+       33 causes (registers), scoreboard in ``core_reset``
+     - full
+     - back-to-back read and exact ``irq``
+   * - a core reset alone keeps IRQ_ENABLE, all six bits (Resets)
+     - ``IRQ_ENABLE reads %08h in a core reset alone``, ``... after a core reset alone``
+       (registers), bits 4:0 in ``core_reset``
+     - full
+     - bit 5 (was none)
+   * - ``irq`` in a core reset alone rises from bit 5 only if an access gets ERROR (Resets)
+     - ``irq raised by a core reset alone with IRQ_ENABLE[5] set and no ERROR response`` and the
+       ERROR causes in core reset (registers)
+     - full
+     - both halves (was the scoreboard window)
+   * - ``irq`` after ``hresetn`` is 0 until software enables interrupts (Resets)
+     - ``irq raised after a bus reset before IRQ_ENABLE was written``, ``... after both
+       resets ...`` (registers), ``irq in bus reset`` (scoreboard)
+     - full
+     - the cycles after the release, which the scoreboard skips for 80 ns
+   * - revision 1 differs only in the ID byte, the read-only writes, STATUS[5] and
+       IRQ_ENABLE[5] (Revision 1)
+     - the runs above on the revision 1 RTL: seven pass, four fail on ID and ``core_reset`` also
+       on BUS_ERROR, and the checks of rules that both revisions share pass
+     - full
+     -
+
+What stays unchecked
+--------------------
+
+- The edge at which CORE_RESET is set on entry into core reset is internal to the bus side's
+  synchronizer, so ``irq`` after it is still judged within the scoreboard's 80 ns window.
+- A pending access whose acknowledge and entry into reset are seen in the same cycle cannot be
+  placed from the ports. The scoreboard accepts ERROR or OKAY and follows BUS_ERROR from the
+  response it sees. The same holds for an ERROR of a core reset that meets a clearing write.
+- A STATUS read whose address phase is the last cycle of a clearing write may return either
+  value of the cleared flag. The interface does not say which.
+- A wrong size, a misaligned or an unmapped access in the first two cycles after ``hresetn`` is
+  not tried. The interface says both that such an ERROR starts at once and that STATUS and core
+  register accesses wait in those cycles.
+- The checks of this round have not passed on a revision 2 design, because none exists.
+- ``make bench-revision2`` runs seed 1 only, like the sign-off. The seed sweeps above were run by
+  hand.
+- Verilator ran ``registers`` only, on the released RTL.
+- The sign-off's bench, mutant and coverage checks still run the locked bench and were not run
+  on the patched one. ``signoff lock`` printed ``LOCK PASS`` after the commits.
