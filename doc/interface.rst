@@ -150,8 +150,8 @@ offset   register, bits    access  reset         side         contents
   served as usual.
 - Core registers take their reset value on a core reset, bus registers (ID,
   IRQ_ENABLE, CORE_RESET and BUS_ERROR) on a bus reset. CORE_RESET is also set
-  on every entry into core reset. A core reset alone leaves BUS_ERROR as it
-  is.
+  on every entry into core reset. BUS_ERROR is cleared only by a bus reset
+  and by a STATUS write, so a core reset alone and CLEAR leave it as it is.
 - CLEAR_BUSY is 1 during the sweep that follows every core reset (1024
   ``clk`` cycles), and from a CLEAR write until its sweep ends.
 - BUS_ERROR is set by every ERROR response, whatever its cause (see Bus
@@ -163,7 +163,8 @@ offset   register, bits    access  reset         side         contents
   bus side (core in reset) or through the handshake (core running).
 - A write to IRQ_ENABLE, and a STATUS write's clear of CORE_RESET or
   BUS_ERROR, take effect at the ``hclk`` edge that ends the write's data
-  phase, whether or not it waited for the handshake.
+  phase, whether or not it waited for the handshake. A read that follows the
+  write, back to back or later, returns the new value.
 - ``irq`` = OR of (STATUS & IRQ_ENABLE). CORE_RESET, BUS_ERROR and
   IRQ_ENABLE reach it at the next ``hclk`` edge after they change, so with
   IRQ_ENABLE[5] at 1 ``irq`` is 1 from the edge that ends the first cycle of
@@ -194,8 +195,9 @@ get a zero-wait OKAY, and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
   waits one or two cycles more, with ``hreadyout`` low, and is served as the
   state turns out: STATUS on the bus side or through the handshake, a core
   register through the handshake or with ERROR. ID and IRQ_ENABLE are still
-  served with no wait, and a write to ID, FRAME_COUNT or DROP_COUNT gets
-  ERROR at once.
+  served with no wait. An access with a wrong size, alignment or address, and
+  a write to ID, FRAME_COUNT or DROP_COUNT, get ERROR at once in those cycles
+  too.
 - An ERROR response takes two cycles as AHB defines it (``hresp`` 1 with
   ``hreadyout`` low, then with ``hreadyout`` high). ``hrdata`` carries no data
   with it, and a write that gets ERROR has no effect other than setting
