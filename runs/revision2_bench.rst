@@ -13,7 +13,10 @@ that copy on the RTL in ``BENCH_RTL_DIR`` (``rtl/`` by default). The patch chang
 The first version of the patch was written before the interface gave the edge at which a write
 to IRQ_ENABLE, or a STATUS write's clear of CORE_RESET or BUS_ERROR, takes effect. In a second
 round we went through every rule of revision 2 against the code of each check, and added a check
-wherever a rule had none or only part of one. This record gives the patch as it now stands.
+wherever a rule had none or only part of one. A third round followed three clarifications of the
+interface: BUS_ERROR is cleared only by a bus reset and a STATUS write, a read that follows a
+bus-side write returns the new value, and a wrong size, alignment or address gets ERROR at once in
+the first two cycles after ``hresetn`` releases too. This record gives the patch as it now stands.
 
 What the patch changes
 ----------------------
@@ -36,6 +39,11 @@ The shared scoreboard and bus monitor, which every run uses, now model revision 
 - CORE_RESET now keeps its value until the edge that ends a clearing STATUS write and is 0 from
   that edge, unless the set of a core reset that began less than four ``hclk`` cycles before may
   still land. Before, it was unknown from the start of the write to 40 ns after its end.
+- CORE_RESET and BUS_ERROR are judged in a STATUS read as they stand from the edge that starts its
+  data phase, so a read straight after a clearing write must return 0. The core flags (bits 3:0)
+  cross a synchronizer and are still judged from two ``clk`` periods before that edge. A read that
+  only the wider window accepts gets its own ``revision 2:`` line. An IRQ_ENABLE read was already
+  judged from the edge that ends the write, and is unchanged.
 - IRQ_ENABLE has six bits, and ``irq`` is expected from all six.
 
 Expected values of other runs change only where revision 2 changes them. The ``registers`` run
@@ -52,10 +60,11 @@ Revision 2 checks
 -----------------
 
 The checks below run at the end of the ``registers`` run, after its older tests. A failing check
-prints ``BENCH FAIL`` with ``revision 2:`` and its message. The run has 257 such check points,
-against 100 in the first version, and the scoreboard's check that an address-phase ERROR starts
-at once runs on every ERROR response of every run. The exact ``irq`` edges are read from a
-record of ``irq`` before each ``hclk`` edge, against the edge at which the monitor saw the ERROR
+prints ``BENCH FAIL`` with ``revision 2:`` and its message. The run has 309 such check points,
+against 257 after the second round and 100 in the first version. Two checks of the scoreboard
+run in every run: that an address-phase ERROR starts at once, on every ERROR response, and that
+CORE_RESET and BUS_ERROR read exactly, on every STATUS read. The exact ``irq`` edges are read
+from a record of ``irq`` before each ``hclk`` edge, against the edge at which the monitor saw the ERROR
 response start or the write end. The last column gives what the revision 1 RTL does (run below).
 
 These checks come from the first version:
@@ -237,87 +246,126 @@ hsize 1`` or ``an access cut by a core reset``.
        (both resets) before IRQ_ENABLE was written``
      - passes
 
+These were added in the third round. STATE is ``core in reset`` or ``core running``, FLAG is
+CORE_RESET or BUS_ERROR, and WHERE is ``through the handshake`` or ``on the bus side, core in
+reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - rule
+     - message after ``revision 2:``
+     - revision 1
+   * - a size, alignment or address error in the first or second cycle after ``hresetn`` starts at
+       once and sets BUS_ERROR, core in reset and running (12 accesses: a read of STATUS with hsize
+       1, a misaligned write of 012 and a read of 020 in the first cycle, a write of SHIFT with
+       hsize 0, a misaligned read of 009 and a write of 0FC in the second)
+     - ``WHAT in the first (second) cycle after a bus reset, STATE not answered with ERROR at once
+       (error %0d, waits %0d)``, ``BUS_ERROR reads %b in a STATUS read straight after WHAT ...``,
+       ``irq %b then %b in the two cycles of the ERROR response to WHAT ...``, expected 0 then 0 in
+       the first cycle (IRQ_ENABLE still 0) and 0 then 1 in the second (IRQ_ENABLE[5] written in
+       the first)
+     - ERROR at once passes, BUS_ERROR fails 12 lines, ``irq`` fails the 6 of the second cycle
+   * - an IRQ_ENABLE read straight after its write returns the new value (writes of 0x15, 0x0A,
+       0x1F, 0x00, 0x20, 0x3F, 0x0A, 0x00)
+     - ``IRQ_ENABLE reads %08h straight after a write of %08h``
+     - bits 4:0 pass, 0x20 and 0x3F fail, 2 lines
+   * - a STATUS read straight after a write that clears CORE_RESET or BUS_ERROR returns 0, through
+       the handshake and on the bus side
+     - ``FLAG not set before the STATUS write that clears it, WHERE``, ``FLAG reads %b in a STATUS
+       read straight after the write that clears it, WHERE``
+     - CORE_RESET passes; BUS_ERROR never sets, so the first fails (2 lines) and the second passes
+   * - CORE_RESET and BUS_ERROR in every STATUS read (scoreboard, every run)
+     - ``STATUS bit %0d reads %0d, expected %0d as the bus-side flag stands from the edge that
+       started the read's data phase``
+     - passes
+
 Run on the revision 1 RTL
 -------------------------
 
-Command, at commit ``c6dd018`` on the released RTL::
+Command, at commit ``ceed694`` (third round) on the released RTL::
 
     make bench-revision2
 
-The whole target took 5.95 s of wall time (11.41 s user), patch and runs included, one run at
+The whole target took 5.04 s of wall time (10.26 s user), patch and runs included, one run at
 a time on 4 threads. It exits with 2. The patch applied without fuzz or offset.
 
-=================  =======  =======  ===========================
-run                result   seconds  first version, ``f91ac04``
-=================  =======  =======  ===========================
-workload           PASS     1.33     PASS
-back_to_back       PASS     0.38     PASS
-half_rate          PASS     0.44     PASS
-idle               PASS     0.15     PASS
-registers          FAIL     0.56     FAIL
-line_errors        PASS     0.75     PASS
-core_reset         FAIL     0.31     FAIL
-bus_reset          FAIL     0.09     FAIL
-both_resets        FAIL     0.09     FAIL
-clear_during_pass  PASS     0.67     PASS
-random, seed 1     FAIL     0.37     FAIL
-model_vectors      PASS     0.55     PASS
-=================  =======  =======  ===========================
+=================  =======  =======  ===========================  ===========================
+run                result   seconds  second round, ``c6dd018``    first version, ``f91ac04``
+=================  =======  =======  ===========================  ===========================
+workload           PASS     0.58     PASS                         PASS
+back_to_back       PASS     0.42     PASS                         PASS
+half_rate          PASS     0.52     PASS                         PASS
+idle               PASS     0.18     PASS                         PASS
+registers          FAIL     0.47     FAIL                         FAIL
+line_errors        PASS     0.33     PASS                         PASS
+core_reset         FAIL     0.28     FAIL                         FAIL
+bus_reset          FAIL     0.11     FAIL                         FAIL
+both_resets        FAIL     0.13     FAIL                         FAIL
+clear_during_pass  PASS     0.71     PASS                         PASS
+random, seed 1     FAIL     0.42     FAIL                         FAIL
+model_vectors      PASS     0.59     PASS                         PASS
+=================  =======  =======  ===========================  ===========================
 
-``registers`` ends with ``BENCH FAIL 300 error(s) in test registers``, against 104 before.
-132 of the lines are revision 2 checks (46 before), and every check that the tables give as
-failing on revision 1 has its line. The other 168 come from the shared scoreboard and the older
-checks of the run on the same differences: 53 ``STATUS bit 5 reads 0, expected 1``, 55 writes
-to read-only registers with ``OKAY where ERROR is expected`` and 2 with ``ERROR after N wait
-state(s)`` (the FRAME_COUNT write in the second cycle after a bus reset, and one write of the
-train cut by the core reset), 25 ID and IRQ_ENABLE reads and
-33 ``irq 0, expected 1``. The scoreboard's new check of address-phase errors gave no line in any
-run, and its exact model of the CORE_RESET clear raised no new line. Some of the new revision 2
-lines, as logged::
+``registers`` ends with ``BENCH FAIL 344 error(s) in test registers``:
 
-    BENCH FAIL at 266181.050 ns (clk cycle 29543): revision 2: BUS_ERROR reads 0 in a STATUS read straight after a read of 010 with hsize 0
-    BENCH FAIL at 266241.050 ns (clk cycle 29550): revision 2: irq 0 then 0 in the two cycles of the ERROR response to a read of 010 with hsize 0, expected 0 then 1
-    BENCH FAIL at 276821.050 ns (clk cycle 30724): revision 2: a write to DROP_COUNT not answered with ERROR at once (error 0, waits 5)
-    BENCH FAIL at 286801.050 ns (clk cycle 31831): revision 2: BUS_ERROR cleared by a CLEAR and its sweep
-    BENCH FAIL at 289681.050 ns (clk cycle 32151): revision 2: IRQ_ENABLE reads 00000000 in a core reset alone, expected 00000020
-    BENCH FAIL at 294181.050 ns (clk cycle 32651): revision 2: IRQ_ENABLE reads 00000000 after a write of 0000003F that got ERROR, expected 00000020
-    BENCH FAIL at 294301.050 ns (clk cycle 32664): revision 2: irq 0 then 0 in the two cycles after the STATUS write of 00000020 that clears BUS_ERROR, core in reset, expected 1 then 0
-    BENCH FAIL at 295801.050 ns (clk cycle 32830): revision 2: BUS_ERROR reads 0 in a STATUS read straight after an access cut by a core reset
-    BENCH FAIL at 295861.050 ns (clk cycle 32837): revision 2: irq 0 then 0 in the two cycles of the ERROR response to an access cut by a core reset, expected 0 then 1
-    BENCH FAIL at 297241.050 ns (clk cycle 32990): revision 2: write to DROP_COUNT in the second cycle after a bus reset not answered with ERROR at once (error 0, waits 6)
-    BENCH FAIL at 298341.050 ns (clk cycle 33112): revision 2: irq 0 then 0 in the two cycles of the ERROR response to a read of SHIFT in the second cycle after a bus reset, core in reset, expected 0 then 1
-    BENCH FAIL at 299181.050 ns (clk cycle 33205): revision 2: write to ID during the sweep not answered with ERROR at once (error 0, waits 0)
-    BENCH FAIL at 311921.050 ns (clk cycle 34619): revision 2: 35 of 36 back-to-back writes to read-only registers across a core reset not answered with ERROR at once
-    BENCH FAIL at 318881.050 ns (clk cycle 35392): revision 2: irq 0 then 0 in the two cycles after the write of 0000003F to IRQ_ENABLE with BUS_ERROR set, expected 0 then 1
+========================================  =============  ============  ===========
+lines of ``registers``, seed 1            first version  second round  third round
+========================================  =============  ============  ===========
+``revision 2:`` checks                    46             132           154
+``STATUS bit 5 reads 0, expected 1``      \-             53            67
+read-only writes with OKAY or late ERROR  \-             57            57
+ID and IRQ_ENABLE reads                   \-             25            27
+``irq 0, expected 1``                     \-             33            39
+in all                                    104            300           344
+========================================  =============  ============  ===========
+
+Every check that the tables give as failing on revision 1 has its line. The 22 new ``revision
+2:`` lines are the 12 BUS_ERROR reads and 6 ``irq`` steps after the errors right after
+``hresetn``, the IRQ_ENABLE reads after the writes of 0x20 and 0x3F, and BUS_ERROR not set before
+its two clearing writes. The other 22 new lines come from the scoreboard on the same accesses. No
+line of the second round went away. The errors right after ``hresetn`` all got ERROR at once, the
+six IRQ_ENABLE reads of bits 4:0 and both CORE_RESET reads straight after a clear returned the
+new value, and neither the scoreboard's exact reading of CORE_RESET and BUS_ERROR nor its
+address-phase check gave a line in any run. Some of the new lines, as logged::
+
+    BENCH FAIL at 299861.050 ns (clk cycle 33281): revision 2: BUS_ERROR reads 0 in a STATUS read straight after a read of 009 with hsize 2 in the second cycle after a bus reset, core in reset
+    BENCH FAIL at 299921.050 ns (clk cycle 33288): revision 2: irq 0 then 0 in the two cycles of the ERROR response to a read of 009 with hsize 2 in the second cycle after a bus reset, core in reset, expected 0 then 1
+    BENCH FAIL at 300741.050 ns (clk cycle 33379): revision 2: BUS_ERROR reads 0 in a STATUS read straight after a read of 008 with hsize 1 in the first cycle after a bus reset, core running
+    BENCH FAIL at 325281.050 ns (clk cycle 36102): revision 2: IRQ_ENABLE reads 00000000 straight after a write of 00000020
+    BENCH FAIL at 326041.050 ns (clk cycle 36187): revision 2: BUS_ERROR not set before the STATUS write that clears it, through the handshake
 
 Four other runs fail, each at its first read of ID, where revision 2 does differ. The lines
-are the same as with the first version::
+are the same as in the earlier rounds::
 
     core_reset:   BENCH FAIL at 133561.050 ns (clk cycle 14824): register 000 reads 1d50011e, expected 1d50021e
     bus_reset:    BENCH FAIL at 25001.050 ns (clk cycle 2775): register 000 reads 1d50011e, expected 1d50021e
     both_resets:  BENCH FAIL at 54121.050 ns (clk cycle 6007): register 000 reads 1d50011e, expected 1d50021e
     random:       BENCH FAIL at 316581.050 ns (clk cycle 35137): register 000 reads 1d50011e, expected 1d50021e
 
-Run by hand from the same copy with ``+max_errors=100``, ``bus_reset``, ``both_resets`` and
-``random`` fail only on ID reads (1, 4 and 4 lines), and ``core_reset`` also on BUS_ERROR (15
-``STATUS bit 5 reads 0, expected 1`` and its four changed STATUS values, 21 lines in all), line
-for line as with the first version. The same held for seeds 2 to 4 of ``core_reset``,
-``bus_reset``, ``both_resets``, ``random``, ``line_errors``, ``clear_during_pass`` and
-``workload``, compared run by run with the first version of the patch.
+Because the scoreboard changed, we ran every run other than ``registers`` by hand with
+``+max_errors=100``, seeds 1 to 4 (``model_vectors`` seed 1 only), from this patch and from the
+patch of the second round. All 41 gave the same ``BENCH`` lines from both: ``bus_reset``,
+``both_resets`` and ``random`` fail only on ID reads, and ``core_reset`` also on BUS_ERROR (21
+lines, as before).
 
-``registers`` with seeds 2 to 8 gave the same 132 revision 2 messages as seed 1, between 298
-and 306 failure lines in all, and no ``bench schedule`` line.
+``registers`` with seeds 2 to 6 gave the same 154 revision 2 messages in the same order as seed
+1, between 343 and 350 failure lines in all, and no ``bench schedule`` line. Against the patch of
+the second round each seed kept every line and gained the same 44.
 
 Verilator
 ---------
 
 The patched copy was built once in Verilator as ``make bench-verilator`` builds the bench, in a
-scratch folder under the build folder (``--binary --timing -j 4``, 451 s). It gave
-the same nine ZERODLY warnings as the released bench and no other. ``+test=registers`` on the
-released RTL ended with ``BENCH FAIL 302 error(s) in test registers`` in 0.40 s.
-Its 132 revision 2 lines carry the same messages, in the same order, as in the simulator. The two
-extra lines are ``STATUS bit 5 reads 0, expected 1`` from the random transfers of the older part of
-the run, whose order differs between the two simulators.
+scratch folder under the build folder (``--binary --timing -j 6``, 646 s). It gave the same nine
+ZERODLY warnings as the released bench and no other. ``+test=registers`` on the released RTL
+ended with ``BENCH FAIL 346 error(s) in test registers`` in 0.39 s. Its 154 revision 2 lines carry
+the same messages, in the same order, as in the simulator. The two extra lines are ``STATUS bit 5
+reads 0, expected 1`` from the random transfers of the older part of the run, whose order differs
+between the two simulators, as in the second round. A first build printed ``first`` with a
+leading space in six messages, because Verilator pads a string chosen by ``?:`` inside
+``$sformatf``. The patch now picks such words with ``if``.
 
 Trial on a revision 2 stand-in
 ------------------------------
@@ -327,11 +375,17 @@ revision 2 was written from the interface around the released core, in the build
 All twelve runs passed on it, and the four faults to be planted later each failed
 ``registers`` (BUS_ERROR not set by a read-only write, 40 lines; a clear winning over a set, 8;
 IRQ_ENABLE[5] not stored, 15; the ID revision byte left at 0x01, 16). That stand-in set
-BUS_ERROR one edge late for the errors of a core reset, which the exact check added in this
-round reports. The checks of this round have not run on it or on any other revision 2 design.
-Those that revision 1 shares with revision 2 (the IRQ_ENABLE edge for bits 3 and 4, the
-CORE_RESET clear edge, address-phase errors at once, and the placement of every access in its
-intended cycle) pass on the released RTL.
+BUS_ERROR one edge late for the errors of a core reset, which the exact check of the second round
+reports. The checks of the second and third rounds have not run on it or on any other revision 2
+design. Those that revision 1 shares with revision 2 pass on the released RTL.
+
+To see that the read-after-write checks can fail, we ran ``registers`` once from a scratch copy of
+the patched bench whose monitor replaced what it took from ``hrdata`` in a read straight after a
+write of the same register: bits 5:4 of STATUS and bits 5:0 of IRQ_ENABLE took their values from
+before the write. That copy failed the four ``FLAG reads 1 in a STATUS read straight after the
+write that clears it`` checks, all eight IRQ_ENABLE reads, and four exact STATUS readings of the
+scoreboard (``STATUS bit 4`` twice and ``bit 5`` twice). The scoreboard's older IRQ_ENABLE check
+(``register 00c reads``) failed on the same reads.
 
 Rules and checks
 ----------------
@@ -339,7 +393,8 @@ Rules and checks
 Each rule of revision 2 is given once, split into statements that can be checked on their own,
 with the section of *Lensel-LDP interface* that states it. A check in the ``registers`` run is
 named by its message after ``revision 2:``, and a check of the shared scoreboard by its message
-and the runs it covers. The last column gives what this round added.
+and the runs it covers. The last column gives what the second round added, and after *Third
+round* what the third added.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +403,7 @@ and the runs it covers. The last column gives what this round added.
    * - rule (section)
      - check (message, place)
      - cover
-     - added in this round
+     - added in later rounds
    * - ID reads {16'h1D50, 8'h02, N_LAGS}, 0x1D50021E for 30 (Registers)
      - ``ID reads %08h, expected 1d50021e`` (registers), ``register 000 reads`` on every ID read
        (scoreboard, every run)
@@ -387,23 +442,26 @@ and the runs it covers. The last column gives what this round added.
        (registers, from 0x20 and 0x3F), bits 4:0 in ``bus_reset``
      - full
      - the read after both resets from 0x3F
-   * - a core reset alone leaves BUS_ERROR as it is, at 1 and at 0 (Registers, Resets)
+   * - BUS_ERROR is cleared only by a bus reset and a STATUS write, so a core reset alone leaves
+       it as it is, at 1 and at 0 (Registers, Resets)
      - ``BUS_ERROR lost by a core reset alone``, ``BUS_ERROR set by a core reset alone without an
        ERROR response`` (registers)
      - full
-     - the case at 0 (was partial)
-   * - BUS_ERROR changes only by an ERROR, its W1C and a bus reset, so a CLEAR keeps it
-       (Registers)
-     - ``BUS_ERROR cleared by a CLEAR and its sweep`` (registers)
+     - the case at 0 (was partial). *Third round*: nothing, the checks already hold the clarified
+       rule
+   * - the same for a CLEAR (Registers)
+     - ``BUS_ERROR cleared by a CLEAR and its sweep`` (registers), model untouched by CLEAR
+       (scoreboard)
      - full
-     - the check (was none)
+     - the check (was none). *Third round*: nothing
    * - every ERROR response sets BUS_ERROR, whatever its cause (Registers, Bus transfers)
      - BUS_ERROR model set by each response seen and checked at every STATUS read (scoreboard,
        every run), ``BUS_ERROR not set by ...`` and ``BUS_ERROR reads %b in a STATUS read straight
        after WHAT`` for 33 causes (registers)
      - full
      - every hsize, core registers, misaligned and unmapped in core reset, a core register that
-       waited after a bus reset
+       waited after a bus reset. *Third round*: size, alignment and address errors in the first
+       two cycles after ``hresetn``
    * - BUS_ERROR is set at the edge that starts the response, so the access straight after it
        sees 1 (Registers)
      - ``BUS_ERROR reads %b in a STATUS read straight after WHAT``, ``irq %b then %b in the two
@@ -426,6 +484,12 @@ and the runs it covers. The last column gives what this round added.
        for bits 3, 4 and 5, on and off (registers)
      - full
      - the exact edge (was within three edges)
+   * - a read that follows an IRQ_ENABLE write, back to back or later, returns the new value
+       (Registers)
+     - ``IRQ_ENABLE reads %08h straight after a write of %08h`` (registers), ``register 00c
+       reads`` judged from the edge that ends the write (scoreboard, every run)
+     - full
+     - *Third round*: the reads straight after eight writes (was the scoreboard alone)
    * - a STATUS write's clear of BUS_ERROR takes effect at the edge that ends it, with or without
        the handshake, and ``irq`` falls at the next edge (Registers)
      - ``irq %b in the cycle after the clearing STATUS write`` (handshake), ``irq %b then %b in
@@ -439,26 +503,37 @@ and the runs it covers. The last column gives what this round added.
        model exact at the end of the write (scoreboard, every run)
      - full
      - both checks (was none, the model allowed 40 ns)
+   * - a STATUS read that follows a clearing write, back to back or later, returns CORE_RESET and
+       BUS_ERROR cleared, on the bus side and through the handshake (Registers)
+     - ``FLAG reads %b in a STATUS read straight after the write that clears it, WHERE`` and
+       ``FLAG not set before ...`` (registers), ``STATUS bit %0d reads %0d, expected %0d as the
+       bus-side flag stands from the edge that started the read's data phase`` (scoreboard, every
+       run)
+     - full
+     - *Third round*: both checks (was either value in a read straight after the write)
    * - ``irq`` is the OR of STATUS & IRQ_ENABLE over six bits (Registers)
      - ``irq %b, expected %0d`` at every edge outside an 80 ns window (scoreboard, every run),
        ``irq raised by BUS_ERROR with IRQ_ENABLE[5] at 0`` (registers)
      - full
-     -
+     - *Third round*: ``irq 0 then 0`` for six errors in the first cycle after ``hresetn``
    * - with IRQ_ENABLE[5] at 1, ``irq`` is 1 from the edge that ends the first cycle of an ERROR
        response (Registers, Resets)
      - ``irq %b then %b in the two cycles of the ERROR response to WHAT`` (registers, 33 causes)
      - full
-     - every cause (was one misaligned read)
+     - every cause (was one misaligned read). *Third round*: six errors in the second cycle after
+       ``hresetn``
    * - CORE_RESET set on entry into core reset reaches ``irq`` at the next edge (Registers)
      - ``irq %b, expected %0d`` within the 80 ns window (scoreboard)
      - partial
      - nothing, see below
-   * - an ERROR decided in the address phase starts at once: size, alignment, address (Bus
-       transfers)
+   * - an ERROR decided in the address phase starts at once: size, alignment, address, in every
+       cycle, the first two after ``hresetn`` included (Bus transfers)
      - ``... got ERROR after %0d wait state(s), expected at once for an error of its address
-       phase`` (scoreboard, every run), ``WHAT not answered with ERROR at once`` (registers)
+       phase`` (scoreboard, every run, every cycle), ``WHAT not answered with ERROR at once``
+       (registers)
      - full
-     - both checks (was none)
+     - both checks (was none). *Third round*: 12 accesses in the first and second cycle after
+       ``hresetn``, core in reset and running; the scoreboard already took these causes there
    * - the same for a write to a read-only register (Bus transfers)
      - ``write of %03h: ERROR after %0d wait state(s), expected at once`` (scoreboard),
        ``... not answered with ERROR at once`` (registers)
@@ -541,14 +616,16 @@ What stays unchecked
 - A pending access whose acknowledge and entry into reset are seen in the same cycle cannot be
   placed from the ports. The scoreboard accepts ERROR or OKAY and follows BUS_ERROR from the
   response it sees. The same holds for an ERROR of a core reset that meets a clearing write.
-- A STATUS read whose address phase is the last cycle of a clearing write may return either
-  value of the cleared flag. The interface does not say which.
-- A wrong size, a misaligned or an unmapped access in the first two cycles after ``hresetn`` is
-  not tried. The interface says both that such an ERROR starts at once and that STATUS and core
-  register accesses wait in those cycles.
-- The checks of this round have not passed on a revision 2 design, because none exists.
+- The scoreboard still skips a STATUS read made while the bus side's view of the core reset is
+  unsettled (near an edge of ``rst_n``), CORE_RESET and BUS_ERROR included. The registers run
+  places its reads straight after a clear away from those times.
+- On revision 1 BUS_ERROR never sets, so its reads straight after a clear pass there. Only the
+  trial copy above has shown them failing.
+- The checks of the second and third rounds have not passed on a revision 2 design, because none
+  exists.
 - ``make bench-revision2`` runs seed 1 only, like the sign-off. The seed sweeps above were run by
   hand.
+- IRQ_ENABLE reads straight after a write were tried with the core running only.
 - Verilator ran ``registers`` only, on the released RTL.
 - The sign-off's bench, mutant and coverage checks still run the locked bench and were not run
   on the patched one. ``signoff lock`` printed ``LOCK PASS`` after the commits.
