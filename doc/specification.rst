@@ -810,6 +810,14 @@ cycles from its first to its last sample, rounded down, which must be at least
 1000. The faults found in the review of this design and the runs that cover
 them are listed in *Lensel-LDP design review*.
 
+The revision 2 checks are a patch to this testbench, ``eco/revision2_tb.patch``.
+``make bench-revision2`` applies it to a copy under ``build/`` and runs the
+twelve runs on the RTL in ``BENCH_RTL_DIR`` (``rtl/``, revision 1, by default).
+The checks are in the ``registers`` run, and the shared checker of every run
+models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. On revision 1 the
+patched testbench fails where revision 2 differs (run record *Revision 2
+testbench*).
+
 The reference model is ``model/ldp_model.py`` with its tests in
 ``model/tests`` (``python3 -m pytest -q model/tests``). It computes block sums,
 field updates, flux results, the line and block rules of the stream and the
