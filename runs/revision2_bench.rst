@@ -387,6 +387,40 @@ write that clears it`` checks, all eight IRQ_ENABLE reads, and four exact STATUS
 scoreboard (``STATUS bit 4`` twice and ``bit 5`` twice). The scoreboard's older IRQ_ENABLE check
 (``register 00c reads``) failed on the same reads.
 
+A second stand-in was made for the final patch (``ceed694``): a copy of the released RTL in the
+build folder whose bus slave alone was changed for revision 2, with BUS_ERROR set from the
+start of each ERROR response and a clear that loses to a set. It is not committed and is not the
+revision 2 change, which is made and signed off on its own. On it, ``make bench-revision2
+BENCH_RTL_DIR=...`` passed all twelve runs, ``registers``, ``random``, ``core_reset``,
+``bus_reset`` and ``both_resets`` passed with seeds 2 to 6, and all twelve runs passed in a
+Verilator build of the patched bench (715 s on 4 threads). Each of 14 faults planted one at a
+time in its slave failed ``registers``, the four that the change's sign-off is to plant among
+them:
+
+=================================================================  ==========================================  =================
+fault in the stand-in's slave                                      runs that failed                            ``revision 2:``
+                                                                                                               lines in registers
+=================================================================  ==========================================  =================
+BUS_ERROR not set by a read-only write                             registers                                   28
+a clear wins over a set in the same cycle                          registers                                   5
+IRQ_ENABLE[5] not stored                                           registers                                   54
+ID revision byte left at 0x01                                      registers, core_reset, bus_reset,           1
+                                                                   both_resets, random
+BUS_ERROR set one edge late (end of the response's first cycle)    registers, core_reset                       130
+BUS_ERROR left out of ``irq``                                      registers                                   47
+BUS_ERROR cleared on entry into core reset                         registers, core_reset                       5
+BUS_ERROR left out of the handshake's STATUS read                  registers, core_reset                       51
+BUS_ERROR left out of the bus-side STATUS read                     registers, core_reset                       32
+a write to FRAME_COUNT answered OKAY                               registers                                   11
+any STATUS write clears BUS_ERROR, bit 5 or not                    registers, core_reset                       1
+BUS_ERROR cleared by bit 4 of the write                            registers, core_reset                       91
+set only by errors of the address phase                            registers, core_reset                       6
+set only by errors after a wait                                    registers                                   124
+=================================================================  ==========================================  =================
+
+The stand-in gives one implementation only, and a pass on it says nothing of the change's own
+RTL. The sign-off's bench, mutant and coverage checks have not run on the patched bench.
+
 Rules and checks
 ----------------
 
