@@ -655,11 +655,15 @@ What stays unchecked
   places its reads straight after a clear away from those times.
 - On revision 1 BUS_ERROR never sets, so its reads straight after a clear pass there. Only the
   trial copy above has shown them failing.
-- The checks of the second and third rounds have not passed on a revision 2 design, because none
-  exists.
+- The checks of the second and third rounds have passed only on the stand-in above, since no
+  revision 2 RTL exists yet.
 - ``make bench-revision2`` runs seed 1 only, like the sign-off. The seed sweeps above were run by
   hand.
 - IRQ_ENABLE reads straight after a write were tried with the core running only.
-- Verilator ran ``registers`` only, on the released RTL.
+- Verilator ran ``registers`` only on the released RTL, and all twelve runs on the stand-in.
 - The sign-off's bench, mutant and coverage checks still run the locked bench and were not run
   on the patched one. ``signoff lock`` printed ``LOCK PASS`` after the commits.
+
+The patch changes nothing that the build or CI runs. ``.ci/run`` on a fresh clone of commit
+``1b7b4f8``, with an empty HOME, passed all 11 steps in 22.0 minutes, and its final DEF has the
+sha256 of release 1.2 (``5cfdcf45...``).
