@@ -1,6 +1,8 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
-CHECKS_FINAL = build/flow/results/ihp-sg13g2/lensel_ldp/base
+CHECKS_FINAL ?= build/flow/results/ihp-sg13g2/lensel_ldp/base
+# The testbench folder: the released one, or the revision 2 copy for the metal ECO's layout.
+CHECKS_TB ?= tb
 CHECKS_PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_CELL_LIB := $(CHECKS_PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECKS_SRAM_LIB := $(CHECKS_PDK_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -55,9 +57,9 @@ $(CHECKS_DIR)/scan/chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py scripts/ld
 	python3 scripts/scan_chains.py --netlist $< --liberty $(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB) --header $@.new \
 	  > $(@D)/chains.txt; rc=$$?; cat $(@D)/chains.txt; [ $$rc -eq 0 ] && mv $@.new $@
 
-$(CHECKS_DIR)/scan/files.f: $(SCAN_NETLIST) tb/ldp_scan_tb.sv tools/checks.mk
+$(CHECKS_DIR)/scan/files.f: $(SCAN_NETLIST) $(CHECKS_TB)/ldp_scan_tb.sv tools/checks.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL -nospecify $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) tb/ldp_scan_tb.sv > $@
+	printf '%s\n' -DFUNCTIONAL -nospecify $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) $(CHECKS_TB)/ldp_scan_tb.sv > $@
 
 scan-check: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/scan/files.f
 	timeout $(CHECKS_SIM_SECONDS) poppy sim -f $(CHECKS_DIR)/scan/files.f -I$(CHECKS_DIR)/scan --top ldp_scan_tb \
@@ -66,9 +68,9 @@ scan-check: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/scan/files.f
 	rc=$$?; grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan/shift.log; \
 	[ $$rc -eq 0 ] && grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log
 
-$(CHECKS_DIR)/scan/Vldp_scan_tb: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/cells/cells.v tb/ldp_scan_tb.sv tb/cells/sg13g2_slgcp_1.v
+$(CHECKS_DIR)/scan/Vldp_scan_tb: $(CHECKS_DIR)/scan/chains.svh $(CHECKS_DIR)/cells/cells.v $(CHECKS_TB)/ldp_scan_tb.sv $(CHECKS_TB)/cells/sg13g2_slgcp_1.v
 	$(CHECKS_VERILATOR) --top-module ldp_scan_tb -I$(@D) -Mdir $(@D)/obj -o ../Vldp_scan_tb \
-	  $(CHECKS_DIR)/cells/cells.v tb/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) tb/ldp_scan_tb.sv \
+	  $(CHECKS_DIR)/cells/cells.v $(CHECKS_TB)/cells/sg13g2_slgcp_1.v $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) $(CHECKS_TB)/ldp_scan_tb.sv \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 scan-check-verilator: $(CHECKS_DIR)/scan/Vldp_scan_tb
@@ -83,13 +85,13 @@ XCHECK_SECONDS ?= 600
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_NETLIST ?= build/synth/lensel_ldp.v
 
-$(CHECKS_DIR)/xcheck/rtl.f: $(XCHECK_RTL) tb/ldp_xcheck_tb.sv tools/checks.mk
+$(CHECKS_DIR)/xcheck/rtl.f: $(XCHECK_RTL) $(CHECKS_TB)/ldp_xcheck_tb.sv tools/checks.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL $(CHECKS_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v $(XCHECK_RTL) tb/ldp_xcheck_tb.sv > $@
+	printf '%s\n' -DFUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_TB)/cells/sg13g2_slgcp_1.v $(XCHECK_RTL) $(CHECKS_TB)/ldp_xcheck_tb.sv > $@
 
-$(CHECKS_DIR)/xcheck/netlist.f: $(XCHECK_NETLIST) tb/ldp_xcheck_tb.sv tools/checks.mk
+$(CHECKS_DIR)/xcheck/netlist.f: $(XCHECK_NETLIST) $(CHECKS_TB)/ldp_xcheck_tb.sv tools/checks.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL -nospecify $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(XCHECK_NETLIST) tb/ldp_xcheck_tb.sv > $@
+	printf '%s\n' -DFUNCTIONAL -nospecify $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(XCHECK_NETLIST) $(CHECKS_TB)/ldp_xcheck_tb.sv > $@
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -120,15 +122,15 @@ $(POWER_SRAM_MODELS): $(POWER_DIR)/models/%: $(CHECKS_PDK_LIB)/sg13g2_sram/veril
 
 $(POWER_DIR)/files.f: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/cells.v $(POWER_SRAM_MODELS) tools/checks.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL $(CHECKS_DIR)/cells/cells.v tb/cells/sg13g2_slgcp_1.v $(POWER_SRAM_MODELS) \
-	  $(CHECKS_NETLIST) rtl/ldp_pkg.sv tb/ldp_tb_pkg.sv tb/ldp_tb.sv tb/ldp_activity_probe.sv > $@
+	printf '%s\n' -DFUNCTIONAL $(CHECKS_DIR)/cells/cells.v $(CHECKS_TB)/cells/sg13g2_slgcp_1.v $(POWER_SRAM_MODELS) \
+	  $(CHECKS_NETLIST) rtl/ldp_pkg.sv $(CHECKS_TB)/ldp_tb_pkg.sv $(CHECKS_TB)/ldp_tb.sv $(CHECKS_TB)/ldp_activity_probe.sv > $@
 
 POWER_SIM = timeout $(CHECKS_SIM_SECONDS) poppy sim -f $(POWER_DIR)/files.f --top ldp_tb --timescale 1ns/1ps --seed 1 \
   --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(POWER_DIR)/cache +period_ns=9.009
 
 # --activity-from takes ticks, here picoseconds. The script checks the trace's length
 # against the window.
-$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f tb/ldp_tb.sv tb/ldp_tb_pkg.sv tb/ldp_activity_probe.sv scripts/saif_window.py
+$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f $(CHECKS_TB)/ldp_tb.sv $(CHECKS_TB)/ldp_tb_pkg.sv $(CHECKS_TB)/ldp_activity_probe.sv scripts/saif_window.py
 	@run=$(POWER_DIR)/$*; start=$$(date +%s); \
 	$(POWER_SIM) +test=$* > $$run.whole.log 2>&1; rc=$$?; \
 	last=$$(tail -n 1 $$run.whole.log); \
@@ -167,13 +169,13 @@ gating-check: $(GATING_NETLIST) scripts/clock_gating.py scripts/ldp_netlist.py
 # The back-to-back run must pass on the RTL, and fail with the bound's own message on a
 # copy whose first accumulator read comes eight cycles before the last write.
 RW_DIR = $(CHECKS_DIR)/rw_bound
-RW_BENCH = -DFUNCTIONAL $(CHECKS_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v
+RW_BENCH = -DFUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_TB)/cells/sg13g2_slgcp_1.v
 RW_RUN = poppy sim --top ldp_tb --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
   +test=back_to_back +period_ns=9.009
 
 rw-bound-check: rw-bound-mutant
 	mkdir -p $(RW_DIR)/rtl
-	printf '%s\n' $(RW_BENCH) $(RTL_FILES) tb/ldp_tb_pkg.sv tb/ldp_tb.sv > $(RW_DIR)/rtl/files.f
+	printf '%s\n' $(RW_BENCH) $(RTL_FILES) $(CHECKS_TB)/ldp_tb_pkg.sv $(CHECKS_TB)/ldp_tb.sv > $(RW_DIR)/rtl/files.f
 	$(RW_RUN) -f $(RW_DIR)/rtl/files.f --cache $(RW_DIR)/rtl/cache > $(RW_DIR)/rtl/back_to_back.log 2>&1; \
 	rc=$$?; tail -n 1 $(RW_DIR)/rtl/back_to_back.log; \
 	[ $$rc -eq 0 ] && [ "$$(tail -n 1 $(RW_DIR)/rtl/back_to_back.log)" = "BENCH PASS" ] \
@@ -185,7 +187,7 @@ rw-bound-mutant:
 	cp $(RTL_FILES) $(RW_DIR)/mutant/rtl/
 	sed -i -E 's/(localparam int OFS_ACC_RD0 = )[0-9]+;/\1OFS_ACC_WR1 - 8;/' $(RW_DIR)/mutant/rtl/ldp_pipe_pkg.sv
 	grep -q 'OFS_ACC_RD0 = OFS_ACC_WR1 - 8;' $(RW_DIR)/mutant/rtl/ldp_pipe_pkg.sv
-	printf '%s\n' $(RW_BENCH) $(patsubst rtl/%,$(RW_DIR)/mutant/rtl/%,$(RTL_FILES)) tb/ldp_tb_pkg.sv tb/ldp_tb.sv \
+	printf '%s\n' $(RW_BENCH) $(addprefix $(RW_DIR)/mutant/rtl/,$(notdir $(RTL_FILES))) $(CHECKS_TB)/ldp_tb_pkg.sv $(CHECKS_TB)/ldp_tb.sv \
 	  > $(RW_DIR)/mutant/files.f
 	! $(RW_RUN) -f $(RW_DIR)/mutant/files.f --cache $(RW_DIR)/mutant/cache > $(RW_DIR)/mutant/back_to_back.log 2>&1
 	grep -m 1 'written [0-9]* cycles after its first read' $(RW_DIR)/mutant/back_to_back.log

@@ -40,16 +40,19 @@ LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen \
 .PHONY: floorplan place cts route gds views layout-picture layout-check layout-timing layout-clean layout-congestion \
   layout-clock-tree layout-no-topmetal2 layout-reset-tree
 
-# A new netlist restarts the flow.
+# A layout folder that another stage wrote (LAYOUT_FROZEN=1, the metal ECO's) is only read:
+# none of the flow's rules are defined for it.
+ifeq ($(LAYOUT_FROZEN),)
+
+# A new netlist or new constraints restart the flow. A copy whose content is unchanged is
+# only touched, so that a fresh checkout's dates alone restart nothing.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_SYNTH_DIR)/lensel_ldp.v
 	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*
-	cp $< $@
+	if cmp -s $< $@; then touch $@; else rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*; cp $< $@; fi
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: flow/constraints.sdc
 	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*
-	cp $< $@
+	if cmp -s $< $@; then touch $@; else rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*; cp $< $@; fi
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -128,6 +131,11 @@ gds: route
 	! grep -m 5 "Macro not found" $(LAYOUT_MERGE_LOG)
 	$(call LAYOUT_WRITE_DEF,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_WORK)/final.def)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
+
+else
+gds:
+	test -f $(LAYOUT_WORK)/final.gds && test -f $(LAYOUT_WORK)/final.def && test -f $(LAYOUT_RESULTS)/6_final.odb
+endif
 
 # The flow does not follow changes of its own settings: start again after one.
 layout-clean:
