@@ -139,9 +139,22 @@ decap-drc-window: $(BUILD)/flow/final.gds
 # SPARE MODULES OF THE FINAL LAYOUT
 # Mix, ties, open outputs, chains, resets and coverage; the spares must stand where placement put them.
 .PHONY: spares
+# SPARES_USED names the spare cells that a metal change has taken, which are counted apart.
+SPARES_USED ?=
 spares: $(BUILD)/flow/final.def
 	$(PYTHON) scripts/check_spares.py --def $< --placed $(BUILD)/flow/placed.def --config flow/config.mk \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# MASK CHANGE LIST OF THE METAL ECO
+# Layer by layer XOR of the release 1.2 GDS and the ECO's; fails where a layer other than
+# Metal1 to Metal5 and their vias differs.
+MASK_BASE_GDS ?= $(BUILD)/flow/final.gds
+MASK_NEW_GDS ?= $(BUILD)/eco/flow/final.gds
+MASK_THREADS ?= 8
+.PHONY: mask-changes
+mask-changes:
+	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(MASK_BASE_GDS) $(MASK_NEW_GDS) --threads $(MASK_THREADS)
 
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
@@ -160,10 +173,17 @@ OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check x
 # SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+# Both layouts are signed off: release 1.2 and the revision 2 ECO on it, each with every own
+# check, and the ECO also with its mask change list and the equivalence of its netlist.
+ECO_EXTRA_CHECKS := mask-changes eco-equiv-layout
+
+signoff: gds eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(ECO_CHECKS_MAKE) $$check || status=1; done; \
+	for check in $(ECO_EXTRA_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 test: model-test signoff-ci

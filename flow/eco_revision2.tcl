@@ -596,8 +596,8 @@ foreach spare $used_spares {
 }
 close $handle
 
-# Every used spare input must now be off the tie nets, and each tie cell keeps a load or
-# more; no net may be left with loads but no driver.
+# Every used spare input must now be off the tie nets (a tie cell whose loads were all used
+# is left without a load), and no net may be left with loads but no driver.
 foreach spare $used_spares {
   set name [lindex $spare 0]
   set inst [inst [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]]

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Check the spare modules of a layout: mix, ties, open outputs, chains and coverage."""
+"""Check the spare modules of a layout: mix, ties, open outputs, chains and coverage.
+
+With --used, the spare cells that a metal-only ECO took (its table: instance, master and
+function, tab-separated) must be in use, and every other spare cell must still pass every check.
+"""
 
 import argparse
 import math
@@ -13,6 +17,7 @@ SPARE_NAME = re.compile(r"^spare_(.+)_([a-z]+\d*)$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+TIE_VALUE = {"lo": 0, "hi": 1}
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
@@ -31,6 +36,27 @@ def read_config(path):
         if match:
             values[match.group(1)] = match.group(2).strip()
     return values
+
+
+def read_used(path):
+    """The ECO's table of used spares, as (spare name, instance name now, master, function).
+
+    A line is instance, master and function, or spare name, instance name now, master and
+    function where the ECO renamed the cell; fields are tab-separated, # starts a comment.
+    """
+    entries = []
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+        if len(fields) == 3:
+            fields.insert(1, fields[0])
+        if len(fields) != 4 or not all(fields[:3]):
+            problems.append("%s:%d is not instance<TAB>[instance now<TAB>]master<TAB>function" % (path, number))
+            continue
+        entries.append(tuple(fields))
+    return entries, problems
 
 
 # LEF
@@ -179,6 +205,26 @@ class Design:
             net = self.net(instance, "A")
         return None, None
 
+    def constant(self, net):
+        """0 or 1 where a net comes from a tie cell through buffers and inverters, else None."""
+        flip = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = self.driver(net)
+            if driver is None or driver[0] is None:
+                return None
+            master = self.master(driver[0])
+            tie = TIE.match(master)
+            if tie:
+                return TIE_VALUE[tie.group(1)] ^ flip
+            if INVERTER.match(master):
+                flip ^= 1
+            elif not BUFFER.match(master):
+                return None
+            net = self.net(driver[0], "A")
+        return None
+
     def forward(self, net):
         """Loads reached from a net through buffers and inverters."""
         found = []
@@ -209,6 +255,63 @@ class Checker:
         print("%s  %-13s %s" % ("PASS" if ok else "FAIL", name, detail))
         if not ok:
             self.failures += 1
+
+
+# USED SPARES
+def in_use(design, name, role, tie_nets, scan_root):
+    """Findings against a spare cell that the ECO lists, and what the cell does."""
+    problems = []
+    inputs = dict((pin, design.net(name, pin)) for pin in design.signal_pins(name, "INPUT"))
+    outputs = dict((pin, design.net(name, pin)) for pin in design.signal_pins(name, "OUTPUT"))
+    for pin, net in sorted(inputs.items()):
+        if net is None:
+            problems.append("%s/%s floating" % (name, pin))
+    if role == "gate":
+        gate = inputs.get("GATE")
+        value = design.constant(gate) if gate else None
+        if gate is None:
+            use = None
+        elif value == 1:
+            use = "gates open by a logic 1"
+        elif value == 0:
+            use = None
+            problems.append("%s/GATE at logic 0, the gate stays shut" % name)
+        elif design.root(gate)[0] == scan_root[0]:
+            use = None
+            problems.append("%s/GATE still on scan_en" % name)
+        else:
+            use = "gates on logic"
+        if inputs.get("SCE") is not None and inputs["SCE"] not in tie_nets:
+            problems.append("%s/SCE on %s, not a tie of its module" % (name, inputs["SCE"]))
+        return problems, use
+    if role.startswith("flop"):
+        if inputs.get("D") is not None and inputs["D"] in tie_nets:
+            problems.append("%s/D still on %s, a tie of its module" % (name, inputs["D"]))
+        reached = design.forward(outputs["Q"]) if outputs.get("Q") else []
+        others = [key for key in reached if not (key[0] is None and key[1].startswith("scan_out")) and key[1] != "SCD"]
+        if outputs.get("Q_N"):
+            others += design.loads(outputs["Q_N"], (name, "Q_N"))
+        if not others:
+            problems.append("%s drives nothing besides its chain" % name)
+        return problems, "flops with D from logic"
+    driving = [pin for pin, net in outputs.items() if net and design.loads(net, (name, pin))]
+    if not driving:
+        problems.append("%s drives nothing" % name)
+    off = [pin for pin, net in inputs.items() if net is not None and net not in tie_nets]
+    tied = [net for net in inputs.values() if net in tie_nets]
+    if off:
+        return problems, "logic cells with an input off the ties"
+    if INVERTER.match(design.master(name)) and tied and design.constant(tied[0]) == 0:
+        return problems, "inverters making a logic 1 from a tie"
+    problems.append("%s has every input on its module's ties" % name)
+    return problems, None
+
+
+def used_note(modules, touched, roles):
+    """The ECO's cells among some modules: they still count for the modules' reach."""
+    hits = sorted(module for module in modules if touched[module])
+    return "; used by the ECO: %s" % (", ".join("%d of %d cells of %s" % (touched[module], len(roles), module)
+                                                for module in hits) or "none")
 
 
 # GEOMETRY
@@ -263,6 +366,7 @@ def main():
     parser.add_argument("--reach", type=float, default=150.0, help="largest distance of a strip site from a module, um")
     parser.add_argument("--least-share", type=float, default=1.0, help="least spare area, percent of the cell area")
     parser.add_argument("--most-share", type=float, default=3.0, help="most spare area, percent of the cell area")
+    parser.add_argument("--used", help="table of the spare cells that an ECO used: instance, master, function")
     args = parser.parse_args()
 
     check = Checker()
@@ -296,12 +400,16 @@ def run(check, args):
     for index in range(ties):
         roles["tie%d" % index] = config["SPARE_TIE_CELL"]
 
+    # A used cell that the ECO renamed keeps its module and role by its spare name.
+    entries, table_problems = read_used(args.used) if args.used else ([], [])
+    spare_name = dict((now, name) for name, now, _, _ in entries if now != name and now in layout.components)
+    renamed = dict((name, now) for now, name in spare_name.items())
     modules = defaultdict(dict)
     strays = []
     for name, component in layout.components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") and name not in spare_name:
             continue
-        match = SPARE_NAME.match(name)
+        match = SPARE_NAME.match(spare_name.get(name, name))
         if not match or match.group(2) not in roles:
             strays.append(name)
             continue
@@ -317,34 +425,80 @@ def run(check, args):
             if layout.components[name]["master"] != roles[role]:
                 wrong_master.append("%s is %s" % (name, layout.components[name]["master"]))
     cell_count = sum(len(cells) for cells in modules.values())
+
+    # CELLS USED BY AN ECO
+    # They stay in the module counts, pass the checks that hold for used cells too and must be
+    # in use; every other spare cell gets every check.
+    cell_roles = dict((name, (module, role)) for module, cells in modules.items() for role, name in cells.items())
+    used = {}
+    for old, name, master, function in entries:
+        if name in used:
+            table_problems.append("%s listed twice" % name)
+        elif name not in layout.components:
+            table_problems.append("%s is not in the DEF" % name)
+        elif old != name and old in layout.components:
+            table_problems.append("%s is renamed as %s, and still in the DEF" % (old, name))
+        elif name not in cell_roles:
+            table_problems.append("%s is not a cell of a spare module" % old)
+        elif layout.components[name]["master"] != master:
+            table_problems.append("%s is %s, the table says %s" % (name, layout.components[name]["master"], master))
+        elif cell_roles[name][1].startswith("tie"):
+            table_problems.append("%s is a tie cell, not a spare for an ECO" % name)
+        else:
+            used[name] = (master, function)
+    touched = Counter(cell_roles[name][0] for name in used)
     check.report(modules and not incomplete and not strays, "modules",
-                 "%d modules of %d cells, %d spare cells%s" % (
+                 "%d modules of %d cells, %d spare cells%s%s" % (
                      len(modules), len(roles), cell_count,
+                     ", %d of them used by the ECO" % len(used) if args.used else "",
                      "; " + "; ".join((incomplete + ["not a module cell: " + s for s in strays])[:6])
                      if incomplete or strays else ""))
     check.report(not wrong_master, "masters",
                  ", ".join("%d %s" % (count, master) for master, count in sorted(by_master.items()))
-                 + ("; " + "; ".join(wrong_master[:5]) if wrong_master else ""))
+                 + ("; " + "; ".join(wrong_master[:5]) if wrong_master else "")
+                 + ("; used by the ECO: " + ", ".join("%d %s" % (count, master) for master, count in sorted(
+                     Counter(master for master, _ in used.values()).items())) if args.used else ""))
+    if args.used:
+        check.report(entries and not table_problems, "used",
+                     "%d spare cells used by the ECO, %d modules touched%s%s" % (
+                         len(used), len(touched),
+                         " (%s)" % ", ".join("%s %d" % (module, count) for module, count in sorted(touched.items()))
+                         if touched else "",
+                         "; %d findings: %s" % (len(table_problems), "; ".join(table_problems[:8])) if table_problems
+                         else "" if entries else "; the table lists no cell"))
+        for name, (master, function) in used.items():
+            print("%20s%-26s %-20s %s%s" % ("", spare_name.get(name, name), master, function,
+                                          " (renamed %s)" % name if name in spare_name else ""))
     if not modules:
         return
 
     # AREA
+    # The cells that the ECO used and renamed still count as spare area.
     spare_area = 0.0
+    used_area = 0.0
     cell_area = 0.0
     for name, component in layout.components.items():
         width, height = lef[component["master"]]["size"]
         if lef[component["master"]]["class"] != "CORE" or FILL.match(component["master"]):
             continue
         cell_area += width * height
-        if name.startswith("spare_"):
+        if name.startswith("spare_") or name in spare_name:
             spare_area += width * height
+        if name in used:
+            used_area += width * height
     share = 100.0 * spare_area / cell_area
     check.report(args.least_share <= share <= args.most_share, "area",
                  "%.0f um2 of spares, %.2f %% of %.0f um2 of standard cells without decap and fill (%.1f to %.1f %%)"
-                 % (spare_area, share, cell_area, args.least_share, args.most_share))
+                 % (spare_area, share, cell_area, args.least_share, args.most_share)
+                 + ("; %.0f um2 of them used by the ECO" % used_area if args.used else ""))
 
     # TIES AND OPEN OUTPUTS
     problems = []
+    misuse = []
+    uses = defaultdict(list)
+    idle_ties = []
+    # A tie may lose all its loads to the ECO: the placement DEF tells which loads it had.
+    placed = Layout(args.placed) if args.placed and args.used else None
     group_size = int(config["SPARE_CLOCK_GROUP"])
     group_heads = 0
     group_members = 0
@@ -362,8 +516,16 @@ def run(check, args):
                 output = design.signal_pins(name, "OUTPUT")[0]
                 net = design.net(name, output)
                 loads = design.loads(net, (name, output)) if net else []
-                if not loads:
-                    problems.append("%s drives nothing" % name)
+                former = None
+                if not loads and module in touched and placed:
+                    former = [key for key in placed.net_pins.get(placed.pin_net.get((name, output)), [])
+                              if key != (name, output)]
+                former = [(renamed.get(instance, instance), pin) for instance, pin in former or []]
+                if former and all(instance in used and design.net(instance, pin) != net for instance, pin in former):
+                    idle_ties.append(name)
+                elif not loads:
+                    problems.append("%s drives nothing%s" % (name, " (--placed tells whether the ECO took its loads)"
+                                                             if module in touched and not placed else ""))
                 if len(loads) > fanout:
                     problems.append("%s drives %d loads (at most %d)" % (name, len(loads), fanout))
                 if any(instance not in members for instance, _ in loads):
@@ -373,10 +535,15 @@ def run(check, args):
         for role, name in sorted(cells.items()):
             if role.startswith("tie"):
                 continue
+            if name in used:
+                findings, use = in_use(design, name, role, tie_nets, scan_root)
+                misuse.extend(findings)
+                if use:
+                    uses[use].append(name)
             for pin in design.signal_pins(name, "INPUT"):
                 net = design.net(name, pin)
                 if role.startswith("flop") and pin in ("CLK", "RESET_B", "SCD", "SCE") or \
-                        role == "gate" and pin in ("CLK", "GATE"):
+                        role == "gate" and pin in ("CLK", "GATE") or name in used:
                     continue
                 if net not in tie_nets:
                     problems.append("%s/%s %s" % (name, pin, "floating" if net is None else "on %s, not a tie of its module" % net))
@@ -387,7 +554,7 @@ def run(check, args):
                     # A group's head gate also clocks the other gates of its group.
                     reached = design.forward(net) if net else []
                     flops = sorted(instance for instance, _ in reached if not is_spare_gate(instance))
-                    if flops != sorted([cells.get("flop0"), cells.get("flop1")]) \
+                    if flops != sorted(cells[flop] for flop in ("flop0", "flop1") if flop in cells) \
                             or any(p != "CLK" for _, p in reached):
                         problems.append("%s/GCLK does not clock exactly its module's two flops and other spare gates" % name)
                     followers = [instance for instance, _ in reached if is_spare_gate(instance)]
@@ -396,17 +563,27 @@ def run(check, args):
                         group_members += len(followers) + 1
                         if len(followers) + 1 > group_size:
                             problems.append("%s heads a group of %d gates (at most %d)" % (name, len(followers) + 1, group_size))
+                elif role.startswith("flop") and pin == "Q" and name in used:
+                    # A used flop's Q also feeds the change, and still the next link of its chain.
+                    reached = design.forward(net) if net else []
+                    links = [p for instance, p in reached if instance is None and p.startswith("scan_out") or p == "SCD"]
+                    if len(links) != 1:
+                        problems.append("%s/Q is not on a chain" % name)
                 elif role.startswith("flop") and pin == "Q":
                     reached = design.forward(net) if net else []
                     if not reached or any(not (instance is None and p.startswith("scan_out")) and p != "SCD"
                                           for instance, p in reached):
                         problems.append("%s/Q is not on a chain alone" % name)
+                elif name in used:
+                    continue
                 elif loads:
                     problems.append("%s/%s is not open (%d loads)" % (name, pin, len(loads)))
         # Clock, reset and scan pins must join the tree, the reset net and the chains.
         if gate:
             clock_root = design.root(design.net(gate, "CLK"))[1]
+            head = None
             if clock_root and clock_root[1] == "GCLK" and is_spare_gate(clock_root[0]):
+                head = clock_root[0]
                 head_root = design.root(design.net(clock_root[0], "CLK"))[1]
                 if not head_root or head_root[0] == "port":
                     clock_root = head_root
@@ -415,8 +592,14 @@ def run(check, args):
             if not clock_root or clock_root[0] != "port":
                 problems.append("%s/CLK does not reach a clock port" % gate)
             domain = clock_root[1] if clock_root else None
-            if design.root(design.net(gate, "GATE"))[0] != scan_root[0]:
+            if gate not in used and design.root(design.net(gate, "GATE"))[0] != scan_root[0]:
                 problems.append("%s/GATE is not on scan_en" % gate)
+            # A used flop needs its gate open, and a gate behind a head the head open as well.
+            if any(cells.get(role) in used for role in ("flop0", "flop1")) and gate not in used:
+                misuse.append("%s in the table, its gate %s not" % (
+                    " ".join(cells[role] for role in ("flop0", "flop1") if cells.get(role) in used), gate))
+            if gate in used and head and head not in used:
+                misuse.append("%s in the table, its group's head %s not" % (gate, head))
             for role in ("flop0", "flop1"):
                 flop = cells.get(role)
                 if not flop:
@@ -433,7 +616,16 @@ def run(check, args):
                  "every spare input tied to a tie cell of its module, every output open; clock gates on "
                  "a clock port (%d heads of %d gates in groups) or behind their group's head, and on "
                  "scan_en, flops on their gate, scan_en and a chain" % (group_heads, group_members)
+                 + ("; the %d used cells aside, idle ties: %s" % (len(used), " ".join(sorted(idle_ties)) or "none")
+                    if args.used else "")
                  if not problems else "%d findings: %s" % (len(problems), "; ".join(problems[:8])))
+    if args.used:
+        check.report(not misuse and len(sum(uses.values(), [])) == len(used), "in use",
+                     "%d used cells in use: %s" % (len(used), "; ".join(
+                         "%s: %d (%s)" % (use, len(names), " ".join(sorted(names)) if len(names) <= 4 else
+                                         " ".join(sorted(names)[:3]) + " ...")
+                         for use, names in sorted(uses.items())))
+                     if not misuse else "%d findings: %s" % (len(misuse), "; ".join(misuse[:8])))
 
     # RESETS
     # A spare flop's reset must come from the root that most flops of its clock domain share.
@@ -464,9 +656,10 @@ def run(check, args):
 
     # PLACEMENT
     if args.placed:
-        placed = Layout(args.placed)
-        moved = [name for name in spare_names if name not in placed.components or
-                 (placed.components[name]["x"], placed.components[name]["y"]) !=
+        placed = placed or Layout(args.placed)
+        before = dict((name, placed.components.get(spare_name.get(name, name))) for name in spare_names)
+        moved = [name for name in spare_names if before[name] is None or
+                 (before[name]["x"], before[name]["y"]) !=
                  (layout.components[name]["x"], layout.components[name]["y"])]
         check.report(not moved, "unmoved", "%d spare cells where placement put them%s" % (
             len(spare_names) - len(moved), "; moved or new: " + " ".join(sorted(moved)[:5]) if moved else ""))
@@ -499,7 +692,9 @@ def run(check, args):
         found = sum(1 for module in modules if module.startswith("s%d_" % (index + 1)))
         check.report(far[0] <= args.reach and found == grid, "strip S%d" % (index + 1),
                      "y %.2f to %.2f um: %d grid modules of %d, farthest site %.1f um from a module (at most %.0f), "
-                     "at (%.0f, %.0f)" % (strip[1], strip[3], found, grid, far[0], args.reach, far[1][0], far[1][1]))
+                     "at (%.0f, %.0f)" % (strip[1], strip[3], found, grid, far[0], args.reach, far[1][0], far[1][1])
+                     + (used_note([m for m in modules if m.startswith("s%d_" % (index + 1))], touched, roles)
+                        if args.used else ""))
 
     # CHANNELS
     # A channel that holds cells other than spares holds port or repair logic, and needs a
@@ -527,7 +722,8 @@ def run(check, args):
                      "%s, x %.0f to %.0f, y %.0f to %.0f: %d cells of logic, %d of %d modules of its own (%s), "
                      "nearest module %.0f um, farthest site %.1f um"
                      % (name, box[0], box[2], box[1], box[3], len(logic), len(own), wanted,
-                        " ".join(sorted(own)) or "none", nearest, far))
+                        " ".join(sorted(own)) or "none", nearest, far)
+                     + (used_note(own, touched, roles) if args.used else ""))
 
 
 if __name__ == "__main__":
