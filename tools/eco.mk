@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/lensel_ldp_rev2.toml
 ECO_THREADS ?= 8
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv eco-equiv-layout mask-changes eco-checks
+.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks
 
 eco: eco-synth eco-layout
 
@@ -57,7 +57,10 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   NUM_CORES=$(ECO_THREADS)
 
-$(ECO_STAMP): gds
+# ECO_BASE= leaves the release 1.2 layout as it stands, where another make has just built it.
+ECO_BASE ?= gds
+.PHONY: eco-inputs
+$(ECO_STAMP): $(ECO_BASE) eco-inputs
 	@mkdir -p $(@D)
 	@{ $(LAYOUT_EXE) -version 2>&1 | head -1; sha256sum $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_1_fill.sdc \
 	  $(LAYOUT_WORK)/placed.def flow/eco_revision2.tcl; } > $@.new
@@ -87,6 +90,17 @@ eco-layout: $(ECO_STAMP)
 	  mv $(ECO_WORK)/final.def.new $(ECO_WORK)/final.def; \
 	fi
 	@echo "ECO layout: $(ECO_WORK)/final.def, $(ECO_WORK)/final.gds"
+
+# TIMING OF THE ECO ON THE SIGN-OFF'S EXTRACTION
+# The sign-off's slack check on the ECO's layout, then the bars of release 1.2 on its figures.
+ECO_HOLD_BAR ?= 0.05
+ECO_SETUP_BAR ?= 0.30
+eco-timing: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack --out $(ECO_DIR)/signoff/slack \
+	  > $(ECO_DIR)/signoff_slack.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|^ +fail" $(ECO_DIR)/signoff_slack.log; \
+	  $(PYTHON) scripts/hold_bar.py $(ECO_DIR)/signoff/slack/report.json --bar $(ECO_HOLD_BAR) \
+	    --setup-bar $(ECO_SETUP_BAR) --corners $(LAYOUT_CORNER_slow) $(LAYOUT_CORNER_fast) || status=1; \
+	  exit $$status
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The own checks of release 1.2, each run by a make of its own on the ECO's build folder,
