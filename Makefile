@@ -98,6 +98,15 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/flow/final_picture.log 2>&1
 
+# PICTURE OF THE METAL ECO
+# The bus slave's corner of the north strip and the gap up to the bus pins, with the wires of
+# the nets whose connections the ECO changed.
+doc/eco_revision2.png: $(BUILD)/eco/flow/final.def $(BUILD)/eco/flow/nets_changed.txt flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_NETS=$(BUILD)/eco/flow/nets_changed.txt LAYOUT_PICTURE=$@ \
+	LAYOUT_PICTURE_AREA="200 1750 900 2302" LAYOUT_PICTURE_RESOLUTION=0.6 \
+	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/eco/picture.log 2>&1
+
 # HOLD-REPAIR CELLS OF THE FINAL LAYOUT BY CLASS
 # The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers

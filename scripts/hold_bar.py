@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", required=True, help="corner names, such as fast_1p32V_m40C")
     parser.add_argument("--setup", default="func:slow_1p08V_125C", help="mode:corner whose setup slack is printed too")
+    parser.add_argument("--setup-bar", type=float, help="least setup slack there, ns (optional)")
     args = parser.parse_args()
 
     # exit 1 on a miss, 2 on a report that cannot be read
@@ -45,12 +46,19 @@ def main():
         print("hold bar: the report has no " + ", ".join(missing))
         return 2
 
+    status = 0
+    if args.setup_bar is not None:
+        if setup < args.setup_bar:
+            print(f"setup bar: {setup:+.4f} ns in {setup_mode} at {setup_corner}, under {args.setup_bar:+.3f} ns")
+            status = 1
+        else:
+            print(f"setup bar: {setup:+.4f} ns in {setup_mode} at {setup_corner}, met ({args.setup_bar:+.3f} ns)")
     value, mode, corner = worst
     if value < args.bar:
         print(f"hold bar: {value:+.4f} ns in {mode} at {corner}, under {args.bar:+.3f} ns")
         return 1
     print(f"hold bar: worst {value:+.4f} ns in {mode} at {corner}, met ({args.bar:+.3f} ns)")
-    return 0
+    return status
 
 
 if __name__ == "__main__":
