@@ -165,6 +165,14 @@ MASK_THREADS ?= 8
 mask-changes:
 	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(MASK_BASE_GDS) $(MASK_NEW_GDS) --threads $(MASK_THREADS)
 
+# NETS THAT THE METAL CHANGE REROUTED
+# Nets of the ECO's final DEF whose connections or wires differ from release 1.2's, with the
+# untouched nets whose wires the router moved named.
+.PHONY: eco-nets
+eco-nets:
+	$(PYTHON) scripts/def_route_diff.py $(BUILD)/flow/final.def $(ECO_DIR)/flow/final.def \
+	  --touched $(ECO_DIR)/flow/nets_changed.txt --renamed $(ECO_DIR)/flow/spares_used.tsv
+
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
 .PHONY: worst-paths
