@@ -85,10 +85,11 @@ eco-layout: $(ECO_STAMP)
 	  ! grep -m 5 "Macro not found" $(ECO_WORK)/logs/ihp-sg13g2/lensel_ldp/base/6_1_merge.log; \
 	  echo "ECO final report and GDS: $$(( $$(date +%s) - start )) s"; \
 	  $(call LAYOUT_WRITE_DEF,$(ECO_RESULTS)/6_final.odb,$(ECO_WORK)/final.def.new) > $(ECO_WORK)/final_def.log 2>&1; \
-	  cp $(LAYOUT_WORK)/placed.def $(ECO_WORK)/placed.def; \
 	  cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds; \
 	  mv $(ECO_WORK)/final.def.new $(ECO_WORK)/final.def; \
 	fi
+	@# the floorplan and the placement are release 1.2's, which the own checks read beside the ECO's DEF
+	@for def in floorplan.def placed.def; do cmp -s $(LAYOUT_WORK)/$$def $(ECO_WORK)/$$def || cp $(LAYOUT_WORK)/$$def $(ECO_WORK)/$$def; done
 	@echo "ECO layout: $(ECO_WORK)/final.def, $(ECO_WORK)/final.gds"
 
 # TIMING OF THE ECO ON THE SIGN-OFF'S EXTRACTION
