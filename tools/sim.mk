@@ -62,8 +62,11 @@ bench-verilator: $(BENCH_DIR)/verilator/Vldp_tb
 # The released bench is copied and patched in a fresh folder, and every run of the patched
 # runs.txt starts in that copy, where model_vectors finds tests/cases. The RTL comes from
 # BENCH_RTL_DIR, which holds the files of rtl/files.f by their base names. The runs go one
-# at a time, each on BENCH_THREADS threads.
+# at a time, each on BENCH_THREADS threads. REVISION2_SEEDS adds the reset, register and
+# random runs again with each seed that it lists.
 REVISION2_DIR := $(BUILD)/bench_revision2
+REVISION2_SEEDS ?=
+REVISION2_SEED_RUNS := registers core_reset bus_reset both_resets random
 REVISION2_PATCH ?= eco/revision2_tb.patch
 BENCH_RTL_DIR ?= rtl
 REVISION2_RTL := $(addprefix $(abspath $(BENCH_RTL_DIR))/,$(notdir $(RTL_FILES)))
@@ -96,5 +99,6 @@ bench-revision2:
 	    $$args +period_ns=$(BENCH_CLK_PERIOD_NS)) > $$log 2>&1; rc=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.2f'); \
 	  $(bench_verdict); \
-	done < $(REVISION2_BENCH)/tb/runs.txt; \
+	done < <(cat $(REVISION2_BENCH)/tb/runs.txt; \
+	  for seed in $(REVISION2_SEEDS); do for run in $(REVISION2_SEED_RUNS); do echo "+test=$$run +seed=$$seed"; done; done); \
 	exit $$fail
