@@ -36,3 +36,27 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
+
+# PATHS THROUGH CHANGED NETS
+# For a metal change, the worst path through each net of the list, one line each.
+if { [info exists ::env(LAYOUT_THROUGH_NETS)] && $::env(LAYOUT_THROUGH_NETS) ne "" } {
+  set handle [open $::env(LAYOUT_THROUGH_NETS)]
+  set through [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $through {
+    set net [get_nets -quiet $name]
+    if { $net eq "" } {
+      puts "Through $name: no such net"
+      continue
+    }
+    foreach kind {max min} {
+      set ends [find_timing_paths -through $net -path_delay $kind]
+      if { [llength $ends] == 0 } {
+        puts "Through $name $kind: no path"
+        continue
+      }
+      set path [lindex $ends 0]
+      puts [format "Through %s %s: slack %s ns to %s" $name $kind [sta::format_time [$path slack] 3] [get_full_name [$path pin]]]
+    }
+  }
+}
