@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/lensel_ldp_rev2.toml
 ECO_THREADS ?= 8
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks
+.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks eco-worst-paths
 
 eco: eco-synth eco-layout
 
@@ -115,6 +115,11 @@ ECO_CHECKS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DI
 eco-equiv-layout: eco
 	$(ECO_CHECKS_MAKE) equiv-layout SYNTH_FILES=$(ECO_RTL_DIR)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQUIV_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/equiv_layout
+
+# The five worst setup and hold paths of the ECO's layout and the worst path through each
+# net that the ECO changed, on the flow's extraction of the ECO's database.
+eco-worst-paths: eco-layout
+	$(ECO_CHECKS_MAKE) worst-paths LAYOUT_THROUGH_NETS=$(ECO_WORK)/nets_changed.txt
 
 eco-spares: eco-layout
 	$(ECO_CHECKS_MAKE) spares

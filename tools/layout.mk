@@ -153,6 +153,8 @@ LAYOUT_TIMING_STAGE ?= 3_place
 LAYOUT_TIMING_DIR ?= $(LAYOUT_WORK)
 LAYOUT_TIMING_MODES ?= func shift
 LAYOUT_TIMING_CORNERS ?= slow fast
+# a list of nets, for the worst path through each (a metal change's)
+LAYOUT_THROUGH_NETS ?=
 LAYOUT_LIBS_slow = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 LAYOUT_LIBS_fast = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LAYOUT_PLATFORM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 LAYOUT_TREE_BUILT = $(if $(filter 2_% 3_%,$(1)),0,1)
@@ -169,6 +171,7 @@ layout-timing:
 	  CONSTRAINTS_DIR=$(abspath constraints) LAYOUT_LIBS="$$libs" \
 	  LAYOUT_CLOCK_TREE_BUILT=$(call LAYOUT_TREE_BUILT,$(LAYOUT_TIMING_STAGE)) \
 	  LAYOUT_ROUTED=$(call LAYOUT_IS_ROUTED,$(LAYOUT_TIMING_STAGE)) LAYOUT_SPEF=$(LAYOUT_TIMING_DIR)/$(LAYOUT_TIMING_STAGE).spef \
+	  LAYOUT_THROUGH_NETS=$(LAYOUT_THROUGH_NETS) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/report_timing.tcl > $$report 2>&1; \
 	  echo "$$mode $$corner: $$(grep -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; \
 	done; done
