@@ -21,3 +21,25 @@ lensel_ldp,setup_slack_ns,0.355804
 lensel_ldp,synth_cells,63546
 lensel_ldp,timed_endpoints,71330
 lensel_ldp,wire_length_um,6.54332e+06
+lensel_ldp_rev2,bench_cycles,31944
+lensel_ldp_rev2,bench_half_rate_from_ns,9988
+lensel_ldp_rev2,bench_half_rate_to_ns,287469
+lensel_ldp_rev2,bench_idle_from_ns,9988
+lensel_ldp_rev2,bench_idle_to_ns,118108
+lensel_ldp_rev2,bench_samples_per_kcycle,1000
+lensel_ldp_rev2,bench_workload_from_ns,9988
+lensel_ldp_rev2,bench_workload_to_ns,287469
+lensel_ldp_rev2,cell_area_um2,1.45885e+06
+lensel_ldp_rev2,core_area_um2,5.54431e+06
+lensel_ldp_rev2,die_area_um2,5.83313e+06
+lensel_ldp_rev2,die_aspect,1.10074
+lensel_ldp_rev2,excepted_endpoints,22880
+lensel_ldp_rev2,exceptions,30
+lensel_ldp_rev2,hold_slack_ns,0.054455
+lensel_ldp_rev2,max_delays_ns,9
+lensel_ldp_rev2,period_ns,9.009
+lensel_ldp_rev2,power_mw,81.9704
+lensel_ldp_rev2,setup_slack_ns,0.331324
+lensel_ldp_rev2,synth_cells,63400
+lensel_ldp_rev2,timed_endpoints,71339
+lensel_ldp_rev2,wire_length_um,6.54528e+06
