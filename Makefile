@@ -173,6 +173,16 @@ eco-nets:
 	$(PYTHON) scripts/def_route_diff.py $(BUILD)/flow/final.def $(ECO_DIR)/flow/final.def \
 	  --touched $(ECO_DIR)/flow/nets_changed.txt --renamed $(ECO_DIR)/flow/spares_used.tsv
 
+# POWER OF THE METAL CHANGE
+# The full-load power of each layout's sign-off power check, instance by instance, split into
+# the spare cells that the change used, the other cells on its nets and all the rest.
+ECO_POWER_BASE ?= $(BUILD)/signoff/full/power/instances.tsv
+ECO_POWER_NEW ?= $(ECO_DIR)/signoff/full/power/instances.tsv
+.PHONY: eco-power
+eco-power:
+	$(PYTHON) scripts/power_delta.py --base $(ECO_POWER_BASE) --changed $(ECO_POWER_NEW) \
+	  --spares $(ECO_DIR)/flow/spares_used.tsv --nets $(ECO_DIR)/flow/nets_changed.txt --def $(ECO_DIR)/flow/final.def
+
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
 .PHONY: worst-paths
@@ -191,17 +201,32 @@ OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check x
 SIGNOFF_FLAGS ?=
 
 # Both layouts are signed off: release 1.2 and the revision 2 ECO on it, each with every own
-# check, and the ECO also with its mask change list and the equivalence of its netlist.
+# check, and the ECO also with its mask change list and the equivalence of its netlist. The
+# two chains run side by side, each with SIGNOFF_JOBS cores and a log of its own, printed at
+# the end; with --record they run one after the other, since both write runs/signoff.csv.
 ECO_EXTRA_CHECKS := mask-changes eco-equiv-layout
+SIGNOFF_BASE_LOG = $(BUILD)/signoff/release_base.log
+SIGNOFF_ECO_LOG = $(BUILD)/signoff/release_eco.log
+SIGNOFF_BASE_CHAIN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
+  status=$$?; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+SIGNOFF_ECO_CHAIN = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full; \
+  status=$$?; for check in $(OWN_CHECKS); do $(ECO_CHECKS_MAKE) $$check || status=1; done; \
+  for check in $(ECO_EXTRA_CHECKS); do $(MAKE) --no-print-directory ECO_BASE= $$check || status=1; done; exit $$status
 
 signoff: gds eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
-	status=$$?; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(ECO_CHECKS_MAKE) $$check || status=1; done; \
-	for check in $(ECO_EXTRA_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
+	@mkdir -p $(BUILD)/signoff
+	@if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then \
+	  ( $(SIGNOFF_BASE_CHAIN) ) > $(SIGNOFF_BASE_LOG) 2>&1; base=$$?; \
+	  ( $(SIGNOFF_ECO_CHAIN) ) > $(SIGNOFF_ECO_LOG) 2>&1; eco=$$?; \
+	else \
+	  ( $(SIGNOFF_BASE_CHAIN) ) > $(SIGNOFF_BASE_LOG) 2>&1 & pid=$$!; \
+	  ( $(SIGNOFF_ECO_CHAIN) ) > $(SIGNOFF_ECO_LOG) 2>&1; eco=$$?; \
+	  wait $$pid; base=$$?; \
+	fi; \
+	echo "##### release 1.2 ($(SIGNOFF_CONFIG))"; cat $(SIGNOFF_BASE_LOG); \
+	echo "##### revision 2 ECO ($(ECO_SIGNOFF_CONFIG))"; cat $(SIGNOFF_ECO_LOG); \
+	echo "release 1.2 sign-off and own checks: exit $$base; revision 2 ECO: exit $$eco"; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 test: model-test signoff-ci
 
