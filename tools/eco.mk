@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/lensel_ldp_rev2.toml
 ECO_THREADS ?= 8
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks eco-worst-paths
+.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks eco-worst-paths eco-views
 
 eco: eco-synth eco-layout
 
@@ -120,6 +120,11 @@ eco-equiv-layout: eco
 # net that the ECO changed, on the flow's extraction of the ECO's database.
 eco-worst-paths: eco-layout
 	$(ECO_CHECKS_MAKE) worst-paths LAYOUT_THROUGH_NETS=$(ECO_WORK)/nets_changed.txt
+
+# Hand-off views of the ECO's layout under $(ECO_DIR)/views, checked against the ECO's
+# sign-off report (make signoff first).
+eco-views: eco-layout
+	$(ECO_CHECKS_MAKE) views
 
 eco-spares: eco-layout
 	$(ECO_CHECKS_MAKE) spares
