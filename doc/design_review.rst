@@ -9,7 +9,8 @@ went over the signed-off layout of ``route-12`` and its records, a fourth (L4 to
 the layout work of release 1.1, and a fifth (M1 to M11) over the plan and the layout work of
 release 1.2; M12 to M16 came out of the runs that closed release 1.2. A sixth reading (T1 to
 T5) went over the plan of revision 2 of the interface, to be made in metal on the release 1.2
-layout, against the bus slave's RTL, the spare cells' records and constraints. Each worked concrete cases
+layout, against the bus slave's RTL, the spare cells' records and constraints, and E1 to E6
+came out of the runs that made it. Each worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -454,9 +455,10 @@ Findings
        out of the case analysis, and release 1.2's constraints stay as
        released. The integration notes (section Spare cells) now open a gate
        by ``GATE``.
-     - The change's sign-off, with the RTL change: setup and hold of the two
-       flops' ``D`` pins in ``func`` at both corners, and the constrained
-       check with no note on them. Not yet run.
+     - The change's sign-off (``signoff/lensel_ldp_rev2.toml``): slack and
+       constrained checks in ``func`` at both corners, with the two flops'
+       ``D`` pins timed and no note on them; run record *Revision 2 in
+       metal*.
    * - T2
      - If the testbench change were a patch written together with the RTL
        patch and nothing locked it, an RTL patch that answers an ID write
@@ -468,8 +470,8 @@ Findings
        released testbench before the RTL patch is made. It must fail on the
        revision 1 RTL where revision 2 differs.
      - Run record *Revision 2 testbench* (``make bench-revision2`` on the
-       revision 1 RTL). ``signoff lock`` once the patch is locked, and the
-       run on the patched RTL, come with the RTL change.
+       revision 1 RTL); ``signoff lock`` with the patch locked; the bench of
+       the change's sign-off on the patched RTL and on the ECO's netlists.
    * - T3
      - The sign-off draws 30 mutants over all modules by a hash of each
        expression, so none may land in the few new expressions of the
@@ -484,7 +486,8 @@ Findings
        response, so a clearing STATUS write and a back-to-back ERROR meet in
        one cycle and the second fault can be seen.
      - The ``registers`` run of the testbench change (run record *Revision 2
-       testbench*). The planted faults come with the change's sign-off.
+       testbench*), and the four ``[[fault]]`` entries of the change's
+       sign-off, each failing its bench.
    * - T4
      - CI takes 21.6 minutes. A second synthesis, the ECO route, one or two
        extractions with timing, two equivalence proofs and a GDS merge add
@@ -494,8 +497,9 @@ Findings
        ECO stage, one timing run on the sign-off's extraction and one proof
        against the patched RTL, and leaves the mending round and the second
        proof to ``make signoff``.
-     - CI time on a fresh clone, with the RTL change. This change adds
-       nothing to CI.
+     - The ECO stage takes about 30 s (run record *Revision 2 in metal*), so
+       CI runs it with one timing run, the spare check, one proof and the
+       mask change list; CI on a fresh clone took 15 min 48 s (README).
    * - T5
      - If one part of revision 2 were left open, the patched RTL, the
        locked bench and the interface would still carry it, so the bench and
@@ -504,14 +508,75 @@ Findings
      - minor
      - If a part cannot be made in metal, no release 1.3 is cut, and the
        record gives the failing case and the base-layer change it needs.
-     - The closing record of the change.
+     - The closing record of the change: every part of revision 2 was made
+       in metal, so release 1.3 is cut.
+   * - E1
+     - ``hreadyout`` resets to 1 and the layout keeps it as an inverted
+       store, so the D pin of its flop carries ``!ready_next``. The first
+       mapping took that net for ``ready_next``, and BUS_ERROR would have
+       set on OKAY cycles and missed the ERROR responses. The bench on the
+       RTL cannot see a mapping fault.
+     - blocks the release
+     - The ECO script checks the register's kind and that the port hangs
+       on its ``Q_N`` before it takes the net.
+     - ``equiv`` and ``rtl`` of the change's sign-off, which named
+       ``u_ahb.bus_error`` on the first mapping; gate-level bench.
+   * - E2
+     - Under their spare names the two flops had no partner in the
+       equivalence check: it paired IRQ_ENABLE[5] by its function but not
+       BUS_ERROR, so ``irq``, ``read_data[5]`` and ``hrdata[5]`` failed too.
+     - blocks the release
+     - The ECO renames both flops to the names that synthesis gives the
+       new registers. ``[frozen]`` then counts two cells added and two
+       removed by name, while ``base_layers``, which compares masters and
+       places, passes; the spare table keeps the spare names.
+     - ``equiv``, ``rtl`` and ``frozen`` of the change's sign-off;
+       ``make spares`` with the spare table.
+   * - E3
+     - The first mapping put two new loads on ``data_status/Q``, which then
+       drove nine pins against the Liberty's fanout limit of 8.
+     - costs a target
+     - The term ``data_status & BUS_ERROR`` takes the flop's ``Q_N``
+       through a spare NOR.
+     - ``electrical`` of the change's sign-off.
+   * - E4
+     - The new wires run up the channel to the bus pins beside a net of the
+       weighted sum (``_055974_``, between ``remap18898`` and ``_106927_``),
+       whose capacitance in the sign-off's slow-corner extraction rose from
+       15.4 to 19.6 fF. That net lies on the ECO's worst ``func`` setup path
+       (``factor[56]`` to ``product_high[143]``), and the worst setup slack
+       moved from +0.356 to +0.331 ns. The bar of +0.30 ns holds with 31 ps
+       left.
+     - minor
+     - None in this change; a later metal change near the bus pins should
+       keep its wires off that channel or mend the path.
+     - ``slack`` of the change's sign-off against the release 1.2 slack
+       check at the same commit; run record *Revision 2 in metal*.
+   * - E5
+     - The router also moved the wires of two nets that the change did not
+       touch, ``clknet_1_1__f_hclk`` of the ``hclk`` tree and
+       ``clknet_leaf_0__002005_``, the leaf of the bus address registers'
+       clock gate, so they take part in the changed masks too.
+     - minor
+     - Accepted and counted: the record lists them, and the clock checks
+       of the change's sign-off time them.
+     - ``make eco-nets`` (run record *Revision 2 in metal*); ``clocks`` and
+       ``slack`` of the change's sign-off.
+   * - E6
+     - A fresh checkout gives the committed files new dates. The flow's copy
+       of its constraints followed the date of ``flow/constraints.sdc``, so a
+       build folder carried over to a new checkout restarted the release 1.2
+       flow from synthesis.
+     - minor
+     - The copies of the netlist and the constraints restart the flow only
+       when their content differs.
+     - ``make`` on a new checkout with the earlier build folder.
 
 Coverage
 ========
 
-Every entry up to M16 has a test or run, and T2 and T3 are covered in part by the
-testbench change of revision 2. T1, T4, T5 and the rest of T2 and T3 wait for the RTL change
-of revision 2 and its sign-off. The testbench's twelve runs (``+test=``
+Every entry has a test or run. T1 to T5 and E1 to E6 are covered by the change's sign-off
+and its record. The testbench's twelve runs (``+test=``
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
 bus_reset, both_resets, clear_during_pass, random and model_vectors) check
 every result beat, STATUS, the counters and ``irq``, and the assertions in the

@@ -466,6 +466,87 @@ where a chip team reads it:
   flow have moved this figure by 0.2 mW, so a metal change should be measured
   again with the sign-off's power check.
 
+Revision 2 (release 1.3)
+========================
+
+Release 1.3 is release 1.2 with revision 2 of the register interface
+(*Lensel-LDP interface*), made in metal only on the spare cells. At the ports
+it differs from release 1.2 in the registers only:
+
+- ID reads 0x1D50021E (revision byte 0x02).
+- A write to ID, FRAME_COUNT or DROP_COUNT gets the two-cycle ERROR at once,
+  from its address phase, in every state of the core and in the first two
+  cycles after ``hresetn`` releases, and never reaches the core.
+- STATUS[5] is BUS_ERROR, set at the ``hclk`` edge that starts every ERROR
+  response, cleared by ``hresetn`` and by a STATUS write with bit 5 at 1 (a
+  set in the same cycle wins).
+- IRQ_ENABLE has bits 5:0; ``irq`` is also raised by BUS_ERROR with
+  IRQ_ENABLE[5].
+
+The pins, clocks, resets, port budgets, modes, supply and outline are those
+of release 1.2, and so are the cells and their places: only Metal1 to Metal5
+wires and Via1 to Via4 differ. Software tells the releases apart by the ID's
+revision byte. The hand-off views of release 1.3 come from ``make views`` on
+the ECO's build folder; the netlist has two registers more on the bus side
+(``u_ahb.bus_error``, ``u_ahb.irq_enable[5]``, the two flops of ``s2_29``),
+still on scan chain 15 in the same places, so scan patterns of release 1.2
+do not fit release 1.3 and must be made again from its netlist.
+
+Spare cells used and left
+-------------------------
+
+The change takes 23 spare cells of three modules (the table of
+``flow/eco_revision2.tcl``, ``build/eco/flow/spares_used.tsv``):
+
+================  ====  ===================================================  =============================================
+module            used  cells                                                left
+================  ====  ===================================================  =============================================
+``s2_29``         12    ``flop0``, ``flop1``, ``gate``, ``inv0``, ``inv1``,  ``nand1``, ``oai``, ``xor``, ``strong``,
+                        ``nand0``, ``nor0``, ``nor1``, ``and``, ``or``,      ``delay``, ``buffer`` and the four ties
+                        ``mux``, ``aoi``
+``ahb_00``        10    ``nor0``, ``nor1``, ``nand0``, ``nand1``, ``and``,   ``inv1``, ``xor``, ``strong``, ``delay``,
+                        ``or``, ``mux``, ``aoi``, ``oai``, ``inv0``          ``buffer``, ``gate``, ``flop0``, ``flop1``
+                                                                             and the ties (``tie0`` and ``tie2`` now
+                                                                             drive nothing)
+``handshake_00``  1     ``mux``                                              the other 21
+================  ====  ===================================================  =============================================
+
+The other 106 modules are untouched, so 2,375 of the 2,398 spare cells are
+left, among them 216 of the 218 flops. ``s2_29``'s clock gate, the head of
+the ``hclk`` group, is now open in function (``GATE`` at 1 from its
+``inv1``): its two flops are BUS_ERROR and IRQ_ENABLE[5] under the names that
+synthesis gives them, with their ``hresetn`` reset and their chain links
+kept. The gate of ``ahb_00``, the group's other member, now sees ``hclk`` at
+its ``CLK`` but stays shut while its ``GATE`` is on ``scan_en``; a later
+change that needs ``ahb_00``'s flops opens only that gate. ``make spares``
+lists the used cells apart and holds every unused one to the checks of
+release 1.2.
+
+Mask change list
+----------------
+
+``make mask-changes`` compares the release 1.2 and 1.3 GDS layer by layer
+(tiled XOR of the flattened top cell). Eight layers differ, all of metal or
+via, and every base layer, Metal1, TopVia1 and TopMetal1 are the same:
+
+==================  ========  ==================
+layer               GDS       XOR area (um2)
+==================  ========  ==================
+Metal2              10/0      209.713
+Via1                19/0      1.899
+Via2                29/0      7.915
+Metal3              30/0      574.223
+Via3                49/0      5.415
+Metal4              50/0      720.693
+Via4                66/0      5.415
+Metal5              67/0      953.387
+==================  ========  ==================
+
+So release 1.3 needs new masks for Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5, and reuses those of every other layer of release 1.2. The
+change joins the spare cells' pins from Metal2 through Via1 onto their Metal1
+pin shapes, which is why Via1 differs and Metal1 does not.
+
 Hand-off views
 ==============
 

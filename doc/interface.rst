@@ -9,8 +9,8 @@ Python reference model computes every expected value. L is N_LAGS, 30 in this
 design and legal from 8 to 30, which software reads from ID.
 
 This document gives revision 2 of the register interface, which adds the
-bus error flag. Releases 1.0 to 1.2 implement revision 1, and section
-Revision 1 lists where it differs.
+bus error flag. Release 1.3 implements revision 2. Releases 1.0 to 1.2
+implement revision 1, and section Revision 1 lists where it differs.
 
 Ports
 =====

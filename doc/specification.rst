@@ -795,6 +795,11 @@ limits, a [frozen] table that starts from the release 1.2 database, faults
 planted in the new logic, and equivalence against a new synthesis of the
 patched RTL.
 
+Release 1.3 is that change: ``make eco`` builds it on the release 1.2 final
+database with 23 spare cells of ``s2_29``, ``ahb_00`` and ``handshake_00``,
+and only Metal1 to Metal5 and their vias differ (run record *Revision 2 in
+metal*).
+
 Verification
 ============
 
@@ -812,7 +817,8 @@ them are listed in *Lensel-LDP design review*.
 
 The revision 2 checks are a patch to this testbench, ``eco/revision2_tb.patch``.
 ``make bench-revision2`` applies it to a copy under ``build/`` and runs the
-twelve runs on the RTL in ``BENCH_RTL_DIR`` (``rtl/``, revision 1, by default).
+twelve runs on the RTL in ``BENCH_RTL_DIR`` (``rtl/``, revision 1, by default;
+``build/eco/rtl``, the patched copy, for release 1.3).
 The checks are in the ``registers`` run, and the shared checker of every run
 models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. On revision 1 the
 patched testbench fails where revision 2 differs (run record *Revision 2
