@@ -209,3 +209,29 @@ and given the slow view as the fast one it failed on 85 outputs. Run again after
 
 Each corner's timing model is written in a session of its own, so the fast view never
 holds the slow corner's delays.
+
+Release 1.3
+-----------
+
+``make eco-views`` on the ECO of ``eco-5``, checked against its sign-off ``signoff-rev2``,
+first ended ``VIEWS FAIL`` with every comparison in range::
+
+    FAIL build/eco/signoff/full/report.json is of another layout than /work/main/build/eco/flow/final.def
+
+The check found the layout in the sign-off report's inputs by the DEF's file name alone. The
+ECO's report names two ``final.def`` files, its own and release 1.2's, from which its
+``[frozen]`` table starts, so two digests matched the name and the list of them was not the
+single digest of the ECO's DEF. The check now takes the input whose path is the DEF's own.
+With the fix it passes on the ECO's report and still fails when given the release 1.2
+report (the slack check at this commit) with the ECO's DEF. Run again, ``make eco-views``
+took 8 min 2 s at four threads and ended ``VIEWS PASS``::
+
+    netlist: 81935 instances (72 antenna diodes), 0 of the 6 physical-only masters; 187 ports, 0 assign statements
+    clock-to-output arcs where the fast view is not faster than the slow one: 0
+    func slow_1p08V_125C setup: 0.3313 ns from the hand-off files, 0.3313 ns at sign-off (+0.0 ps)
+    func fast_1p32V_m40C hold: 0.0545 ns from the hand-off files, 0.0545 ns at sign-off (+0.0 ps)
+    lensel_ldp_slow.spef: 85088 nets, 1241.32 pF, sign-off 1241.3198062357053 pF
+    VIEWS PASS
+
+The netlist has the same instance count as release 1.2's, since the ECO adds no cell; the
+SPEF has 20 nets more (25 new nets, 2 removed and the ties that now drive nothing).

@@ -340,7 +340,10 @@ def read_signoff(report_path, def_path, errors):
         data = json.load(report)
     with open(def_path, "rb") as layout:
         digest = hashlib.sha256(layout.read()).hexdigest()
-    signed = [value for key, value in data.get("inputs", {}).items() if key.endswith(os.path.basename(def_path))]
+    # The report names its inputs by their paths from the project's folder; a metal change's
+    # report also names the DEF that its [frozen] table starts from, so the path must match.
+    signed = [value for key, value in data.get("inputs", {}).items()
+              if os.path.realpath(key) == os.path.realpath(def_path)]
     if signed != [digest]:
         errors.append(f"{report_path} is of another layout than {def_path}")
     return data.get("figures", {})
