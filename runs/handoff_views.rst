@@ -234,4 +234,5 @@ took 8 min 2 s at four threads and ended ``VIEWS PASS``::
     VIEWS PASS
 
 The netlist has the same instance count as release 1.2's, since the ECO adds no cell; the
-SPEF has 20 nets more (25 new nets, 2 removed and the ties that now drive nothing).
+SPEF has 85,088 nets against release 1.2's 85,068 (the DEF: 25 nets added, 2 removed, and
+two tie nets of ``ahb_00`` left with no wire); the 20 were not traced one by one.
