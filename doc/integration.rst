@@ -551,7 +551,9 @@ Hand-off views
 ==============
 
 ``make views`` collects the hand-off views of the final layout in
-``build/views/``, after ``make gds`` has built that layout. It checks the LEF
+``build/views/``, after ``make gds`` has built that layout; ``make eco-views``
+collects those of release 1.3 in ``build/eco/views/`` after the ECO's
+sign-off. It checks the LEF
 against the final DEF and reads every timing model back (run record *Hand-off
 views of the final layout*).
 
