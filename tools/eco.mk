@@ -15,7 +15,7 @@ ECO_SIGNOFF_CONFIG := signoff/lensel_ldp_rev2.toml
 ECO_THREADS ?= 8
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks eco-worst-paths eco-views
+.PHONY: eco eco-rtl eco-synth eco-layout eco-timing eco-spares eco-equiv-layout eco-checks eco-worst-paths eco-views eco-xcheck-layout
 
 eco: eco-synth eco-layout
 
@@ -125,6 +125,12 @@ eco-worst-paths: eco-layout
 # sign-off report (make signoff first).
 eco-views: eco-layout
 	$(ECO_CHECKS_MAKE) views
+
+# The four-state check also on the ECO's routed netlist (eco-checks runs it on the patched
+# synthesis, as release 1.2's does on its synthesis).
+eco-xcheck-layout: eco-layout
+	$(ECO_CHECKS_MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/checks_layout/final/lensel_ldp.v \
+	  CHECKS_DIR=$(ECO_DIR)/checks_layout
 
 eco-spares: eco-layout
 	$(ECO_CHECKS_MAKE) spares
