@@ -201,10 +201,11 @@ OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check x
 SIGNOFF_FLAGS ?=
 
 # Both layouts are signed off: release 1.2 and the revision 2 ECO on it, each with every own
-# check, and the ECO also with its mask change list and the equivalence of its netlist. The
+# check, and the ECO also with its mask change list, the equivalence of its netlist and the
+# four-state check on it. The
 # two chains run side by side, each with SIGNOFF_JOBS cores and a log of its own, printed at
 # the end; with --record they run one after the other, since both write runs/signoff.csv.
-ECO_EXTRA_CHECKS := mask-changes eco-equiv-layout
+ECO_EXTRA_CHECKS := mask-changes eco-equiv-layout eco-xcheck-layout
 SIGNOFF_BASE_LOG = $(BUILD)/signoff/release_base.log
 SIGNOFF_ECO_LOG = $(BUILD)/signoff/release_eco.log
 SIGNOFF_BASE_CHAIN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
