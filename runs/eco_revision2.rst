@@ -277,7 +277,10 @@ in that run:
   leads 0.87 to 1.03 ns);
 - no shape on TopMetal2 or TopVia2;
 - scan shift on the ECO's netlist: ``SCAN PASS 4775 bits``;
-- four-state check on the patched RTL and the patched synthesis: ``XCHECK PASS`` both;
+- four-state check on the patched RTL and the patched synthesis: ``XCHECK PASS`` both, and
+  on the ECO's routed netlist (``make eco-xcheck-layout``, which ``make signoff`` runs from
+  commit cc04f03 on, after the release run had started): ``XCHECK PASS``, 130,740 samples
+  judged, no output unknown;
 - clock gate share 98.54% of 11,417 flops (limit 90%);
 - read-to-write bound: ``BENCH PASS``;
 - gate-level power and the power ratios: passed (6.1%, 49.3%);
@@ -285,6 +288,10 @@ in that run:
   every unused spare held to the checks of release 1.2. It still fails on a floating input
   of an unused spare (``spare_ahb_00_xor/A`` left open on the ECO's DEF, run with
   ``scripts/check_spares.py --used``, when the option was added).
+
+The patched bench also ran in Verilator on the patched RTL (``make bench-verilator`` with
+the patched copies as ``RTL_FILES`` and ``BENCH_FILES``, build 6 min 44 s at two threads):
+all twelve runs passed.
 
 Failed runs on the way
 ----------------------
@@ -319,7 +326,6 @@ What stays unchecked
   in reset. Those that this change closed: the revision 2 checks now pass on a revision 2
   RTL, the sign-off's bench, mutants and coverage now run the patched bench, and seeds 2 to
   6 run in ``make bench-revision2 REVISION2_SEEDS="2 3 4 5 6"``.
-- Verilator was not run on the patched RTL.
 - The slave's ``if (core_err)`` branch is not reached (Sign-off of the change).
 - The release 1.2 slack of the ECO's worst path (``factor[56]`` to ``product_high[143]``)
   was not read; it lies above +0.356 ns.
