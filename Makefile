@@ -45,10 +45,12 @@ equiv-layout: $(CHECKS_NETLIST)
 
 # POWER AT IDLE, HALF AND FULL RATE
 # The sign-off's power check runs once for each bench run, with that run's activity
-# over its own window; the script holds the standard-cell figures to their ratios.
+# over its own window; the script holds the standard-cell figures to their ratios. It reads
+# the final DEF that make gds wrote, and does not call gds, whose merge runs on every call
+# and would rewrite the release 1.2 files while the ECO's chain reads them.
 POWER_RUNS := idle half_rate workload
 
-power-ratios: gds
+power-ratios: $(BUILD)/flow/final.def
 	for run in $(POWER_RUNS); do \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power -D power_run=test=$$run \
 	    -D power_from=$${run}_from_ns -D power_to=$${run}_to_ns --out $(BUILD)/signoff/power_$$run || exit 1; \
