@@ -2,6 +2,89 @@
 Lensel-LDP release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 (``integ-13``, commit ba549d9) with revision 2 of the register
+interface, made as a metal-only ECO on its final database. The base layers, the pins, the
+outline and the TopMetal1 grid are release 1.2's; Metal1 to Metal5 and their vias carry the
+change, on 23 of the 2,398 spare cells. ``make`` still builds release 1.2 exactly, and
+``make eco`` builds release 1.3 from it. The ECO's full sign-off with ``--record``
+(``signoff-rev2``) gave ``SIGNOFF PASS`` with 31 checks; the release run (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone at commit ee47f37, ``release-1.3``) gave
+``SIGNOFF PASS`` for both layouts, 30 checks for release 1.2 and 32 for the ECO, the record
+among them, and every own check passed (``runs/README.rst``, section Release run of 1.3). Release 1.2 is no longer current.
+
+Contents
+--------
+
+The same as release 1.2, with the ECO's layout, netlists and views (``build/eco``), the
+patches of the RTL and the testbench (``eco/revision2_rtl.patch``,
+``eco/revision2_tb.patch``), the ECO script ``flow/eco_revision2.tcl``, the change's
+functional constraints (``constraints/lensel_ldp_rev2.func_spares.sdc``) and its sign-off
+configuration (``signoff/lensel_ldp_rev2.toml``).
+
+Changes from 1.2
+----------------
+
+- Revision 2 of the register interface (*Lensel-LDP interface*): ID 0x1D50021E; a write to
+  ID, FRAME_COUNT or DROP_COUNT gets the two-cycle ERROR from its address phase and never
+  reaches the core; STATUS[5] BUS_ERROR records every ERROR response; IRQ_ENABLE[5] lets it
+  raise ``irq``.
+- Built in metal only: the two new registers are the two flops of ``s2_29``, the head
+  module of the ``hclk`` spare group, whose gate is opened by ``GATE`` at 1 from a spare
+  inverter on a tie cell; 21 spare gates of ``s2_29``, ``ahb_00`` and ``handshake_00`` make
+  the logic; the ID byte moves by swapping two pins and two output buffers' inputs (run
+  record *Revision 2 in metal*, *Lensel-LDP integration notes*, section Revision 2).
+- 59 nets were rerouted: the 57 that the change touched and two clock nets that the router
+  moved beside them. Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+  Metal5.
+- The two used flops carry the names that synthesis gives the new registers, so that the
+  equivalence check pairs them; the spare table keeps their spare names.
+
+Figures
+-------
+
+============================================  ==============================  ==============================
+figure                                        1.2 (``integ-13``)              1.3 (ECO on ``integ-13``)
+============================================  ==============================  ==============================
+full-load standard-cell power                 68.93 mW                        68.94 mW (+0.013 mW)
+idle and half-rate share of full load         6.1%, 49.3%                     6.1%, 49.3%
+hold-repair cells, functional class           166 (164 and 2 clock delay)     166, no spare cell among them
+hold-repair cells, all classes                219                             219
+setup, ``func``, slow corner                  +0.356 ns                       +0.331 ns
+hold, worst of both modes and corners         +0.054 ns                       +0.054 ns
+latest ``clk`` register, slow corner          2.806 ns                        2.806 ns
+port skew on ``clk``                          0.270 ns                        0.270 ns
+SRAM clock lead                               0.87 to 1.03 ns                 0.87 to 1.03 ns
+static IR drop VDD, VSS                       0.05%, 0.05%                    0.05%, 0.05%
+flops behind clock gates                      98.5%                           98.5%
+line and branch coverage                      98.9%, 99.2%                    99.2%, 99.5% (patched RTL)
+mutants caught (all, control)                 93.3%, 80%                      93.3%, 80% (patched RTL)
+spare cells used                              none                            23 of 2,398
+============================================  ==============================  ==============================
+
+Figures of 1.3 are from ``signoff-rev2``, ``make eco-checks``, ``make hold-buffers`` and
+``make eco-power`` on the ECO (run record *Revision 2 in metal*). The strict antenna reading
+of the ECO's GDS found 0 violations (24 min).
+
+Open items
+----------
+
+Nothing is open in either sign-off. Known weaknesses:
+
+- Power meets its target by 0.008 mW. The change added 0.013 mW, most of it in the two new
+  flops and their now open gate, which a metal change cannot take back.
+- Setup lost 25 ps to coupling on a weighted-sum net in the channel that the new wires climb
+  (+0.331 ns against the bar of +0.30 ns).
+- Scan patterns must be made again from the release 1.3 netlist; the shift simulation passes.
+- The testbench record's unchecked points stand: the edge at which CORE_RESET sets on entry
+  into core reset, a pending access whose acknowledge and entry into reset meet in one cycle,
+  STATUS reads near an edge of ``rst_n``, and IRQ_ENABLE reads straight after a write with
+  the core in reset.
+- The weaknesses of release 1.2 below stand, except that power is now 0.008 mW under its
+  target.
+
 Release 1.2
 ===========
 
