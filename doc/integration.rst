@@ -440,8 +440,11 @@ A metal-only change goes as follows:
    its gate, since the tree's leaves are at the kit's fanout limit of 8.
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
-4. Route the changed nets with the router's ECO. ``make spares`` then fails on
-   the cells that were used, which is expected: list them in the run record.
+4. Route the changed nets with the router's ECO. Give ``make spares`` the
+   table of the cells that were used (``SPARES_USED``, as ``make eco-spares``
+   does for release 1.3): it lists and counts them apart, checks that each is
+   really in use, and holds every unused spare to the checks of release 1.2.
+   Without the table it fails on the used cells.
 
 Release 1.2
 ===========
