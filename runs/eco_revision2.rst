@@ -68,7 +68,9 @@ patched synthesis. The two used spare flops carry the names that synthesis gives
 registers, so ``[frozen]`` counts two cells added and two removed by name
 (``spare_s2_29_flop0`` and ``spare_s2_29_flop1`` out, ``u_ahb.bus_error$_DFFE_PN0P_`` and
 ``u_ahb.irq_enable[5]$_DFFE_PN0P_`` in); its ``base_layers`` item, which compares masters and
-places, passes, and the table of used spares gives both names.
+places, passes, and the table of used spares gives both names. The check's figures in
+``signoff-rev2``: ``cells_added`` 2, ``cells_removed`` 2, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 59, the same count as ``make eco-nets``.
 
 Routing and masks
 -----------------
