@@ -288,8 +288,9 @@ in that run:
 - gate-level power and the power ratios: passed (6.1%, 49.3%);
 - ``make spares`` with the ECO's table: 23 used cells listed and counted apart, each in use,
   every unused spare held to the checks of release 1.2. It still fails on a floating input
-  of an unused spare (``spare_ahb_00_xor/A`` left open on the ECO's DEF, run with
-  ``scripts/check_spares.py --used``, when the option was added).
+  of an unused spare: on a copy of the ECO's final DEF with ``spare_ahb_00_xor/A`` taken off
+  its tie net, ``scripts/check_spares.py --used`` with the ECO's table ended ``FAIL  ties
+  1 findings: spare_ahb_00_xor/A floating``, ``spares check: FAILED, 1 findings``, exit 1.
 
 The strict reading of the kit's antenna deck (``make antenna-strict`` on the ECO's folder,
 one thread) took 23 min 57 s on the ECO's GDS: ``0 violations on 0 gates``, antenna check
