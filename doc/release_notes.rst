@@ -13,7 +13,8 @@ change, on 23 of the 2,398 spare cells. ``make`` still builds release 1.2 exactl
 (``signoff-rev2``) gave ``SIGNOFF PASS`` with 31 checks; the release run (``make signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone at commit ee47f37, ``release-1.3``) gave
 ``SIGNOFF PASS`` for both layouts, 30 checks for release 1.2 and 32 for the ECO, the record
-among them, and every own check passed (``runs/README.rst``, section Release run of 1.3). Release 1.2 is no longer current.
+among them, and every own check passed (``runs/README.rst``, section Release run of 1.3).
+Release 1.2 is no longer current.
 
 Contents
 --------
@@ -33,8 +34,8 @@ Changes from 1.2
   raise ``irq``.
 - Built in metal only: the two new registers are the two flops of ``s2_29``, the head
   module of the ``hclk`` spare group, whose gate is opened by ``GATE`` at 1 from a spare
-  inverter on a tie cell; 21 spare gates of ``s2_29``, ``ahb_00`` and ``handshake_00`` make
-  the logic; the ID byte moves by swapping two pins and two output buffers' inputs (run
+  inverter on a tie cell; 19 more spare gates of ``s2_29``, ``ahb_00`` and ``handshake_00``
+  make the logic; the ID byte moves by swapping two pins and two output buffers' inputs (run
   record *Revision 2 in metal*, *Lensel-LDP integration notes*, section Revision 2).
 - 59 nets were rerouted: the 57 that the change touched and two clock nets that the router
   moved beside them. Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
