@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.009,
-      "target_ns": 9.009
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "hclk",

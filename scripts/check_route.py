@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the routed design to its slack and router markers, less what signoff/pending lists."""
+"""Hold the routed design to its slack and router markers, less what tb/pending lists."""
 
 import argparse
 import fnmatch
@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", nargs="+", required=True, help="STAGE_MODE_CORNER_timing.rpt files")
     parser.add_argument("--drc", nargs="+", required=True, help="router marker reports")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     keys = pending_keys(Path(args.pending))

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: plants one fault of revision 2 in the patched RTL copy."""
+"""Deliberate test bug: plants one fault of revision 2 in the bus slave of a copy of the project."""
 
 import sys
 
-SLAVE = "build/eco/rtl/ldp_ahb_slave.sv"
+SLAVE = "rtl/ldp_ahb_slave.sv"
 
-# Each fault replaces one line of the patched bus slave; the line must be found exactly once.
+# Each fault replaces one line of the bus slave; the line must be found exactly once.
 FAULTS = {
     "read_only_write_sets_no_bus_error": (
         "if (resp_next && !ready_next) begin",
