@@ -14,9 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # CLOCK DOMAIN CROSSINGS
 # clk and hclk are asynchronous. Every crossing passes a two-flop synchronizer or a holding
 # register that the handshake keeps still, so the wire delay is bounded and no phase is assumed.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The bound is the shorter period of the two clocks.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Same bound for the request, address and write data from the bus side.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning, and synchronizers absorb any early change.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same for the opposite direction.
@@ -69,14 +70,12 @@ set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n is asynchronous and enters through the two-flop reset synchronizer, or directly in
 # test mode, so its paths get the crossing bound instead of a single-cycle check.
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # No hold or removal check on the asynchronous reset, since its release has no fixed phase.
 set_false_path -hold -from [get_ports rst_n]
 
 # TEST PORTS
-# Chains 0 to 14 run on clk and chain 15 on hclk. A quarter of the period is left to the tester.
-set core_scan_budget [expr {0.25 * $core_clock_period}]
-set bus_scan_budget [expr {0.25 * $bus_clock_period}]
+# Chains 0 to 14 run on clk and chain 15 on hclk. Each mode file sets the tester's share in ns.
 
 set_input_delay {*}$core_outside -max $core_scan_budget [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]

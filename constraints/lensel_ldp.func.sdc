@@ -1,5 +1,9 @@
-set core_clock_period 9.009
+set core_clock_period 8.0
 set bus_clock_period 20.0
+# The scan ports keep the 2.25 ns of the 111 MHz grade, since the tester's share does not
+# shrink with the core clock.
+set core_scan_budget 2.25
+set bus_scan_budget 5.0
 
 # FUNCTIONAL MODE
 # Scan shift and the reset bypass are off in functional operation.

@@ -8,7 +8,7 @@ link_design $::env(VIEW_CELL)
 read_spef $::env(VIEW_SPEF)
 
 # CLOCKS AND PORTS
-create_clock -name clk -period 9.009 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_load 0.015 [all_outputs]

@@ -47,7 +47,7 @@ read_verilog $wrapper
 link_design view_top
 
 # CLOCKS AND PORTS
-create_clock -name clk -period 9.009 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 # Propagated, as the chip times the block after its own tree. With ideal clocks the timer
 # takes the model's clock tree delay off the clock-to-output arcs.

@@ -79,7 +79,7 @@ scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_err"]
 reason = "core-side holding registers, loaded with the acknowledge and read by the bus side only after its acknowledge synchronizer"
 
-# scan ports in functional mode: a quarter of each clock's period, as for a neighbour at the die's edge
+# scan ports in functional mode: 2.25 ns, the tester's share of the 111 MHz grade, kept in ns
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["func"]
