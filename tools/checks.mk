@@ -1,7 +1,7 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECKS_FINAL ?= build/flow/results/ihp-sg13g2/lensel_ldp/base
-# The testbench folder: the released one, or the revision 2 copy for the metal ECO's layout.
+# The testbench folder
 CHECKS_TB ?= tb
 CHECKS_PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_CELL_LIB := $(CHECKS_PDK_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -126,7 +126,7 @@ $(POWER_DIR)/files.f: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/cells.v $(POWER_SRAM
 	  $(CHECKS_NETLIST) rtl/ldp_pkg.sv $(CHECKS_TB)/ldp_tb_pkg.sv $(CHECKS_TB)/ldp_tb.sv $(CHECKS_TB)/ldp_activity_probe.sv > $@
 
 POWER_SIM = timeout $(CHECKS_SIM_SECONDS) poppy sim -f $(POWER_DIR)/files.f --top ldp_tb --timescale 1ns/1ps --seed 1 \
-  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(POWER_DIR)/cache +period_ns=9.009
+  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(POWER_DIR)/cache +period_ns=8.0
 
 # --activity-from takes ticks, here picoseconds. The script checks the trace's length
 # against the window.
@@ -171,7 +171,7 @@ gating-check: $(GATING_NETLIST) scripts/clock_gating.py scripts/ldp_netlist.py
 RW_DIR = $(CHECKS_DIR)/rw_bound
 RW_BENCH = -DFUNCTIONAL $(CHECKS_SRAM_MODELS) $(CHECKS_TB)/cells/sg13g2_slgcp_1.v
 RW_RUN = poppy sim --top ldp_tb --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-  +test=back_to_back +period_ns=9.009
+  +test=back_to_back +period_ns=8.0
 
 rw-bound-check: rw-bound-mutant
 	mkdir -p $(RW_DIR)/rtl
