@@ -35,7 +35,7 @@ ROUTE_DRC_REPORTS := $(BUILD)/flow/reports/ihp-sg13g2/lensel_ldp/base/5_route_dr
 
 route-check: gds
 	$(MAKE) --no-print-directory layout-timing LAYOUT_TIMING_STAGE=6_final
-	$(PYTHON) scripts/check_route.py --pending signoff/pending \
+	$(PYTHON) scripts/check_route.py --pending tb/pending \
 	  --timing $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flow/6_final_$(mode)_$(corner)_timing.rpt)) \
 	  --drc $(ROUTE_DRC_REPORTS)
 
@@ -46,8 +46,7 @@ equiv-layout: $(CHECKS_NETLIST)
 # POWER AT IDLE, HALF AND FULL RATE
 # The sign-off's power check runs once for each bench run, with that run's activity
 # over its own window; the script holds the standard-cell figures to their ratios. It reads
-# the final DEF that make gds wrote, and does not call gds, whose merge runs on every call
-# and would rewrite the release 1.2 files while the ECO's chain reads them.
+# the final DEF that make gds wrote, and does not call gds, whose merge runs on every call.
 POWER_RUNS := idle half_rate workload
 
 power-ratios: $(BUILD)/flow/final.def
@@ -100,15 +99,6 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/flow/final_picture.log 2>&1
 
-# PICTURE OF THE METAL ECO
-# The bus slave's corner of the north strip and the gap up to the bus pins, with the wires of
-# the nets whose connections the ECO changed.
-doc/eco_revision2.png: $(BUILD)/eco/flow/final.def $(BUILD)/eco/flow/nets_changed.txt flow/picture_eco.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_NETS=$(BUILD)/eco/flow/nets_changed.txt LAYOUT_PICTURE=$@ \
-	LAYOUT_PICTURE_AREA="200 1750 900 2302" LAYOUT_PICTURE_RESOLUTION=0.6 \
-	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
-	openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/eco/picture.log 2>&1
-
 # HOLD-REPAIR CELLS OF THE FINAL LAYOUT BY CLASS
 # The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers
@@ -157,34 +147,6 @@ spares: $(BUILD)/flow/final.def
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# MASK CHANGE LIST OF THE METAL ECO
-# Layer by layer XOR of the release 1.2 GDS and the ECO's; fails where a layer other than
-# Metal1 to Metal5 and their vias differs.
-MASK_BASE_GDS ?= $(BUILD)/flow/final.gds
-MASK_NEW_GDS ?= $(BUILD)/eco/flow/final.gds
-MASK_THREADS ?= 8
-.PHONY: mask-changes
-mask-changes:
-	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(MASK_BASE_GDS) $(MASK_NEW_GDS) --threads $(MASK_THREADS)
-
-# NETS THAT THE METAL CHANGE REROUTED
-# Nets of the ECO's final DEF whose connections or wires differ from release 1.2's, with the
-# untouched nets whose wires the router moved named.
-.PHONY: eco-nets
-eco-nets:
-	$(PYTHON) scripts/def_route_diff.py $(BUILD)/flow/final.def $(ECO_DIR)/flow/final.def \
-	  --touched $(ECO_DIR)/flow/nets_changed.txt --renamed $(ECO_DIR)/flow/spares_used.tsv
-
-# POWER OF THE METAL CHANGE
-# The full-load power of each layout's sign-off power check, instance by instance, split into
-# the spare cells that the change used, the other cells on its nets and all the rest.
-ECO_POWER_BASE ?= $(BUILD)/signoff/full/power/instances.tsv
-ECO_POWER_NEW ?= $(ECO_DIR)/signoff/full/power/instances.tsv
-.PHONY: eco-power
-eco-power:
-	$(PYTHON) scripts/power_delta.py --base $(ECO_POWER_BASE) --changed $(ECO_POWER_NEW) \
-	  --spares $(ECO_DIR)/flow/spares_used.tsv --nets $(ECO_DIR)/flow/nets_changed.txt --def $(ECO_DIR)/flow/final.def
-
 # WORST PATHS OF THE FINAL LAYOUT
 # The final database is timed again first, so the reports cannot be older than it.
 .PHONY: worst-paths
@@ -202,36 +164,23 @@ OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check x
 # SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Both layouts are signed off: release 1.2 and the revision 2 ECO on it, each with every own
-# check, and the ECO also with its mask change list, the equivalence of its netlist and the
-# four-state check on it. The
-# two chains run side by side, each with SIGNOFF_JOBS cores and a log of its own, printed at
-# the end; with --record they run one after the other, since both write runs/signoff.csv.
-ECO_EXTRA_CHECKS := mask-changes eco-equiv-layout eco-xcheck-layout
-SIGNOFF_BASE_LOG = $(BUILD)/signoff/release_base.log
-SIGNOFF_ECO_LOG = $(BUILD)/signoff/release_eco.log
-SIGNOFF_BASE_CHAIN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
-  status=$$?; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
-SIGNOFF_ECO_CHAIN = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full; \
-  status=$$?; for check in $(OWN_CHECKS); do $(ECO_CHECKS_MAKE) $$check || status=1; done; \
-  for check in $(ECO_EXTRA_CHECKS); do $(MAKE) --no-print-directory ECO_BASE= $$check || status=1; done; exit $$status
-
-signoff: gds eco
-	@mkdir -p $(BUILD)/signoff
-	@if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then \
-	  ( $(SIGNOFF_BASE_CHAIN) ) > $(SIGNOFF_BASE_LOG) 2>&1; base=$$?; \
-	  ( $(SIGNOFF_ECO_CHAIN) ) > $(SIGNOFF_ECO_LOG) 2>&1; eco=$$?; \
-	else \
-	  ( $(SIGNOFF_BASE_CHAIN) ) > $(SIGNOFF_BASE_LOG) 2>&1 & pid=$$!; \
-	  ( $(SIGNOFF_ECO_CHAIN) ) > $(SIGNOFF_ECO_LOG) 2>&1; eco=$$?; \
-	  wait $$pid; base=$$?; \
-	fi; \
-	echo "##### release 1.2 ($(SIGNOFF_CONFIG))"; cat $(SIGNOFF_BASE_LOG); \
-	echo "##### revision 2 ECO ($(ECO_SIGNOFF_CONFIG))"; cat $(SIGNOFF_ECO_LOG); \
-	echo "release 1.2 sign-off and own checks: exit $$base; revision 2 ECO: exit $$eco"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+signoff: gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	echo "sign-off and own checks: exit $$status"; exit $$status
 
 test: model-test signoff-ci
+
+# EARLIER RELEASES
+# Each earlier release is rebuilt from a clone of its own commit, with the limits, constraints
+# and testbench committed there, and its final DEF is compared with the released one.
+RELEASE_1_3_COMMIT := a46e60e
+RELEASE_1_3_DEF_SHA256 := 847ad2472c6816221ec2872c18d89dbaf9e3196eb2fbaada99eb4f87de12ab57
+
+.PHONY: rebuild-1.3
+rebuild-1.3:
+	scripts/rebuild_release.sh $(RELEASE_1_3_COMMIT) eco build/eco/flow/final.def $(RELEASE_1_3_DEF_SHA256) \
+	  $(BUILD)/release-1.3
 
 clean:
 	rm -rf $(BUILD)/*
