@@ -125,12 +125,28 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
 
   # Old distribution out
   # A buffer in front of an output port stays, since the port must be driven by one.
+  # Synthesis may build the distribution from inverter pairs. It is rebuilt from buffers
+  # only where every load sits behind an even number of inverters.
   set kept {}
   foreach {inst level} $repeaters {
     if { [llength [[reset_output_net $inst] getBTerms]] > 0 } {
       lappend kept $inst
-    } elseif { [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
-      error "reset $name: inverter [$inst getName] in the distribution"
+    }
+  }
+  set queue [list $root 0]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net inverted]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [reset_is_repeater $inst] && [lsearch -exact $kept $inst] < 0 } {
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend queue [reset_output_net $inst] [expr {$inverted ^ $flip}]
+      } elseif { $inverted } {
+        error "reset $name: [$inst getName] sits behind an odd number of inverters"
+      }
     }
   }
   set clears {}
