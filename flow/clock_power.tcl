@@ -2,12 +2,12 @@
 # Tree cells are taken down in size, latest first, within a slew limit on their net, a
 # limit on how much later their output arrives and a latency limit on every register
 # below them, the weight launch delay included. A step that moves an SRAM clock lead out
-# of 0.85 to 1.05 ns is taken back: with such a lead the next step moves the SRAM's gate
-# up the tree, and those leads read 1.27 to 1.57 ns after routing.
+# of 1.05 to 1.25 ns is taken back: outside it the next step moves the SRAM's gate up the
+# tree, and on release 1.1 such leads read 0.2 to 0.5 ns longer after routing.
 set clock_power_max_slew $::env(CLOCK_POWER_MAX_SLEW)
 set clock_power_max_delay $::env(CLOCK_POWER_MAX_DELAY)
-set clock_power_lead_min 0.85
-set clock_power_lead_max 1.05
+set clock_power_lead_min 1.05
+set clock_power_lead_max 1.25
 set smaller_cell {
   sg13g2_buf_16 sg13g2_buf_8
   sg13g2_buf_8 sg13g2_buf_4

@@ -7,9 +7,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # analysis. Left free here, it would be timed as a data input into the reset tree.
 set_false_path -from [get_ports test_mode]
 
-# The clock tree puts each SRAM clock pin about 0.95 ns ahead of the registers that feed
+# The clock tree puts each SRAM clock pin about 1.15 ns ahead of the registers that feed
 # and capture it. With ideal clocks that lead is given here, so that repair before the
 # tree neither pads the SRAM inputs for hold nor rebuilds the read paths for setup.
 if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  set_clock_latency -0.95 [get_pins */A_CLK]
+  set_clock_latency -1.15 [get_pins */A_CLK]
 }

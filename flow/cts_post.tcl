@@ -127,27 +127,28 @@ source [file join [file dirname [info script]] clock_power.tcl]
 clock_reading "after downsizing"
 
 # EARLY SRAM CLOCK
-# Each SRAM clock pin hangs on its group's own gate, and must arrive 0.8 to 1.1 ns ahead
-# of the registers that feed and capture that SRAM (the SRAM's input hold at the slow
-# corner is about 1 ns). Where the tree builder has built the lead from the latency that
+# Each SRAM clock pin hangs on its group's own gate, and must arrive 1.0 to 1.3 ns ahead
+# of the registers that feed and capture that SRAM. At 8.0 ns the read path needs the
+# upper part of that window, and the SRAM's input hold (about 1 ns at the slow corner)
+# only gains from it. Where the tree builder has built the lead from the latency that
 # the constraints give the SRAM pins before the tree, the steps below find every lead in
 # the window and change nothing. Where it balanced the pins against the registers, the
 # lead is made in three steps:
 #  1. the gate's own clock input moves up its branch of the tree, to the net of the same
 #     polarity that brings its SRAMs' leads closest to the window, above all none short;
-#  2. an SRAM pin still short of 0.8 ns moves up its own branch below the gate, to the
-#     net whose lead comes nearest 0.95 ns, but never onto the gate's output (the SRAMs
+#  2. an SRAM pin still short of 1.0 ns moves up its own branch below the gate, to the
+#     net whose lead comes nearest 1.15 ns, but never onto the gate's output (the SRAMs
 #     of a group would then load one gate with millimetres of wire);
-#  3. delay cells go in front of each pin whose lead is then above 1.0 ns.
+#  3. delay cells go in front of each pin whose lead is then above the window.
 # Tree cells left without loads are removed.
 set block [ord::get_db_block]
-set early_min 0.8
-set early_max 1.1
-set early_aim 0.95
+set early_min 1.0
+set early_max 1.3
+set early_aim 1.15
 # With the wire model that follows the extraction, the routed leads read up to 0.1 ns
 # shorter than here (south strip SRAMs, after the repairs), and none read longer by more
-# than a few ps. Delay cells therefore hold each lead to 1.05 ns here.
-set early_max_estimated 1.05
+# than a few ps. Delay cells therefore hold each lead to 1.25 ns here.
+set early_max_estimated 1.25
 
 # Registers in the fan-in of the SRAM's inputs, and its own capture registers.
 proc sram_registers { block sram wrapper } {

@@ -1,8 +1,8 @@
 # CLOCK TREE OF THE FINAL LAYOUT
 # One mode and one corner a session, on the extracted wires. Arrivals are late (setup)
 # arrivals of the rising edge, OCV derate included. The session exits with 1 where a limit
-# is broken: insertion over 3.0 ns at the slow corner, or an SRAM clock lead outside 0.8 to
-# 1.1 ns at the slow corner, where the SRAM's hold of about 1 ns lies.
+# is broken: insertion over 3.0 ns at the slow corner, or an SRAM clock lead outside 1.0 to
+# 1.3 ns at the slow corner, which the SRAM read path needs at 8.0 ns.
 foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
@@ -15,8 +15,8 @@ set corner $::env(LAYOUT_CORNER)
 set mode $::env(LAYOUT_MODE)
 set judged [expr {$corner eq "slow"}]
 set insertion_limit 3.0
-set lead_min 0.8
-set lead_max 1.1
+set lead_min 1.0
+set lead_max 1.3
 set failures 0
 
 proc arrival { pin } {
