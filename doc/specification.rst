@@ -10,12 +10,14 @@ per pixel, perfusion and concentration, on a second AXI4-Stream. Configuration
 and status sit behind a 32-bit AHB-Lite slave.
 
 The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
-111 MHz (9.009 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
-It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and about
-63,500 standard cells. L is the package constant ``ldp_pkg::N_LAGS``, 30 in
-this design and legal from 8 to 30 (see Size and lag count). Throughput does
-not depend on it, and nothing in the design or its tests assumes a particular
-value.
+125 MHz (8.000 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
+Releases 1.0 to 1.3 ran ``clk`` at 111 MHz (9.009 ns), and release 2.0 is the
+125 MHz grade of the same block (see Release 2.0). It holds twelve
+RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and, in the netlist of
+releases 1.0 to 1.3, about 63,500 standard cells. L is the package constant
+``ldp_pkg::N_LAGS``, 30 in this design and legal from 8 to 30 (see Size and
+lag count). Throughput does not depend on it, and nothing in the design or its
+tests assumes a particular value.
 
 What is seen at the ports and registers, with every ordering rule, is given in
 *Lensel-LDP interface*. The Python reference model in ``model/`` defines every
@@ -320,11 +322,20 @@ through the handshake. Each crosses to ``irq`` by a level synchronizer, so a
 reset on either side cannot create a false event. ``irq`` is the OR of
 STATUS & IRQ_ENABLE.
 
-The registers are revision 2 of the interface. BUS_ERROR records every ERROR
-response, and a write to ID, FRAME_COUNT or DROP_COUNT gets ERROR on the bus
-side instead of an OKAY that does nothing. Releases 1.0 to 1.2 are revision
-1, and the differences are listed in *Lensel-LDP interface*, section
-Revision 1.
+The registers are revision 2 of the interface, which releases 1.3 and 2.0
+implement. BUS_ERROR records every ERROR response, and a write to ID,
+FRAME_COUNT or DROP_COUNT gets ERROR on the bus side instead of an OKAY that
+does nothing. Releases 1.0 to 1.2 are revision 1, and the differences are
+listed in *Lensel-LDP interface*, section Revision 1.
+
+Revision 2 lives in the bus side alone. BUS_ERROR and IRQ_ENABLE[5] are two
+``hclk`` flops, reset by ``hresetn`` and on scan chain 15. A write to ID,
+FRAME_COUNT or DROP_COUNT joins the other errors of the address phase, so it
+never reaches the core. Every ERROR response, whatever its cause, enters the
+slave's first error cycle, and that entry is the one term that sets BUS_ERROR.
+A set wins over a clear in the same cycle, as for CORE_RESET.
+Release 1.3 made revision 2 in metal on the release 1.2 layout, and release
+2.0 has it in the RTL and testbench of record.
 
 Clock domains and crossings
 ===========================
@@ -761,44 +772,79 @@ In ``test_mode``:
 A scan shift simulation (``make scan-check``) pushes a pattern through every
 chain of the final netlist in mode ``shift``.
 
-Revision 2 in metal
-===================
+Release 2.0
+===========
 
-Revision 2 changes the bus side only, and it is made on the release 1.2
-layout in metal only, with that layout's spare cells, so the base layers'
-masks are reused. The core, the data path, the streams, clocks, modes and
-ports stay as they are, and so do the constraints, except as below.
+Release 2.0 is the 125 MHz grade, for scanners that sweep lines at up to
+225 kHz. It keeps the line budget of 555 cycles, which is 200 kHz at 111 MHz
+and 225 kHz at 125 MHz. Lines can still arrive back to back (512 cycles,
+244 kHz at 125 MHz), and the 555-cycle line is the full load at which power is
+judged. The grade is a new layout of the revision 2 function on the outline of
+release 1.3, and it replaces release 1.3 in the chip's floorplan with nothing
+changed there.
 
-- It needs two ``hclk`` flops (BUS_ERROR and IRQ_ENABLE[5]) and about thirty
-  gates. Every ERROR cause passes through the start of the two-cycle ERROR
-  response, which is the one set term, and the read-only write joins the
-  address-phase error decode.
-- Both flops come from the head module of the ``hclk`` spare group beside the
-  AHB-Lite slave, so they sit behind one gate level. That gate is opened by
-  tying its ``GATE`` pin to 1 from a spare inverter on a tie cell, because the
-  timer reads a gate whose ``GATE`` is constant 0 as shut whatever its test
-  enable does. The flops' resets are already on ``hresetn`` and their scan
-  pins on chain 15.
-- The gates come from the modules nearest the slave. Metal1 to Metal5 and
-  their vias may change. The cells, their places, the fill, the pins, the
-  outline and the TopMetal1 grid stay as released.
-- The change's own functional constraints leave the two used flops out of the
-  case analysis that holds every other spare flop's output at 0.
+These are the same as in release 1.3:
 
-The frozen RTL, synthesis and layout scripts stay as they are, so ``make``
-still builds release 1.2. The RTL change and the testbench change are patches
-in ``eco/`` that the build applies to copies. The testbench change comes
-first, written from *Lensel-LDP interface* with the revision 2 checks in the
-``registers`` run, and must fail on the revision 1 RTL where revision 2
-differs. The change then gets its own sign-off configuration, with the same
-limits, a [frozen] table that starts from the release 1.2 database, faults
-planted in the new logic, and equivalence against a new synthesis of the
-patched RTL.
+- the function: register interface revision 2 (ID 0x1D50021E), the data
+  path and its results, the bank schedule, N_LAGS = 30, the ports and the
+  register map;
+- ``hclk`` at 20 ns, mode ``shift`` at 40 ns on both clocks, the clock
+  uncertainties, 5% OCV and the insertion delay limit of 3.0 ns;
+- the port budgets outside the block, given in ns, and the 2.25 ns of the
+  scan ports in ``func``;
+- the die, the core, the pins (shapes, layers and order), the TopMetal1 straps
+  and the four rows of SRAMs;
+- the power ratios, the share of gated flops and the IR drop limit (section
+  Power).
 
-Release 1.3 is that change: ``make eco`` builds it on the release 1.2 final
-database with 23 spare cells of ``s2_29``, ``ahb_00`` and ``handshake_00``,
-and only Metal1 to Metal5 and their vias differ (run record *Revision 2 in
-metal*).
+These change:
+
+- ``clk`` is 8.000 ns in ``func``, and the crossings and the ``rst_n`` path are
+  bounded at 8.0 ns (section Clocking).
+- The flux unit's weighted-sum products have one register stage more than in
+  releases 1.0 to 1.3. Results, the latency at the ports in frames, and the
+  throughput are unchanged.
+- The update keeps its stages, so read to write stays at most 6 cycles, and
+  its difference stage is made to fit the 7.43 ns of a stage at 8.000 ns
+  (section Timing budgets).
+- The SRAM clock branch leads its registers by 1.0 to 1.3 ns instead of 0.8 to
+  1.1 ns (section Early SRAM clock branch).
+- Inside the outline the layout is new: logic placement, the capture
+  registers, the Metal5 straps, TopVia1 (which follows the Metal5 straps) and
+  the clock tree. Utilization rises with the added cells and is reported, not
+  targeted.
+- Full-load energy per core cycle, the sign-off's power at the workload's
+  activity times the period, must be at most 775 pJ. That is 5% above release
+  1.3's 738.5 pJ (81.97 mW, SRAMs included, at 9.009 ns), and 96.9 mW at
+  8.000 ns.
+
+The sign-off of release 2.0 holds the ports, the pins and their order, the
+outline and TopMetal1 to release 1.3's final DEF, which is built from the
+release 1.3 commit in a work tree of its own. Releases 1.0 to 1.3 stay as
+released. Each is rebuilt and signed off from its own commit, with the limits,
+constraints and testbench committed there, since those of the project are now
+release 2.0's. ``make rebuild-1.3`` rebuilds release 1.3 from its commit
+(a46e60e) and compares the final DEF with the released one by its SHA-256.
+
+The layout of release 2.0 must meet these bars as well as every limit of the
+sign-off:
+
+========================================  ======================================
+figure                                    bar
+========================================  ======================================
+setup in ``func``, slow corner            at least +0.30 ns
+hold, both modes, slow and fast corners   at least +0.05 ns
+latest ``clk`` register, slow corner      at most 2.85 ns
+port skew on ``clk``                      at most 0.40 ns
+SRAM clock lead                           1.0 to 1.3 ns
+hold-repair cells                         at most 300 functional, 700 in all
+spare modules                             1% to 3% of the cell area, every
+                                          logic cell within 150 um of one
+========================================  ======================================
+
+The setup bar is kept in ns rather than as a share of the period, because it
+is the headroom for a later change in metal. The revision 2 change in metal
+cost 25 ps of it.
 
 Verification
 ============
@@ -815,14 +861,16 @@ cycles from its first to its last sample, rounded down, which must be at least
 1000. The faults found in the review of this design and the runs that cover
 them are listed in *Lensel-LDP design review*.
 
-The revision 2 checks are a patch to this testbench, ``eco/revision2_tb.patch``.
-``make bench-revision2`` applies it to a copy under ``build/`` and runs the
-twelve runs on the RTL in ``BENCH_RTL_DIR`` (``rtl/``, revision 1, by default;
-``build/eco/rtl``, the patched copy, for release 1.3).
-The checks are in the ``registers`` run, and the shared checker of every run
-models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. On revision 1 the
-patched testbench fails where revision 2 differs (run record *Revision 2
-testbench*).
+The revision 2 checks are in the ``registers`` run, and the shared checker of
+every run models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. They were
+written first as a patch for release 1.3, and on the revision 1 RTL they fail
+where revision 2 differs (run record *Revision 2 testbench*). The sign-off
+also plants four faults in the bus side's revision 2 logic (BUS_ERROR not set
+by a write to a read-only register, a clear winning over a set, IRQ_ENABLE[5]
+not stored, the ID's revision byte left at 0x01), and the testbench must fail
+on each of them. The testbench runs ``clk`` at 8.0 ns, and ``make bench``
+with ``BENCH_SEEDS`` repeats the reset, register and random runs with more
+seeds.
 
 The reference model is ``model/ldp_model.py`` with its tests in
 ``model/tests`` (``python3 -m pytest -q model/tests``). It computes block sums,
