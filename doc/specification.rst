@@ -347,9 +347,10 @@ while the other side is not sampling them. A core access takes about six
 ``hclk`` cycles of wait.
 
 Every crossing goes through ``ldp_sync`` (two flops). The constraints bound the
-crossings with set_max_delay -ignore_clock_latency of 9.0 ns and
-set_false_path -hold, never with clock groups, so a wire that runs across the
-die between the two domains still has a limit.
+crossings with set_max_delay -ignore_clock_latency of 8.0 ns, the shorter
+period of the two clocks (9.0 ns in releases 1.0 to 1.3), and set_false_path
+-hold, never with clock groups, so a wire that runs across the die between the
+two domains still has a limit.
 
 Resets
 ======
@@ -396,7 +397,7 @@ Both resets
 
 Everything takes its reset value. The bus side leaves reset first and sees the
 core in reset until the release of ``core_rst_n`` has crossed, so core
-registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 90 ns)
+registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 85 ns)
 after both pins release. An access in the cycle after the bus side first sees
 the core out of reset waits one cycle more and then uses the handshake.
 
@@ -414,21 +415,21 @@ step after ``rst_n`` falls                     time
 ``core_rst_n`` falls (asynchronous)            0
 bus side sees the core in reset                3 ``hclk`` (60 ns) at the latest
 bus side ends the access, drops ``bus_req``    4 ``hclk`` (80 ns) at the latest
-``core_rst_n`` releases                        ``rst_n`` length + 9 ns at the
+``core_rst_n`` releases                        ``rst_n`` length + 8 ns at the
                                                earliest
 =============================================  ===============================
 
 The bus side's synchronizer has two flops, and the level can arrive up to one
 ``hclk`` period before the first of them samples it, hence three cycles.
 ``core_rst_n`` releases on the second ``clk`` edge after ``rst_n``, at the
-earliest one ``clk`` period (9 ns) after the pin, so ``rst_n`` must be held for
-at least 80 - 9 = 71 ns. We round up to four ``hclk`` cycles, 80 ns. ``core_rst_n``
+earliest one ``clk`` period (8 ns) after the pin, so ``rst_n`` must be held for
+at least 80 - 8 = 72 ns. We round up to four ``hclk`` cycles, 80 ns. ``core_rst_n``
 is then low across four ``hclk`` edges, and the bus side sees the core in reset
 for at least two cycles. One cycle is enough to set CORE_RESET, end a pending
 access and drop ``bus_req``. As a second guard, the core takes a request only
 after it has seen ``bus_req`` low since its own reset, so a request left from
 before the reset is never performed. Its request synchronizer resets to 1 and
-needs three ``clk`` edges (27 ns) to show ``bus_req`` low, while the bus side
+needs three ``clk`` edges (24 ns) to show ``bus_req`` low, while the bus side
 counts the core as up only after two cycles of seeing it so, and raises
 ``bus_req`` no earlier than 60 ns after ``core_rst_n`` releases.
 
@@ -436,12 +437,16 @@ For ``hresetn`` the request falls at once, and the bus side's acknowledge
 synchronizer is held at 0 during the reset. The acknowledge must therefore be
 low before ``hresetn`` releases, or a stale acknowledge would be taken for a
 new one. The core lowers ``core_ack`` at most five ``clk`` edges after the
-request falls (45 ns: two synchronizer stages, the capture and serve cycles of
+request falls (40 ns: two synchronizer stages, the capture and serve cycles of
 a request that it had just seen, and the acknowledge falling), and the crossing
-adds at most 9 ns, about 54 ns in all, inside the 80 ns. The core takes a
-request within three ``clk`` edges (27 ns) or not at all, and the holding
+adds at most 8 ns, about 48 ns in all, inside the 80 ns. The core takes a
+request within three ``clk`` edges (24 ns) or not at all, and the holding
 registers stay still for longer, because the bus side raises no request during
 its reset and the two cycles after it. We use the same 80 ns for both pins.
+
+The ``clk`` times above are for 125 MHz. At the 111 MHz of releases 1.0 to 1.3
+a ``clk`` cycle is about 1 ns longer, so ``rst_n`` needed 71 ns and the
+acknowledge after a bus reset fell within about 54 ns, both inside the 80 ns.
 
 Clocking
 ========
@@ -449,12 +454,13 @@ Clocking
 ============  ===========  ============================  ============================
 clock         mode func    mode shift                    uncertainty setup / hold
 ============  ===========  ============================  ============================
-``clk``       9.009 ns     40 ns                         0.27 / 0.05 ns
+``clk``       8.000 ns     40 ns                         0.27 / 0.05 ns
 ``hclk``      20 ns        40 ns                         0.60 / 0.05 ns
 ============  ===========  ============================  ============================
 
-The two clocks are asynchronous. Mode ``shift`` holds ``scan_en`` and
-``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
+The two clocks are asynchronous. ``clk`` was 9.009 ns in ``func`` in releases
+1.0 to 1.3, and the other entries are unchanged since then. Mode ``shift``
+holds ``scan_en`` and ``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
 sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
 ``cts-10`` (third netlist) the insertion delay was 0.65 to 2.41 ns.
 
@@ -799,8 +805,8 @@ These are the same as in release 1.3:
 
 These change:
 
-- ``clk`` is 8.000 ns in ``func``, and the crossings and the ``rst_n`` path are
-  bounded at 8.0 ns (section Clocking).
+- ``clk`` is 8.000 ns in ``func`` (section Clocking), and the crossings and
+  the path from ``rst_n`` to its synchronizer are bounded at 8.0 ns.
 - The flux unit's weighted-sum products have one register stage more than in
   releases 1.0 to 1.3. Results, the latency at the ports in frames, and the
   throughput are unchanged.
