@@ -496,36 +496,43 @@ inference, with 24 gates and 83.1% of the flops gated.
 Early SRAM clock branch
 -----------------------
 
-The SRAM clock pins hang on a branch that arrives 0.8 to 1.1 ns ahead of the
-registers that feed and capture them. The SRAM's hold is 1.03 to 1.06 ns on
-A_DIN and A_BM and 0.85 to 1.0 ns on A_ADDR at the slow corner (0.41 ns at the
-fast one), and OCV on two branches that split at the root takes about 0.2 ns of
-any offset. With an offset of 0.4 ns about 1,000 SRAM inputs would need a
-delay cell. The early branch also gives the SRAM read path about 1 ns, while
-SRAM input setup keeps more than 5 ns.
+The SRAM clock pins hang on a branch that arrives 1.0 to 1.3 ns ahead of the
+registers that feed and capture them (0.8 to 1.1 ns in releases 1.0 to 1.3).
+The SRAM's hold is 1.03 to 1.06 ns on A_DIN and A_BM and 0.85 to 1.0 ns on
+A_ADDR at the slow corner (0.41 ns at the fast one), and OCV on two branches
+that split at the root takes about 0.2 ns of any offset. With an offset of
+0.4 ns about 1,000 SRAM inputs would need a delay cell. The early branch also
+gives the SRAM read path the time that it lacks at 8.000 ns (section Timing
+budgets), which is why the window moved up by 0.2 ns for release 2.0. A larger
+lead only adds to the SRAM input hold margin, and SRAM input setup keeps more
+than 5 ns.
 
 The lead is built and checked in three steps.
 
-- Before the tree, the flow's constraints give every SRAM clock pin a latency
-  of -0.95 ns. Repair at placement then neither pads the SRAM inputs for hold
-  nor rebuilds the read paths, and the tree builder builds that latency into
-  the tree.
+- Before the tree, the flow's constraints give every SRAM clock pin a negative
+  latency inside the window (-0.95 ns in releases 1.0 to 1.3). Repair at
+  placement then neither pads the SRAM inputs for hold nor rebuilds the read
+  paths, and the tree builder builds that latency into the tree.
 - After the tree, a hook (``flow/cts_post.tcl``) measures each SRAM's lead over
-  the registers that feed and capture it. A lead short of 0.8 ns moves the
+  the registers that feed and capture it. A lead short of the window moves the
   group's gate, then the SRAM pin, up its branch of the tree, never onto the
-  gate's output. A lead over 1.05 ns gets a delay cell (sg13g2_buf_2) in front
-  of the pin. The tree stage estimates wires from the kit's extraction rules,
-  and on those the routed leads read up to 0.1 ns shorter and none more than a
-  few ps longer, so the bound is 1.05 ns rather than 1.1 ns. Before release 1.1
-  the estimates read leads up to 0.09 ns short, and the bound was 1.0 ns.
+  gate's output. A lead near the top of the window gets a delay cell
+  (sg13g2_buf_2) in front of the pin. The tree stage estimates wires from the
+  kit's extraction rules, and on those the routed leads read up to 0.1 ns
+  shorter and none more than a few ps longer, so in releases 1.1 to 1.3 the
+  bound was 1.05 ns rather than 1.1 ns. Before release 1.1 the estimates read
+  leads up to 0.09 ns short, and the bound was 1.0 ns.
 - On the final layout the clock tree report (``flow/report_clock_tree.tcl``,
   ``make layout-clock-tree``) measures every lead on extracted wires and fails
-  where one lies outside 0.8 to 1.1 ns at the slow corner.
+  where one lies outside the window at the slow corner.
 
 Before the hook measures the leads, it takes the tree's cells one size down to
 save power (``flow/clock_power.tcl``, run record *Power recovery at full load*).
-It takes back any step that would move a lead out of 0.85 to 1.05 ns, so the
-hook starts from leads inside the window.
+It takes back any step that would move a lead out of a narrower window (0.85
+to 1.05 ns in releases 1.1 to 1.3), so the hook starts from leads inside the
+window.
+
+The leads recorded so far are those of releases 1.0 to 1.3:
 
 =========================================  ==============================  ================
 run                                        wires                           SRAM clock leads
@@ -541,32 +548,62 @@ and routing* and *Hold at the SRAM inputs after routing*.
 Timing budgets
 ==============
 
-All figures are at the slow corner with 5% OCV and the setup uncertainty above.
+All figures are for release 2.0 at 8.000 ns, at the slow corner with 5% OCV
+and the setup uncertainty above. The setup bar of +0.30 ns then leaves
+8.000 - 0.27 - 0.30 = 7.43 ns for a path from register to register.
 
 =====================  ===================================================================
 path                   budget
 =====================  ===================================================================
-SRAM read              A_CLK to DOUT, then the capture flop: 9.009 - 0.27 - 7.36 x 1.05
-                       - 0.30 setup = 0.71 ns for wire, skew and clock OCV, plus the 0.8
-                       to 1.1 ns of early SRAM clock
-update stage           a 27-bit subtract with a 4-level shifter, then a 26-bit add, each
-                       within 9.009 - 0.27 = 8.7 ns
+SRAM read              A_CLK to DOUT, then the capture flop: 8.000 - 0.27 - 7.36 x 1.05
+                       - 0.30 setup = -0.30 ns before the early SRAM clock. The lead of
+                       1.0 to 1.3 ns leaves 0.7 to 1.0 ns for wire, skew, the OCV of the
+                       two branches (about 0.2 ns) and the setup bar, so the lead sits
+                       near the top of its window.
+update stage           every stage from e1 to e4 within 7.43 ns. The read-to-write bound
+                       fixes the number of stages, so the difference stage (e1 to e2)
+                       must fit 7.43 ns without a stage more.
+flux products          each product of the weighted sum within 7.43 ns, with one register
+                       stage more inside it than in releases 1.0 to 1.3. The unit takes
+                       a pixel every eight cycles, so the added cycle costs no rate.
 lane                   12 x 12 multiply in one stage, 27-bit accumulate in the next
 window to lanes        the current sample drives all L + 1 lanes, so it is replicated in
                        registers, one copy for about eight lanes
 S1 to S2 link          registered at both ends, up to 1.5 mm of wire in a cycle
-sample stream in       3.6 ns outside, so 9.009 - 3.6 - 0.27 = 5.1 ns to the first
-                       register, and ``s_axis_tready`` comes from a register
-result stream out      4.5 ns outside, so 9.009 - 4.5 - 0.27 = 4.2 ns inside, from
-                       registered outputs
+sample stream in       3.6 ns outside, so 8.000 - 3.6 = 4.4 ns inside and 4.13 ns after
+                       the uncertainty, to the first register. ``s_axis_tready`` comes
+                       from a register.
+result stream out      4.5 ns outside, so 3.5 ns inside and 3.23 ns after the
+                       uncertainty, from registered outputs
 AHB-Lite               9 ns outside, so 20 - 9 - 0.6 = 10.4 ns inside
-domain crossing        9.0 ns max delay, no hold check
+scan ports in func     2.25 ns outside on ``clk``, so 8.000 - 2.25 - 0.27 = 5.48 ns
+                       inside, and 5 ns outside on ``hclk``, so 14.4 ns inside
+domain crossing        8.0 ns max delay, no hold check
 =====================  ===================================================================
 
 The SRAM's clock-to-DOUT of 7.36 ns is its slow-corner Liberty figure at the
-expected clock slew and load. Anything deeper than about 25 gate levels gets a
-register, and every signal that crosses the die (the link, the update bundle,
-both streams) is registered at the module output.
+expected clock slew and load. Over the whole table of the Liberty it runs
+from 7.27 to 7.58 ns on a rising output. Anything deeper than about 21 gate
+levels gets a register (25 at 9.009 ns), and every signal that crosses the die
+(the link, the update bundle, both streams) is registered at the module
+output.
+
+The outside budgets are kept in ns, since the neighbours' delays do not shrink
+with our period, so the inside shares of both streams shrink by the whole
+1.009 ns. The scan ports keep the 2.25 ns that they had in releases 1.0 to
+1.3, where it was a quarter of the period.
+
+Release 1.3, read at 8.000 ns, misses in two classes of path. Its worst
+setup paths, the flux unit's weighted-sum products (``factor`` to
+``product_high`` and ``product_low``, +0.33 to +0.53 ns at 9.009 ns), come to
+about -0.68 ns, and the path from the SRAM capture register to the update's
+difference stage (``u_acc0.dout`` to ``step``, +0.57 ns) to about -0.44 ns.
+The SRAM read path and the link lose 1.0 ns of margin each. The register stage
+in the products and the reworked difference stage answer the two classes, and
+the larger SRAM lead answers the read path. In releases 1.0 to 1.3 the
+budgets were at 9.009 ns: 0.71 ns on the SRAM read before the lead, 8.7 ns
+for a stage, 5.1 ns inside on the sample stream and 4.2 ns on the result
+stream, and 9.0 ns on the crossings.
 
 Size and lag count
 ==================
