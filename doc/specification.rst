@@ -237,7 +237,8 @@ e5     write issue                                   7 / 0 of the next slot
 
 A row takes five cycles from read issue to write issue and a pixel six (phase
 2 to phase 0 of the next slot), which meets the required bound of six. The
-bound fixes the update at two arithmetic stages. An assertion in
+bound fixes the update at two arithmetic stages, and release 2.0 keeps these
+stages and phases. An assertion in
 ``ldp_core_pipe`` checks it on every accumulator write outside the clear sweep,
 in every simulation of the RTL. The fields of both rows of a
 pixel reach the flux unit as one bundle (``upd_valid`` once a pixel, fields
@@ -724,6 +725,9 @@ gave a core 2473.44 x 2298.24 um by the same rule. At a core width
 of 2473.44 um the 7 mm2 limit allows a core height of about 2700 um (aspect
 1.09), which holds about 2.0 mm2 of cells.
 
+Release 2.0 keeps this outline with more cells, so its utilization is
+higher and is reported rather than held to 63%.
+
 Power
 =====
 
@@ -750,6 +754,10 @@ The grid is built by ``flow/pdn.tcl`` from the placed SRAMs.
   grid channels and the scratch floorplan*).
 - TopMetal2 is not used.
 
+Release 2.0 keeps the TopMetal1 straps of release 1.3, since they are the
+supply pins. Its Metal5 straps over the SRAMs, and TopVia1 with them, may
+move.
+
 Static IR drop must stay within 3% (36 mV at 1.2 V) on each rail, from the
 chip's supply to any cell. The chip's drop down to the TopMetal1 pins and the
 block's drop below them add, so we take half, 1.5% (18 mV) per rail, as the
@@ -775,18 +783,27 @@ analysed in a recorded run.
 target                                       limit
 ===========================================  ===================================
 idle, clocks running, no lines               at most 15% of full load
-half line rate (100 kHz)                     at most 65% of full load
-full load                                    200 kHz lines, several frames
+half line rate (112.5 kHz)                   at most 65% of full load
+full load                                    225 kHz lines, several frames
+full-load energy per core cycle              at most 775 pJ (96.9 mW at 8.000 ns)
 flops behind a clock gate                    at least 90%
 static IR drop                               at most 3% per rail in all, 1.5% the
                                              block's own share
 ===========================================  ===================================
 
 The three power figures are standard-cell power from the testbench's workload,
-half_rate and idle runs, each with its own activity. At 200 kHz a line of 512
+half_rate and idle runs, each with its own activity. At 225 kHz a line of 512
 beats arrives every 555 cycles, so the core is busy 92% of the time. At half
 rate it is idle half of the time, and the gates at the root stop the lanes,
-window, update and SRAM clocks between passes.
+window, update and SRAM clocks between passes. The testbench gives line
+periods in cycles (555 for the workload, 1110 for half rate), so the same runs
+are the full load and half rate of either grade, 200 and 100 kHz at 111 MHz.
+
+The energy figure is the sign-off's power at the workload's activity, SRAMs
+included, times the period. It compares the grades at the same work per line,
+because at a faster clock the same activity draws about proportionally more
+power. Release 1.3 gave
+81.97 mW at 9.009 ns, 738.5 pJ, and release 2.0 may use at most 5% more.
 
 Test and scan
 =============
