@@ -867,16 +867,12 @@ These change:
 - The update keeps its stages, so read to write stays at most 6 cycles, and
   its difference stage is made to fit the 7.43 ns of a stage at 8.000 ns
   (section Timing budgets).
-- The SRAM clock branch leads its registers by 1.0 to 1.3 ns instead of 0.8 to
-  1.1 ns (section Early SRAM clock branch).
+- The SRAM clock branch leads its registers by 0.2 ns more (section Early
+  SRAM clock branch).
 - Inside the outline the layout is new: logic placement, the capture
   registers, the Metal5 straps, TopVia1 (which follows the Metal5 straps) and
-  the clock tree. Utilization rises with the added cells and is reported, not
-  targeted.
-- Full-load energy per core cycle, the sign-off's power at the workload's
-  activity times the period, must be at most 775 pJ. That is 5% above release
-  1.3's 738.5 pJ (81.97 mW, SRAMs included, at 9.009 ns), and 96.9 mW at
-  8.000 ns.
+  the clock tree. Utilization rises with the added cells (section Outline).
+- Full-load energy per core cycle gets a limit of its own (section Power).
 
 The sign-off of release 2.0 holds the ports, the pins and their order, the
 outline and TopMetal1 to release 1.3's final DEF, which is built from the
