@@ -9,8 +9,9 @@ Python reference model computes every expected value. L is N_LAGS, 30 in this
 design and legal from 8 to 30, which software reads from ID.
 
 This document gives revision 2 of the register interface, which adds the
-bus error flag. Release 1.3 implements revision 2. Releases 1.0 to 1.2
-implement revision 1, and section Revision 1 lists where it differs.
+bus error flag. Releases 1.3 and 2.0 implement revision 2, and its ID is
+0x1D50021E in both. Releases 1.0 to 1.2 implement revision 1, and section
+Revision 1 lists where it differs.
 
 Ports
 =====
@@ -18,7 +19,7 @@ Ports
 =================  ====  =====  =======  ==================================================
 port               dir   width  clock    use
 =================  ====  =====  =======  ==================================================
-clk                in    1               core clock, 111 MHz
+clk                in    1               core clock, 125 MHz (111 MHz up to release 1.3)
 rst_n              in    1      async    core reset, active low
 s_axis_tdata       in    16     clk      sample in bits 11:0, bits 15:12 ignored
 s_axis_tvalid      in    1      clk      beat valid
@@ -318,8 +319,8 @@ Resets
 
 Each reset must be held low for at least 80 ns. The derivation is in
 *Lensel-LDP specification*, section Resets. After ``hresetn`` alone the core's
-acknowledge falls within five ``clk`` edges plus the crossing (about 54 ns), so
-an 80 ns bus reset never leaves a stale acknowledge behind.
+acknowledge falls within five ``clk`` edges plus the crossing (about 48 ns at
+125 MHz), so an 80 ns bus reset never leaves a stale acknowledge behind.
 
 .. list-table::
    :header-rows: 1

@@ -919,8 +919,8 @@ them are listed in *Lensel-LDP design review*.
 
 The revision 2 checks are in the ``registers`` run, and the shared checker of
 every run models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. They were
-written first as a patch for release 1.3, and on the revision 1 RTL they fail
-where revision 2 differs (run record *Revision 2 testbench*). The sign-off
+written first as a patch for release 1.3, and on the revision 1 RTL they
+failed where revision 2 differs (run record *Revision 2 testbench*). The sign-off
 also plants four faults in the bus side's revision 2 logic (BUS_ERROR not set
 by a write to a read-only register, a clear winning over a set, IRQ_ENABLE[5]
 not stored, the ID's revision byte left at 0x01), and the testbench must fail
