@@ -4,8 +4,8 @@ Lensel-LDP integration notes
 
 ``lensel_ldp`` is one flat hard macro in IHP SG13G2, 2533.92 x 2302.02 um
 (5.833 mm2). The outline was frozen at RTL freeze. The block runs on two
-asynchronous clocks, ``clk`` at 111 MHz and ``hclk`` at 50 MHz, and has two
-active-low resets, a sample stream in, a result stream out, an AHB-Lite slave
+asynchronous clocks, ``clk`` at 125 MHz in release 2.0 (111 MHz in releases
+1.0 to 1.3) and ``hclk`` at 50 MHz, and has two active-low resets, a sample stream in, a result stream out, an AHB-Lite slave
 and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
 whose BIST ports are tied off inside, so the chip gets no memory test access
 through the block.
@@ -18,6 +18,11 @@ clocks and constraints of release 1.0 (``route-14``), whose figures are given
 beside where they changed. Behaviour at the ports and
 registers is given in *Lensel-LDP interface*, and the internal design in
 *Lensel-LDP specification*.
+
+Release 2.0 is a new layout at 125 MHz that takes release 1.3's place in the
+chip with the same outline, pins and supply straps. Section Release 2.0 gives
+what it changes for the chip. The clock periods, budgets and layout figures in
+the other sections are those of releases 1.0 to 1.3.
 
 Pins
 ====
@@ -441,8 +446,8 @@ A metal-only change goes as follows:
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
 4. Route the changed nets with the router's ECO. Give ``make spares`` the
-   table of the cells that were used (``SPARES_USED``, as ``make eco-spares``
-   does for release 1.3): it lists and counts them apart, checks that each is
+   table of the cells that were used (``SPARES_USED``, as release 1.3's
+   ``make eco-spares`` did): it lists and counts them apart, checks that each is
    really in use, and holds every unused spare to the checks of release 1.2.
    Without the table it fails on the used cells.
 
@@ -489,8 +494,8 @@ it differs from release 1.2 in the registers only:
 The pins, clocks, resets, port budgets, modes, supply and outline are those
 of release 1.2, and so are the cells and their places: only Metal1 to Metal5
 wires and Via1 to Via4 differ. Software tells the releases apart by the ID's
-revision byte. The hand-off views of release 1.3 come from ``make views`` on
-the ECO's build folder; the netlist has two registers more on the bus side
+revision byte. The hand-off views of release 1.3 come from its own commit
+(see Hand-off views); the netlist has two registers more on the bus side
 (``u_ahb.bus_error``, ``u_ahb.irq_enable[5]``, the two flops of ``s2_29``),
 still on scan chain 15 in the same places, so scan patterns of release 1.2
 do not fit release 1.3 and must be made again from its netlist.
@@ -498,8 +503,9 @@ do not fit release 1.3 and must be made again from its netlist.
 Spare cells used and left
 -------------------------
 
-The change takes 23 spare cells of three modules (the table of
-``flow/eco_revision2.tcl``, ``build/eco/flow/spares_used.tsv``):
+The change takes 23 spare cells of three modules (the table that
+``flow/eco_revision2.tcl`` writes at release 1.3's commit,
+``build/eco/flow/spares_used.tsv``):
 
 ================  ====  ===================================================  =============================================
 module            used  cells                                                left
@@ -528,8 +534,8 @@ release 1.2.
 Mask change list
 ----------------
 
-``make mask-changes`` compares the release 1.2 and 1.3 GDS layer by layer
-(tiled XOR of the flattened top cell). Eight layers differ, all of metal or
+``make mask-changes`` at release 1.3's commit compares the release 1.2 and 1.3
+GDS layer by layer (tiled XOR of the flattened top cell). Eight layers differ, all of metal or
 via, and every base layer, Metal1, TopVia1 and TopMetal1 are the same:
 
 ==================  ========  ==================
@@ -554,9 +560,9 @@ Hand-off views
 ==============
 
 ``make views`` collects the hand-off views of the final layout in
-``build/views/``, after ``make gds`` has built that layout; ``make eco-views``
-collects those of release 1.3 in ``build/eco/views/`` after the ECO's
-sign-off. It checks the LEF
+``build/views/``, after ``make gds`` has built that layout. Those of release
+1.3 come from ``make eco-views`` at its own commit, in ``build/eco/views/``
+after the ECO's sign-off. It checks the LEF
 against the final DEF and reads every timing model back (run record *Hand-off
 views of the final layout*).
 
