@@ -556,6 +556,114 @@ Via4 and Metal5, and reuses those of every other layer of release 1.2. The
 change joins the spare cells' pins from Metal2 through Via1 onto their Metal1
 pin shapes, which is why Via1 differs and Metal1 does not.
 
+Release 2.0
+===========
+
+Release 2.0 is the 125 MHz grade. It is a new layout of the same function as
+release 1.3, register interface revision 2 with ID 0x1D50021E, and it takes
+release 1.3's place in the chip's floorplan as it stands. At the ports it
+behaves as release 1.3 does, except that ``clk`` runs at 8.000 ns.
+
+These are release 1.3's, so the chip's floorplan, its routes to the pins and
+its TopVia2 landings do not change:
+
+- the die, 2533.92 x 2302.02 um, and the core, 2473.44 x 2241.54 um;
+- every pin, with its shape, layer and place, in the same order (section
+  Pins);
+- the TopMetal1 straps, which are the supply pins (section Supply).
+
+Inside the outline the SRAMs keep their four rows, while the logic, the
+capture registers, the clock tree, the Metal5 straps and TopVia1 are placed
+anew. The netlist is new as well (the flux unit's weighted-sum products have
+one register stage more), so scan patterns, timing models and parasitics
+must come from the hand-off views of release 2.0, not from those of 1.3.
+
+Clocks
+------
+
+==========  =========  ========  ==============  ===========================================
+clock       func       shift     uncertainty     source and use
+                                 setup / hold
+==========  =========  ========  ==============  ===========================================
+``clk``     8.000 ns   40 ns     0.27 / 0.05 ns  the chip's core clock at 125 MHz, on which
+                                                 the sample source and the result sink must
+                                                 also run
+``hclk``    20 ns      40 ns     0.60 / 0.05 ns  the AHB-Lite bus clock, asynchronous to
+                                                 ``clk``, as before
+==========  =========  ========  ==============  ===========================================
+
+The insertion delay limit stays 3.0 ns at the slow corner. The crossings inside
+the block are bounded at 8.0 ns, the shorter period of the two clocks, and so
+is the path from ``rst_n`` to its synchronizer. The minimum reset length stays
+80 ns for both resets. A line of 512 beats every 555 cycles is 225 kHz at
+125 MHz, the full load of this grade, and half rate is 112.5 kHz.
+
+Port budgets
+------------
+
+The budgets outside the block are release 1.3's in ns, since the neighbours'
+delays do not shrink with our period. They count from the mean clock arrival
+at the block's registers as before, and the ``clk`` port registers must lie
+within 0.40 ns of that mean. The block's side of each stream therefore loses
+the whole 1.009 ns: 4.4 ns is left inside on the sample stream and 3.5 ns on
+the result stream, before the setup uncertainty. The table gives the inside
+figures after it, as section Port timing does.
+
+=============================================  =====  ====================  ====================
+ports                                          clock  outside, max          inside
+=============================================  =====  ====================  ====================
+``s_axis_tdata``, ``s_axis_tvalid``,           clk    3.6 ns                4.13 ns
+``s_axis_tlast`` (in)
+``s_axis_tready`` (out, from a flop)           clk    3.6 ns                4.13 ns
+``m_axis_tready`` (in)                         clk    4.5 ns                3.23 ns
+``m_axis_tdata``, ``m_axis_tvalid``,           clk    4.5 ns                3.23 ns
+``m_axis_tlast`` (out, from flops)
+AHB-Lite inputs and ``hresetn``                hclk   9.0 ns                10.4 ns
+``hreadyout``, ``hresp``, ``hrdata``, ``irq``  hclk   9.0 ns                10.4 ns
+``test_mode``, ``scan_en``,                    clk    2.25 ns in func,      5.48 ns in func,
+``scan_in[14:0]``, ``scan_out[14:0]``                 10 ns in shift        29.7 ns in shift
+``scan_in[15]``, ``scan_out[15]``              hclk   5 ns in func,         14.4 ns in func,
+                                                      10 ns in shift        29.4 ns in shift
+``rst_n``                                      none   none                  8.0 ns to the
+                                                                            synchronizer
+=============================================  =====  ====================  ====================
+
+The scan ports on ``clk`` keep the 2.25 ns of release 1.3 in ``func``, which is
+no longer a quarter of the period.
+
+SRAM cycle time
+---------------
+
+The SRAMs run at the 8.0 ns cycle of ``clk``. We read the kit's slow-corner
+Liberty of the macro (library
+``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C``, 1.08 V, 125 C):
+
+- ``A_CLK`` carries a single timing check of its own, a minimum pulse width
+  of 0.4 ns on the high pulse, the same at both of its table's clock slews. There
+  is no minimum period and no figure for the low pulse. The typical and fast
+  libraries give only the high pulse too, 0.21 and 0.12 ns.
+- The arc from ``A_CLK`` to ``A_DOUT`` runs from 7.27 to 7.58 ns on a rising
+  output and from 7.16 to 7.44 ns on a falling one, over clock slews of 8 to
+  595 ps and loads of 0.8 to 64 fF. At the clock slew and load that we expect
+  it is about 7.36 ns.
+
+The kit thus gives no minimum cycle time for the macro, and an 8.0 ns cycle
+against a worst access time of 7.58 ns rests on the timing arcs alone. The
+sign-off times every read through them, with the SRAM clock 1.0 to 1.3 ns
+ahead of the registers that capture ``A_DOUT``, but nothing in the kit states
+that the macro completes a cycle in 8.0 ns. A chip that depends on it should
+have that confirmed by IHP or on silicon.
+
+Power
+-----
+
+Full-load energy per core cycle, the sign-off's power at the workload's
+activity times the period, is limited to 775 pJ, which is 96.9 mW at
+8.000 ns with the SRAMs. At 1.2 V that is up to about 81 mA, against 68 mA
+for release 1.3 (81.97 mW), so the chip's share of the IR drop should be
+judged at the higher current. Idle stays at most 15% and half rate at most
+65% of full load.
+
 Hand-off views
 ==============
 
