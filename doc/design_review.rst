@@ -10,7 +10,8 @@ the layout work of release 1.1, and a fifth (M1 to M11) over the plan and the la
 release 1.2; M12 to M16 came out of the runs that closed release 1.2. A sixth reading (T1 to
 T5) went over the plan of revision 2 of the interface, to be made in metal on the release 1.2
 layout, against the bus slave's RTL, the spare cells' records and constraints, and E1 to E6
-came out of the runs that made it. Each worked concrete cases
+came out of the runs that made it. A seventh reading (G1 to G5) went over the plan of release
+2.0, the 125 MHz grade. Each worked concrete cases
 through it and reported only faults that they could show. Each entry gives the
 failing case, its severity, the fix now in *Lensel-LDP specification* and
 *Lensel-LDP interface*, and the test or run that covers it. Testbench runs are
@@ -572,11 +573,92 @@ Findings
        when their content differs.
      - ``make`` on a new checkout with the earlier build folder.
 
+Release 2.0 plan
+================
+
+The plan of release 2.0, a new layout of revision 2 at 125 MHz on the outline
+of release 1.3, was read against the statement of work, the limits as they
+would be locked, the records of release 1.3, the constraints, the power grid
+script and the SRAM's Liberty. Each fault was checked against those files
+before the plan was changed. The checks named in the last column belong to the
+2.0 layout and to the rebuild of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 11 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The limits and constraints of the grade (``clk`` and the crossings at
+       8.0 ns) and the testbench with revision 2 folded in replace the files
+       of release 1.3 at the same paths. Rebuilt inside the current checkout,
+       release 1.3 is then signed off against them and fails at 9.009 ns.
+       Once the patches in ``eco/`` are folded in, nothing committed builds
+       release 1.3's final DEF either, and that DEF is the start of the check
+       that 2.0 is a drop-in.
+     - blocks the release
+     - Every earlier release is rebuilt and signed off from a clone of its
+       own commit, with the limits, constraints and testbench committed
+       there. The start DEF of the drop-in check comes from the release 1.3
+       commit in a work tree of its own.
+     - ``make rebuild-1.3``, which rebuilds a46e60e in a clone and compares
+       the final DEF's SHA-256 with the released one (847ad247...); the 2.0
+       sign-off's frozen check, which starts from that DEF
+   * - G2
+     - A grade offered for 240 kHz lines needs lines of 521 cycles, but the
+       workload run has lines of 555. Full load at that rate is about 6%
+       heavier than the bench measures, and on unchanged logic the energy
+       comes to about 784 pJ a cycle, over the limit of 775 pJ before any
+       cell is added.
+     - blocks a requirement
+     - The grade keeps the 555-cycle line of releases 1.0 to 1.3 and is
+       offered for lines up to 225 kHz. The workload, half_rate and idle
+       runs are then its full load, half rate and idle, and the energy limit
+       compares the same work per line.
+     - the 2.0 sign-off's power check at 8.000 ns on the workload run, with
+       its energy goal; ``make power-ratios`` on the 2.0 layout
+   * - G3
+     - The plan took +0.20 ns as the setup bar, which is release 1.1's. A
+       2.0 layout at +0.21 ns would pass while it misses release 1.2's
+       +0.30 ns, the margin that a later change in metal needs.
+     - costs a target
+     - The setup bar is +0.30 ns, kept in ns as headroom for a change in
+       metal (revision 2 took 25 ps of it). The update and flux stages are
+       budgeted at 7.43 ns.
+     - the 2.0 sign-off's setup in ``func`` at the slow corner;
+       ``scripts/hold_bar.py`` holding that report's setup to +0.30 ns
+   * - G4
+     - The constraints gave the scan ports a quarter of the period in
+       ``func``, 2.0 ns at 8.0 ns, while the sign-off's configuration asks
+       for 2.25 ns. Its constraint check would fail on every scan port.
+     - blocks the release
+     - The functional budget of the scan ports stays 2.25 ns, written in ns
+       in the functional mode's constraints.
+     - the 2.0 sign-off's constraint check in ``func``
+   * - G5
+     - The plan froze TopVia1 together with TopMetal1 but let the Metal5
+       straps move. TopVia1 joins those straps to TopMetal1, so the frozen
+       check would fail as soon as a Metal5 strap over an SRAM moved.
+     - minor
+     - Only TopMetal1 is frozen. TopVia1 follows the Metal5 straps below it.
+     - the 2.0 sign-off's frozen check (layer TopMetal1 only)
+
+Also worked through and found sound: the SRAM read budget at 8.000 ns with
+the lead of 1.0 to 1.3 ns, SRAM input setup and hold with the larger lead,
+the slacks derived at 8.0 ns, the bank schedule in cycles, the register stage
+added inside the weighted-sum products, the 8.0 ns bound on the crossings, and
+the minimum reset length of 80 ns.
+
 Coverage
 ========
 
 Every entry has a test or run. T1 to T5 and E1 to E6 are covered by the change's sign-off
-and its record. The testbench's twelve runs (``+test=``
+and its record. G1 to G5 are covered by checks of the release 2.0 sign-off and by
+``make rebuild-1.3``, and no run of them is recorded yet. The testbench's twelve runs (``+test=``
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
 bus_reset, both_resets, clear_during_pass, random and model_vectors) check
 every result beat, STATUS, the counters and ``irq``, and the assertions in the
