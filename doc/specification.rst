@@ -461,8 +461,8 @@ clock         mode func    mode shift                    uncertainty setup / hol
 
 The two clocks are asynchronous. ``clk`` was 9.009 ns in ``func`` in releases
 1.0 to 1.3, and the other entries are unchanged since then. Mode ``shift``
-holds ``scan_en`` and ``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
-sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
+holds ``scan_en`` and ``test_mode`` at 1, and ``func`` holds them at 0. The
+tree must reach every sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
 ``cts-10`` (third netlist) the insertion delay was 0.65 to 2.41 ns.
 
 Clock gates
@@ -802,8 +802,8 @@ are the full load and half rate of either grade, 200 and 100 kHz at 111 MHz.
 The energy figure is the sign-off's power at the workload's activity, SRAMs
 included, times the period. It compares the grades at the same work per line,
 because at a faster clock the same activity draws about proportionally more
-power. Release 1.3 gave
-81.97 mW at 9.009 ns, 738.5 pJ, and release 2.0 may use at most 5% more.
+power. Release 1.3 gave 81.97 mW at 9.009 ns, 738.5 pJ, and release 2.0 may
+use at most 5% more.
 
 Test and scan
 =============
@@ -845,9 +845,9 @@ changed there.
 
 These are the same as in release 1.3:
 
-- the function: register interface revision 2 (ID 0x1D50021E), the data
-  path and its results, the bank schedule, N_LAGS = 30, the ports and the
-  register map;
+- the function, with register interface revision 2 (ID 0x1D50021E), the
+  data path and its results, the bank schedule, N_LAGS = 30, the ports and
+  the register map;
 - ``hclk`` at 20 ns, mode ``shift`` at 40 ns on both clocks, the clock
   uncertainties, 5% OCV and the insertion delay limit of 3.0 ns;
 - the port budgets outside the block, given in ns, and the 2.25 ns of the
