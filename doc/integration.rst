@@ -578,8 +578,8 @@ anew. The netlist is new as well (the flux unit's weighted-sum products have
 one register stage more), so scan patterns, timing models and parasitics
 must come from the hand-off views of release 2.0, not from those of 1.3.
 
-Clocks
-------
+Clocks at 125 MHz
+-----------------
 
 ==========  =========  ========  ==============  ===========================================
 clock       func       shift     uncertainty     source and use
@@ -654,8 +654,8 @@ ahead of the registers that capture ``A_DOUT``, but nothing in the kit states
 that the macro completes a cycle in 8.0 ns. A chip that depends on it should
 have that confirmed by IHP or on silicon.
 
-Power
------
+Full-load power
+---------------
 
 Full-load energy per core cycle, the sign-off's power at the workload's
 activity times the period, is limited to 775 pJ, which is 96.9 mW at
