@@ -639,9 +639,9 @@ Liberty of the macro (library
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C``, 1.08 V, 125 C):
 
 - ``A_CLK`` carries a single timing check of its own, a minimum pulse width
-  of 0.4 ns on the high pulse, the same at both of its table's clock slews. There
-  is no minimum period and no figure for the low pulse. The typical and fast
-  libraries give only the high pulse too, 0.21 and 0.12 ns.
+  of 0.4 ns on the high pulse, the same at both clock slews of its table.
+  There is no minimum period and no figure for the low pulse. The typical and
+  fast libraries give only the high pulse too, 0.21 and 0.12 ns.
 - The arc from ``A_CLK`` to ``A_DOUT`` runs from 7.27 to 7.58 ns on a rising
   output and from 7.16 to 7.44 ns on a falling one, over clock slews of 8 to
   595 ps and loads of 0.8 to 64 fF. At the clock slew and load that we expect
