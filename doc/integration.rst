@@ -5,10 +5,10 @@ Lensel-LDP integration notes
 ``lensel_ldp`` is one flat hard macro in IHP SG13G2, 2533.92 x 2302.02 um
 (5.833 mm2). The outline was frozen at RTL freeze. The block runs on two
 asynchronous clocks, ``clk`` at 125 MHz in release 2.0 (111 MHz in releases
-1.0 to 1.3) and ``hclk`` at 50 MHz, and has two active-low resets, a sample stream in, a result stream out, an AHB-Lite slave
-and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
-whose BIST ports are tied off inside, so the chip gets no memory test access
-through the block.
+1.0 to 1.3) and ``hclk`` at 50 MHz, and has two active-low resets, a sample
+stream in, a result stream out, an AHB-Lite slave and 16 scan chains. It holds
+twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, whose BIST ports are tied off
+inside, so the chip gets no memory test access through the block.
 
 The final layout of release 1.1 (``route-20``, commit 89085c4) is signed off, and
 the figures below come from it unless a run is named. The layout of release 1.2
