@@ -4,11 +4,11 @@ Lensel-LDP integration notes
 
 ``lensel_ldp`` is one flat hard macro in IHP SG13G2, 2533.92 x 2302.02 um
 (5.833 mm2). The outline was frozen at RTL freeze. The block runs on two
-asynchronous clocks, ``clk`` at 111 MHz and ``hclk`` at 50 MHz, and has two
-active-low resets, a sample stream in, a result stream out, an AHB-Lite slave
-and 16 scan chains. It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs,
-whose BIST ports are tied off inside, so the chip gets no memory test access
-through the block.
+asynchronous clocks, ``clk`` at 125 MHz in release 2.0 (111 MHz in releases
+1.0 to 1.3) and ``hclk`` at 50 MHz, and has two active-low resets, a sample
+stream in, a result stream out, an AHB-Lite slave and 16 scan chains. It holds
+twelve RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, whose BIST ports are tied off
+inside, so the chip gets no memory test access through the block.
 
 The final layout of release 1.1 (``route-20``, commit 89085c4) is signed off, and
 the figures below come from it unless a run is named. The layout of release 1.2
@@ -18,6 +18,11 @@ clocks and constraints of release 1.0 (``route-14``), whose figures are given
 beside where they changed. Behaviour at the ports and
 registers is given in *Lensel-LDP interface*, and the internal design in
 *Lensel-LDP specification*.
+
+Release 2.0 is a new layout at 125 MHz that takes release 1.3's place in the
+chip with the same outline, pins and supply straps. Section Release 2.0 gives
+what it changes for the chip. The clock periods, budgets and layout figures in
+the other sections are those of releases 1.0 to 1.3.
 
 Pins
 ====
@@ -441,8 +446,8 @@ A metal-only change goes as follows:
 3. Use ``delay`` and ``buffer`` to mend a new short path, and ``strong`` for a
    long wire or a fanout of up to 8.
 4. Route the changed nets with the router's ECO. Give ``make spares`` the
-   table of the cells that were used (``SPARES_USED``, as ``make eco-spares``
-   does for release 1.3): it lists and counts them apart, checks that each is
+   table of the cells that were used (``SPARES_USED``, as release 1.3's
+   ``make eco-spares`` did): it lists and counts them apart, checks that each is
    really in use, and holds every unused spare to the checks of release 1.2.
    Without the table it fails on the used cells.
 
@@ -489,8 +494,8 @@ it differs from release 1.2 in the registers only:
 The pins, clocks, resets, port budgets, modes, supply and outline are those
 of release 1.2, and so are the cells and their places: only Metal1 to Metal5
 wires and Via1 to Via4 differ. Software tells the releases apart by the ID's
-revision byte. The hand-off views of release 1.3 come from ``make views`` on
-the ECO's build folder; the netlist has two registers more on the bus side
+revision byte. The hand-off views of release 1.3 come from its own commit
+(see Hand-off views); the netlist has two registers more on the bus side
 (``u_ahb.bus_error``, ``u_ahb.irq_enable[5]``, the two flops of ``s2_29``),
 still on scan chain 15 in the same places, so scan patterns of release 1.2
 do not fit release 1.3 and must be made again from its netlist.
@@ -498,8 +503,9 @@ do not fit release 1.3 and must be made again from its netlist.
 Spare cells used and left
 -------------------------
 
-The change takes 23 spare cells of three modules (the table of
-``flow/eco_revision2.tcl``, ``build/eco/flow/spares_used.tsv``):
+The change takes 23 spare cells of three modules (the table that
+``flow/eco_revision2.tcl`` writes at release 1.3's commit,
+``build/eco/flow/spares_used.tsv``):
 
 ================  ====  ===================================================  =============================================
 module            used  cells                                                left
@@ -528,8 +534,8 @@ release 1.2.
 Mask change list
 ----------------
 
-``make mask-changes`` compares the release 1.2 and 1.3 GDS layer by layer
-(tiled XOR of the flattened top cell). Eight layers differ, all of metal or
+``make mask-changes`` at release 1.3's commit compares the release 1.2 and 1.3
+GDS layer by layer (tiled XOR of the flattened top cell). Eight layers differ, all of metal or
 via, and every base layer, Metal1, TopVia1 and TopMetal1 are the same:
 
 ==================  ========  ==================
@@ -550,13 +556,121 @@ Via4 and Metal5, and reuses those of every other layer of release 1.2. The
 change joins the spare cells' pins from Metal2 through Via1 onto their Metal1
 pin shapes, which is why Via1 differs and Metal1 does not.
 
+Release 2.0
+===========
+
+Release 2.0 is the 125 MHz grade. It is a new layout of the same function as
+release 1.3, register interface revision 2 with ID 0x1D50021E, and it takes
+release 1.3's place in the chip's floorplan as it stands. At the ports it
+behaves as release 1.3 does, except that ``clk`` runs at 8.000 ns.
+
+These are release 1.3's, so the chip's floorplan, its routes to the pins and
+its TopVia2 landings do not change:
+
+- the die, 2533.92 x 2302.02 um, and the core, 2473.44 x 2241.54 um;
+- every pin, with its shape, layer and place, in the same order (section
+  Pins);
+- the TopMetal1 straps, which are the supply pins (section Supply).
+
+Inside the outline the SRAMs keep their four rows, while the logic, the
+capture registers, the clock tree, the Metal5 straps and TopVia1 are placed
+anew. The netlist is new as well (the flux unit's weighted-sum products have
+one register stage more), so scan patterns, timing models and parasitics
+must come from the hand-off views of release 2.0, not from those of 1.3.
+
+Clocks at 125 MHz
+-----------------
+
+==========  =========  ========  ==============  ===========================================
+clock       func       shift     uncertainty     source and use
+                                 setup / hold
+==========  =========  ========  ==============  ===========================================
+``clk``     8.000 ns   40 ns     0.27 / 0.05 ns  the chip's core clock at 125 MHz, on which
+                                                 the sample source and the result sink must
+                                                 also run
+``hclk``    20 ns      40 ns     0.60 / 0.05 ns  the AHB-Lite bus clock, asynchronous to
+                                                 ``clk``, as before
+==========  =========  ========  ==============  ===========================================
+
+The insertion delay limit stays 3.0 ns at the slow corner. The crossings inside
+the block are bounded at 8.0 ns, the shorter period of the two clocks, and so
+is the path from ``rst_n`` to its synchronizer. The minimum reset length stays
+80 ns for both resets. A line of 512 beats every 555 cycles is 225 kHz at
+125 MHz, the full load of this grade, and half rate is 112.5 kHz.
+
+Port budgets
+------------
+
+The budgets outside the block are release 1.3's in ns, since the neighbours'
+delays do not shrink with our period. They count from the mean clock arrival
+at the block's registers as before, and the ``clk`` port registers must lie
+within 0.40 ns of that mean. The block's side of each stream therefore loses
+the whole 1.009 ns: 4.4 ns is left inside on the sample stream and 3.5 ns on
+the result stream, before the setup uncertainty. The table gives the inside
+figures after it, as section Port timing does.
+
+=============================================  =====  ====================  ====================
+ports                                          clock  outside, max          inside
+=============================================  =====  ====================  ====================
+``s_axis_tdata``, ``s_axis_tvalid``,           clk    3.6 ns                4.13 ns
+``s_axis_tlast`` (in)
+``s_axis_tready`` (out, from a flop)           clk    3.6 ns                4.13 ns
+``m_axis_tready`` (in)                         clk    4.5 ns                3.23 ns
+``m_axis_tdata``, ``m_axis_tvalid``,           clk    4.5 ns                3.23 ns
+``m_axis_tlast`` (out, from flops)
+AHB-Lite inputs and ``hresetn``                hclk   9.0 ns                10.4 ns
+``hreadyout``, ``hresp``, ``hrdata``, ``irq``  hclk   9.0 ns                10.4 ns
+``test_mode``, ``scan_en``,                    clk    2.25 ns in func,      5.48 ns in func,
+``scan_in[14:0]``, ``scan_out[14:0]``                 10 ns in shift        29.7 ns in shift
+``scan_in[15]``, ``scan_out[15]``              hclk   5 ns in func,         14.4 ns in func,
+                                                      10 ns in shift        29.4 ns in shift
+``rst_n``                                      none   none                  8.0 ns to the
+                                                                            synchronizer
+=============================================  =====  ====================  ====================
+
+The scan ports on ``clk`` keep the 2.25 ns of release 1.3 in ``func``, which is
+no longer a quarter of the period.
+
+SRAM cycle time
+---------------
+
+The SRAMs run at the 8.0 ns cycle of ``clk``. We read the kit's slow-corner
+Liberty of the macro (library
+``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C``, 1.08 V, 125 C):
+
+- ``A_CLK`` carries a single timing check of its own, a minimum pulse width
+  of 0.4 ns on the high pulse, the same at both clock slews of its table.
+  There is no minimum period and no figure for the low pulse. The typical and
+  fast libraries give only the high pulse too, 0.21 and 0.12 ns.
+- The arc from ``A_CLK`` to ``A_DOUT`` runs from 7.27 to 7.58 ns on a rising
+  output and from 7.16 to 7.44 ns on a falling one, over clock slews of 8 to
+  595 ps and loads of 0.8 to 64 fF. At the clock slew and load that we expect
+  it is about 7.36 ns.
+
+The kit thus gives no minimum cycle time for the macro, and an 8.0 ns cycle
+against a worst access time of 7.58 ns rests on the timing arcs alone. The
+sign-off times every read through them, with the SRAM clock 1.0 to 1.3 ns
+ahead of the registers that capture ``A_DOUT``, but nothing in the kit states
+that the macro completes a cycle in 8.0 ns. A chip that depends on it should
+have that confirmed by IHP or on silicon.
+
+Full-load power
+---------------
+
+Full-load energy per core cycle, the sign-off's power at the workload's
+activity times the period, is limited to 775 pJ, which is 96.9 mW at
+8.000 ns with the SRAMs. At 1.2 V that is up to about 81 mA, against 68 mA
+for release 1.3 (81.97 mW), so the chip's share of the IR drop should be
+judged at the higher current. Idle stays at most 15% and half rate at most
+65% of full load.
+
 Hand-off views
 ==============
 
 ``make views`` collects the hand-off views of the final layout in
-``build/views/``, after ``make gds`` has built that layout; ``make eco-views``
-collects those of release 1.3 in ``build/eco/views/`` after the ECO's
-sign-off. It checks the LEF
+``build/views/``, after ``make gds`` has built that layout. Those of release
+1.3 come from ``make eco-views`` at its own commit, in ``build/eco/views/``
+after the ECO's sign-off. It checks the LEF
 against the final DEF and reads every timing model back (run record *Hand-off
 views of the final layout*).
 

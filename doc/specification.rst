@@ -10,12 +10,14 @@ per pixel, perfusion and concentration, on a second AXI4-Stream. Configuration
 and status sit behind a 32-bit AHB-Lite slave.
 
 The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
-111 MHz (9.009 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
-It holds twelve RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and about
-63,500 standard cells. L is the package constant ``ldp_pkg::N_LAGS``, 30 in
-this design and legal from 8 to 30 (see Size and lag count). Throughput does
-not depend on it, and nothing in the design or its tests assumes a particular
-value.
+125 MHz (8.000 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
+Releases 1.0 to 1.3 ran ``clk`` at 111 MHz (9.009 ns), and release 2.0 is the
+125 MHz grade of the same block (see Release 2.0). It holds twelve
+RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and, in the netlist of
+releases 1.0 to 1.3, about 63,500 standard cells. L is the package constant
+``ldp_pkg::N_LAGS``, 30 in this design and legal from 8 to 30 (see Size and
+lag count). Throughput does not depend on it, and nothing in the design or its
+tests assumes a particular value.
 
 What is seen at the ports and registers, with every ordering rule, is given in
 *Lensel-LDP interface*. The Python reference model in ``model/`` defines every
@@ -235,7 +237,8 @@ e5     write issue                                   7 / 0 of the next slot
 
 A row takes five cycles from read issue to write issue and a pixel six (phase
 2 to phase 0 of the next slot), which meets the required bound of six. The
-bound fixes the update at two arithmetic stages. An assertion in
+bound fixes the update at two arithmetic stages, and release 2.0 keeps these
+stages and phases. An assertion in
 ``ldp_core_pipe`` checks it on every accumulator write outside the clear sweep,
 in every simulation of the RTL. The fields of both rows of a
 pixel reach the flux unit as one bundle (``upd_valid`` once a pixel, fields
@@ -320,11 +323,20 @@ through the handshake. Each crosses to ``irq`` by a level synchronizer, so a
 reset on either side cannot create a false event. ``irq`` is the OR of
 STATUS & IRQ_ENABLE.
 
-The registers are revision 2 of the interface. BUS_ERROR records every ERROR
-response, and a write to ID, FRAME_COUNT or DROP_COUNT gets ERROR on the bus
-side instead of an OKAY that does nothing. Releases 1.0 to 1.2 are revision
-1, and the differences are listed in *Lensel-LDP interface*, section
-Revision 1.
+The registers are revision 2 of the interface, which releases 1.3 and 2.0
+implement. BUS_ERROR records every ERROR response, and a write to ID,
+FRAME_COUNT or DROP_COUNT gets ERROR on the bus side instead of an OKAY that
+does nothing. Releases 1.0 to 1.2 are revision 1, and the differences are
+listed in *Lensel-LDP interface*, section Revision 1.
+
+Revision 2 lives in the bus side alone. BUS_ERROR and IRQ_ENABLE[5] are two
+``hclk`` flops, reset by ``hresetn`` and on scan chain 15. A write to ID,
+FRAME_COUNT or DROP_COUNT joins the other errors of the address phase, so it
+never reaches the core. Every ERROR response, whatever its cause, enters the
+slave's first error cycle, and that entry is the one term that sets BUS_ERROR.
+A set wins over a clear in the same cycle, as for CORE_RESET.
+Release 1.3 made revision 2 in metal on the release 1.2 layout, and release
+2.0 has it in the RTL and testbench of record.
 
 Clock domains and crossings
 ===========================
@@ -336,9 +348,10 @@ while the other side is not sampling them. A core access takes about six
 ``hclk`` cycles of wait.
 
 Every crossing goes through ``ldp_sync`` (two flops). The constraints bound the
-crossings with set_max_delay -ignore_clock_latency of 9.0 ns and
-set_false_path -hold, never with clock groups, so a wire that runs across the
-die between the two domains still has a limit.
+crossings with set_max_delay -ignore_clock_latency of 8.0 ns, the shorter
+period of the two clocks (9.0 ns in releases 1.0 to 1.3), and set_false_path
+-hold, never with clock groups, so a wire that runs across the die between the
+two domains still has a limit.
 
 Resets
 ======
@@ -385,7 +398,7 @@ Both resets
 
 Everything takes its reset value. The bus side leaves reset first and sees the
 core in reset until the release of ``core_rst_n`` has crossed, so core
-registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 90 ns)
+registers answer ERROR for up to 3 ``clk`` plus 3 ``hclk`` cycles (about 85 ns)
 after both pins release. An access in the cycle after the bus side first sees
 the core out of reset waits one cycle more and then uses the handshake.
 
@@ -403,21 +416,21 @@ step after ``rst_n`` falls                     time
 ``core_rst_n`` falls (asynchronous)            0
 bus side sees the core in reset                3 ``hclk`` (60 ns) at the latest
 bus side ends the access, drops ``bus_req``    4 ``hclk`` (80 ns) at the latest
-``core_rst_n`` releases                        ``rst_n`` length + 9 ns at the
+``core_rst_n`` releases                        ``rst_n`` length + 8 ns at the
                                                earliest
 =============================================  ===============================
 
 The bus side's synchronizer has two flops, and the level can arrive up to one
 ``hclk`` period before the first of them samples it, hence three cycles.
 ``core_rst_n`` releases on the second ``clk`` edge after ``rst_n``, at the
-earliest one ``clk`` period (9 ns) after the pin, so ``rst_n`` must be held for
-at least 80 - 9 = 71 ns. We round up to four ``hclk`` cycles, 80 ns. ``core_rst_n``
+earliest one ``clk`` period (8 ns) after the pin, so ``rst_n`` must be held for
+at least 80 - 8 = 72 ns. We round up to four ``hclk`` cycles, 80 ns. ``core_rst_n``
 is then low across four ``hclk`` edges, and the bus side sees the core in reset
 for at least two cycles. One cycle is enough to set CORE_RESET, end a pending
 access and drop ``bus_req``. As a second guard, the core takes a request only
 after it has seen ``bus_req`` low since its own reset, so a request left from
 before the reset is never performed. Its request synchronizer resets to 1 and
-needs three ``clk`` edges (27 ns) to show ``bus_req`` low, while the bus side
+needs three ``clk`` edges (24 ns) to show ``bus_req`` low, while the bus side
 counts the core as up only after two cycles of seeing it so, and raises
 ``bus_req`` no earlier than 60 ns after ``core_rst_n`` releases.
 
@@ -425,12 +438,16 @@ For ``hresetn`` the request falls at once, and the bus side's acknowledge
 synchronizer is held at 0 during the reset. The acknowledge must therefore be
 low before ``hresetn`` releases, or a stale acknowledge would be taken for a
 new one. The core lowers ``core_ack`` at most five ``clk`` edges after the
-request falls (45 ns: two synchronizer stages, the capture and serve cycles of
+request falls (40 ns: two synchronizer stages, the capture and serve cycles of
 a request that it had just seen, and the acknowledge falling), and the crossing
-adds at most 9 ns, about 54 ns in all, inside the 80 ns. The core takes a
-request within three ``clk`` edges (27 ns) or not at all, and the holding
+adds at most 8 ns, about 48 ns in all, inside the 80 ns. The core takes a
+request within three ``clk`` edges (24 ns) or not at all, and the holding
 registers stay still for longer, because the bus side raises no request during
 its reset and the two cycles after it. We use the same 80 ns for both pins.
+
+The ``clk`` times above are for 125 MHz. At the 111 MHz of releases 1.0 to 1.3
+a ``clk`` cycle is about 1 ns longer, so ``rst_n`` needed 71 ns and the
+acknowledge after a bus reset fell within about 54 ns, both inside the 80 ns.
 
 Clocking
 ========
@@ -438,13 +455,14 @@ Clocking
 ============  ===========  ============================  ============================
 clock         mode func    mode shift                    uncertainty setup / hold
 ============  ===========  ============================  ============================
-``clk``       9.009 ns     40 ns                         0.27 / 0.05 ns
+``clk``       8.000 ns     40 ns                         0.27 / 0.05 ns
 ``hclk``      20 ns        40 ns                         0.60 / 0.05 ns
 ============  ===========  ============================  ============================
 
-The two clocks are asynchronous. Mode ``shift`` holds ``scan_en`` and
-``test_mode`` at 1, and ``func`` holds them at 0. The tree must reach every
-sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
+The two clocks are asynchronous. ``clk`` was 9.009 ns in ``func`` in releases
+1.0 to 1.3, and the other entries are unchanged since then. Mode ``shift``
+holds ``scan_en`` and ``test_mode`` at 1, and ``func`` holds them at 0. The
+tree must reach every sink within 3.0 ns at the slow corner (1.08 V, 125 C). After the tree of
 ``cts-10`` (third netlist) the insertion delay was 0.65 to 2.41 ns.
 
 Clock gates
@@ -479,36 +497,43 @@ inference, with 24 gates and 83.1% of the flops gated.
 Early SRAM clock branch
 -----------------------
 
-The SRAM clock pins hang on a branch that arrives 0.8 to 1.1 ns ahead of the
-registers that feed and capture them. The SRAM's hold is 1.03 to 1.06 ns on
-A_DIN and A_BM and 0.85 to 1.0 ns on A_ADDR at the slow corner (0.41 ns at the
-fast one), and OCV on two branches that split at the root takes about 0.2 ns of
-any offset. With an offset of 0.4 ns about 1,000 SRAM inputs would need a
-delay cell. The early branch also gives the SRAM read path about 1 ns, while
-SRAM input setup keeps more than 5 ns.
+The SRAM clock pins hang on a branch that arrives 1.0 to 1.3 ns ahead of the
+registers that feed and capture them (0.8 to 1.1 ns in releases 1.0 to 1.3).
+The SRAM's hold is 1.03 to 1.06 ns on A_DIN and A_BM and 0.85 to 1.0 ns on
+A_ADDR at the slow corner (0.41 ns at the fast one), and OCV on two branches
+that split at the root takes about 0.2 ns of any offset. With an offset of
+0.4 ns about 1,000 SRAM inputs would need a delay cell. The early branch also
+gives the SRAM read path the time that it lacks at 8.000 ns (section Timing
+budgets), which is why the window moved up by 0.2 ns for release 2.0. A larger
+lead only adds to the SRAM input hold margin, and SRAM input setup keeps more
+than 5 ns.
 
 The lead is built and checked in three steps.
 
-- Before the tree, the flow's constraints give every SRAM clock pin a latency
-  of -0.95 ns. Repair at placement then neither pads the SRAM inputs for hold
-  nor rebuilds the read paths, and the tree builder builds that latency into
-  the tree.
+- Before the tree, the flow's constraints give every SRAM clock pin a negative
+  latency inside the window (-0.95 ns in releases 1.0 to 1.3). Repair at
+  placement then neither pads the SRAM inputs for hold nor rebuilds the read
+  paths, and the tree builder builds that latency into the tree.
 - After the tree, a hook (``flow/cts_post.tcl``) measures each SRAM's lead over
-  the registers that feed and capture it. A lead short of 0.8 ns moves the
+  the registers that feed and capture it. A lead short of the window moves the
   group's gate, then the SRAM pin, up its branch of the tree, never onto the
-  gate's output. A lead over 1.05 ns gets a delay cell (sg13g2_buf_2) in front
-  of the pin. The tree stage estimates wires from the kit's extraction rules,
-  and on those the routed leads read up to 0.1 ns shorter and none more than a
-  few ps longer, so the bound is 1.05 ns rather than 1.1 ns. Before release 1.1
-  the estimates read leads up to 0.09 ns short, and the bound was 1.0 ns.
+  gate's output. A lead near the top of the window gets a delay cell
+  (sg13g2_buf_2) in front of the pin. The tree stage estimates wires from the
+  kit's extraction rules, and on those the routed leads read up to 0.1 ns
+  shorter and none more than a few ps longer, so in releases 1.1 to 1.3 the
+  bound was 1.05 ns rather than 1.1 ns. Before release 1.1 the estimates read
+  leads up to 0.09 ns short, and the bound was 1.0 ns.
 - On the final layout the clock tree report (``flow/report_clock_tree.tcl``,
   ``make layout-clock-tree``) measures every lead on extracted wires and fails
-  where one lies outside 0.8 to 1.1 ns at the slow corner.
+  where one lies outside the window at the slow corner.
 
 Before the hook measures the leads, it takes the tree's cells one size down to
 save power (``flow/clock_power.tcl``, run record *Power recovery at full load*).
-It takes back any step that would move a lead out of 0.85 to 1.05 ns, so the
-hook starts from leads inside the window.
+It takes back any step that would move a lead out of a narrower window (0.85
+to 1.05 ns in releases 1.1 to 1.3), so the hook starts from leads inside the
+window.
+
+The leads recorded so far are those of releases 1.0 to 1.3:
 
 =========================================  ==============================  ================
 run                                        wires                           SRAM clock leads
@@ -524,32 +549,62 @@ and routing* and *Hold at the SRAM inputs after routing*.
 Timing budgets
 ==============
 
-All figures are at the slow corner with 5% OCV and the setup uncertainty above.
+All figures are for release 2.0 at 8.000 ns, at the slow corner with 5% OCV
+and the setup uncertainty above. The setup bar of +0.30 ns then leaves
+8.000 - 0.27 - 0.30 = 7.43 ns for a path from register to register.
 
 =====================  ===================================================================
 path                   budget
 =====================  ===================================================================
-SRAM read              A_CLK to DOUT, then the capture flop: 9.009 - 0.27 - 7.36 x 1.05
-                       - 0.30 setup = 0.71 ns for wire, skew and clock OCV, plus the 0.8
-                       to 1.1 ns of early SRAM clock
-update stage           a 27-bit subtract with a 4-level shifter, then a 26-bit add, each
-                       within 9.009 - 0.27 = 8.7 ns
+SRAM read              A_CLK to DOUT, then the capture flop: 8.000 - 0.27 - 7.36 x 1.05
+                       - 0.30 setup = -0.30 ns before the early SRAM clock. The lead of
+                       1.0 to 1.3 ns leaves 0.7 to 1.0 ns for wire, skew, the OCV of the
+                       two branches (about 0.2 ns) and the setup bar, so the lead sits
+                       near the top of its window.
+update stage           every stage from e1 to e4 within 7.43 ns. The read-to-write bound
+                       fixes the number of stages, so the difference stage (e1 to e2)
+                       must fit 7.43 ns without a stage more.
+flux products          each product of the weighted sum within 7.43 ns, with one register
+                       stage more inside it than in releases 1.0 to 1.3. The unit takes
+                       a pixel every eight cycles, so the added cycle costs no rate.
 lane                   12 x 12 multiply in one stage, 27-bit accumulate in the next
 window to lanes        the current sample drives all L + 1 lanes, so it is replicated in
                        registers, one copy for about eight lanes
 S1 to S2 link          registered at both ends, up to 1.5 mm of wire in a cycle
-sample stream in       3.6 ns outside, so 9.009 - 3.6 - 0.27 = 5.1 ns to the first
-                       register, and ``s_axis_tready`` comes from a register
-result stream out      4.5 ns outside, so 9.009 - 4.5 - 0.27 = 4.2 ns inside, from
-                       registered outputs
+sample stream in       3.6 ns outside, so 8.000 - 3.6 = 4.4 ns inside and 4.13 ns after
+                       the uncertainty, to the first register. ``s_axis_tready`` comes
+                       from a register.
+result stream out      4.5 ns outside, so 3.5 ns inside and 3.23 ns after the
+                       uncertainty, from registered outputs
 AHB-Lite               9 ns outside, so 20 - 9 - 0.6 = 10.4 ns inside
-domain crossing        9.0 ns max delay, no hold check
+scan ports in func     2.25 ns outside on ``clk``, so 8.000 - 2.25 - 0.27 = 5.48 ns
+                       inside, and 5 ns outside on ``hclk``, so 14.4 ns inside
+domain crossing        8.0 ns max delay, no hold check
 =====================  ===================================================================
 
 The SRAM's clock-to-DOUT of 7.36 ns is its slow-corner Liberty figure at the
-expected clock slew and load. Anything deeper than about 25 gate levels gets a
-register, and every signal that crosses the die (the link, the update bundle,
-both streams) is registered at the module output.
+expected clock slew and load. Over the whole table of the Liberty it runs
+from 7.27 to 7.58 ns on a rising output. Anything deeper than about 21 gate
+levels gets a register (25 at 9.009 ns), and every signal that crosses the die
+(the link, the update bundle, both streams) is registered at the module
+output.
+
+The outside budgets are kept in ns, since the neighbours' delays do not shrink
+with our period, so the inside shares of both streams shrink by the whole
+1.009 ns. The scan ports keep the 2.25 ns that they had in releases 1.0 to
+1.3, where it was a quarter of the period.
+
+Release 1.3, read at 8.000 ns, misses in two classes of path. Its worst
+setup paths, the flux unit's weighted-sum products (``factor`` to
+``product_high`` and ``product_low``, +0.33 to +0.53 ns at 9.009 ns), come to
+about -0.68 ns, and the path from the SRAM capture register to the update's
+difference stage (``u_acc0.dout`` to ``step``, +0.57 ns) to about -0.44 ns.
+The SRAM read path and the link lose 1.0 ns of margin each. The register stage
+in the products and the reworked difference stage answer the two classes, and
+the larger SRAM lead answers the read path. In releases 1.0 to 1.3 the
+budgets were at 9.009 ns: 0.71 ns on the SRAM read before the lead, 8.7 ns
+for a stage, 5.1 ns inside on the sample stream and 4.2 ns on the result
+stream, and 9.0 ns on the crossings.
 
 Size and lag count
 ==================
@@ -670,6 +725,9 @@ gave a core 2473.44 x 2298.24 um by the same rule. At a core width
 of 2473.44 um the 7 mm2 limit allows a core height of about 2700 um (aspect
 1.09), which holds about 2.0 mm2 of cells.
 
+Release 2.0 keeps this outline with more cells, so its utilization is
+higher and is reported rather than held to 63%.
+
 Power
 =====
 
@@ -696,6 +754,10 @@ The grid is built by ``flow/pdn.tcl`` from the placed SRAMs.
   grid channels and the scratch floorplan*).
 - TopMetal2 is not used.
 
+Release 2.0 keeps the TopMetal1 straps of release 1.3, since they are the
+supply pins. Its Metal5 straps over the SRAMs, and TopVia1 with them, may
+move.
+
 Static IR drop must stay within 3% (36 mV at 1.2 V) on each rail, from the
 chip's supply to any cell. The chip's drop down to the TopMetal1 pins and the
 block's drop below them add, so we take half, 1.5% (18 mV) per rail, as the
@@ -721,18 +783,27 @@ analysed in a recorded run.
 target                                       limit
 ===========================================  ===================================
 idle, clocks running, no lines               at most 15% of full load
-half line rate (100 kHz)                     at most 65% of full load
-full load                                    200 kHz lines, several frames
+half line rate (112.5 kHz)                   at most 65% of full load
+full load                                    225 kHz lines, several frames
+full-load energy per core cycle              at most 775 pJ (96.9 mW at 8.000 ns)
 flops behind a clock gate                    at least 90%
 static IR drop                               at most 3% per rail in all, 1.5% the
                                              block's own share
 ===========================================  ===================================
 
 The three power figures are standard-cell power from the testbench's workload,
-half_rate and idle runs, each with its own activity. At 200 kHz a line of 512
+half_rate and idle runs, each with its own activity. At 225 kHz a line of 512
 beats arrives every 555 cycles, so the core is busy 92% of the time. At half
 rate it is idle half of the time, and the gates at the root stop the lanes,
-window, update and SRAM clocks between passes.
+window, update and SRAM clocks between passes. The testbench gives line
+periods in cycles (555 for the workload, 1110 for half rate), so the same runs
+are the full load and half rate of either grade, 200 and 100 kHz at 111 MHz.
+
+The energy figure is the sign-off's power at the workload's activity, SRAMs
+included, times the period. It compares the grades at the same work per line,
+because at a faster clock the same activity draws about proportionally more
+power. Release 1.3 gave 81.97 mW at 9.009 ns, 738.5 pJ, and release 2.0 may
+use at most 5% more.
 
 Test and scan
 =============
@@ -761,44 +832,75 @@ In ``test_mode``:
 A scan shift simulation (``make scan-check``) pushes a pattern through every
 chain of the final netlist in mode ``shift``.
 
-Revision 2 in metal
-===================
+Release 2.0
+===========
 
-Revision 2 changes the bus side only, and it is made on the release 1.2
-layout in metal only, with that layout's spare cells, so the base layers'
-masks are reused. The core, the data path, the streams, clocks, modes and
-ports stay as they are, and so do the constraints, except as below.
+Release 2.0 is the 125 MHz grade, for scanners that sweep lines at up to
+225 kHz. It keeps the line budget of 555 cycles, which is 200 kHz at 111 MHz
+and 225 kHz at 125 MHz. Lines can still arrive back to back (512 cycles,
+244 kHz at 125 MHz), and the 555-cycle line is the full load at which power is
+judged. The grade is a new layout of the revision 2 function on the outline of
+release 1.3, and it replaces release 1.3 in the chip's floorplan with nothing
+changed there.
 
-- It needs two ``hclk`` flops (BUS_ERROR and IRQ_ENABLE[5]) and about thirty
-  gates. Every ERROR cause passes through the start of the two-cycle ERROR
-  response, which is the one set term, and the read-only write joins the
-  address-phase error decode.
-- Both flops come from the head module of the ``hclk`` spare group beside the
-  AHB-Lite slave, so they sit behind one gate level. That gate is opened by
-  tying its ``GATE`` pin to 1 from a spare inverter on a tie cell, because the
-  timer reads a gate whose ``GATE`` is constant 0 as shut whatever its test
-  enable does. The flops' resets are already on ``hresetn`` and their scan
-  pins on chain 15.
-- The gates come from the modules nearest the slave. Metal1 to Metal5 and
-  their vias may change. The cells, their places, the fill, the pins, the
-  outline and the TopMetal1 grid stay as released.
-- The change's own functional constraints leave the two used flops out of the
-  case analysis that holds every other spare flop's output at 0.
+These are the same as in release 1.3:
 
-The frozen RTL, synthesis and layout scripts stay as they are, so ``make``
-still builds release 1.2. The RTL change and the testbench change are patches
-in ``eco/`` that the build applies to copies. The testbench change comes
-first, written from *Lensel-LDP interface* with the revision 2 checks in the
-``registers`` run, and must fail on the revision 1 RTL where revision 2
-differs. The change then gets its own sign-off configuration, with the same
-limits, a [frozen] table that starts from the release 1.2 database, faults
-planted in the new logic, and equivalence against a new synthesis of the
-patched RTL.
+- the function, with register interface revision 2 (ID 0x1D50021E), the
+  data path and its results, the bank schedule, N_LAGS = 30, the ports and
+  the register map;
+- ``hclk`` at 20 ns, mode ``shift`` at 40 ns on both clocks, the clock
+  uncertainties, 5% OCV and the insertion delay limit of 3.0 ns;
+- the port budgets outside the block, given in ns, and the 2.25 ns of the
+  scan ports in ``func``;
+- the die, the core, the pins (shapes, layers and order), the TopMetal1 straps
+  and the four rows of SRAMs;
+- the power ratios, the share of gated flops and the IR drop limit (section
+  Power).
 
-Release 1.3 is that change: ``make eco`` builds it on the release 1.2 final
-database with 23 spare cells of ``s2_29``, ``ahb_00`` and ``handshake_00``,
-and only Metal1 to Metal5 and their vias differ (run record *Revision 2 in
-metal*).
+These change:
+
+- ``clk`` is 8.000 ns in ``func`` (section Clocking), and the crossings and
+  the path from ``rst_n`` to its synchronizer are bounded at 8.0 ns.
+- The flux unit's weighted-sum products have one register stage more than in
+  releases 1.0 to 1.3. Results, the latency at the ports in frames, and the
+  throughput are unchanged.
+- The update keeps its stages, so read to write stays at most 6 cycles, and
+  its difference stage is made to fit the 7.43 ns of a stage at 8.000 ns
+  (section Timing budgets).
+- The SRAM clock branch leads its registers by 0.2 ns more (section Early
+  SRAM clock branch).
+- Inside the outline the layout is new: logic placement, the capture
+  registers, the Metal5 straps, TopVia1 (which follows the Metal5 straps) and
+  the clock tree. Utilization rises with the added cells (section Outline).
+- Full-load energy per core cycle gets a limit of its own (section Power).
+
+The sign-off of release 2.0 holds the ports, the pins and their order, the
+outline and TopMetal1 to release 1.3's final DEF, which is built from the
+release 1.3 commit in a work tree of its own. Releases 1.0 to 1.3 stay as
+released. Each is rebuilt and signed off from its own commit, with the limits,
+constraints and testbench committed there, since those of the project are now
+release 2.0's. ``make rebuild-1.3`` rebuilds release 1.3 from its commit
+(a46e60e) and compares the final DEF with the released one by its SHA-256.
+
+The layout of release 2.0 must meet these bars as well as every limit of the
+sign-off:
+
+========================================  ======================================
+figure                                    bar
+========================================  ======================================
+setup in ``func``, slow corner            at least +0.30 ns
+hold, both modes, slow and fast corners   at least +0.05 ns
+latest ``clk`` register, slow corner      at most 2.85 ns
+port skew on ``clk``                      at most 0.40 ns
+SRAM clock lead                           1.0 to 1.3 ns
+hold-repair cells                         at most 300 functional, 700 in all
+spare modules                             1% to 3% of the cell area, every
+                                          logic cell within 150 um of one
+========================================  ======================================
+
+The setup bar is kept in ns rather than as a share of the period, because it
+is the headroom for a later change in metal. The revision 2 change in metal
+cost 25 ps of it.
 
 Verification
 ============
@@ -815,14 +917,16 @@ cycles from its first to its last sample, rounded down, which must be at least
 1000. The faults found in the review of this design and the runs that cover
 them are listed in *Lensel-LDP design review*.
 
-The revision 2 checks are a patch to this testbench, ``eco/revision2_tb.patch``.
-``make bench-revision2`` applies it to a copy under ``build/`` and runs the
-twelve runs on the RTL in ``BENCH_RTL_DIR`` (``rtl/``, revision 1, by default;
-``build/eco/rtl``, the patched copy, for release 1.3).
-The checks are in the ``registers`` run, and the shared checker of every run
-models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. On revision 1 the
-patched testbench fails where revision 2 differs (run record *Revision 2
-testbench*).
+The revision 2 checks are in the ``registers`` run, and the shared checker of
+every run models BUS_ERROR, IRQ_ENABLE[5] and the new ERROR cases. They were
+written first as a patch for release 1.3, and on the revision 1 RTL they
+failed where revision 2 differs (run record *Revision 2 testbench*). The sign-off
+also plants four faults in the bus side's revision 2 logic (BUS_ERROR not set
+by a write to a read-only register, a clear winning over a set, IRQ_ENABLE[5]
+not stored, the ID's revision byte left at 0x01), and the testbench must fail
+on each of them. The testbench runs ``clk`` at 8.0 ns, and ``make bench``
+with ``BENCH_SEEDS`` repeats the reset, register and random runs with more
+seeds.
 
 The reference model is ``model/ldp_model.py`` with its tests in
 ``model/tests`` (``python3 -m pytest -q model/tests``). It computes block sums,
