@@ -156,21 +156,6 @@ worst-paths:
 	  --setup func=$(LAYOUT_TIMING_DIR)/6_final_func_slow_timing.rpt \
 	  --hold $(foreach mode,func shift,$(mode)=$(LAYOUT_TIMING_DIR)/6_final_$(mode)_fast_timing.rpt)
 
-# FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
-# Each own check runs even when an earlier one fails, and make still fails at the end.
-OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios \
-  spares
-
-# SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-
-signoff: gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	echo "sign-off and own checks: exit $$status"; exit $$status
-
-test: model-test signoff-ci
-
 # EARLIER RELEASES
 # Each earlier release is rebuilt from a clone of its own commit, with the limits, constraints
 # and testbench committed there, and its final DEF is compared with the released one.
@@ -182,5 +167,25 @@ rebuild-1.3:
 	scripts/rebuild_release.sh $(RELEASE_1_3_COMMIT) eco build/eco/flow/final.def $(RELEASE_1_3_DEF_SHA256) \
 	  $(BUILD)/release-1.3
 
+# The sign-off's frozen check compares release 2.0 with release 1.3's final DEF.
+RELEASE_1_3_DEF := $(BUILD)/release-1.3/build/eco/flow/final.def
+$(RELEASE_1_3_DEF):
+	$(MAKE) --no-print-directory rebuild-1.3
+
 clean:
 	rm -rf $(BUILD)/*
+
+# FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
+# Each own check runs even when an earlier one fails, and make still fails at the end.
+OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios \
+  spares
+
+# SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: gds $(RELEASE_1_3_DEF)
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	echo "sign-off and own checks: exit $$status"; exit $$status
+
+test: model-test signoff-ci

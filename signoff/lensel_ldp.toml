@@ -15,6 +15,16 @@ synth = "build/synth/lensel_ldp.v"
 def = "$layout_def"
 gds = "build/flow/final.gds"
 
+# THE DROP-IN
+# Release 2.0 takes release 1.3's place in the chip: the same ports, pin shapes, pin order,
+# outline and TopMetal1 straps, against release 1.3's final DEF as make rebuild-1.3 builds it
+# from its own commit. The cells, the lower metals and TopVia1 are new.
+[frozen]
+start = "build/release-1.3/build/eco/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "release 2.0 is a new layout of revision 2 that must fit the chip's floorplan, pin access and TopVia2 array of release 1.3"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lensel_ldp.func.sdc", "constraints/lensel_ldp.func_spares.sdc"]
