@@ -51,6 +51,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # mode, so the clears come from the synchronizer, and the limit is lifted for synthesis only.
 unset_path_exceptions -from [get_ports rst_n]
 
+# SRAM CLOCK LEAD AND AIM
+# The tree puts every SRAM clock pin about 1.15 ns ahead of its registers, as the flow's
+# constraints give it before the tree. Without that lead the read path is the latest path of
+# the estimate and sets the aim for every other one. Placement then read 0.66 ns worse than
+# the estimate at 8.0 ns, so the aim keeps 8% of the period free for it.
+set_clock_latency -1.15 [get_pins -hierarchical */A_CLK]
+set_layout_estimate -figures {aim 0.92}
+
 # CLOCK GATES
 set_clock_gating -cells sg13g2_slgcp_1
 
