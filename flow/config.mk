@@ -25,6 +25,9 @@ export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export TARGET_UTILIZATION = 63
 export CORE_HEIGHT_UM ?= 2241.54
+# Release 2.0 keeps the SRAM rows of release 1.3, whose S1 came out 359.10 um high, so that
+# the chip sees the same TopMetal1 straps and vias.
+export SOUTH_STRIP_UM ?= 359.10
 export DIE_MARGIN_UM = 30.24
 export SRAM_HALO_UM = 15
 export SRAM_GAP_UM = 60

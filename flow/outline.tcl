@@ -115,6 +115,13 @@ if { $south_area + $north_area > 0 } {
   set south_share 0.5
 }
 set south_strip [expr {round($strip_total * $south_share / $row_height) * $row_height}]
+# SOUTH_STRIP_UM, once stated in the configuration, holds the SRAM rows where a release has
+# them, and with them the Metal5 straps and their vias to TopMetal1.
+if { [env_var_exists_and_non_empty SOUTH_STRIP_UM] } {
+  puts [format "Outline: S1 %.2f um high as held in the configuration (%.2f um by the units' areas)" \
+    $::env(SOUTH_STRIP_UM) $south_strip]
+  set south_strip $::env(SOUTH_STRIP_UM)
+}
 set north_strip [expr {$strip_total - $south_strip}]
 
 # DIE AND CORE
