@@ -7,9 +7,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # analysis. Left free here, it would be timed as a data input into the reset tree.
 set_false_path -from [get_ports test_mode]
 
-# The clock tree puts each SRAM clock pin about 1.15 ns ahead of the registers that feed
-# and capture it. With ideal clocks that lead is given here, so that repair before the
-# tree neither pads the SRAM inputs for hold nor rebuilds the read paths for setup.
+# The clock tree puts each SRAM clock pin 1.0 to 1.3 ns ahead of the registers that feed
+# and capture it. With ideal clocks the lower end is given here, so that repair before the
+# tree neither pads the SRAM inputs for hold nor rebuilds the read paths for setup. The tree
+# builder builds this latency, and its hook then moves the SRAM gates up the tree to the
+# aim: built at 1.15 ns, the tree put the registers 0.2 to 0.3 ns later (trial-2, latest
+# register 3.014 ns against 2.703 ns at 1.0 ns).
 if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
-  set_clock_latency -1.15 [get_pins */A_CLK]
+  set_clock_latency -1.0 [get_pins */A_CLK]
 }

@@ -142,7 +142,8 @@ clock_reading "after downsizing"
 #  3. delay cells go in front of each pin whose lead is then above the window.
 # Tree cells left without loads are removed.
 set block [ord::get_db_block]
-set early_min 1.0
+# The tree builder builds a lead of 1.0 ns, and every group below 1.08 ns moves up.
+set early_min 1.08
 set early_max 1.3
 set early_aim 1.15
 # With the wire model that follows the extraction, the routed leads read up to 0.1 ns
