@@ -54,6 +54,18 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: flow/constraints.sdc
 	mkdir -p $(LAYOUT_RESULTS)
 	if cmp -s $< $@; then touch $@; else rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*; cp $< $@; fi
 
+# The flow's own scripts and settings restart it too, by their content: the stamp holds their
+# hashes and is rewritten only when one differs, and the copies above then start anew.
+LAYOUT_SCRIPTS_STAMP := $(LAYOUT_WORK)/scripts.sha256
+.PHONY: layout-scripts-stamp
+$(LAYOUT_SCRIPTS_STAMP): layout-scripts-stamp
+	@mkdir -p $(@D)
+	@{ $(LAYOUT_EXE) -version 2>&1 | head -1; echo "$(LAYOUT_CTS_ARGS)"; sha256sum flow/*.tcl flow/*.sdc flow/config.mk tools/wire_model.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; \
+	  rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*; echo "layout scripts changed: the flow starts again"; fi
+
+$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS_STAMP)
+
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 floorplan: $(LAYOUT_INPUTS)
