@@ -8,7 +8,11 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built $::env(LAYOUT_CLOCK_TREE_BUILT)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne "" } {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set limit $::env(LAYOUT_SLACK_LIMIT)
 set handle [open $::env(LAYOUT_FAILING) w]
