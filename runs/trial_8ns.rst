@@ -83,5 +83,22 @@ weighted sum: ``step`` to ``covariance``                    -0.583          +1.0
 The release 1.2 layout lost about 0.6 ns from placement to sign-off, so the RTL changes for
 the weighted sum, the divider and the update still go in.
 
-Not run on the trial: the clock tree, routing and the sign-off. Hold was not read beyond the
-summary above.
+``trial-2`` was then taken through the tree, routing and the routed ECO (8 min 11 s on 8
+threads) and given a full sign-off on a configuration that pointed at its files. 30 checks
+passed, DRC, LVS, IR drop, power, mutants and coverage among them. Two failed: ``frozen``
+(pins and the TopMetal1 vias, *Clock tree and drop-in of the 125 MHz grade*) and ``record``
+(the figures of release 1.3 in ``runs/signoff.csv``). Setup in ``func`` at the slow corner
+was +0.286 ns, hold +0.065 ns, and power 94.79 mW, 758.3 pJ a cycle.
+
+``trial-3`` is the same netlist with the pins and SRAM rows of release 1.3 and the tree of
+two steps (the same record), built by ``make`` in the project's build folder. Its routed
+layout signs off +0.358 ns of setup and +0.068 ns of hold after the routed ECO, with the
+latest ``clk`` register at 2.830 ns. The power check alone gave 91.66 mW (733.3 pJ a
+cycle, release 1.3 738.5 pJ), of which 14.67 mW in the SRAMs and 18.14 mW in the clock tree
+and its gates, against 21.40 mW on ``trial-2``'s later tree. Timed on the flow's own
+extraction, its worst classes in ``func`` at the slow corner were the SRAM reads (+0.395 ns,
+``u_hist1``), the lane multiply (+0.412 ns), the update's add (+0.474 ns) and the weighted
+sum's accumulate (+0.494 ns).
+
+Not run on the trials: hold was read only as the summary figures above, and the own checks
+only where named.
