@@ -125,14 +125,15 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
 
   # Old distribution out
   # A buffer in front of an output port stays, since the port must be driven by one.
-  # Synthesis may build the distribution from inverter pairs. It is rebuilt from buffers
-  # only where every load sits behind an even number of inverters.
+  # Synthesis may build the distribution from inverters. Loads behind an even number of
+  # them hang on the new buffer tree, and the others on a branch behind one inverter.
   set kept {}
   foreach {inst level} $repeaters {
     if { [llength [[reset_output_net $inst] getBTerms]] > 0 } {
       lappend kept $inst
     }
   }
+  set inverted_loads {}
   set queue [list $root 0]
   while { [llength $queue] > 0 } {
     set queue [lassign $queue net inverted]
@@ -145,12 +146,16 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
         set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
         lappend queue [reset_output_net $inst] [expr {$inverted ^ $flip}]
       } elseif { $inverted } {
-        error "reset $name: [$inst getName] sits behind an odd number of inverters"
+        if { [lsearch -exact $kept $inst] >= 0 } {
+          error "reset $name: the port buffer [$inst getName] sits behind an odd number of inverters"
+        }
+        lappend inverted_loads $iterm
       }
     }
   }
   set clears {}
   set others {}
+  set inverted_others {}
   foreach {load level} $loads {
     if { [string match "*dbBTerm*" $load] } {
       continue
@@ -160,7 +165,9 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
       continue
     }
     set item [list {*}[centre $inst] $load]
-    if { [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "RESET_B" } {
+    if { [lsearch -exact $inverted_loads $load] >= 0 } {
+      lappend inverted_others $item
+    } elseif { [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "RESET_B" } {
       lappend clears $item
     } else {
       lappend others $item
@@ -169,7 +176,7 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
   foreach inst $kept {
     lappend others [list {*}[centre $inst] [$inst findITerm A]]
   }
-  foreach item [concat $clears $others] {
+  foreach item [concat $clears $others $inverted_others] {
     [lindex $item 2] disconnect
   }
   foreach {inst level} $repeaters {
@@ -201,8 +208,19 @@ foreach {name root} [list core [reset_core_root $block] bus [reset_bus_root $blo
   if { [llength $others] > 0 } {
     [build_levels $block $master reset_${name}_branch $others $fanout $x $y] connect $root
   }
-  puts [format "Reset %s: %d clear pins and %d other loads, %d old buffers out, %d new buffers" \
-    $name [llength $clears] [llength $others] $old_cells [expr {[llength $::reset_tree_cells] - $first}]]
+  if { [llength $inverted_others] > 0 } {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] reset_${name}_invert]
+    set inverted_net [odb::dbNet_create $block reset_${name}_invert_net]
+    $inverted_net setSigType SIGNAL
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $inverted_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [build_levels $block $master reset_${name}_inverted $inverted_others $fanout $x $y] connect $inverted_net
+  }
+  puts [format "Reset %s: %d clear pins, %d other loads and %d inverted loads, %d old buffers out, %d new buffers" \
+    $name [llength $clears] [llength $others] [llength $inverted_others] $old_cells \
+    [expr {[llength $::reset_tree_cells] - $first}]]
 }
 
 # SIZES
@@ -252,7 +270,7 @@ foreach {inst worst} $over {
 # repair: its few loads lie up to 3.4 mm apart, and unrepaired its buffer drove the bus
 # side's synchronizer with 2.74 ns of slew at sign-off (spares-9).
 foreach inst $::reset_tree_cells {
-  if { [string match reset_*_branch_* [$inst getName]] } {
+  if { [string match reset_*_branch_* [$inst getName]] || [string match reset_*_inverted_* [$inst getName]] } {
     continue
   }
   $inst setDoNotTouch 1
