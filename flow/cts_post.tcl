@@ -190,12 +190,30 @@ proc sram_registers { block sram wrapper } {
   return [lsort -unique $registers]
 }
 
+# Latest register clock pin of clk, over the pins that clock_reading found first.
+proc latest_register { } {
+  set latest -1.0
+  foreach pin $::register_clock_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Mean clock arrival of an SRAM's registers as the tree stands.
+proc registers_arrival { sram } {
+  set total 0.0
+  foreach register $::registers_of($sram) {
+    set total [expr {$total + [clock_arrival [$register getName]/CLK]}]
+  }
+  return [expr {$total / [llength $::registers_of($sram)]}]
+}
+
 # Distance of the leads of a gate's SRAMs from the window. A lead short of the window
 # weighs far more than one beyond it, which delay cells can take back.
 proc lead_error { srams early_min early_max } {
   set error 0.0
-  foreach {sram registers_arrival} $srams {
-    set lead [expr {$registers_arrival - [clock_arrival [$sram getName]/A_CLK]}]
+  foreach {sram measured_arrival} $srams {
+    set lead [expr {[registers_arrival $sram] - [clock_arrival [$sram getName]/A_CLK]}]
     set error [expr {$error + 100 * max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
   }
   return $error
@@ -211,11 +229,19 @@ foreach inst [$block getInsts] {
 }
 set gates {}
 array unset earliest_of
+array unset ::registers_of
+set ::register_clock_pins {}
+foreach pin [get_fanout -from [get_ports clk] -trace_arcs all] {
+  if { [get_property $pin is_register_clock] && [get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER) } {
+    lappend ::register_clock_pins $pin
+  }
+}
 foreach sram $srams {
   regexp {^([^/.]+)} [$sram getName] -> wrapper
   set total 0.0
   set earliest 1e9
   set registers [sram_registers $block $sram $wrapper]
+  set ::registers_of($sram) $registers
   foreach register $registers {
     set arrival [clock_arrival [$register getName]/CLK]
     set total [expr {$total + $arrival}]
@@ -226,17 +252,23 @@ foreach sram $srams {
   dict lappend gates $gate $sram [expr {$total / [llength $registers]}]
 }
 
+# A gate moved onto a trunk net loads it with the wire to the gate, and every register
+# below that net arrives later: three levels up took the latest register from 2.62 to
+# 3.12 ns (exp4). A level that delays the latest register by more than 0.02 ns therefore
+# weighs as much as a lead short of the window.
 dict for {gate measured} $gates {
   # Step 1
   set gate_clock [$gate findITerm CLK]
   set levels [branch_levels [$gate_clock getNet]]
   set best_net [lindex $levels 0]
   set best_error 1e9
+  set base_latest [latest_register]
   foreach level $levels {
     $gate_clock disconnect
     $gate_clock connect $level
     estimate_parasitics -placement
     set error [lead_error $measured $early_min $early_max]
+    set error [expr {$error + 100 * max(0.0, [latest_register] - $base_latest - 0.02)}]
     if { $error < $best_error - 0.001 } {
       set best_error $error
       set best_net $level
@@ -248,7 +280,8 @@ dict for {gate measured} $gates {
   set gate_level [lsearch $levels $best_net]
   estimate_parasitics -placement
 
-  foreach {sram registers_arrival} $measured {
+  foreach {sram measured_arrival} $measured {
+    set registers_arrival [registers_arrival $sram]
     set name [$sram getName]
     regexp {^([^/.]+)} $name -> wrapper
     set clock_pin [$sram findITerm A_CLK]
