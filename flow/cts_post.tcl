@@ -264,6 +264,11 @@ dict for {gate measured} $gates {
   set best_error 1e9
   set base_latest [latest_register]
   foreach level $levels {
+    # The clock port's own net is left out: a gate there put 338 fF and 0.53 ns of slew on
+    # the port once routed (exp4), which the placement estimate did not show.
+    if { [llength [$level getBTerms]] > 0 } {
+      continue
+    }
     $gate_clock disconnect
     $gate_clock connect $level
     estimate_parasitics -placement
