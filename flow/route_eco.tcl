@@ -107,8 +107,20 @@ proc is_hold_cell { name } {
   return [regexp {^(eco_)?hold\d+$} $name]
 }
 
+# A pin can lie on paths of several groups (a register's and a clock gate's), each with a
+# worst path of its own, so the worst of them is taken.
+proc worst_path { paths } {
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if { [get_property $path slack] < [get_property $worst slack] } {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc hold_slack { pin } {
-  return [get_property [find_timing_paths -to $pin -path_delay min] slack]
+  return [get_property [worst_path [find_timing_paths -to $pin -path_delay min]] slack]
 }
 
 proc hold_slack_through { cell } {
@@ -116,7 +128,7 @@ proc hold_slack_through { cell } {
   if { $paths eq "" } {
     return -1e9
   }
-  return [get_property $paths slack]
+  return [get_property [worst_path $paths] slack]
 }
 
 proc setup_slack_through { cell } {
@@ -124,7 +136,7 @@ proc setup_slack_through { cell } {
   if { $paths eq "" } {
     return 1e9
   }
-  return [get_property $paths slack]
+  return [get_property [worst_path $paths] slack]
 }
 
 # Worst hold slack over both corners that the paths through a cell would keep without it.
@@ -136,6 +148,7 @@ proc hold_slack_without { cell } {
     if { $path eq "" } {
       return -1e9
     }
+    set path [worst_path $path]
     set arrivals {}
     foreach point [get_property $path points] {
       dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
