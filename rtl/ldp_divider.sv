@@ -8,6 +8,8 @@ module ldp_divider #(
   input  logic                      load,
   input  logic [1:0][SUM_W-1:0]     dividend,     // 2 N + D, signed, perfusion in 0
   input  logic [SQUARE_W-1:0]       square,       // D
+  input  logic [1:0]                clamp_zero,   // negative dividend or D = 0
+  input  logic [1:0]                clamp_max,    // quotient above 65535
   input  logic                      last,
   output logic                      busy,
   output logic                      done,
@@ -52,7 +54,8 @@ module ldp_divider #(
   assign done = busy && count == '0;
 
   // QUOTIENTS
-  // The load cycle checks the range and forms quotient bit 15. The other 15 bits follow.
+  // The load cycle forms quotient bit 15 and the other 15 bits follow. The steps are exact only
+  // while the quotient fits 16 bits, so the clamp flags, checked a cycle ahead, override them.
   for (genvar q = 0; q < 2; q++) begin : g_quotient
     logic [REMAINDER_W-1:0] remainder;
     logic [15:0]            bits;       // dividend bits still to use, then quotient bits
@@ -63,11 +66,6 @@ module ldp_divider #(
     logic [SQUARE_W:0]      difference;
     logic                   fits;
     logic [REMAINDER_W-1:0] next_remainder;
-    logic                   negative;
-    logic                   saturate;
-
-    assign negative = dividend[q][SUM_W-1];
-    assign saturate = dividend[q][SUM_W-2:16] >= (SUM_W - 17)'({square, 1'b0});
 
     // Bit 0 of the trial value passes unchanged because bit 0 of the divisor is zero.
     assign trial = load ? dividend[q][TRIAL_W+14:15] : {remainder, bits[15]};
@@ -85,8 +83,8 @@ module ldp_divider #(
       end else if (load) begin
         remainder <= next_remainder;
         bits <= {dividend[q][14:0], fits};
-        force_zero <= negative || square == '0;
-        force_max <= saturate;
+        force_zero <= clamp_zero[q];
+        force_max <= clamp_max[q];
       end else if (busy && count != '0) begin
         remainder <= next_remainder;
         bits <= {bits[14:0], fits};

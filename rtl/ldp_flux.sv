@@ -26,13 +26,15 @@ module ldp_flux
 
   // CLOCK GATE
   // The gate opens with the first pixel of a frame pass and stays open while any pixel is in the
-  // weighted sum or a divider. The FIFO runs on the free clock with enables of its own.
+  // weighted sum, the range check or a divider. The FIFO runs on the free clock with enables of
+  // its own.
   logic       flux_clk;
   logic       sum_busy;
+  logic [1:0] divider_load;
   logic [1:0] divider_busy;
   logic       flux_enable;
 
-  assign flux_enable = (upd_valid & upd_frame) | sum_busy | (|divider_busy);
+  assign flux_enable = (upd_valid & upd_frame) | sum_busy | (|divider_load) | (|divider_busy);
 
   ldp_clock_gate u_flux_gate (
     .clk     (clk),
@@ -68,25 +70,45 @@ module ldp_flux
     .busy              (sum_busy)
   );
 
-  // DIVIDERS
-  // A division takes 16 cycles and pixels come every 8, so two dividers take turns.
-  logic                  next_divider;
-  logic [1:0]            divider_load;
-  logic [1:0]            divider_done;
-  logic [1:0][1:0][15:0] divider_result;
-  logic [1:0]            divider_last;
+  // RANGE CHECK
+  // The sums hold for a whole pixel after sum_valid, so the range is checked in that cycle and
+  // the divider whose turn it is loads in the next, from registered flags.
   logic [1:0][SUM_W-1:0] dividend;
+  logic [1:0]            clamp_zero;
+  logic [1:0]            clamp_max;
 
   assign dividend[0] = sum_perfusion;
   assign dividend[1] = SUM_W'($signed(sum_concentration));
-  assign divider_load[0] = sum_valid & ~next_divider;
-  assign divider_load[1] = sum_valid & next_divider;
+
+  always_ff @(posedge flux_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_zero <= '0;
+      clamp_max <= '0;
+    end else if (sum_valid) begin
+      for (int q = 0; q < 2; q++) begin
+        clamp_zero[q] <= dividend[q][SUM_W-1] || sum_square == '0;
+        clamp_max[q] <= dividend[q][SUM_W-2:16] >= (SUM_W - 17)'({sum_square, 1'b0});
+      end
+    end
+  end
+
+  // DIVIDERS
+  // A division takes 16 cycles and pixels come every 8, so two dividers take turns.
+  logic                  next_divider;
+  logic [1:0]            divider_done;
+  logic [1:0][1:0][15:0] divider_result;
+  logic [1:0]            divider_last;
 
   always_ff @(posedge flux_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_divider <= 1'b0;
-    end else if (sum_valid) begin
-      next_divider <= ~next_divider;
+      divider_load <= '0;
+    end else begin
+      if (sum_valid) begin
+        next_divider <= ~next_divider;
+      end
+      divider_load[0] <= sum_valid & ~next_divider;
+      divider_load[1] <= sum_valid & next_divider;
     end
   end
 
@@ -100,6 +122,8 @@ module ldp_flux
       .load        (divider_load[d]),
       .dividend    (dividend),
       .square      (sum_square),
+      .clamp_zero  (clamp_zero),
+      .clamp_max   (clamp_max),
       .last        (sum_last),
       .busy        (divider_busy[d]),
       .done        (divider_done[d]),
