@@ -315,7 +315,7 @@ module ldp_weighted_sum
   // SUM OF THE STEP
   // The concentration product is set aside on the first step, for the last.
   logic signed [TOTAL_W-1:0]  total_result;
-  logic [TOTAL_W-1:0]         step_total;
+  logic [TOTAL_W-1:0]         total;
   logic [PRODUCT_W-1:0]       concentration_product;
   logic                       total_valid;
   logic                       total_first;
@@ -342,11 +342,11 @@ module ldp_weighted_sum
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_total <= '0;
+      total <= '0;
       total_first <= 1'b0;
       total_final <= 1'b0;
     end else if (product_valid) begin
-      step_total <= total_result;
+      total <= total_result;
       total_first <= product_first;
       total_final <= product_final;
     end
@@ -372,7 +372,7 @@ module ldp_weighted_sum
   logic signed [SUM_W-1:0] running;
 
   assign base = total_first ? SUM_W'(total_square) : accumulator;
-  assign running = base + (SUM_W'($signed(step_total)) <<< 1);
+  assign running = base + (SUM_W'($signed(total)) <<< 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
