@@ -3,6 +3,7 @@
   "files": [
     "rtl/ldp_pkg.sv",
     "rtl/ldp_pipe_pkg.sv",
+    "rtl/ldp_carry_select.sv",
     "rtl/ldp_sync.sv",
     "rtl/ldp_reset_sync.sv",
     "rtl/ldp_clock_gate.sv",

@@ -23,7 +23,7 @@ package ldp_pipe_pkg;
   localparam int OFS_TOKEN = 20;      // pixel token enters the update line
   localparam int OFS_ACC_RD0 = 26;    // accumulator read, row 0
   localparam int OFS_ACC_RD1 = 27;
-  localparam int OFS_E2 = 28;         // difference and shift, row 0
+  localparam int OFS_E2 = 28;         // difference, row 0
   localparam int OFS_ACC_WR0 = 31;    // accumulator write, row 0
   localparam int OFS_ACC_WR1 = 32;
   localparam int OFS_LAST = 32;

@@ -33,7 +33,7 @@ module ldp_update
   localparam int USED_BITS = COUNT * FIELD_W;
 
   // PIXEL AND SHIFT
-  logic [3:0] shift;
+  logic shift_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,14 +43,8 @@ module ldp_update
     end
   end
 
-  // SHIFT holds from the pass's first accumulator read to its last write.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift <= '0;
-    end else if (line[OFS_ACC_RD0] && pixel == '0) begin
-      shift <= cfg_shift;
-    end
-  end
+  // SHIFT is taken at the pass's first accumulator read and holds to its last write.
+  assign shift_load = line[OFS_ACC_RD0] && pixel == '0;
 
   // SLICES
   logic [ROW_BITS-1:0]  row_read;
@@ -88,7 +82,8 @@ module ldp_update
       .write_en   (write_en),
       .sweep      (sweep),
       .acc        (row_read[FIELD_W * index +: FIELD_W]),
-      .shift      (shift),
+      .shift_load (shift_load),
+      .cfg_shift  (cfg_shift),
       .updated    (row1_field[index]),
       .write_data (row0_field[index])
     );

@@ -19,11 +19,24 @@ module ldp_update_slice
   input  logic                write_en,
   input  logic                sweep,
   input  logic [FIELD_W-1:0]  acc,          // field as read
-  input  logic [3:0]          shift,
+  input  logic                shift_load,   // the pass takes SHIFT
+  input  logic [3:0]          cfg_shift,
 
   output logic [FIELD_W-1:0]  updated,      // e3
   output logic [FIELD_W-1:0]  write_data    // e4, at the SRAM
 );
+
+  // SHIFT
+  // Own copy, since each bit selects a whole level of the shifter.
+  logic [3:0] shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else if (shift_load) begin
+      shift <= cfg_shift;
+    end
+  end
 
   // LANE SUMS
   logic [FIELD_W-1:0] half0;
@@ -63,33 +76,54 @@ module ldp_update_slice
 
   assign half = row1 ? half1 : half0;
 
-  // DIFFERENCE AND SHIFT (E2)
+  // DIFFERENCE (E2)
+  // B - A as B + ~A + 1, in 27 bits.
+  logic [SUM_W-1:0]        difference_next;
   logic signed [SUM_W-1:0] difference;
-  logic signed [SUM_W-1:0] step;
   logic [FIELD_W-1:0]      base;
-  logic                    unused_step;
 
-  assign difference = $signed({1'b0, half}) - $signed({1'b0, acc});
+  ldp_carry_select #(
+    .WIDTH (SUM_W)
+  ) u_subtract (
+    .a        ({1'b0, half}),
+    .b        ({1'b1, ~acc}),
+    .carry_in (1'b1),
+    .sum      (difference_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= '0;
+      difference <= '0;
       base <= '0;
     end else if (diff_en) begin
-      step <= difference >>> shift;
+      difference <= difference_next;
       base <= acc;
     end
   end
 
-  // ADD (E3)
+  // SHIFT AND ADD (E3)
   // The result lies between A and S/2, so the sum modulo 2^26 is exact.
+  logic signed [SUM_W-1:0] step;
+  logic [FIELD_W-1:0]      updated_next;
+  logic                    unused_step;
+
+  assign step = difference >>> shift;
   assign unused_step = step[SUM_W-1];
+
+  ldp_carry_select #(
+    .WIDTH (FIELD_W)
+  ) u_add (
+    .a        (base),
+    .b        (step[FIELD_W-1:0]),
+    .carry_in (1'b0),
+    .sum      (updated_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       updated <= '0;
     end else if (add_en) begin
-      updated <= base + step[FIELD_W-1:0];
+      updated <= updated_next;
     end
   end
 
