@@ -203,6 +203,7 @@ module ldp_core_pipe
     .clk       (lane_clk),
     .rst_n     (rst_n),
     .first_next (at[OFS_FIRST-1]),
+    .taken_next (at[OFS_SERIAL-1]),
     .current   (current),
     .tap       (tap),
     .field_half (field_half)

@@ -9,16 +9,13 @@ module ldp_mean_lane
   output logic [SAMPLE_W+1:0]  half
 );
 
-  logic [SAMPLE_W-1:0] sample;
   logic                first;
   logic [SAMPLE_W+2:0] sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample <= '0;
       first <= 1'b0;
     end else begin
-      sample <= current;
       first <= first_next;
     end
   end
@@ -27,9 +24,9 @@ module ldp_mean_lane
     if (!rst_n) begin
       sum <= '0;
     end else if (first) begin
-      sum <= (SAMPLE_W + 3)'(sample);
+      sum <= (SAMPLE_W + 3)'(current);
     end else begin
-      sum <= sum + (SAMPLE_W + 3)'(sample);
+      sum <= sum + (SAMPLE_W + 3)'(current);
     end
   end
 

@@ -9,15 +9,16 @@ package ldp_pipe_pkg;
   localparam int WIDE_RAMS = 6;                   // u_acc0..u_acc5
   localparam int LINK_SLOTS = 4;                  // sums per link beat
   localparam int LINK_BEATS = 8;                  // link beats per pixel
-  localparam int N_CURRENT = (N_FIELDS + 7) / 8;  // copies of the current sample
+  localparam int CURRENT_SHARE = 4;               // lanes on one copy of the current sample
+  localparam int N_CURRENT = (N_FIELDS + CURRENT_SHARE - 1) / CURRENT_SHARE;
   localparam int HIST_SAMPLES = 16;               // samples in one history row
 
   // Offsets from a pixel's slot start, in cycles
   localparam int OFS_STAGE = 2;       // row 0 of buffer and history captured
   localparam int OFS_HIST_ROW0 = 3;   // history write data, row 0
   localparam int OFS_HIST_ROW1 = 4;   // history write data, row 1
-  localparam int OFS_WINDOW = 8;      // window loaded
-  localparam int OFS_FIRST = 10;      // first product reaches the sums
+  localparam int OFS_WINDOW = 9;      // window loaded
+  localparam int OFS_FIRST = 10;      // first product enters the sums
   localparam int OFS_SERIAL = 18;     // sums final, serializer loaded
   localparam int OFS_LINK = 19;       // first link beat launched
   localparam int OFS_TOKEN = 20;      // pixel token enters the update line

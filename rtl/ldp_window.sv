@@ -9,7 +9,7 @@ module ldp_window
   input  logic                                 stage_load,    // offset 2
   input  logic                                 hist_load0,    // offset 3
   input  logic                                 hist_load1,    // offset 4
-  input  logic                                 window_load,   // offset 8
+  input  logic                                 window_load,   // offset 9
   input  logic                                 sweep,
   input  logic                                 pass_buffer,
 
@@ -100,7 +100,9 @@ module ldp_window
 
   // WINDOW
   // current holds x_t in every copy, tap[k] holds x_(t-k), and ahead holds the
-  // block samples still to come.
+  // block samples still to come. The load takes row 1 of buffer and history straight
+  // from the capture registers, which hold it until the next pixel's row 0 replaces it
+  // at the end of offset 9, so the load cannot move later.
   sample_t [6:0] ahead;
   sample_t       first_sample;
 
