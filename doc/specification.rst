@@ -228,9 +228,9 @@ stage  work                                          row 0 / row 1 phase
 =====  ============================================  =========================
 e0     read issue                                    2 / 3
 e1     DOUT captured in the SRAM wrapper's register  3 / 4
-e2     B - A (27-bit), shifted by SHIFT              4 / 5
-e3     A' = A + shifted value, tapped by the flux    5 / 6
-       unit
+e2     B - A (27-bit)                                4 / 5
+e3     A' = A + ((B - A) >>> SHIFT), tapped by the   5 / 6
+       flux unit
 e4     write data at the SRAM inputs                 6 / 7
 e5     write issue                                   7 / 0 of the next slot
 =====  ============================================  =========================
@@ -238,7 +238,9 @@ e5     write issue                                   7 / 0 of the next slot
 A row takes five cycles from read issue to write issue and a pixel six (phase
 2 to phase 0 of the next slot), which meets the required bound of six. The
 bound fixes the update at two arithmetic stages, and release 2.0 keeps these
-stages and phases. An assertion in
+stages and phases. In releases 1.0 to 1.3 the shift sat in e2. At 8.000 ns it
+moves to e3, both additions go through carry-select adders of 9-bit pieces,
+and every slice keeps its own copy of SHIFT. An assertion in
 ``ldp_core_pipe`` checks it on every accumulator write outside the clear sweep,
 in every simulation of the RTL. The fields of both rows of a
 pixel reach the flux unit as one bundle (``upd_valid`` once a pixel, fields
@@ -257,10 +259,11 @@ is taken at a fixed point and held.
   ends. A frame ends with its FRAME_BLOCKS-th pass, the frame pass. 0 means no
   frame ever ends, and passes still update the accumulators. The pass that
   takes a non-zero value is the first pass of a frame.
-- **WEIGHT[k]** is taken as pixel 0 of a frame pass enters the weighted sum and
-  held until pixel 511 leaves it. Each pixel's sum finishes within its own
-  eight-cycle slot, so with one-block frames at the full rate the weights of
-  one frame are released before the next frame takes its own.
+- **WEIGHT[k]** is taken one cycle after pixel 0 of a frame pass enters the
+  weighted sum and held until pixel 511 leaves it. A pixel's weights are read
+  in the nine cycles after it enters, so with one-block frames at the full
+  rate the weights of one frame are released before the next frame takes its
+  own.
 
 The windows in which these points fall, as seen from the stream, are given in
 *Lensel-LDP interface*, section Ordering rules.
@@ -511,13 +514,16 @@ than 5 ns.
 The lead is built and checked in three steps.
 
 - Before the tree, the flow's constraints give every SRAM clock pin a negative
-  latency inside the window (-0.95 ns in releases 1.0 to 1.3). Repair at
-  placement then neither pads the SRAM inputs for hold nor rebuilds the read
-  paths, and the tree builder builds that latency into the tree.
+  latency at the bottom of the window (-1.0 ns, -0.95 ns in releases 1.0 to
+  1.3). Repair at placement then neither pads the SRAM inputs for hold nor
+  rebuilds the read paths, and the tree builder builds that latency into the
+  tree. The registers follow the lead that the builder builds: built at
+  1.15 ns, the latest register came out at 3.014 ns.
 - After the tree, a hook (``flow/cts_post.tcl``) measures each SRAM's lead over
-  the registers that feed and capture it. A lead short of the window moves the
+  the registers that feed and capture it. A lead under 1.08 ns moves the
   group's gate, then the SRAM pin, up its branch of the tree, never onto the
-  gate's output. A lead near the top of the window gets a delay cell
+  gate's output or the clock port's net, and never to a level that makes the
+  latest register more than 0.02 ns later. A lead near the top of the window gets a delay cell
   (sg13g2_buf_2) in front of the pin. The tree stage estimates wires from the
   kit's extraction rules, and on those the routed leads read up to 0.1 ns
   shorter and none more than a few ps longer, so in releases 1.1 to 1.3 the
@@ -564,12 +570,18 @@ SRAM read              A_CLK to DOUT, then the capture flop: 8.000 - 0.27 - 7.36
 update stage           every stage from e1 to e4 within 7.43 ns. The read-to-write bound
                        fixes the number of stages, so the difference stage (e1 to e2)
                        must fit 7.43 ns without a stage more.
-flux products          each product of the weighted sum within 7.43 ns, with one register
-                       stage more inside it than in releases 1.0 to 1.3. The unit takes
-                       a pixel every eight cycles, so the added cycle costs no rate.
-lane                   12 x 12 multiply in one stage, 27-bit accumulate in the next
+flux products          each 29 x 16 product of the weighted sum is cut at the weight's
+                       nibbles, with a register between the four partial products and
+                       their sum. The field select, 4A - D, the sum of the four products
+                       and the accumulate take a stage each. The unit takes a pixel
+                       every eight cycles, so the added cycles cost no rate.
+lane                   the 12 x 12 multiply and the 27-bit accumulate in one stage, as a
+                       sum of full adders whose 6-bit pieces carry into the piece above
+                       one cycle later. The pending carries are added once, when the
+                       link takes the sum.
 window to lanes        the current sample drives all L + 1 lanes, so it is replicated in
-                       registers, one copy for about eight lanes
+                       registers, one copy for four lanes (one for about eight in
+                       releases 1.0 to 1.3)
 S1 to S2 link          registered at both ends, up to 1.5 mm of wire in a cycle
 sample stream in       3.6 ns outside, so 8.000 - 3.6 = 4.4 ns inside and 4.13 ns after
                        the uncertainty, to the first register. ``s_axis_tready`` comes
@@ -861,9 +873,13 @@ These change:
 
 - ``clk`` is 8.000 ns in ``func`` (section Clocking), and the crossings and
   the path from ``rst_n`` to its synchronizer are bounded at 8.0 ns.
-- The flux unit's weighted-sum products have one register stage more than in
-  releases 1.0 to 1.3. Results, the latency at the ports in frames, and the
-  throughput are unchanged.
+- The flux unit's weighted sum has four register stages more than in
+  releases 1.0 to 1.3, and the dividers' range check one, so a result leaves
+  the flux unit four cycles later. Results, the latency at the ports in
+  frames, and the throughput are unchanged.
+- The lanes multiply and accumulate in one stage with deferred carries, and
+  the window loads at offset 9 instead of 8, so the sums are final at offset
+  18 as before and the bank schedule keeps its cycles.
 - The update keeps its stages, so read to write stays at most 6 cycles, and
   its difference stage is made to fit the 7.43 ns of a stage at 8.000 ns
   (section Timing budgets).
