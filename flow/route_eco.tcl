@@ -147,48 +147,6 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 }
 puts "Routed ECO: $leaves_upsized clock tree cells one size up for late registers"
 
-# SRAM LEADS
-# Each SRAM's lead is its registers' mean clock arrival (those that feed it and those that
-# capture its read data) less its own, as the clock tree report takes it. A lead over
-# 1.28 ns on the sign-off's extraction gets a small delay cell in front of the SRAM's clock
-# pin, which keeps it inside the window of 1.0 to 1.3 ns.
-set lead_limit 1.28
-set trimmed 0
-foreach sram [get_cells -filter "ref_name =~ RM_*" *] {
-  set name [get_full_name $sram]
-  set clock_pin [get_pins $name/A_CLK]
-  set inputs [get_pins -of_objects $sram -filter "direction == input && name != A_CLK"]
-  set outputs [get_pins -of_objects $sram -filter "direction == output"]
-  set registers {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -trace_arcs enabled] {
-    foreach clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "is_register_clock == 1"] {
-      lappend registers [get_full_name $clock]
-    }
-  }
-  foreach pin [get_fanout -from $outputs -endpoints_only -trace_arcs enabled] {
-    foreach clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "is_register_clock == 1"] {
-      lappend registers [get_full_name $clock]
-    }
-  }
-  set registers [lsort -unique $registers]
-  if { [llength $registers] == 0 } {
-    continue
-  }
-  set total 0.0
-  foreach register $registers {
-    set total [expr {$total + [get_property [get_pins $register] arrival_max_rise]}]
-  }
-  set lead [expr {$total / [llength $registers] - [get_property $clock_pin arrival_max_rise]}]
-  if { $lead > $lead_limit } {
-    regexp {^([^/.]+)} $name -> wrapper
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
-      -buffer_name ${wrapper}_clock_trim -net_name ${wrapper}_clock_trim
-    puts [format "Routed ECO: SRAM clock %s lead %.3f ns, a delay cell in front of A_CLK" $wrapper $lead]
-    incr trimmed
-  }
-}
-puts "Routed ECO: $trimmed SRAM clock pins trimmed"
-
 # HOLD CELLS
 # Hold is mended by the steps below rather than by repair_timing -hold, which put chains of
 # buf_1 in front of 861 ends on route-14 where 311 were short. Each short end gets one cell,
