@@ -138,7 +138,7 @@ export WEIGHT_CLOCK_DELAY_MAX = 3
 # The weight registers' branches read about 0.2 ns later once routed and extracted, against
 # about 0.1 ns for the rest of the tree (integ-6: 2.901 ns against 2.811 ns in the clock tree
 # report), so their launch delay stops 0.08 ns under the tree's latency limit.
-export WEIGHT_LATENCY_LIMIT ?= 2.56
+export WEIGHT_LATENCY_LIMIT ?= 2.50
 export FLOP_POWER_MASTERS = sg13g2_sdfrbp_2
 export FLOP_POWER_SETUP_MARGIN_NS ?= 0.5
 export FLOP_POWER_MAX_LOAD_PF = 0.24
@@ -150,10 +150,11 @@ export FLOP_POWER_MAX_LOAD_PF = 0.24
 # which must stay under 2.85 ns. The slew limit of 0.20 ns at the slow corner is about
 # 130 to 155 ps at the typical corner, where the sign-off allows 150 ps. On the grade's
 # trial-3 the downsizing took the latest register to the limit (2.698 ns), and routing
-# added 0.13 ns (2.830 ns), so the limit keeps 0.2 ns below the bar.
+# added 0.13 ns (2.830 ns). On integ-20 a leaf below an inferred gate read 0.21 ns later
+# routed (2.857 ns, with the limit at 2.62 ns), so the limit keeps 0.3 ns below the bar.
 export CLOCK_POWER_MAX_SLEW ?= 0.20
 export CLOCK_POWER_MAX_DELAY ?= 0.04
-export CLOCK_POWER_MAX_LATENCY ?= 2.62
+export CLOCK_POWER_MAX_LATENCY ?= 2.55
 # Passes of the downsizing, each one size down where the limits still allow it.
 export CLOCK_POWER_PASSES ?= 3
 

@@ -148,9 +148,10 @@ set early_max 1.3
 set early_aim 1.15
 # With the wire model that follows the extraction, the routed leads of the south strip's
 # SRAMs read up to 0.1 ns shorter than here, and those of the north strip up to 0.11 ns
-# longer at 8.0 ns (integ-20: u_acc2 1.208 ns here, 1.317 ns routed). Delay cells therefore
-# hold each lead to 1.2 ns here.
-set early_max_estimated 1.2
+# longer at 8.0 ns (integ-20: u_acc2 1.208 ns here, 1.317 ns routed). Delay cells hold each
+# lead to 1.25 ns here: a bound of 1.2 ns took the leads that needed a cell down to 1.05 to
+# 1.08 ns (integ-21).
+set early_max_estimated 1.25
 
 # Registers in the fan-in of the SRAM's inputs, and its own capture registers.
 proc sram_registers { block sram wrapper } {

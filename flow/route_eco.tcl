@@ -86,67 +86,6 @@ set setup_floor $::env(LAYOUT_ECO_SETUP_FLOOR)
 repair_timing -setup -setup_margin $setup_floor -sequence size -skip_last_gasp -repair_tns 100
 report_worst_slack -max -digits 3
 
-# LATE CLOCK LEAVES
-# Routing adds 0 to 0.21 ns to the latest clk register over the tree stage's reading, most
-# of it on a few leaves below inferred gates (integ-20: ten registers over 2.80 ns, six of
-# them u_acc2.dout behind an inv_1 leaf). The tree cells on the last three levels above
-# every register later than 2.78 ns at the slow corner go one size up, in up to three
-# passes, within the kit's fanout limit that their loads already keep.
-set latest_limit 2.78
-set clock_steps {
-  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
-  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
-}
-set clock_register_pins {}
-foreach pin [get_fanout -from [get_ports clk] -trace_arcs all] {
-  if { [get_property $pin is_register_clock] && ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    lappend clock_register_pins $pin
-  }
-}
-set leaves_upsized 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set late {}
-  foreach pin $clock_register_pins {
-    if { [get_property $pin arrival_max_rise] > $latest_limit } {
-      lappend late $pin
-    }
-  }
-  puts [format "Routed ECO: pass %d, %d clk registers later than %.2f ns" $pass [llength $late] $latest_limit]
-  if { [llength $late] == 0 } {
-    break
-  }
-  set cells {}
-  foreach pin $late {
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    for { set level 0 } { $level < 3 && $net ne "NULL" } { incr level } {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
-      if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
-        break
-      }
-      dict set cells [$driver getName] 1
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  set stepped 0
-  foreach name [dict keys $cells] {
-    set master [[[$block findInst $name] getMaster] getName]
-    if { [dict exists $clock_steps $master] } {
-      replace_cell $name [dict get $clock_steps $master]
-      incr stepped
-    }
-  }
-  incr leaves_upsized $stepped
-  if { $stepped == 0 } {
-    break
-  }
-}
-puts "Routed ECO: $leaves_upsized clock tree cells one size up for late registers"
-
 # HOLD CELLS
 # Hold is mended by the steps below rather than by repair_timing -hold, which put chains of
 # buf_1 in front of 861 ends on route-14 where 311 were short. Each short end gets one cell,
