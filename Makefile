@@ -177,8 +177,14 @@ clean:
 
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
-OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck gating-check rw-bound-check power-figures power-ratios \
-  spares
+OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck xcheck-layout gating-check rw-bound-check \
+  power-figures power-ratios spares hold-buffers equiv-layout
+
+# The four-state check also on the routed netlist, in a checks folder of its own.
+.PHONY: xcheck-layout
+xcheck-layout:
+	$(MAKE) --no-print-directory xcheck-netlist CHECKS_DIR=$(BUILD)/checks_layout \
+	  XCHECK_NETLIST=$(BUILD)/checks_layout/final/lensel_ldp.v
 
 # SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
