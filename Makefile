@@ -177,8 +177,16 @@ clean:
 
 # FULL SIGN-OFF AND THE PROJECT'S OWN CHECKS
 # Each own check runs even when an earlier one fails, and make still fails at the end.
-OWN_CHECKS := floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck xcheck-layout gating-check rw-bound-check \
-  power-figures power-ratios spares hold-buffers equiv-layout
+OWN_CHECKS := timing-bars floorplan-check layout-clock-tree layout-no-topmetal2 scan-check xcheck xcheck-layout gating-check \
+  rw-bound-check power-figures power-ratios spares hold-buffers equiv-layout
+
+# The release bars on the full sign-off's slack: setup in func at the slow corner at least
+# +0.30 ns, kept for a later change in metal, and hold at least +0.05 ns in both modes at
+# both corners.
+.PHONY: timing-bars
+timing-bars:
+	$(PYTHON) scripts/hold_bar.py $(BUILD)/signoff/full/report.json --bar 0.05 --setup-bar 0.30 \
+	  --corners slow_1p08V_125C fast_1p32V_m40C
 
 # The four-state check also on the routed netlist, in a checks folder of its own.
 .PHONY: xcheck-layout

@@ -653,6 +653,78 @@ the slacks derived at 8.0 ns, the bank schedule in cycles, the register stage
 added inside the weighted-sum products, the 8.0 ns bound on the crossings, and
 the minimum reset length of 80 ns.
 
+Release 2.0 findings
+--------------------
+
+The trials and layout runs of release 2.0 found these faults in the flow and
+the plan (records *Trial at 8.000 ns*, *Clock tree and drop-in of the 125 MHz
+grade* and *Runs*, section Release 2.0 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 11 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Synthesis timed the SRAM read without the SRAM clock's lead, so the
+       read path set the aim of every path, and the layout's scan flops
+       have 0.3 to 0.4 ns more setup than the flop that synthesis maps. The
+       trial placed at -0.663 ns in four classes that synthesis had met.
+     - blocks a target
+     - Synthesis gives the SRAM clock pins the lead and aims at 92% of the
+       period. The weighted sum, the update and the lanes were reworked
+       where they still lacked margin.
+     - ``trial-2`` (+0.657 ns placed); the 2.0 sign-off's setup and
+       ``make timing-bars``
+   * - H2
+     - The pin placer placed the pins by the new netlist, and the floorplan
+       sized S1 by its units' area, one row more than in release 1.3. 108
+       pins moved, and the SRAM grid's vias to TopMetal1 moved by 3.78 um,
+       which the frozen check counts as TopMetal1.
+     - blocks the release
+     - The pins are placed from release 1.3's final DEF, and S1 keeps
+       release 1.3's height.
+     - the 2.0 sign-off's frozen check (pins, pin order, outline,
+       TopMetal1)
+   * - H3
+     - The tree builder built the 1.15 ns SRAM lead by delaying every
+       register behind the SRAM branch: latest register 3.014 ns, over the
+       3.0 ns insertion limit.
+     - blocks the release
+     - The builder builds 1.0 ns, and the hook moves each SRAM gate up its
+       branch to at least 1.08 ns, weighing the latest register and leaving
+       the clock port's net out.
+     - ``make layout-clock-tree`` on the final layout
+   * - H4
+     - Routing added up to 0.21 ns to small leaves below inferred gates
+       (latest register 2.857 ns), and the north strip's SRAM leads read up
+       to 0.11 ns longer than at the tree stage (1.317 ns).
+     - costs a target
+     - Tree downsizing stops at 2.55 ns. Fixes in the routed ECO were tried
+       and taken out, since its extraction reads the clock 0.1 ns later
+       than the clock tree report.
+     - ``make layout-clock-tree`` (latest 2.758 ns, leads 1.074 to
+       1.297 ns on ``integ-23``)
+   * - H5
+     - At 8.0 ns synthesis fed the core reset through an inverter pair and
+       fed three loads from its inverse, and the reset tree script stopped
+       on both.
+     - blocks the flow
+     - Inverter pairs are rebuilt as buffers, and inverted loads get a
+       branch behind one inverter.
+     - every layout run of the grade; the reset tree report
+   * - H6
+     - A hold cell's output on paths of two groups stopped the routed ECO
+       (STA-2204).
+     - blocks the flow
+     - The ECO takes the worst path of all groups.
+     - ``grade-2``; every later routed ECO
+
+
 Coverage
 ========
 
