@@ -2,6 +2,54 @@
 Lensel-LDP release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 125 MHz grade of the block: ``clk`` at 8.000 ns, for lines of 512 samples
+every 555 cycles (225 kHz). It is a new layout (``integ-23``) of register interface
+revision 2 on the outline of release 1.3, with the same die, core, pins and TopMetal1
+straps, so it takes release 1.3's place in the chip's floorplan. @SIGNOFF20@
+
+Contents
+--------
+
+The RTL and testbench of revision 2 as ``rtl/`` and ``tb/`` (the patches of release 1.3
+folded in), the constraints at 8.000 ns by mode, the layout scripts, the hand-off views
+that ``make views`` writes (GDS, abstract LEF, Liberty at the slow, typical and fast
+corners, netlists, SDC by mode and corner, SPEF), and the records in ``runs/``.
+
+Changes from 1.3
+----------------
+
+- RTL: the weighted sum of the flux unit has a register between the partial products of
+  each weight product and their sum, and a stage each for the field select, 4A - D, the
+  sum of the four products and the accumulate; the dividers' range check has a stage of
+  its own. Results leave the flux unit four cycles later. The update's shift moves from e2
+  to e3, both with carry-select adders. The correlator lanes multiply and accumulate in
+  one stage with deferred carries, one copy of the current sample serves four lanes, and
+  the window loads one cycle later. The bank schedule, the read-to-write bound, the ports,
+  the registers and every result are unchanged, and the locked testbench passes unchanged.
+- Synthesis gives the SRAM clock pins the lead that the tree builds and aims at 92% of the
+  period.
+- Constraints: ``clk`` at 8.000 ns, crossings and ``rst_n`` bounded at 8.0 ns, the scan
+  ports' functional budget kept at 2.25 ns.
+- Layout: the pins are placed from release 1.3's final DEF, and S1 keeps release 1.3's
+  height, so the SRAMs, the Metal5 straps and their vias stand where release 1.3 has them.
+  The SRAM clock lead is 1.0 to 1.3 ns (0.8 to 1.1 ns in 1.x): the tree builder builds
+  1.0 ns and a hook moves each SRAM gate up its branch to at least 1.08 ns, never onto the
+  clock port's net and never where the latest register would come later. Tree downsizing
+  stops at 2.55 ns. The reset tree script takes an inverted core reset from synthesis.
+
+Figures
+-------
+
+@FIGURES20@
+
+Open items
+----------
+
+@OPEN20@
+
 Release 1.3
 ===========
 
