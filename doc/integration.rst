@@ -654,15 +654,36 @@ ahead of the registers that capture ``A_DOUT``, but nothing in the kit states
 that the macro completes a cycle in 8.0 ns. A chip that depends on it should
 have that confirmed by IHP or on silicon.
 
+Clock arrivals of release 2.0
+-----------------------------
+
+From the clock tree report of the final layout (``make layout-clock-tree``,
+``integ-23``), on the flow's extraction:
+
+=========  =======================  ==============  ===============
+clock      corner                   every sink      registers
+=========  =======================  ==============  ===============
+``clk``    slow (1.08 V, 125 C)     1.303-2.758 ns  2.377-2.758 ns
+``clk``    fast (1.32 V, -40 C)     0.634-1.393 ns  1.149-1.393 ns
+``hclk``   slow                     1.045-1.273 ns  1.045-1.273 ns
+``hclk``   fast                     0.450-0.540 ns  0.450-0.540 ns
+=========  =======================  ==============  ===============
+
+The earliest ``clk`` sinks are the SRAM clock pins, 1.074 to 1.297 ns ahead of
+their registers at the slow corner. The chip should clock the registers that
+face the block at about the mean arrival at the block's registers, as for
+release 1.3.
+
 Full-load power
 ---------------
 
 Full-load energy per core cycle, the sign-off's power at the workload's
 activity times the period, is limited to 775 pJ, which is 96.9 mW at
-8.000 ns with the SRAMs. At 1.2 V that is up to about 81 mA, against 68 mA
-for release 1.3 (81.97 mW), so the chip's share of the IR drop should be
-judged at the higher current. Idle stays at most 15% and half rate at most
-65% of full load.
+8.000 ns with the SRAMs. Release 2.0 draws 95.36 mW at the typical corner in
+the sign-off's power check (762.9 pJ a cycle), of which 14.67 mW in the SRAMs.
+At 1.2 V that is about 79 mA, against 68 mA for release 1.3 (81.97 mW), so
+the chip's share of the IR drop should be judged at the higher current. Idle
+stays at most 15% and half rate at most 65% of full load.
 
 Hand-off views
 ==============

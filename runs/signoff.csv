@@ -1,26 +1,27 @@
 name,figure,value
-lensel_ldp,bench_cycles,31944
-lensel_ldp,bench_half_rate_from_ns,9988
-lensel_ldp,bench_half_rate_to_ns,287469
-lensel_ldp,bench_idle_from_ns,9988
-lensel_ldp,bench_idle_to_ns,118108
+lensel_ldp,bench_cycles,31954
+lensel_ldp,bench_half_rate_from_ns,8908
+lensel_ldp,bench_half_rate_to_ns,255316
+lensel_ldp,bench_idle_from_ns,8908
+lensel_ldp,bench_idle_to_ns,104908
 lensel_ldp,bench_samples_per_kcycle,1000
-lensel_ldp,bench_workload_from_ns,9988
-lensel_ldp,bench_workload_to_ns,287469
-lensel_ldp,cell_area_um2,1.45885e+06
+lensel_ldp,bench_workload_from_ns,8908
+lensel_ldp,bench_workload_to_ns,255316
+lensel_ldp,cell_area_um2,1.60571e+06
 lensel_ldp,core_area_um2,5.54431e+06
 lensel_ldp,die_area_um2,5.83313e+06
 lensel_ldp,die_aspect,1.10074
-lensel_ldp,excepted_endpoints,22876
+lensel_ldp,energy_per_cycle_pj,762.884
+lensel_ldp,excepted_endpoints,23526
 lensel_ldp,exceptions,11
-lensel_ldp,hold_slack_ns,0.054455
-lensel_ldp,max_delays_ns,9
-lensel_ldp,period_ns,9.009
-lensel_ldp,power_mw,81.9571
-lensel_ldp,setup_slack_ns,0.355804
-lensel_ldp,synth_cells,63546
-lensel_ldp,timed_endpoints,71330
-lensel_ldp,wire_length_um,6.54332e+06
+lensel_ldp,hold_slack_ns,0.064565
+lensel_ldp,max_delays_ns,8
+lensel_ldp,period_ns,8
+lensel_ldp,power_mw,95.3604
+lensel_ldp,setup_slack_ns,0.379816
+lensel_ldp,synth_cells,76565
+lensel_ldp,timed_endpoints,73578
+lensel_ldp,wire_length_um,6.64568e+06
 lensel_ldp_rev2,bench_cycles,31944
 lensel_ldp_rev2,bench_half_rate_from_ns,9988
 lensel_ldp_rev2,bench_half_rate_to_ns,287469
