@@ -43,12 +43,53 @@ Changes from 1.3
 Figures
 -------
 
-@FIGURES20@
+============================================  ==============================  ==============================
+figure                                        1.3 (``signoff-rev2``)          2.0 (``signoff-2.0``)
+============================================  ==============================  ==============================
+``clk`` period                                9.009 ns                        8.000 ns
+setup, ``func``, slow corner                  +0.331 ns                       +0.380 ns
+hold, both modes and corners                  +0.054 ns                       +0.065 ns
+latest ``clk`` register                       2.806 ns                        2.758 ns
+port skew on ``clk``                          0.270 ns                        0.163 ns
+SRAM clock lead                               0.87 to 1.03 ns                 1.074 to 1.297 ns
+full-load power, typical corner               81.97 mW                        95.36 mW
+energy per cycle                              738.5 pJ                        762.9 pJ (limit 775)
+idle, half rate (share of full load)          6.1%, 49.3%                     5.9%, 48.7%
+hold-repair cells, functional / all           166 / 219                       98 / 223
+spare cells                                   109 modules, 2.58%              106 modules, 2.28%
+logic cells, flops                            61,539, 11,201                  74,749, 11,530
+utilization by the rule                       63.11%                          69.78% (reported)
+IR drop, VDD / VSS                            0.05% / 0.05%                   0.04% / 0.05%
+coverage, lines / branches                    99.2% / 99.5%                   99.7% / 99.8%
+mutants caught, all / control                 93.3% / 80%                     90% / 75%
+============================================  ==============================  ==============================
+
+The 2.0 figures come from the full sign-off of ``integ-23`` with ``--record`` at commit
+f742a8e and the own checks of ``make signoff`` on it (``make layout-clock-tree``, ``make
+power-ratios``, ``make hold-buffers``, ``make spares``).
 
 Open items
 ----------
 
-@OPEN20@
+Nothing is open in the sign-off, and ``tb/pending`` is empty. Known weaknesses:
+
+- The SRAM's Liberty gives no minimum cycle time, so the 8.0 ns cycle against a worst
+  access time of 7.58 ns rests on its timing arcs alone (*Lensel-LDP integration notes*,
+  section SRAM cycle time).
+- Energy is 12 pJ a cycle under its limit, the north strip's SRAM leads reach 1.297 ns of
+  the window's 1.3 ns, and the latest register has 0.09 ns to its bar. The clock tree moved
+  by 0.1 to 0.2 ns between runs with slightly different placements, so a later change
+  must read all three again.
+- Setup has 0.08 ns over the bar of +0.30 ns for a metal change, on the south strip's SRAM
+  reads.
+- Scan patterns must be made again from the release 2.0 netlist; the shift simulation
+  passes through every chain.
+- Eight mutants survive, three of the 30 over all modules and five of the 20 in control
+  logic, within the bars. One lies in logic that release 2.0 added: the load condition of a
+  weighted-sum register stuck at 1 (``rtl/ldp_weighted_sum.sv``, line 160), which reloads
+  the same value under legal pixel spacing and so only costs power. The other seven are
+  those of release 1.3 (*Mutant survivors*). The bench is locked and has no test for them.
+- The testbench record's unchecked points of release 1.3 stand.
 
 Release 1.3
 ===========

@@ -13,8 +13,9 @@ The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
 125 MHz (8.000 ns) and the bus clock ``hclk`` at 50 MHz, asynchronous to it.
 Releases 1.0 to 1.3 ran ``clk`` at 111 MHz (9.009 ns), and release 2.0 is the
 125 MHz grade of the same block (see Release 2.0). It holds twelve
-RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and, in the netlist of
-releases 1.0 to 1.3, about 63,500 standard cells. L is the package constant
+RM_IHPSG13_1P_1024x64_c2_bm_bist single-port SRAMs and 76,565 synthesized
+cells (74,749 logic cells and 11,530 flops) in release 2.0, against about
+63,500 in the netlist of releases 1.0 to 1.3. L is the package constant
 ``ldp_pkg::N_LAGS``, 30 in this design and legal from 8 to 30 (see Size and
 lag count). Throughput does not depend on it, and nothing in the design or its
 tests assumes a particular value.
