@@ -8,7 +8,11 @@ Release 2.0
 Release 2.0 is the 125 MHz grade of the block: ``clk`` at 8.000 ns, for lines of 512 samples
 every 555 cycles (225 kHz). It is a new layout (``integ-23``) of register interface
 revision 2 on the outline of release 1.3, with the same die, core, pins and TopMetal1
-straps, so it takes release 1.3's place in the chip's floorplan. @SIGNOFF20@
+straps, so it takes release 1.3's place in the chip's floorplan. The full
+sign-off of ``integ-23`` with ``--record`` (``signoff-2.0``) gave ``SIGNOFF PASS`` with 31
+checks and every own check passed; the release sign-off (``signoff run --release`` on a
+fresh clone at commit f742a8e) gave ``SIGNOFF PASS`` with 32 checks. Release 1.3 is no
+longer current.
 
 Contents
 --------
