@@ -85,3 +85,35 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lensel_ldp.func.sdc", "constraints/lensel_ldp.func_spares.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lensel_ldp.shift.sdc"]
+
+# FAULTS IN THE BUS SIDE OF REVISION 2
+# The mutant draw need not land in the few expressions that revision 2 added to the bus
+# slave, so each of its parts gets a planted fault of its own, which the registers run must catch.
+[[fault]]
+name = "read_only_write_sets_no_bus_error"
+build = "python3 tests/faults/revision2_fault.py read_only_write_sets_no_bus_error"
+fails = "bench"
+
+[[fault]]
+name = "bus_error_clear_wins"
+build = "python3 tests/faults/revision2_fault.py bus_error_clear_wins"
+fails = "bench"
+
+[[fault]]
+name = "irq_enable5_not_stored"
+build = "python3 tests/faults/revision2_fault.py irq_enable5_not_stored"
+fails = "bench"
+
+[[fault]]
+name = "id_revision_01"
+build = "python3 tests/faults/revision2_fault.py id_revision_01"
+fails = "bench"

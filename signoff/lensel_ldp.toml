@@ -24,34 +24,3 @@ start = "build/release-1.3/build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 reason = "release 2.0 is a new layout of revision 2 that must fit the chip's floorplan, pin access and TopVia2 array of release 1.3"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lensel_ldp.func.sdc", "constraints/lensel_ldp.func_spares.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lensel_ldp.shift.sdc"]
-
-# FAULTS IN THE BUS SIDE OF REVISION 2
-# The mutant draw need not land in the few expressions that revision 2 added to the bus
-# slave, so each of its parts gets a planted fault of its own, which the registers run must catch.
-[[fault]]
-name = "read_only_write_sets_no_bus_error"
-build = "python3 tests/faults/revision2_fault.py read_only_write_sets_no_bus_error"
-fails = "bench"
-
-[[fault]]
-name = "bus_error_clear_wins"
-build = "python3 tests/faults/revision2_fault.py bus_error_clear_wins"
-fails = "bench"
-
-[[fault]]
-name = "irq_enable5_not_stored"
-build = "python3 tests/faults/revision2_fault.py irq_enable5_not_stored"
-fails = "bench"
-
-[[fault]]
-name = "id_revision_01"
-build = "python3 tests/faults/revision2_fault.py id_revision_01"
-fails = "bench"
