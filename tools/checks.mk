@@ -1,6 +1,6 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
-CHECKS_FINAL ?= build/flow/results/ihp-sg13g2/lensel_ldp/base
+CHECKS_FINAL ?= $(BUILD)/flow/results/ihp-sg13g2/lensel_ldp/base
 # The testbench folder
 CHECKS_TB ?= tb
 CHECKS_PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,7 +1,11 @@
 # Layout with OpenROAD-flow-scripts, run by laypnr, from the synthesized netlist.
 # The stage databases land in build/flow/results/ihp-sg13g2/lensel_ldp/base.
 
-LAYOUT_DIR ?= build/flow
+LAYOUT_DIR ?= $(BUILD)/flow
+# The layout's settings: release 2.0's, or a derivative's that includes them
+LAYOUT_CONFIG ?= flow/config.mk
+# The files whose content restarts the flow
+LAYOUT_STAMP_FILES ?= flow/*.tcl flow/*.sdc flow/config.mk tools/wire_model.tcl
 LAYOUT_SYNTH_DIR ?= build/synth
 LAYOUT_THREADS ?= 8
 LAYOUT_EXE ?= /usr/local/bin/laypnr
@@ -18,7 +22,7 @@ LAYOUT_CTS_ARGS ?= -sink_clustering_size 8 -latency_as_skew
 # The netlist and constraints are copied in as the flow's synthesis results, and make
 # is told with -o that they are current, so the flow never runs its own synthesis.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   WIRE_MODEL_TCL=$(abspath tools/wire_model.tcl) \
   WORK_HOME=$(LAYOUT_WORK) \
@@ -60,7 +64,7 @@ LAYOUT_SCRIPTS_STAMP := $(LAYOUT_WORK)/scripts.sha256
 .PHONY: layout-scripts-stamp
 $(LAYOUT_SCRIPTS_STAMP): layout-scripts-stamp
 	@mkdir -p $(@D)
-	@{ $(LAYOUT_EXE) -version 2>&1 | head -1; echo "$(LAYOUT_CTS_ARGS)"; sha256sum flow/*.tcl flow/*.sdc flow/config.mk tools/wire_model.tcl; } > $@.new
+	@{ $(LAYOUT_EXE) -version 2>&1 | head -1; echo "$(LAYOUT_CTS_ARGS)"; sha256sum $(LAYOUT_STAMP_FILES); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; \
 	  rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_*; echo "layout scripts changed: the flow starts again"; fi
 
@@ -157,7 +161,7 @@ layout-picture:
 	$(LAYOUT_DRAW)
 
 layout-check:
-	python3 scripts/check_floorplan.py --config flow/config.mk --placed $(LAYOUT_WORK)/placed.def
+	python3 scripts/check_floorplan.py --config $(LAYOUT_CONFIG) --placed $(LAYOUT_WORK)/placed.def
 
 # Timing of a saved stage, one session for each mode and corner. Before the tree the
 # flow's functional constraints give the SRAM clocks their planned lead.
@@ -329,3 +333,12 @@ views:
 	  --spef $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(corner).spef) \
 	  --signoff-report $(LAYOUT_VIEWS_SIGNOFF) \
 	  | tee $(LAYOUT_VIEWS_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Worst paths across the SRAM rows, columns and strips of a placed floorplan, with wire lengths.
+.PHONY: layout-crossings
+layout-crossings:
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=flow/timing_func.sdc LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	CONSTRAINTS_DIR=$(abspath constraints) LAYOUT_LIBS="$(LAYOUT_LIBS_slow)" \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) scripts/report_crossings.tcl > $(LAYOUT_WORK)/3_place_crossings.rpt 2>&1 \
+	  || { tail -5 $(LAYOUT_WORK)/3_place_crossings.rpt; exit 1; }
+	grep "^Crossing" $(LAYOUT_WORK)/3_place_crossings.rpt

@@ -22,10 +22,11 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).cells.txt
 
+# Both layouts' makes may check the stamp at once, so each writes its own copy first.
 $(SYNTH_STAMP): synth-force-stamp
 	@mkdir -p $(@D)
-	@{ gatesyn --version; sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis inputs changed"; fi
+	@new=$@.new.$$$$; { gatesyn --version; sha256sum $(SYNTH_INPUTS); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "synthesis inputs changed"; fi
 
 # Inferred clock gates come with their test enable tied low. It is moved to scan_en, like
 # that of the gates in the RTL, so that every gate opens during scan shift.
