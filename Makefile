@@ -28,14 +28,14 @@ early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 floorplan-check: $(BUILD)/flow/placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/placed.def --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/placed.def --config $(LAYOUT_CONFIG)
 
 # ROUTED DESIGN AGAINST ITS PENDING LIST
 ROUTE_DRC_REPORTS := $(BUILD)/flow/reports/ihp-sg13g2/lensel_ldp/base/5_route_drc.rpt $(BUILD)/flow/reports/5_4_eco_drc.rpt
 
 route-check: gds
 	$(MAKE) --no-print-directory layout-timing LAYOUT_TIMING_STAGE=6_final
-	$(PYTHON) scripts/check_route.py --pending tb/pending \
+	$(PYTHON) scripts/check_route.py --pending tb/pending --design $(basename $(notdir $(SIGNOFF_CONFIG))) \
 	  --timing $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flow/6_final_$(mode)_$(corner)_timing.rpt)) \
 	  --drc $(ROUTE_DRC_REPORTS)
 
@@ -103,7 +103,7 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 # The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers
 hold-buffers: $(BUILD)/flow/final.def
-	$(PYTHON) scripts/hold_buffers.py --def $< --netlist $(BUILD)/synth/lensel_ldp.v \
+	$(PYTHON) scripts/hold_buffers.py --def $< --netlist $(SYNTH_DIR)/lensel_ldp.v \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  --endpoints $(BUILD)/flow/hold_endpoints.tsv
 
@@ -143,7 +143,7 @@ decap-drc-window: $(BUILD)/flow/final.gds
 # SPARES_USED names the spare cells that a metal change has taken, which are counted apart.
 SPARES_USED ?=
 spares: $(BUILD)/flow/final.def
-	$(PYTHON) scripts/check_spares.py --def $< --placed $(BUILD)/flow/placed.def --config flow/config.mk \
+	$(PYTHON) scripts/check_spares.py --def $< --placed $(BUILD)/flow/placed.def --config $(LAYOUT_CONFIG) \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
 	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
@@ -197,9 +197,28 @@ xcheck-layout:
 # SIGNOFF_FLAGS=--release applies the release bars, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(RELEASE_1_3_DEF)
+# Release 2.0's sign-off compares its layout with release 1.3's, which is rebuilt first.
+SIGNOFF_NEEDS ?= $(RELEASE_1_3_DEF)
+
+signoff: gds $(SIGNOFF_NEEDS)
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo "sign-off and own checks: exit $$status"; exit $$status
 
 test: model-test signoff-ci
+
+# THE PORTRAIT DERIVATIVE
+# Release 2.0's netlist on the derivative's outline and floorplan, in a build folder of its
+# own: make portrait-gds, portrait-signoff, portrait-route-check and so on run the target
+# of the same name on the derivative. The synthesized netlist is shared with release 2.0.
+PORTRAIT_BUILD := $(BUILD)/portrait
+PORTRAIT = $(MAKE) --no-print-directory BUILD=$(PORTRAIT_BUILD) SYNTH_DIR=$(BUILD)/synth LAYOUT_SYNTH_DIR=$(BUILD)/synth \
+  LAYOUT_CONFIG=flow/portrait.mk SIGNOFF_CONFIG=signoff/lensel_ldp_portrait.toml SIGNOFF_NEEDS= \
+  LAYOUT_STAMP_FILES="flow/*.tcl flow/portrait/*.tcl flow/*.sdc flow/config.mk flow/portrait.mk tools/wire_model.tcl" \
+  PORTRAIT_BUILD=$(PORTRAIT_BUILD)
+
+.PHONY: portrait
+portrait: portrait-gds
+
+portrait-%:
+	$(PORTRAIT) $*

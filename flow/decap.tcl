@@ -23,6 +23,12 @@ foreach bottom [lsort -integer [dict keys $sram_rows]] {
   }
   set previous_top [dict get $sram_rows $bottom]
 }
+# Turned SRAMs stand in columns with no rows between them, so every row piece is in a strip.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [$inst getOrient] in {R90 R270} } {
+    set strips [list [list [$core yMin] [$core yMax]]]
+  }
+}
 puts "Decap: [llength $strips] strips, y [join $strips {, }]"
 
 # TILES
@@ -81,9 +87,15 @@ foreach row [$block getRows] {
   if { !$in_strip } {
     continue
   }
+  # Only the cells on this row piece: beside turned SRAMs a row has a piece in each strip.
   set cells {}
   if { [dict exists $taken $y] } {
-    set cells [lsort -integer -index 0 [dict get $taken $y]]
+    foreach cell [dict get $taken $y] {
+      if { [lindex $cell 1] > [$box xMin] && [lindex $cell 0] < [$box xMax] } {
+        lappend cells $cell
+      }
+    }
+    set cells [lsort -integer -index 0 $cells]
   }
   lappend cells [list [$box xMax] [$box xMax]]
   set x [$box xMin]

@@ -1,5 +1,5 @@
 # SPARE MODULES
-# Spare modules go in after global placement: a regular grid over both logic strips, more
+# Spare modules go in after global placement: a regular grid over the logic strips, more
 # beside the logic named by SPARE_FOCUS_*, and a few in each channel between SRAM columns.
 # Every cell is named spare_<module>_<role> and placed FIRM, so legalization moves the
 # placed logic around it. Logic cells, tie cells and tie nets are dont_touch. The flops and
@@ -63,6 +63,40 @@ foreach band $bands {
     lappend channels [list [expr {[[$west getBBox] xMax] + $halo}] [expr {max($low - $halo, [$core yMin])}] \
                            [expr {[[$east getBBox] xMin] - $halo}] [expr {min($high + $halo, [$core yMax])}]]
   }
+}
+# Turned SRAMs stand in columns instead: a strip is the span between neighbouring columns
+# over the columns' height, and the band below the columns is one more strip.
+set turned 0
+foreach sram $srams {
+  if { [$sram getOrient] in {R90 R270} } {
+    set turned 1
+  }
+}
+if { $turned } {
+  set columns {}
+  set bottom [$core yMax]
+  foreach sram [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] {
+    set box [$sram getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set last [lindex $columns end]
+    if { $last ne "" && [$box xMin] - [lindex $last 1] <= $band_gap } {
+      lset columns end 1 [expr {max([lindex $last 1], [$box xMax])}]
+    } else {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  set strips {}
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    set west [expr {[lindex $columns [expr {$index - 1}] 1] + $halo}]
+    set east [expr {[lindex $columns $index 0] - $halo}]
+    if { $east - $west > $band_gap } {
+      lappend strips [list $west [expr {max($bottom - $halo, [$core yMin])}] $east [$core yMax]]
+    }
+  }
+  if { $bottom - $halo - [$core yMin] > $band_gap } {
+    lappend strips [list [$core xMin] [$core yMin] [$core xMax] [expr {$bottom - $halo}]]
+  }
+  set channels {}
 }
 puts "Spares: [llength $strips] strips, [llength $channels] channels"
 
@@ -284,10 +318,12 @@ foreach group $::env(SPARE_FOCUS_GROUPS) {
   set rows [expr {max(1, int(ceil(($gy1 - $gy0) / $focus_pitch)))}]
   # Spots go in the strip nearest the group's middle (part of u_ahb sits in a channel).
   set middle [expr {($gy0 + $gy1) / 2}]
+  set centre [expr {($gx0 + $gx1) / 2}]
   set area ""
   set best Inf
   foreach strip $strips {
-    set distance [expr {max(0, [lindex $strip 1] - $middle, $middle - [lindex $strip 3])}]
+    set distance [expr {max(0, [lindex $strip 1] - $middle, $middle - [lindex $strip 3])
+                        + max(0, [lindex $strip 0] - $centre, $centre - [lindex $strip 2])}]
     if { $distance < $best } {
       set best $distance
       set area $strip
@@ -295,6 +331,8 @@ foreach group $::env(SPARE_FOCUS_GROUPS) {
   }
   set gy0 [expr {max($gy0, [lindex $area 1])}]
   set gy1 [expr {max($gy0, min($gy1, [lindex $area 3]))}]
+  set gx0 [expr {max($gx0, [lindex $area 0])}]
+  set gx1 [expr {max($gx0, min($gx1, [lindex $area 2]))}]
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {round($gx0 + ($column + 0.5) * ($gx1 - $gx0) / $columns)}]

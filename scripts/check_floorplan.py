@@ -8,6 +8,10 @@ import re
 import sys
 
 UTILIZATION_TOLERANCE = 1.0  # percentage points around the target, floorplan stage
+DIE_AREA_LIMIT_MM2 = 7.0
+ASPECT_LIMIT = 1.25
+SLOT_WIDTH_UM = 2300.0  # widest die of the derivative
+GRID_UM = 0.005  # manufacturing grid, which SRAM slots are rounded down to
 
 SRAM_ROWS = [  # south to north, west to east
     ("MX", ["u_buf0", "u_buf1", "u_acc6"]),
@@ -24,22 +28,115 @@ PIN_SIDES = {
     "south": ["test_mode", "scan_en", "scan_in*", "scan_out*"],
 }
 
+# Core edges that each arrangement of the derivative puts its outer SRAM columns and rows on
+FLUSH_EDGES = {
+    "A": ["west", "east", "south", "north"],
+    "B": ["west", "east", "north"],
+}
+
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270",
               "FW": "MXR90", "FE": "MYR90"}
+TURNED = {"R90", "R270", "MXR90", "MYR90"}
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 
 
 # CONFIGURATION
-def read_config(path):
-    values = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
-    return values
+# The settings are read as make reads them: included files are followed, a ?= assignment
+# keeps a value that is already set, by the environment too (PORTRAIT_ARRANGEMENT=A), and
+# references are expanded when a value is read.
+class MakeSettings:
+    FUNCTIONS = {
+        "dir": lambda words: " ".join((os.path.dirname(w) or ".") + "/" for w in words),
+        "lastword": lambda words: words[-1] if words else "",
+    }
+
+    def __init__(self, path):
+        self.values = {}
+        self.files = []
+        self.read(path)
+
+    def read(self, path):
+        self.files.append(path)
+        text = open(path).read().replace("\\\n", " ")
+        for line in text.splitlines():
+            line = line.split("#")[0].strip()
+            if not line or re.match(r"export\s+\w+$", line):
+                continue
+            include = re.match(r"-?include\s+(.*)$", line)
+            if include:
+                for name in self.expand(include.group(1)).split():
+                    self.read(name)
+                continue
+            match = re.match(r"(?:export\s+)?(\w+)\s*(\?|:|::|\+)?=\s*(.*)$", line)
+            if not match:
+                raise ValueError("%s: line not read: %s" % (path, line))
+            name, operator, value = match.groups()
+            if operator == "?":
+                if name not in self.values and name not in os.environ:
+                    self.values[name] = value
+            elif operator in (":", "::"):
+                self.values[name] = self.expand(value).replace("$", "$$")
+            elif operator == "+":
+                self.values[name] = (self.values.get(name, "") + " " + value).strip()
+            else:
+                self.values[name] = value
+
+    def raw(self, name):
+        if name == "MAKEFILE_LIST":
+            return " ".join(self.files)
+        if name in self.values:
+            return self.values[name]
+        if name in os.environ:
+            return os.environ[name]
+        raise KeyError(name)
+
+    def expand(self, text):
+        result = []
+        index = 0
+        while index < len(text):
+            start = text.find("$", index)
+            if start < 0:
+                result.append(text[index:])
+                break
+            result.append(text[index:start])
+            opening = text[start + 1:start + 2]
+            if opening == "$":
+                result.append("$")
+                index = start + 2
+            elif opening in ("(", "{"):
+                closing = ")" if opening == "(" else "}"
+                depth = 0
+                for end in range(start + 1, len(text)):
+                    depth += {opening: 1, closing: -1}.get(text[end], 0)
+                    if depth == 0:
+                        break
+                if depth:
+                    raise ValueError("unbalanced reference in %s" % text)
+                result.append(self.reference(text[start + 2:end]))
+                index = end + 1
+            else:
+                result.append(self.reference(opening))
+                index = start + 2
+        return "".join(result)
+
+    def reference(self, inner):
+        call = re.match(r"(\w+)\s+(.*)$", inner, re.S)
+        if call:
+            if call.group(1) not in self.FUNCTIONS:
+                raise ValueError("make function %s is not read" % call.group(1))
+            return self.FUNCTIONS[call.group(1)](self.expand(call.group(2)).split())
+        return self.expand(self.raw(self.expand(inner)))
+
+    def __getitem__(self, name):
+        return self.expand(self.raw(name)).strip()
+
+    def __contains__(self, name):
+        return name in self.values or name in os.environ
+
+    def get(self, name, default=None):
+        return self[name] if name in self else default
 
 
 # LEF SIZES
@@ -64,6 +161,8 @@ class Def:
         die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                           text).groups()]
         self.die = [v / self.dbu for v in die]
+        step = re.search(r"^ROW\s.*?\sSTEP\s+(\d+)\s", text, re.M)
+        self.site_width = int(step.group(1)) / self.dbu if step else None
         self.components = {}
         for statement in self.section(text, "COMPONENTS"):
             match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
@@ -136,15 +235,20 @@ class Checker:
             self.failures += 1
 
 
+def placed_box(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in TURNED:
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
 def sram_boxes(design, sizes, sram_master):
-    width, height, _ = sizes[sram_master]
     boxes = {}
     for name, component in design.components.items():
         if component["master"] != sram_master:
             continue
         wrapper = re.split(r"[./]", name.replace("\\", ""))[0]
-        boxes[wrapper] = (component, [component["x"], component["y"],
-                                      component["x"] + width, component["y"] + height])
+        boxes[wrapper] = (component, placed_box(component, sizes))
     return boxes
 
 
@@ -152,23 +256,28 @@ def core_box(design, margin):
     return [design.die[0] + margin, design.die[1] + margin, design.die[2] - margin, design.die[3] - margin]
 
 
+def is_derivative(config):
+    return "SRAM_SLOTS" in config.values
+
+
 # UTILIZATION BY THE RULE
 def check_utilization(check, design, sizes, config, core):
-    sram_master = config["SRAM_MASTER"]
     halo = float(config["SRAM_HALO_UM"])
     cell_area = 0.0
     blocked = 0.0
     for component in design.components.values():
         width, height, kind = sizes[component["master"]]
         if kind == "BLOCK":
-            box = [component["x"] - halo, component["y"] - halo,
-                   component["x"] + width + halo, component["y"] + height + halo]
+            box = placed_box(component, sizes)
+            box = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
             blocked += clipped_area(box, core)
         else:
             cell_area += width * height
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     target = float(config["TARGET_UTILIZATION"])
     utilization = 100.0 * cell_area / free
+    if is_derivative(config):
+        check_core_size(check, design, config, core)
     # Once the outline is frozen (CORE_HEIGHT_UM), later cells raise the utilization, which is
     # then reported against the start and not held to it.
     if config.get("CORE_HEIGHT_UM"):
@@ -182,18 +291,45 @@ def check_utilization(check, design, sizes, config, core):
                      "cells %.0f um2, free %.0f um2, core %.2f x %.2f um"
                      % (utilization, target, UTILIZATION_TOLERANCE, cell_area, free,
                         core[2] - core[0], core[3] - core[1]))
+
     die_width = design.die[2] - design.die[0]
     die_height = design.die[3] - design.die[1]
+    area = die_width * die_height / 1e6
     aspect = max(die_width / die_height, die_height / die_width)
-    check.report(die_width * die_height <= 7.0e6 and aspect <= 1.25, "outline",
-                 "die %.2f x %.2f um, %.3f mm2 (at most 7), aspect %.3f (at most 1.25)"
-                 % (die_width, die_height, die_width * die_height / 1e6, aspect))
+    if is_derivative(config):
+        check.report(die_width <= SLOT_WIDTH_UM and area <= DIE_AREA_LIMIT_MM2 and aspect <= ASPECT_LIMIT, "outline",
+                     "die %.2f x %.2f um (width at most %.0f), %.3f mm2 (at most %.0f), aspect %.3f (at most %.2f)"
+                     % (die_width, die_height, SLOT_WIDTH_UM, area, DIE_AREA_LIMIT_MM2, aspect, ASPECT_LIMIT))
+    else:
+        check.report(area <= DIE_AREA_LIMIT_MM2 and aspect <= ASPECT_LIMIT, "outline",
+                     "die %.2f x %.2f um, %.3f mm2 (at most 7), aspect %.3f (at most 1.25)"
+                     % (die_width, die_height, area, aspect))
 
 
-# SRAM ROWS, HALOS AND KEEP-OUTS
+# The outline script rounds CORE_WIDTH_UM down to whole sites and takes CORE_HEIGHT_UM as it
+# stands, so a frozen core must come out exactly as configured.
+def check_core_size(check, design, config, core):
+    if design.site_width is None:
+        raise ValueError("no rows in the floorplan DEF")
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    configured = float(config["CORE_WIDTH_UM"])
+    sites = int(configured / design.site_width + 1e-6)
+    expected = sites * design.site_width
+    ok = abs(width - expected) < 0.5 * GRID_UM
+    detail = "core %.2f x %.2f um; CORE_WIDTH_UM %s (%d sites" % (width, height, config["CORE_WIDTH_UM"], sites)
+    detail += ")" if abs(configured - expected) < 0.5 * GRID_UM else ", %.2f um)" % expected
+    if config.get("CORE_HEIGHT_UM"):
+        ok = ok and abs(height - float(config["CORE_HEIGHT_UM"])) < 0.5 * GRID_UM
+        detail += " x CORE_HEIGHT_UM %s" % config["CORE_HEIGHT_UM"]
+    else:
+        detail += ", height by the rule"
+    check.report(ok, "core", detail)
+
+
+# SRAM ROWS OF RELEASE 2.0
 def check_macros(check, design, sizes, config, core):
     sram_master = config["SRAM_MASTER"]
-    halo = float(config["SRAM_HALO_UM"])
     boxes = sram_boxes(design, sizes, sram_master)
     expected = [wrapper for _, wrappers in SRAM_ROWS for wrapper in wrappers]
     check.report(sorted(boxes) == sorted(expected), "sram count",
@@ -224,7 +360,95 @@ def check_macros(check, design, sizes, config, core):
     width = sizes[sram_master][0]
     east = all(abs(row[-1][0] + width - core[2]) < 0.5 for row in found)
     check.report(west and east, "flush", "outer SRAMs flush with the core's west and east edges")
+    check_keep_outs(check, design, boxes, float(config["SRAM_HALO_UM"]), core)
 
+
+# SRAM SLOTS OF THE DERIVATIVE
+def read_slots(config):
+    slots = {}
+    for entry in config["SRAM_SLOTS"].split():
+        fields = entry.split(":")
+        if len(fields) != 4:
+            raise ValueError("SRAM_SLOTS entry %s is not WRAPPER:ORIENT:COLUMN:ROW" % entry)
+        if fields[0] in slots:
+            raise ValueError("SRAM_SLOTS names %s twice" % fields[0])
+        slots[fields[0]] = (fields[1], int(fields[2]), int(fields[3]))
+    places = [(column, row) for _, column, row in slots.values()]
+    if not slots or len(set(places)) != len(places):
+        raise ValueError("SRAM_SLOTS is empty or gives a column and row twice: %s" % config["SRAM_SLOTS"])
+    return slots
+
+
+# Every SRAM of a column must stand at one x in its orientation, and every SRAM of a row at
+# one y, with the columns and rows in their order and their halos apart.
+def check_lines(check, boxes, slots, axis, halo, core):
+    field, side, coordinate, edge = (2, 1, "y", "south") if axis == "row" else (1, 0, "x", "west")
+    previous_end = None
+    for line in sorted({slot[field] for slot in slots.values()}):
+        members = sorted((w for w in slots if slots[w][field] == line), key=lambda w: slots[w][3 - field])
+        starts = {round(boxes[w][1][side] - core[side], 3) for w in members}
+        wrong_orient = axis == "column" and any(boxes[w][0]["orient"] != slots[w][0] for w in members)
+        apart = previous_end is None or min(boxes[w][1][side] for w in members) >= previous_end + 2 * halo - GRID_UM
+        previous_end = max(boxes[w][1][side + 2] for w in members)
+
+        names = ["%s %s" % (w, boxes[w][0]["orient"]) if axis == "column" else w for w in members]
+        if len(starts) == 1 and not wrong_orient and apart:
+            check.report(True, "%s %d" % (axis, line), "%s at %s %.2f um from the core's %s edge"
+                         % (", ".join(names), coordinate, min(starts), edge))
+            continue
+        detail = ", ".join("%s %s %.2f" % (name, coordinate, boxes[w][1][side] - core[side])
+                           for name, w in zip(names, members))
+        if wrong_orient:
+            detail += "; configured %s" % ", ".join("%s %s" % (w, slots[w][0]) for w in members)
+        if not apart:
+            detail += "; closer than two halos to the %s before" % axis
+        check.report(False, "%s %d" % (axis, line), detail)
+
+
+def check_slots(check, design, sizes, config, core):
+    slots = read_slots(config)
+    arrangement = config["PORTRAIT_ARRANGEMENT"]
+    halo = float(config["SRAM_HALO_UM"])
+    boxes = sram_boxes(design, sizes, config["SRAM_MASTER"])
+    check.report(sorted(boxes) == sorted(slots), "sram count",
+                 "%d SRAMs found for the %d slots of arrangement %s: %s"
+                 % (len(boxes), len(slots), arrangement, " ".join(sorted(boxes))))
+    if sorted(boxes) != sorted(slots):
+        return
+
+    check_lines(check, boxes, slots, "column", halo, core)
+    check_lines(check, boxes, slots, "row", halo, core)
+
+    if arrangement not in FLUSH_EDGES:
+        check.report(False, "flush", "no core edges known for arrangement %s" % arrangement)
+        return
+    columns = [column for _, column, _ in slots.values()]
+    rows = [row for _, _, row in slots.values()]
+    edges = {
+        "west": ("column %d" % min(columns), [w for w in slots if slots[w][1] == min(columns)], 0),
+        "east": ("column %d" % max(columns), [w for w in slots if slots[w][1] == max(columns)], 2),
+        "south": ("row %d" % min(rows), [w for w in slots if slots[w][2] == min(rows)], 1),
+        "north": ("row %d" % max(rows), [w for w in slots if slots[w][2] == max(rows)], 3),
+    }
+    flush = []
+    off = []
+    for edge in FLUSH_EDGES[arrangement]:
+        line, wrappers, side = edges[edge]
+        flush.append("%s %s" % (line, edge))
+        off += ["%s %.3f um off the %s edge" % (w, abs(boxes[w][1][side] - core[side]), edge)
+                for w in wrappers if abs(boxes[w][1][side] - core[side]) > GRID_UM]
+    outside = [w for w, (_, box) in boxes.items()
+               if box[0] < core[0] - GRID_UM or box[1] < core[1] - GRID_UM
+               or box[2] > core[2] + GRID_UM or box[3] > core[3] + GRID_UM]
+    if outside:
+        off.append("outside the core: %s" % " ".join(sorted(outside)))
+    check.report(not off, "flush", "arrangement %s, %s flush with the core%s"
+                 % (arrangement, ", ".join(flush), "; " + "; ".join(off) if off else ", every SRAM inside it"))
+    check_keep_outs(check, design, boxes, halo, core)
+
+
+# HALOS AND KEEP-OUTS
+def check_keep_outs(check, design, boxes, halo, core):
     missing_halo = [w for w, (c, _) in boxes.items() if not c["halo"] or min(c["halo"]) < halo - 0.001]
     check.report(not missing_halo, "halo",
                  "every SRAM has a halo of %.0f um" % halo if not missing_halo
@@ -379,7 +603,7 @@ def main():
 
     check = Checker()
     try:
-        config = read_config(args.config)
+        config = MakeSettings(args.config)
         if args.lef is None:
             platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
             args.lef = [os.path.join(platform, "sg13g2_stdcell.lef"),
@@ -390,12 +614,15 @@ def main():
         margin = float(config["DIE_MARGIN_UM"])
 
         check_utilization(check, floorplan, sizes, config, core_box(floorplan, margin))
-        check_macros(check, placed, sizes, config, core_box(placed, margin))
+        if is_derivative(config):
+            check_slots(check, placed, sizes, config, core_box(placed, margin))
+        else:
+            check_macros(check, placed, sizes, config, core_box(placed, margin))
         check_pins(check, placed)
         check_layers(check, placed, config)
         check_scan(check, floorplan, config, stitched=False)
         check_scan(check, placed, config, stitched=True)
-    except (OSError, KeyError, AttributeError, ValueError) as error:
+    except (OSError, KeyError, AttributeError, TypeError, ValueError) as error:
         check.report(False, "read", "cannot check: %s" % error)
 
     print("floorplan check: %s" % ("FAILED, %d findings" % check.failures if check.failures else "passed"))

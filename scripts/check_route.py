@@ -7,9 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-DESIGN = "lensel_ldp"
-
-
 def pending_keys(path):
     keys = []
     if not path.exists():
@@ -49,7 +46,9 @@ def main():
     parser.add_argument("--timing", nargs="+", required=True, help="STAGE_MODE_CORNER_timing.rpt files")
     parser.add_argument("--drc", nargs="+", required=True, help="router marker reports")
     parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--design", default="lensel_ldp", help="name of the sign-off configuration, as pending rows key it")
     args = parser.parse_args()
+    design = args.design
 
     keys = pending_keys(Path(args.pending))
     failures = []
@@ -67,7 +66,7 @@ def main():
             failures.append(f"{name}: no worst slack lines")
             continue
         for check, slack in figures.items():
-            key = f"{DESIGN}:slack:{check}/{mode}/{corner}"
+            key = f"{design}:slack:{check}/{mode}/{corner}"
             state = "ok"
             if slack < 0:
                 state = "pending" if listed(key, keys) else "FAIL"
@@ -85,10 +84,10 @@ def main():
         if markers is None:
             failures.append(f"{name}: unreadable marker report")
             continue
-        key = f"{DESIGN}:routing:rules/*"
+        key = f"{design}:routing:rules/*"
         state = "ok"
         if markers > 0:
-            state = "pending" if listed(key, keys) or listed(f"{DESIGN}:routing", keys) else "FAIL"
+            state = "pending" if listed(key, keys) or listed(f"{design}:routing", keys) else "FAIL"
             if state == "FAIL":
                 failures.append(f"{name}: {markers} router markers")
         print(f"{state:8s} router markers {markers} in {report.name}")

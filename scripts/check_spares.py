@@ -20,6 +20,7 @@ TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 TIE_VALUE = {"lo": 0, "hi": 1}
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+TURNED = ("W", "E", "FW", "FE")  # DEF orientations turned by 90 degrees
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)\s*;$")
 
@@ -114,7 +115,8 @@ class Layout:
                 raise Failure(f"unparsed component: {statement[:80]}")
             self.components[match.group(1).replace("\\", "")] = {
                 "master": match.group(2), "status": placed.group(1),
-                "x": int(placed.group(2)) / self.dbu, "y": int(placed.group(3)) / self.dbu}
+                "x": int(placed.group(2)) / self.dbu, "y": int(placed.group(3)) / self.dbu,
+                "turned": placed.group(4) in TURNED}
         self.ports = {}
         for statement in self.section(text, "PINS"):
             match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
@@ -164,6 +166,8 @@ class Design:
     def box(self, instance):
         component = self.layout.components[instance]
         width, height = self.lef[component["master"]]["size"]
+        if component["turned"]:
+            width, height = height, width
         return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
     def signal_pins(self, instance, direction):
@@ -330,9 +334,31 @@ def sram_bands(design, config, halo, back_to_back):
     return bands
 
 
+def column_strips(design, config, core, halo, back_to_back):
+    """Turned SRAMs stand in columns: the spans between columns, and the band below them."""
+    boxes = sorted(design.box(name) for name, c in design.layout.components.items()
+                   if c["master"] == config["SRAM_MASTER"])
+    columns = []
+    for box in boxes:
+        if columns and box[0] - columns[-1][1] <= back_to_back + 2 * halo:
+            columns[-1][1] = max(columns[-1][1], box[2])
+        else:
+            columns.append([box[0], box[2]])
+    bottom = min(box[1] for box in boxes)
+    strips = []
+    for west, east in zip(columns, columns[1:]):
+        if east[0] - west[1] - 2 * halo > back_to_back + 2 * halo:
+            strips.append((west[1] + halo, max(bottom - halo, core[1]), east[0] - halo, core[3]))
+    if bottom - halo - core[1] > back_to_back + 2 * halo:
+        strips.append((core[0], core[1], core[2], bottom - halo))
+    return strips, []
+
+
 def strips_and_channels(design, config, core):
     halo = float(config["SRAM_HALO_UM"])
     back_to_back = float(config["SRAM_BACK_TO_BACK_UM"])
+    if any(c["turned"] for c in design.layout.components.values() if c["master"] == config["SRAM_MASTER"]):
+        return column_strips(design, config, core, halo, back_to_back)
     bands = sram_bands(design, config, halo, back_to_back)
     strips = []
     for below, above in zip(bands, bands[1:]):
@@ -682,7 +708,10 @@ def run(check, args):
             if not strip[1] <= y < strip[3]:
                 continue
             points = numpy.arange(count) * step + x0 + step / 2
-            distance = box_distance(points, numpy.full(count, y + 1.89), boxes)
+            points = points[(points >= strip[0]) & (points < strip[2])]
+            if not len(points):
+                continue
+            distance = box_distance(points, numpy.full(len(points), y + 1.89), boxes)
             at = int(distance.argmax())
             if distance[at] > far[0]:
                 far = (float(distance[at]), (points[at], y))
