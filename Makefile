@@ -99,6 +99,12 @@ doc/layout.png: $(BUILD)/flow/final.def flow/picture.tcl
 	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/flow/final_picture.log 2>&1
 
+# The portrait derivative's picture, from its own build folder
+doc/layout_portrait.png: $(BUILD)/portrait/flow/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_RESOLUTION=3.5 \
+	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/portrait/flow/final_picture.log 2>&1
+
 # HOLD-REPAIR CELLS OF THE FINAL LAYOUT BY CLASS
 # The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers
