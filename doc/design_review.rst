@@ -725,6 +725,61 @@ grade* and *Runs*, section Release 2.0 layout).
      - ``grade-2``; every later routed ECO
 
 
+Portrait derivative findings
+----------------------------
+
+The plan of the portrait derivative (release 2.0 on an outline at most 2.30 mm
+wide) was read against the requirements, the limits, the outline script, the
+floorplan check and the SRAM's LEF before the work began. Its faults and the
+runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 11 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The free area was sized on release 2.0's routed cell area (1.61 mm2),
+       while the outline's rule counts the netlist's cells at the floorplan
+       (1.451 mm2). The estimated core then read 58 to 59% by the rule, and a
+       2,240 um core with its margins is a die over 2,300 um.
+     - costs a target
+     - The outline is sized on the rule's cells (2.30 mm2 free at 63%), on a
+       core of 4,665 sites (2,239.20 um), a die of 2,299.68 um.
+     - ``trial-B`` (63.01% at the floorplan); ``make portrait-floorplan-check``;
+       the die width goal of ``signoff-portrait``
+   * - D2
+     - Once fixed, the outline is only bounded by the limits (width, aspect,
+       area), and the floorplan check only reports utilization on a fixed
+       outline, so a core grown by 120 um would pass every check.
+     - blocks a requirement
+     - The outline is frozen in the configuration, and the floorplan check
+       holds the core to it exactly. Its width, height and area join the
+       locked limits with a minimum and a maximum before closure.
+     - ``make portrait-floorplan-check`` (fails on a core 10% wider, and on a
+       height other than the frozen one); the locked outline goals are still
+       to come
+   * - D3
+     - The limits allowed 3% of static drop, while the block's share is 1.5%
+       per rail, so a derivative at 2.5% would have passed.
+     - minor
+     - The derivative's limits hold 1.5%.
+     - the IR drop check of ``signoff-portrait``
+   * - D4
+     - Arrangement A has four SRAMs to a strip, while the window reads five
+       and the six wide accumulator SRAMs need two strips, so A always has two
+       crossings that the trial would not have recorded.
+     - minor
+     - The trial records the slack and wire length of every field that spans
+       two SRAMs, the window's reads and write-backs, and the link, in both
+       arrangements.
+     - ``trial-A`` and ``trial-B`` (*Floorplan trial of the portrait
+       derivative*)
+
 Coverage
 ========
 

@@ -818,6 +818,100 @@ because at a faster clock the same activity draws about proportionally more
 power. Release 1.3 gave 81.97 mW at 9.009 ns, 738.5 pJ, and release 2.0 may
 use at most 5% more.
 
+Portrait derivative
+===================
+
+A second SoC places the block in a slot at most 2.30 mm wide. The portrait
+derivative (``signoff/lensel_ldp_portrait.toml``) is release 2.0's RTL,
+testbench, clocks, modes, ports and bars on an outline and floorplan of its
+own. Its layout settings are ``flow/portrait.mk``, which takes release 2.0's
+and changes only the outline, the SRAM arrangement, the pins and the grid
+(``flow/portrait/``). ``make portrait-gds`` builds it from release 2.0's
+netlist in ``build/portrait``.
+
+Three SRAMs abreast need 3 x 784.48 um and two gaps, more than the slot, so
+the SRAMs are turned 90 degrees and stand in four columns of three, flush with
+the north core edge. The floorplan trial compared this with six rows of two
+(run record *Floorplan trial of the portrait derivative*).
+
+=========  ===========================  ===========  ================================
+column     SRAMs, south to north        orientation  faces
+=========  ===========================  ===========  ================================
+0 (west)   u_buf0, u_buf1, u_acc6       R90          pins east to strip W
+W          strip                                     stream input, window and lanes
+1          u_hist0, u_hist1, u_hist2    R270         pins west to strip W
+2          u_acc0, u_acc1, u_acc2       R90          pins east to strip E, back to
+                                                     back with column 1
+E          strip                                     update slices, flux and result
+                                                     FIFO, AHB slave and registers
+3 (east)   u_acc5, u_acc4, u_acc3       R270         pins west to strip E
+=========  ===========================  ===========  ================================
+
+- Turned, the SRAM is 336.46 um wide and 784.48 um high, and its pins stand on
+  a vertical edge. In R90 they face east with bit 0 at the south end, in R270
+  west with bit 0 at the north end. The accumulator row (bits 0 to 383 of
+  ``u_acc0`` to ``u_acc5``) thus runs up column 2 and down column 3, so every
+  field that spans two SRAMs has its halves next to each other in one column,
+  or facing each other across strip E at the top (field 7).
+- A band along the south edge, below the columns, joins the two strips.
+  Signals between the strips also cross the columns on Metal5, which the grid
+  leaves free over turned SRAMs.
+- Halos, the 30 um between back-to-back SRAMs, and the DOUT capture bands are
+  as in release 2.0. The capture registers stand in two columns beside the
+  pins.
+
+Outline of the derivative
+-------------------------
+
+The outline follows the same rule as release 2.0's: the netlist's cells, with
+plain flops at the scan flop's size, at 63% of the core less the SRAMs and
+their halos.
+
+- The core is 4,665 sites wide, 2,239.20 um, so that with the 30.24 um margins
+  the die is 2,299.68 um wide, inside the slot.
+- The columns take 4 x 336.46 = 1,345.84 um of it, the back-to-back pair 30 um
+  and the four halos that face the strips 60 um. The strips share the other
+  803.36 um as release 2.0's strips share their height (0.446 to strip W):
+  strip W 358.08 um and strip E 445.28 um wide.
+- The SRAMs take 3.167 mm2, and their halos 0.319 mm2 inside the core. The
+  cells count 1.451 mm2 by the rule, so the core height is
+  (1.451 / 0.63 + 3.167 + 0.319) mm2 / 2,239.20 um, rounded to the 3.78 um row
+  height: 2,585.52 um.
+- A column of three SRAMs with the two 30 um gaps between them is 2,413.44 um
+  high. Flush with the north edge, it leaves a south band of 157.08 um, less
+  the 15 um halo below the columns.
+
+The outline was computed at the floorplan trial of the chosen arrangement
+(``trial-B``) and is frozen in the configuration (``CORE_HEIGHT_UM``):
+
+=====================================  ==========================================
+item                                   value
+=====================================  ==========================================
+core                                   2239.20 x 2585.52 um
+die                                    2299.68 x 2646.00 um, 6.085 mm2, aspect 1.151
+free area (core less SRAMs and halos)  2.303 mm2
+utilization by the rule                63.01% at the floorplan
+strip W, strip E                       358.08 um, 445.28 um wide
+south band                             142.08 um high below the halos
+=====================================  ==========================================
+
+Pins and grid of the derivative
+-------------------------------
+
+The pins keep release 2.0's edges, in an order of the derivative's own that
+the pin placer sets by the cells each pin reaches. The sample stream, ``clk``
+and ``rst_n`` may stand anywhere along the west edge, and the result stream
+along the east edge, since column 0 and column 3 cover those edges above the
+south band. The AHB-Lite pins are on the north edge above strip E, the test
+ports on the south edge, chains 0 to 7 in its west half.
+
+The grid is release 2.0's with two changes. The TopMetal1 pairs keep the
+37.8 um pitch, and their offset puts a VDD strap wholly inside each turned
+SRAM's VDD! band, the 38.8 um along its pin edge where the SRAM's Metal4 VDD!
+stripes run. The turned SRAMs' Metal4 stripes run east to west like Metal5, so
+the TopMetal1 straps join them through Metal5 vias, and no Metal5 straps are
+drawn.
+
 Test and scan
 =============
 
