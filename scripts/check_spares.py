@@ -13,6 +13,8 @@ from collections import Counter, defaultdict
 
 import numpy
 
+from make_settings import MakeSettings
+
 SPARE_NAME = re.compile(r"^spare_(.+)_([a-z]+\d*)$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -27,16 +29,6 @@ ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+B
 
 class Failure(Exception):
     pass
-
-
-def read_config(path):
-    values = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
-    return values
 
 
 def read_used(path):
@@ -405,7 +397,7 @@ def main():
 
 
 def run(check, args):
-    config = read_config(args.config)
+    config = MakeSettings(args.config)
     lef = read_lef(args.lef)
     layout = Layout(args.def_path)
     design = Design(layout, lef)
