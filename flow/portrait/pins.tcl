@@ -70,7 +70,7 @@ if { $::env(PORTRAIT_ARRANGEMENT) eq "A" } {
   # Columns 0 and 3 are flush with the west and east core edges, so the stream pins reach
   # their strips over Metal5 above the turned SRAMs, which the grid leaves free. Along the
   # whole edge, clk can stand level with the middle of the registers: from the south band the
-  # tree was 0.3 ns longer (clock-p1).
+  # tree was 0.3 ns longer (portrait-1).
   set west_region "[um [$core yMin]]-[um [$core yMax]]"
   set east_region $west_region
   set north_region "[um [expr {[box u_acc2 xMax] + $halo}]]-[um [expr {[box u_acc3 xMin] - $halo}]]"
