@@ -192,6 +192,25 @@ violations. A would need its east pins moved and the mouths of its strips opened
 second placement. The outline is fixed from trial B at 63.01 %: core 2,239.20 x 2,585.52 um,
 die 2,299.68 x 2,646.00 um.
 
+The floorplan check on the derivative
+-------------------------------------
+
+``make portrait-floorplan-check`` holds the derivative's placed design to its configuration:
+the core exactly 4,665 sites by the frozen height, the die within the slot (width at most
+2,300 um, area, aspect), each SRAM in its column, row and orientation with the outer columns
+flush, halos and keep-outs, pin sides, routing layers and chains. It passed on both trials
+(with ``CORE_HEIGHT_UM=`` for the rule) and on the frozen outline, and release 2.0's output is
+line for line as before. It was seen to fail on bad inputs, each placed in a scratch folder:
+
+- a copy of the configuration with the core 10% wider (``CORE_WIDTH_UM`` 2,463.12 um,
+  frozen height):
+  ``FAIL outline die 2523.36 x 2646.00 um (width at most 2300)``, and against the real
+  configuration also ``FAIL core ... CORE_WIDTH_UM 2239.20 (4665 sites)``;
+- trial A's placement against the frozen configuration: ``FAIL core core 2239.20 x
+  2577.96 um``;
+- ``u_buf0`` configured in R270 on trial B's placement: ``FAIL column 0``, and ``u_buf0`` and
+  ``u_acc0`` swapped: columns 0 to 2 and the flush item fail.
+
 Pictures of the two placements (made by the flow's placement picture,
 `build/trial_A/flow/placed.png` and `build/trial_B/flow/placed.png`):
 `portrait_trial_a.png` and `portrait_trial_b.png`.
