@@ -110,6 +110,17 @@ mode and corner)::
   +0.014 ns to spare over the bar. More margin would come from a hold margin of 0.08 ns in
   the routed ECO on shift paths alone.
 
+Landing checks with both layouts
+--------------------------------
+
+``.ci/run`` on a fresh clone of commit 60a9eda with an empty HOME, on the 15 cores of the
+project's machine (``landing-2``): 17 of 17 steps passed in 994 s. The layout lanes took
+release 2.0 to GDS in 605 s and the derivative in 693 s, side by side with the bench lane
+(418 s for the bench, mutants and coverage). Release 2.0's final DEF came out
+``b331ecbc...`` as released, and the derivative's ``dfd06ea8...``, the same as
+``portrait-2``'s. The run before it (``landing-1``, commit e0135e6, 1,042 s) failed one step,
+the derivative's spare check, on the settings reader that is now fixed.
+
 What failed or went unchecked
 -----------------------------
 
