@@ -128,5 +128,10 @@ What failed or went unchecked
   The run with ``--record`` is in the run table (``record-portrait``).
 - The spare check failed once on reading the settings (above), before the fix.
 - ``portrait-1`` was not signed off.
+- The grid draws no Metal5 straps, while the plan names Metal5 and TopMetal1 straps. Over the
+  turned SRAMs the Metal4 supply stripes run east to west, as Metal5 does, and the TopMetal1
+  straps reach them through stacked vias; over the strips release 2.0 has no Metal5 straps
+  either. Straps laid along the SRAMs' stripes are the change we would make; the drop is
+  0.03% without them.
 - The hand-off views and integration notes of the derivative are not made yet.
 - The outline's width, height and area are not yet in the locked limits (review item D2).
