@@ -17,7 +17,12 @@ and the tree reached the registers at the top of strip E from there: at the end 
 stage the latest ``clk`` register read 2.875 ns (mean 2.785 ns), over the 2.85 ns bar before
 routing adds its 0.1 ns. We stopped it after its GDS and moved the stream pins to the whole
 west and east edges; they reach their strips over Metal5 above the turned SRAMs.
-``portrait-2`` placed ``clk`` 310 um up the west edge and its tree was 0.3 ns shorter.
+``portrait-2`` placed ``clk`` 310 um up the west edge and its tree was 0.3 ns shorter. The
+pin placer put the sample data pins beside the stream input in the south-west corner
+(``s_axis_tdata[0:11]`` 31 to 165 um up, ``s_axis_tvalid`` 210 um, ``rst_n`` 566 um,
+``s_axis_tready`` 1,222 um, the four unread data bits at the top), the result stream beside
+the result FIFO in the south-east corner (31 to 58 um up), the AHB-Lite pins above the west
+end of strip E, and the test ports along the south edge.
 
 ==============================  ====================  ====================
 figure                          ``portrait-1``        ``portrait-2``
