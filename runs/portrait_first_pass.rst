@@ -130,7 +130,10 @@ What failed or went unchecked
 -----------------------------
 
 - ``record`` failed on the first sign-off, since the derivative had no recorded figures.
-  The run with ``--record`` is in the run table (``record-portrait``).
+  ``record-portrait`` (``signoff run signoff/lensel_ldp_portrait.toml --record`` on the same
+  layout, 52 minutes) then gave ``SIGNOFF PASS lensel_ldp_portrait: 30 passed; not
+  applicable: frozen, rebuilt, levels, record`` with the same figures, and its 23 rows are in
+  ``runs/signoff.csv``.
 - The spare check failed once on reading the settings (above), before the fix.
 - ``portrait-1`` was not signed off.
 - The grid draws no Metal5 straps, while the plan names Metal5 and TopMetal1 straps. Over the
