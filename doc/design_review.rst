@@ -785,7 +785,9 @@ Coverage
 
 Every entry has a test or run. T1 to T5 and E1 to E6 are covered by the change's sign-off
 and its record. G1 to G5 are covered by checks of the release 2.0 sign-off and by
-``make rebuild-1.3``, and no run of them is recorded yet. The testbench's twelve runs (``+test=``
+``make rebuild-1.3``, and no run of them is recorded yet. D1, D3 and D4 are covered by the
+derivative's floorplan trial and its sign-off (``signoff-portrait``, ``record-portrait``), and
+D2 by its floorplan check until the outline's goals join the locked limits. The testbench's twelve runs (``+test=``
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
 bus_reset, both_resets, clear_during_pass, random and model_vectors) check
 every result beat, STATUS, the counters and ``irq``, and the assertions in the
