@@ -124,7 +124,9 @@ release 2.0 to GDS in 605 s and the derivative in 693 s, side by side with the b
 (418 s for the bench, mutants and coverage). Release 2.0's final DEF came out
 ``b331ecbc...`` as released, and the derivative's ``dfd06ea8...``, the same as
 ``portrait-2``'s. The run before it (``landing-1``, commit e0135e6, 1,042 s) failed one step,
-the derivative's spare check, on the settings reader that is now fixed.
+the derivative's spare check, on the settings reader that is now fixed. At the end of the
+job, ``landing-3`` on a fresh clone of commit 1f4b1dc passed 17 of 17 steps in 984 s, with
+the same two final DEFs.
 
 What failed or went unchecked
 -----------------------------
