@@ -48,14 +48,23 @@ $(CHECKS_DIR)/cells/cells.v: $(CHECKS_CELL_LIB)
 
 # SCAN SHIFT
 # scan-check shifts in poppy with the kit's cell models, four-state from X. The same bench
-# runs in Verilator on the cell models from the Liberty (scan-check-verilator).
+# runs in Verilator on the cell models from the Liberty (scan-check-verilator). The bench takes
+# each chain's flops, in shift order, from a chain description: by default the one traced here
+# from the netlist, or the hand-off views' one (SCAN_CHAINS=build/views/lensel_ldp_scan_chains.tsv).
 SCAN_NETLIST ?= $(CHECKS_NETLIST)
+SCAN_CHAINS ?= $(CHECKS_DIR)/scan/lensel_ldp_scan_chains.tsv
 CHECKS_SIM_SECONDS ?= 1800
 
-$(CHECKS_DIR)/scan/chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py scripts/ldp_netlist.py
+$(CHECKS_DIR)/scan/lensel_ldp_scan_chains.tsv: $(SCAN_NETLIST) scripts/scan_chains.py scripts/ldp_netlist.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py --netlist $< --liberty $(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB) --header $@.new \
+	python3 scripts/scan_chains.py --netlist $< --liberty $(CHECKS_CELL_LIB) $(CHECKS_SRAM_LIB) --output $@.new \
 	  > $(@D)/chains.txt; rc=$$?; cat $(@D)/chains.txt; [ $$rc -eq 0 ] && mv $@.new $@
+
+# Written on every call, since SCAN_CHAINS may name another description than the last call's.
+.PHONY: $(CHECKS_DIR)/scan/chains.svh
+$(CHECKS_DIR)/scan/chains.svh: $(SCAN_CHAINS) scripts/scan_header.py
+	mkdir -p $(@D)
+	python3 scripts/scan_header.py --description $< --header $@
 
 $(CHECKS_DIR)/scan/files.f: $(SCAN_NETLIST) $(CHECKS_TB)/ldp_scan_tb.sv tools/checks.mk
 	mkdir -p $(@D)
