@@ -8,7 +8,9 @@ import os
 import re
 import sys
 
+from ldp_netlist import Netlist, liberty_directions
 from lef_antenna import port_figures, read_cell_antennas
+from scan_chains import SCAN_FLOP, DescriptionError, differences, read_description, trace_chains
 
 SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = {"TopMetal1"}
@@ -17,6 +19,7 @@ TOLERANCE_UM = 0.001
 ANTENNA_TOLERANCE_UM2 = 0.0001
 SLACK_TOLERANCE_NS = 0.010
 ARC_TOLERANCE = 0.02
+SCAN_CHAINS = 16
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_latency", "set_clock_uncertainty",
     "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
@@ -524,6 +527,37 @@ def check_readback(corners, errors):
         errors.append("read back of both slow and fast views is needed")
 
 
+def check_scan_chains(path, netlist_path, liberty, errors):
+    """The chain description against the chains traced in the hand-off netlist."""
+    try:
+        described = read_description(path, SCAN_CHAINS)
+    except DescriptionError as error:
+        errors.append(f"scan chain description: {error}")
+        return
+    netlist = Netlist(netlist_path, liberty_directions(liberty))
+    if netlist.unknown_cells:
+        errors.append(f"cells without Liberty in {netlist_path}: {' '.join(sorted(netlist.unknown_cells))}")
+        return
+    try:
+        traced = trace_chains(netlist, SCAN_CHAINS)
+    except ValueError as error:
+        errors.append(f"scan chains of {netlist_path}: {error}")
+        return
+    found = differences(described, traced)
+    errors.extend(f"scan chain description: {line}" for line in found)
+    listed = {flop[0] for entry in described.values() for flop in entry["flops"]}
+    scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
+    if scan_flops - listed:
+        errors.append(f"{len(scan_flops - listed)} scan flops of the netlist are in no chain of the description")
+    clocks = {}
+    for entry in described.values():
+        clocks[entry["clock"]] = clocks.get(entry["clock"], 0) + 1
+    print(f"{os.path.basename(path)}: {len(described)} chains, {len(listed)} of {len(scan_flops)} scan flops, "
+          f"lengths {min(e['length'] for e in described.values())} to {max(e['length'] for e in described.values())}, "
+          f"chains by clock {', '.join(f'{clock} {count}' for clock, count in sorted(clocks.items()))}; "
+          f"{'the same as' if not found else 'differs from'} the netlist's trace")
+
+
 def corner_list(items):
     pairs = []
     for item in items:
@@ -546,6 +580,8 @@ def main():
     parser.add_argument("--timing", nargs="+", required=True, metavar="MODE:CORNER=LOG")
     parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE")
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--scan-chains", required=True, help="scan chain description")
+    parser.add_argument("--cell-liberty", nargs="+", required=True, help="the kit's Liberty, for pin directions")
     args = parser.parse_args()
 
     errors = []
@@ -561,6 +597,7 @@ def main():
     figures = read_signoff(args.signoff_report, args.def_file, errors)
     check_timing(corner_list(args.timing), figures, args.signoff_report, errors)
     check_spef(corner_list(args.spef), figures, errors)
+    check_scan_chains(args.scan_chains, args.netlist, args.cell_liberty, errors)
     for error in errors:
         print(f"FAIL {error}")
     print("VIEWS FAIL" if errors else "VIEWS PASS")
