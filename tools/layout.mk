@@ -250,6 +250,8 @@ layout-no-topmetal2:
 # the hand-off constraints. The timing models are made from the functional hand-off
 # constraints without the input drivers, which the model would count into every arc, and
 # without the OCV derate, which the chip applies. sta then reads every hand-off file back.
+# The scan chain description is traced from the hand-off netlist, and the scan shift bench
+# runs on that netlist with the chain order taken from the description.
 LAYOUT_VIEWS_DIR ?= $(BUILD)/views
 LAYOUT_VIEWS_WORK = $(LAYOUT_WORK)/views
 LAYOUT_VIEWS_CORNERS ?= slow typ fast
@@ -278,6 +280,11 @@ views:
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v \
 	LAYOUT_PHYSICAL_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp_physical.v \
 	$(LAYOUT_VIEWS_RUN) > $(LAYOUT_VIEWS_WORK)/netlist.log 2>&1 || { tail -5 $(LAYOUT_VIEWS_WORK)/netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_chains.py --netlist $(LAYOUT_VIEWS_DIR)/lensel_ldp.v --liberty $(LAYOUT_LIBS_typ) \
+	  --output $(LAYOUT_VIEWS_DIR)/lensel_ldp_scan_chains.tsv > $(LAYOUT_VIEWS_WORK)/scan_chains.log \
+	  || { cat $(LAYOUT_VIEWS_WORK)/scan_chains.log; exit 1; }
+	$(MAKE) --no-print-directory scan-check CHECKS_DIR=$(LAYOUT_VIEWS_WORK)/checks SCAN_NETLIST=$(LAYOUT_VIEWS_DIR)/lensel_ldp.v \
+	  SCAN_CHAINS=$(LAYOUT_VIEWS_DIR)/lensel_ldp_scan_chains.tsv
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_LEF=$(LAYOUT_VIEWS_WORK)/abstract.lef \
 	$(LAYOUT_VIEWS_RUN) > $(LAYOUT_VIEWS_WORK)/lef.log 2>&1 || { tail -5 $(LAYOUT_VIEWS_WORK)/lef.log; exit 1; }
 	$(PYTHON) scripts/lef_antenna.py --def $(LAYOUT_WORK)/final.def --cell-lef $(LAYOUT_CELL_LEFS) \
@@ -332,6 +339,7 @@ views:
 	  --timing $(foreach mode,$(LAYOUT_VIEWS_MODES),$(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(mode):$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_WORK)/timing_$(mode)_$(corner).log)) \
 	  --spef $(foreach corner,$(LAYOUT_VIEWS_CORNERS),$(LAYOUT_CORNER_$(corner))=$(LAYOUT_VIEWS_DIR)/lensel_ldp_$(corner).spef) \
 	  --signoff-report $(LAYOUT_VIEWS_SIGNOFF) \
+	  --scan-chains $(LAYOUT_VIEWS_DIR)/lensel_ldp_scan_chains.tsv --cell-liberty $(LAYOUT_LIBS_typ) \
 	  | tee $(LAYOUT_VIEWS_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # Worst paths across the SRAM rows, columns and strips of a placed floorplan, with wire lengths.
