@@ -105,6 +105,12 @@ doc/layout_portrait.png: $(BUILD)/portrait/flow/final.def flow/picture.tcl
 	LAYOUT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/portrait/flow/final_picture.log 2>&1
 
+# PIN AND STRAP TABLES OF THE DERIVATIVE
+# Included by the integration notes; PORTRAIT_RUN names the layout run that the DEF is of.
+PORTRAIT_RUN ?= portrait-2
+doc/portrait_pins.rst: $(BUILD)/portrait/flow/final.def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $< --run $(PORTRAIT_RUN) --output $@ > /dev/null
+
 # HOLD-REPAIR CELLS OF THE FINAL LAYOUT BY CLASS
 # The synthesized netlist tells the cells that layout added from those of synthesis.
 .PHONY: hold-buffers
