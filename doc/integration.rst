@@ -24,6 +24,12 @@ chip with the same outline, pins and supply straps. Section Release 2.0 gives
 what it changes for the chip. The clock periods, budgets and layout figures in
 the other sections are those of releases 1.0 to 1.3.
 
+The portrait derivative is release 2.0's netlist on an outline of its own, for
+a second SoC whose slot is at most 2.30 mm wide. It does not fit release 2.0's
+place in the first chip. Section Portrait derivative gives everything that
+differs for it, and the layout figures of the other sections do not apply to
+it.
+
 Pins
 ====
 
@@ -685,15 +691,264 @@ At 1.2 V that is about 79 mA, against 68 mA for release 1.3 (81.97 mW), so
 the chip's share of the IR drop should be judged at the higher current. Idle
 stays at most 15% and half rate at most 65% of full load.
 
+Scan chains of release 2.0
+--------------------------
+
+The chains are stitched anew in each layout, so release 2.0's order is not
+release 1.3's. The hand-off views hold it in
+``lensel_ldp_scan_chains.tsv`` (section Hand-off views), traced from
+``scan_in[i]`` to ``scan_out[i]`` in the hand-off netlist: one row for each
+flop in shift order, with its chain's ports, clock and length. In ``integ-23``
+chains 0 to 14 are on ``clk`` with 775 or 776 flops each and chain 15 on
+``hclk`` with 107, 11,742 flops in all. Chain 12 reaches ``scan_out[12]``
+through an inverter, so its output is the inverse of the bit shifted in, which
+the file's ``out_inverted`` column gives. ``make views`` runs the scan shift
+bench on the hand-off netlist with the chain order taken from the file, and
+checks every flop's state in every shift cycle.
+
+Portrait derivative
+===================
+
+The portrait derivative (release 2.1 once it is signed off) is release 2.0's
+netlist, function, clocks, modes, port budgets and bars on an outline for a
+second SoC, whose slot beside its sensor interface is at most 2.30 mm wide.
+The twelve SRAMs are turned 90 degrees and stand in four columns of three
+below the north edge. The window strip lies between columns 0 and 1 and the
+accumulator strip between columns 2 and 3, and a band along the south edge
+joins them (*Lensel-LDP specification*, section Portrait derivative). The cell
+is still called ``lensel_ldp``, so a chip that held both layouts would have to
+rename one of them.
+
+The figures of this section come from the layout ``portrait-2`` (final DEF
+sha256 ``dfd06ea8...``), its full sign-off ``signoff-portrait`` and the own
+checks and make targets named in the table at its end. The derivative will be
+built again with small changes to its clock tree and hold repair, on the same
+outline, pins and grid, so the figures will be renewed from that run.
+
+What differs from release 2.0
+-----------------------------
+
+Release 2.0 is a drop-in for release 1.3: its sign-off holds the outline, the
+pins, their order and the TopMetal1 straps to release 1.3's final DEF. The
+derivative is not a drop-in for either. It keeps the ports, the edge of each
+port and the pin layers of each edge, and changes these:
+
+- the outline, 2299.68 x 2646.00 um instead of 2533.92 x 2302.02 um;
+- the place and order of every pin, set by the pin placer from the cells that
+  each pin reaches, so the second SoC routes to them afresh;
+- the supply straps, 60 pairs at a 37.8 um pitch instead of 65 at 38.39 um,
+  with no Metal5 straps below them;
+- the block's share of the static IR drop, 1.5% per rail, which is the
+  derivative's own sign-off limit (release 2.0 was signed off at 3% and shares
+  it out in section IR drop);
+- everything placed inside the outline, so the netlist after layout, the scan
+  chain order, the spare modules and the parasitics are its own. Scan patterns,
+  timing models and SPEF must come from the derivative's hand-off views.
+
+The clocks, resets, port budgets, timing models' derate and the SRAM cycle time
+caveat are release 2.0's (sections Clocks at 125 MHz, Port budgets and SRAM
+cycle time).
+
+Outline and slot
+----------------
+
+==============================  ==============================================
+item                            value
+==============================  ==============================================
+die                             2299.68 x 2646.00 um, 6.085 mm2, aspect 1.151
+core                            2239.20 x 2585.52 um, 30.24 um inside the die
+                                on every side
+SRAM columns, west to east      ``u_buf0``, ``u_buf1``, ``u_acc6``;
+(south to north)                ``u_hist0`` to ``u_hist2``; ``u_acc0`` to
+                                ``u_acc2``; ``u_acc5``, ``u_acc4``, ``u_acc3``
+window strip, accumulator       358.08 um and 445.28 um wide
+strip
+south band                      142.08 um high below the SRAM halos
+==============================  ==============================================
+
+The die is 0.32 um narrower than the slot. The sample stream faces west, the
+result stream east, AHB-Lite north and the test ports south, as in release
+2.0.
+
+Pins
+----
+
+Every signal pin is a 0.72 x 0.2 um rectangle at the die edge. Pins on the
+west and east edges are on Metal3, those on the north and south edges on
+Metal2 or Metal4. The stream pins stand beside the registers that they reach:
+the sample data in the south-west corner, the result stream in the south-east
+corner and ``s_axis_tready`` about halfway up the west edge. The four unread
+sample bits (``s_axis_tdata[15:12]``) sit at the north end of the west edge.
+The AHB-Lite pins are over the west end of the accumulator strip, and the test
+ports are spread along the south edge. Positions are in um from the die's
+south-west corner.
+
+.. include:: portrait_pins.rst
+
+Supply and keep-outs
+--------------------
+
+The supply pins are the vertical TopMetal1 straps of the table above. They
+stand in pairs over the full core height, VDD to the west and VSS 8 um east
+of it, and the VDD straps are placed so that one lies wholly over the VDD band
+of every turned SRAM. The turned SRAMs' Metal4 supply stripes run east to west,
+as Metal5 does, so the straps reach them through Metal5 vias. The grid has no
+Metal5 straps, and Metal5 over the SRAM columns carries the stream wires and
+the signals between the strips. The chip connects to the straps from its own
+TopMetal2 grid through TopVia2.
+
+The abstract LEF blocks Metal1 to TopMetal1 over the whole die, as in release
+2.0, so the chip reaches the signal pins from outside the outline and routes
+nothing over the block below TopMetal2. The block has no shape on TopMetal2 or
+TopVia2 (``make portrait-layout-no-topmetal2`` among the own checks of
+``signoff-portrait``), and TopMetal2 over it belongs to the chip, under the rule of section
+TopMetal2 (5 um between wide lines that run side by side for more than 50 um).
+
+IR drop of the derivative
+-------------------------
+
+The static drop limit of 3% per rail (36 mV at 1.2 V) is shared out as in
+section IR drop: 1.5% (18 mV) from the block's TopMetal1 straps to any of its
+cells, and 1.5% from the chip's supply to the straps. The derivative's sign-off
+holds the block to its 1.5% share. Its static analysis holds all 60 straps of
+each net at the ideal supply, so the chip's grid must land on every strap and
+keep its own drop within 18 mV per rail at the block's full-load current,
+about 78 mA at 1.2 V (93.46 mW at the typical corner). The drop along a strap
+between the chip's TopVia2 landings, and a feed on fewer straps, have not been
+analysed.
+
+Clocks and ports
+----------------
+
+The clock periods, uncertainties and port budgets are those of sections Clocks
+at 125 MHz and Port budgets. The budgets count from the mean clock arrival at
+the block's registers, which the table at the end of this section gives for
+each corner. The chip should clock the registers that face the block at about
+that arrival. The bar holds the ``clk`` port registers within 0.40 ns of the
+mean, and the table gives the skew that the sign-off found. The earliest ``clk`` sinks are the SRAM clock pins,
+1.0 to 1.3 ns ahead of their registers by design.
+
+Power by run
+------------
+
+Power is the sign-off's power check at the typical corner, each run on the
+activity of its own testbench run on the routed netlist with extracted
+parasitics (``make portrait-power-ratios``). The share is that of the
+standard cells, SRAMs apart, as the specification's limits count it.
+
+============  ===============  ==================  ==========  =========  ===============  =====================
+figure        testbench run    window (ns)         total       SRAMs      standard cells   share of full load
+============  ===============  ==================  ==========  =========  ===============  =====================
+idle          ``idle``         8,908 to 104,908    4.43 mW     0.01 mW    4.42 mW          5.6% (at most 15%)
+half rate     ``half_rate``    8,908 to 255,316    40.91 mW    2.71 mW    38.20 mW         48.5% (at most 65%)
+full load     ``workload``     8,908 to 255,316    93.46 mW    14.66 mW   78.80 mW         100%
+============  ===============  ==================  ==========  =========  ===============  =====================
+
+Full load is 747.7 pJ a cycle at 8.000 ns, against the limit of 775 pJ. Idle
+means both clocks running and no lines, half rate 112.5 kHz lines and full load
+225 kHz lines. The SRAM figures rest on the kit's typical SRAM Liberty.
+
+Antennas
+--------
+
+The abstract LEF gives each of the 187 signal pins its antenna figures from
+the hand-off netlist, as in release 2.0 (section Antennas). An antenna diode
+stands beside the first gate of every input port that reaches a gate, 72 in
+all, and the 29 inputs that no gate reads carry an ANTENNAGATEAREA of 0 and no
+diode. The sign-off's antenna check found no net inside the block that breaks
+a rule. The stricter reading of the kit's deck (``make antenna-strict``) was not
+run on the derivative.
+
+Scan chains and pins
+--------------------
+
+There are 16 chains, with ``scan_in[i]`` and ``scan_out[i]`` on the south edge.
+Chains 0 to 14 are on ``clk`` with 777 or 778 flops each, and chain 15 on
+``hclk`` with 107, 11,772 flops in all. None of them inverts. The order of
+every chain is in ``lensel_ldp_scan_chains.tsv`` of the derivative's views, in
+the form given in section Hand-off views. Shift works as in section Scan:
+``test_mode`` and ``scan_en`` at 1, both clocks at 40 ns. The spare flops are
+on the chains of their clock, so patterns must be made from the derivative's
+netlist.
+
+Spare cells
+-----------
+
+The derivative holds 121 spare modules of the 22 cells of section Spare cells,
+2,662 cells and 41,713 um2 in all, 2.61% of the standard-cell area. They are
+named as in release 1.2 (``spare_<module>_<role>``):
+
+===============================  ======  ==========================================
+modules                          count   where
+===============================  ======  ==========================================
+``s1_00`` to ``s1_33``           34      grid over the window strip
+``s2_00`` to ``s2_50``           51      grid over the accumulator strip
+``s3_00`` to ``s3_23``           24      grid over the south band
+``regs_00``, ``regs_01``         2       beside the register file
+``ahb_00``                       1       beside the AHB-Lite slave, on ``hclk``
+``handshake_00`` and ``_01``     2       beside the bus-to-core handshake
+``fifo_00`` to ``fifo_02``       3       beside the result FIFO
+``flux_00`` to ``flux_03``       4       beside the flux unit's control
+===============================  ======  ==========================================
+
+No site of a strip or of the south band is more than 150 um from a module
+(``make portrait-spares``). Their ties, clock gates and resets are as in
+release 1.2.
+
+SRAM timing
+-----------
+
+The SRAMs run at the 8.0 ns cycle of ``clk`` as in release 2.0, and the caveat
+of section SRAM cycle time holds: the kit's Liberty gives no minimum cycle time
+for the macro, so an 8.0 ns cycle against a worst access time of 7.58 ns rests
+on the timing arcs alone. The derivative's SRAM clock leads are the smallest
+margin of that path (table below).
+
+Figures of the derivative
+-------------------------
+
+=====================================  ===================================  ==========================================
+figure                                 ``portrait-2``                       from
+=====================================  ===================================  ==========================================
+setup, ``func``, slow corner           +0.421 ns (bar +0.30 ns)             sign-off ``signoff-portrait``
+hold, both modes, slow and fast        +0.073 ns (bar +0.05 ns)             sign-off
+scan shift setup, slow corner          +2.529 ns                            sign-off
+mean ``clk`` register arrival          2.500 ns slow, 1.631 ns typical,     sign-off
+                                       1.139 ns fast
+mean ``hclk`` register arrival         1.390 ns slow, 0.873 ns typical,     sign-off
+                                       0.578 ns fast
+``clk`` sinks, slow corner             1.260 to 2.735 ns (registers from    ``make portrait-layout-clock-tree``
+                                       2.354 ns)
+``clk`` sinks, fast corner             0.648 to 1.394 ns (registers from    ``make portrait-layout-clock-tree``
+                                       1.152 ns)
+``hclk`` registers, slow / fast        1.293 to 1.522 ns / 0.596 to         ``make portrait-layout-clock-tree``
+                                       0.691 ns
+port skew, slow corner                 ``clk`` 0.182 ns, ``hclk`` 0.115 ns  sign-off
+SRAM clock lead, slow corner           1.046 ns (``u_hist2``) to 1.247 ns   ``make portrait-layout-clock-tree``
+                                       (``u_acc2``)
+static IR drop                         VDD 0.033% (0.40 mV), VSS 0.030%     sign-off
+                                       (0.36 mV)
+full-load power, energy per cycle      93.46 mW, 747.7 pJ                   sign-off
+antenna rule breaks inside the block   none                                 sign-off
+spare modules                          121, 2.61% of the cell area          ``make portrait-spares``
+hold-repair cells, functional / all    19 / 74                              ``make portrait-hold-buffers``
+hand-off views against the sign-off    worst slack of each mode and         ``make portrait-views`` (``VIEWS PASS``)
+                                       corner within 0.8 ps
+=====================================  ===================================  ==========================================
+
 Hand-off views
 ==============
 
 ``make views`` collects the hand-off views of the final layout in
-``build/views/``, after ``make gds`` has built that layout. Those of release
+``build/views/``, after ``make gds`` has built that layout. ``make
+portrait-views`` collects those of the portrait derivative in
+``build/portrait/views/`` under the same names. Those of release
 1.3 come from ``make eco-views`` at its own commit, in ``build/eco/views/``
 after the ECO's sign-off. It checks the LEF
-against the final DEF and reads every timing model back (run record *Hand-off
-views of the final layout*).
+against the final DEF, reads every timing model back, holds the scan chain
+description to the chains traced in the hand-off netlist, and runs the scan
+shift bench on that netlist with the chain order taken from the description
+(run record *Hand-off views of the final layout*).
 
 ==========================  =========================================================  ======================
 view                        file                                                       corner or mode
@@ -714,7 +969,36 @@ parasitics                  ``lensel_ldp_slow.spef``, ``lensel_ldp_typ.spef``,  
 constraints                 ``lensel_ldp_func_<corner>.sdc`` and                       func, shift at each
                             ``lensel_ldp_shift_<corner>.sdc``, plain SDC with the      corner
                             port budgets on virtual clocks and nothing sourced
+scan chains                 ``lensel_ldp_scan_chains.tsv``, every flop of the 16       none
+                            chains in shift order
 ==========================  =========================================================  ======================
+
+The scan chain description is a tab-separated table with one row for each
+scan flop, traced in the hand-off netlist from ``scan_in[i]`` to
+``scan_out[i]``. Its first lines are comments (``#``) that name the netlist
+and the script, and the next line names the columns:
+
+=================  ==============================================================
+column             content
+=================  ==============================================================
+``chain``          chain number, 0 to 15
+``scan_in``        the chain's scan input port
+``scan_out``       the chain's scan output port
+``clock``          the clock port that reaches every flop of the chain
+``length``         the chain's number of flops
+``out_inverted``   1 where ``scan_out`` gives the inverse of the bit shifted in
+                   at ``scan_in``
+``position``       the flop's place in the chain, 0 next to ``scan_in``
+``instance``       the flop's instance name in the hand-off netlist
+``cell``           its cell (``sg13g2_sdfrbp_1``)
+``scan_data_pin``  its scan data input (``SCD``)
+``scan_out_pin``   the output that feeds the next flop or ``scan_out`` (``Q``
+                   or ``Q_N``)
+``inverted``       1 where the flop takes the inverse of the bit at ``scan_in``
+=================  ==============================================================
+
+After n shift cycles the flop at position p holds the bit that was shifted in
+at cycle n - 1 - p, inverted where its ``inverted`` column is 1.
 
 The constraints in ``constraints/`` stay as the sign-off reads them. They take
 the reference of the port budgets from the sign-off's own installation, which a
