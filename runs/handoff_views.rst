@@ -236,3 +236,101 @@ took 8 min 2 s at four threads and ended ``VIEWS PASS``::
 The netlist has the same instance count as release 1.2's, since the ECO adds no cell; the
 SPEF has 85,088 nets against release 1.2's 85,068 (the DEF: 25 nets added, 2 removed, and
 two tie nets of ``ahb_00`` left with no wire); the 20 were not traced one by one.
+
+Portrait derivative and scan chain description
+----------------------------------------------
+
+``make portrait-views LAYOUT_THREADS=2 CHECKS_THREADS=2`` collected the derivative's views
+from ``portrait-2`` (final DEF ``dfd06ea8...``) in ``build/portrait/views`` and checked them
+against its sign-off ``signoff-portrait`` in 12 min 18 s. ``make views`` ran beside it on
+release 2.0's ``integ-23`` (``b331ecbc...``) in 12 min 37 s, with the same thread limits.
+Both ended ``VIEWS PASS``. The derivative's check, in part::
+
+    LEF lensel_ldp size 2299.68 x 2646.00 um, DEF die 2299.68 x 2646.00 um
+    pins by layer: Metal2 72, Metal3 56, Metal4 59, TopMetal1 2; pin shapes differing from the DEF: 0
+    obstructions on: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+    netlist: 94575 instances (72 antenna diodes), 0 of the 6 physical-only masters; 187 ports, 0 assign statements
+    clock-to-output arcs where the fast view is not faster than the slow one: 0
+    func slow_1p08V_125C setup: 0.4205 ns from the hand-off files, 0.4205 ns at sign-off (-0.0 ps)
+    func typ_1p20V_25C setup: 1.6754 ns from the hand-off files, 1.6746 ns at sign-off (+0.8 ps)
+    shift fast_1p32V_m40C hold: 0.0730 ns from the hand-off files, 0.0730 ns at sign-off (+0.0 ps)
+    lensel_ldp_slow.spef: 97587 nets, 1164.22 pF, sign-off 1164.2182813618535 pF
+    lensel_ldp_scan_chains.tsv: 16 chains, 11772 of 11772 scan flops, lengths 107 to 778, chains by clock clk 15, hclk 1; the same as the netlist's trace
+    VIEWS PASS
+
+Nothing specific to the derivative failed. The build include already took its layout
+folder, configuration and sign-off report as variables, and the views read no setting that
+the derivative changes. Every model arc lay within 0.4% of the flat timing, and every mode
+and corner within 0.8 ps of the sign-off's slack:
+
+======  ======  ================  ================  ===============  ===============
+mode    corner  setup, hand-off   setup, sign-off   hold, hand-off   hold, sign-off
+======  ======  ================  ================  ===============  ===============
+func    slow    0.4205            0.4205            0.2139           0.2139
+func    typ     1.6754            1.6746            0.1266           0.1266
+func    fast    2.2331            2.2325            0.0737           0.0737
+shift   slow    2.5293            2.5293            0.2139           0.2139
+shift   typ     3.2279            3.2279            0.1266           0.1266
+shift   fast    3.6274            3.6274            0.0730           0.0730
+======  ======  ================  ================  ===============  ===============
+
+Release 2.0's check gave the lines of its release run again (``func slow_1p08V_125C setup:
+0.3798 ns``, ``func fast_1p32V_m40C hold: 0.0645 ns`` against 0.0650 ns, 1265.85 pF at slow),
+with the description added::
+
+    lensel_ldp_scan_chains.tsv: 16 chains, 11742 of 11742 scan flops, lengths 107 to 776, chains by clock clk 15, hclk 1; the same as the netlist's trace
+    VIEWS PASS
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts' views now hold ``lensel_ldp_scan_chains.tsv``: one row for each scan flop in
+shift order, with its chain's ports, clock and length, the flop's cell and pins and whether
+it holds the ``scan_in`` bit inverted (the form is in *Lensel-LDP integration notes*,
+section Hand-off views). ``scripts/scan_chains.py`` traces it in the hand-off netlist, and
+follows each flop's clock pin back through the tree's buffers, inverters and gates to its
+port. ``make views`` then runs the scan shift bench on the hand-off netlist with the chain
+order from that file, and ``scripts/check_views.py`` traces the netlist again and fails on
+any difference. The bench checks each flop's state in every shift cycle as well as
+``scan_out``:
+
+=========  =====================  ============  ==================================
+layout     chains (clk / hclk)    scan_out      flop states checked, wrong
+=========  =====================  ============  ==================================
+2.0        15 of 775 or 776 / 1   4,786 bits    7,605,448, none
+           of 107
+portrait   15 of 777 or 778 / 1   4,788 bits    7,636,667, none
+           of 107
+=========  =====================  ============  ==================================
+
+``make scan-check`` and ``make portrait-scan-check`` take the same path from a description
+that they trace from the routed netlist of the checks folder. It came out the same as the
+views' file, line for line after the title, in both layouts, and both passed. In release
+2.0 chain 12 ends inverted (``out_inverted`` 1): a repair inverter (``rebuffer11940``) on
+the last flop's output drives ``scan_out[12]`` through the output buffer.
+
+The checks were seen to fail on bad inputs, copies of the derivative's description in a
+scratch folder:
+
+- Two flops of chain 3 swapped (positions 100 and 101): ``make portrait-scan-check`` with
+  ``SCAN_CHAINS`` on the copy failed with ``SCAN FAIL 0 of 4788 bits wrong, 893 of 7636667
+  flop states wrong``, since ``scan_out`` alone cannot tell the order. The views check, run
+  with the same arguments as ``make portrait-views`` but this copy, ended ``VIEWS FAIL`` on
+  ``chain 3 position 100: u_flux.u_fifo.store_last[29]$_DFFE_PP0P_ ... in the description,
+  u_flux.u_fifo.store_last[28]$_DFFE_PP0P_ ... in the netlist`` and the same for 101.
+- The last row of chain 15 left out: ``VIEWS FAIL`` on ``chain 15 has length 107 and 106
+  flops``.
+- No file: ``VIEWS FAIL`` on ``cannot read ...: No such file or directory``.
+
+What failed on the way, and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first ``make portrait-views`` (4 threads, 7 min 48 s) ran with the build include of
+  before the change and the views check of after it, and stopped on the check's missing
+  ``--scan-chains`` argument. Run by hand with that argument on the same files, the check
+  passed with the figures above; the run recorded here is the second.
+- Release 2.0's views of before were removed by the run, so they were not compared byte for
+  byte with the new ones. Their check lines match those of the release run.
+- ``make scan-check-verilator`` was not run with the new bench include.
+- The derivative's views were not read by a router at the chip level, and the notes of
+  section Not checked above hold for them as for release 2.0.
