@@ -331,6 +331,8 @@ What failed on the way, and what was not checked
   passed with the figures above; the run recorded here is the second.
 - Release 2.0's views of before were removed by the run, so they were not compared byte for
   byte with the new ones. Their check lines match those of the release run.
-- ``make scan-check-verilator`` was not run with the new bench include.
+- ``make scan-check-verilator`` ran once with the new bench include, on the derivative's
+  routed netlist and the views' description in a scratch checks folder (1 min 11 s): ``SCAN
+  PASS 4788 bits, 7636667 flop states``. Release 2.0 was not run in Verilator.
 - The derivative's views were not read by a router at the chip level, and the notes of
   section Not checked above hold for them as for release 2.0.
