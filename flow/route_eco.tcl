@@ -101,6 +101,41 @@ set hold_pick [expr {$hold_margin + 0.008}]
 set hold_aim [expr {$hold_margin + 0.01}]
 set hold_keep [expr {$hold_margin + 0.012}]
 
+# Scan data pins can get a margin of their own. Their only paths are shift paths, where the
+# stitch joins a register to its neighbour with nothing but the wire between them, and a
+# cell in front of the pin delays no functional path.
+set scan_margin $::env(LAYOUT_ECO_SCAN_HOLD_MARGIN)
+
+proc end_margin { pin } {
+  if { [get_property $pin lib_pin_name] eq "SCD" } {
+    return $::scan_margin
+  }
+  return $::hold_margin
+}
+
+# Pick, aim and keep levels above a margin, as above
+proc levels_of { margin } {
+  if { $margin == $::hold_margin } {
+    return [list $::hold_pick $::hold_aim $::hold_keep]
+  }
+  return [list [expr {$margin + 0.008}] [expr {$margin + 0.01}] [expr {$margin + 0.012}]]
+}
+
+# Margin of the ends behind a cell in front of one or more pins
+proc cell_margin { inst } {
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" } {
+    return $::hold_margin
+  }
+  set margin $::hold_margin
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" } {
+      set margin [expr {max($margin, $::scan_margin)}]
+    }
+  }
+  return $margin
+}
+
 # A step that leaves less setup than the floor at the slow corner is taken back.
 
 proc is_hold_cell { name } {
@@ -231,12 +266,21 @@ proc remove_hold_cells { names } {
   remove_buffers [get_cells $names]
 }
 
-proc ends_below { slack } {
+# Ends whose hold slack is at or under their own margin (level 0) or pick (level 1)
+proc ends_below { level } {
+  set limits [list $::hold_margin $::scan_margin]
+  if { $level == 1 } {
+    set limits [list [lindex [levels_of $::hold_margin] 0] [lindex [levels_of $::scan_margin] 0]]
+  }
   set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $slack \
+  foreach path [find_timing_paths -path_delay min -slack_max [tcl::mathfunc::max {*}$limits] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    dict set ends [get_full_name $pin] $pin
+    set margin [end_margin $pin]
+    set limit [expr {$level == 1 ? [lindex [levels_of $margin] 0] : $margin}]
+    if { [get_property $path slack] <= $limit } {
+      dict set ends [get_full_name $pin] $pin
+    }
   }
   return $ends
 }
@@ -246,8 +290,8 @@ proc sorted_insts { block } {
 }
 
 set joined_nets {}
-puts [format "Routed ECO: %d ends below the hold margin of %.3f ns before the ECO" \
-  [dict size [ends_below $hold_margin]] $hold_margin]
+puts [format "Routed ECO: %d ends below the hold margin of %.3f ns (scan data pins %.3f ns) before the ECO" \
+  [dict size [ends_below 0]] $hold_margin $scan_margin]
 
 # CHAINS OF EARLIER HOLD CELLS
 # A hold cell whose only load is another hold cell heads a chain. The rest of the chain
@@ -306,14 +350,15 @@ foreach inst [sorted_insts $block] {
     continue
   }
   set cell [get_cells $name]
-  if { [is_hold_cell $name] && [hold_slack_without $cell] >= $hold_keep } {
+  set keep [lindex [levels_of [cell_margin $inst]] 2]
+  if { [is_hold_cell $name] && [hold_slack_without $cell] >= $keep } {
     remove_hold_cells [list $name]
     incr unneeded_removed
     continue
   }
   while { [set smaller [step_down $master]] ne "" } {
     replace_cell $name $smaller
-    if { [hold_slack_through $cell] < $hold_keep } {
+    if { [hold_slack_through $cell] < $keep } {
       replace_cell $name $master
       break
     }
@@ -330,8 +375,9 @@ set inserted 0
 set resized 0
 set left_short {}
 for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set short_ends [ends_below $hold_pick]
-  puts [format "Routed ECO: pass %d, %d ends below %.3f ns" $pass [dict size $short_ends] $hold_pick]
+  set short_ends [ends_below 1]
+  puts [format "Routed ECO: pass %d, %d ends below %.3f ns (scan data pins %.3f ns)" $pass [dict size $short_ends] \
+    $hold_pick [lindex [levels_of $scan_margin] 0]]
   if { [dict size $short_ends] == 0 } {
     break
   }
@@ -339,7 +385,9 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
   foreach name [lsort [dict keys $short_ends]] {
     set pin [dict get $short_ends $name]
     set start [hold_slack $pin]
-    if { $start >= $hold_pick } {
+    set margin [end_margin $pin]
+    lassign [levels_of $margin] pick aim
+    if { $start >= $pick } {
       continue
     }
     set cell [driver_cell $pin]
@@ -356,7 +404,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
         continue
       }
     }
-    while { [hold_slack $pin] < $hold_aim } {
+    while { [hold_slack $pin] < $aim } {
       set master [get_property $cell ref_name]
       set step [step_up $master]
       if { $step eq "" } {
@@ -376,7 +424,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       incr resized
     }
     set end [hold_slack $pin]
-    if { $end < $hold_margin } {
+    if { $end < $margin } {
       lappend left_short $name
     }
     puts [format "Hold end: %s %.3f to %.3f ns, %s %s" $name $start $end \
