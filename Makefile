@@ -224,8 +224,14 @@ test: model-test signoff-ci
 # own: make portrait-gds, portrait-signoff, portrait-route-check and so on run the target
 # of the same name on the derivative. The synthesized netlist is shared with release 2.0.
 PORTRAIT_BUILD := $(BUILD)/portrait
+# The routed ECO pads the derivative's scan data pins to 0.08 ns of hold, against 0.06 ns for
+# every other end. A spare module's clock gate is a leaf of the clk tree, where the functional
+# gates sit near its root, so a spare flop's clock differs from its scan neighbours' by up to
+# 0.14 ns, and the stitch between them has no cell (+0.064 ns in portrait-2).
+PORTRAIT_SCAN_HOLD_MARGIN := 0.08
 PORTRAIT = $(MAKE) --no-print-directory BUILD=$(PORTRAIT_BUILD) SYNTH_DIR=$(BUILD)/synth LAYOUT_SYNTH_DIR=$(BUILD)/synth \
   LAYOUT_CONFIG=flow/portrait.mk SIGNOFF_CONFIG=signoff/lensel_ldp_portrait.toml SIGNOFF_NEEDS= \
+  LAYOUT_ECO_SCAN_HOLD_MARGIN=$(PORTRAIT_SCAN_HOLD_MARGIN) \
   LAYOUT_STAMP_FILES="flow/*.tcl flow/portrait/*.tcl flow/*.sdc flow/config.mk flow/portrait.mk tools/wire_model.tcl" \
   PORTRAIT_BUILD=$(PORTRAIT_BUILD)
 

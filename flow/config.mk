@@ -130,6 +130,13 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SRAM_CLOCK_DELAY_CELL = sg13g2_buf_2
+# SRAM clock lead at the tree stage: groups below the minimum move up the tree, and a delay
+# cell goes in front of an SRAM over the estimated maximum. The window is 1.0 to 1.3 ns.
+export SRAM_LEAD_MIN_NS = 1.08
+export SRAM_LEAD_AIM_NS = 1.15
+export SRAM_LEAD_MAX_NS = 1.3
+export SRAM_LEAD_MAX_ESTIMATED_NS = 1.25
+export SRAM_LEAD_ROUTING_SHIFT_NS =
 export WEIGHT_LAUNCH_REGISTERS = u_regs.cfg_weight*
 export WEIGHT_CAPTURE_REGISTERS = u_flux.u_sum.weight*
 export WEIGHT_HOLD_RESERVE_NS = 0.05

@@ -139,19 +139,37 @@ clock_reading "after downsizing"
 #  2. an SRAM pin still short of 1.0 ns moves up its own branch below the gate, to the
 #     net whose lead comes nearest 1.15 ns, but never onto the gate's output (the SRAMs
 #     of a group would then load one gate with millimetres of wire);
-#  3. delay cells go in front of each pin whose lead is then above the window.
+#  3. each pin whose lead is then above the window has its driver sized down or, where
+#     that is not enough, delay cells put in front of it;
+#  4. where a delay cell took the lead under the window, its input moves up the branch.
 # Tree cells left without loads are removed.
 set block [ord::get_db_block]
-# The tree builder builds a lead of 1.0 ns, and every group below 1.08 ns moves up.
-set early_min 1.08
-set early_max 1.3
-set early_aim 1.15
+# The tree builder builds a lead of 1.0 ns, and every group below SRAM_LEAD_MIN_NS moves up.
+set early_min $::env(SRAM_LEAD_MIN_NS)
+set early_max $::env(SRAM_LEAD_MAX_NS)
+set early_aim $::env(SRAM_LEAD_AIM_NS)
 # With the wire model that follows the extraction, the routed leads of the south strip's
 # SRAMs read up to 0.1 ns shorter than here, and those of the north strip up to 0.11 ns
 # longer at 8.0 ns (integ-20: u_acc2 1.208 ns here, 1.317 ns routed). Delay cells hold each
-# lead to 1.25 ns here: a bound of 1.2 ns took the leads that needed a cell down to 1.05 to
-# 1.08 ns (integ-21).
-set early_max_estimated 1.25
+# lead to SRAM_LEAD_MAX_ESTIMATED_NS here: a bound of 1.2 ns took the leads that needed a
+# cell down to 1.05 to 1.08 ns (integ-21).
+set early_max_estimated $::env(SRAM_LEAD_MAX_ESTIMATED_NS)
+
+# Where a layout's routing is known to move some SRAMs' leads by about the same amount,
+# SRAM_LEAD_ROUTING_SHIFT_NS gives that amount by wrapper, and every bound above is held
+# against the lead plus the shift.
+array unset ::lead_shift
+foreach {wrapper shift} $::env(SRAM_LEAD_ROUTING_SHIFT_NS) {
+  set ::lead_shift($wrapper) $shift
+}
+
+proc routed_lead { sram lead } {
+  regexp {^([^/.]+)} [$sram getName] -> wrapper
+  if { [info exists ::lead_shift($wrapper)] } {
+    return [expr {$lead + $::lead_shift($wrapper)}]
+  }
+  return $lead
+}
 
 # Registers in the fan-in of the SRAM's inputs, and its own capture registers.
 proc sram_registers { block sram wrapper } {
@@ -215,7 +233,7 @@ proc registers_arrival { sram } {
 proc lead_error { srams early_min early_max } {
   set error 0.0
   foreach {sram measured_arrival} $srams {
-    set lead [expr {[registers_arrival $sram] - [clock_arrival [$sram getName]/A_CLK]}]
+    set lead [routed_lead $sram [expr {[registers_arrival $sram] - [clock_arrival [$sram getName]/A_CLK]}]]
     set error [expr {$error + 100 * max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
   }
   return $error
@@ -294,7 +312,7 @@ dict for {gate measured} $gates {
     set clock_pin [$sram findITerm A_CLK]
 
     # Step 2
-    set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+    set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
     set pin_levels [lrange [branch_levels [$clock_pin getNet]] 0 end-1]
     set pin_level 0
     if { $lead < $early_min && [llength $pin_levels] > 1 } {
@@ -304,7 +322,7 @@ dict for {gate measured} $gates {
         $clock_pin disconnect
         $clock_pin connect $level
         estimate_parasitics -placement
-        set error [expr {abs($registers_arrival - [clock_arrival $name/A_CLK] - $early_aim)}]
+        set error [expr {abs([routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]] - $early_aim)}]
         if { $error < $best_error } {
           set best_error $error
           set best_net $level
@@ -318,19 +336,81 @@ dict for {gate measured} $gates {
     }
 
     # Step 3
+    # A lead over the estimated maximum is first trimmed by a smaller cell driving the SRAM's
+    # clock pin, where that cell drives the pin alone. Each size step moves the lead by tens
+    # of picoseconds, where a delay cell takes 0.13 to 0.19 ns (portrait-2). The largest size
+    # that brings the lead under the maximum is kept, and a size 1 cell never, for its slew.
     set delays 0
-    set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+    set trimmed_to ""
+    set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+    set pin_driver [driver_of [$clock_pin getNet]]
+    if { $lead > $early_max_estimated && $pin_driver ne "NULL" && [is_tree_cell $pin_driver]
+         && [llength [[$clock_pin getNet] getITerms]] == 2 } {
+      set original [$pin_driver getMaster]
+      regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [$original getName] -> family original_size
+      foreach size {16 8 4 2} {
+        set master [[ord::get_db] findMaster ${family}_$size]
+        if { $size >= $original_size || $master eq "NULL" } {
+          continue
+        }
+        $pin_driver swapMaster $master
+        estimate_parasitics -placement
+        set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+        if { $lead <= $early_max_estimated } {
+          set trimmed_to [$master getName]
+          break
+        }
+      }
+      if { $trimmed_to eq "" } {
+        $pin_driver swapMaster $original
+        estimate_parasitics -placement
+        set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+      }
+    }
     while { $lead > $early_max_estimated && $delays < 8 } {
       insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $name/A_CLK] \
         -buffer_name ${wrapper}_clock_delay -net_name ${wrapper}_clock_delay
       estimate_parasitics -placement
-      set lead [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]
+      set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
       incr delays
     }
+    # Step 4
+    # A delay cell takes 0.13 to 0.19 ns (portrait-2), about as much as the window's upper
+    # part, so it can take a lead from over the estimated maximum to under the minimum. The
+    # first cell's input then moves up its branch to the net that brings the lead nearest
+    # the aim without passing the estimated maximum, short of the gate's output as in step 2.
+    set delay_level 0
+    if { $delays > 0 && $lead < $early_min } {
+      set delay_input [[driver_of [$clock_pin getNet]] findITerm A]
+      for { set cell 1 } { $cell < $delays } { incr cell } {
+        set delay_input [[driver_of [$delay_input getNet]] findITerm A]
+      }
+      set input_levels [lrange [branch_levels [$delay_input getNet]] 0 end-1]
+      set best_net [lindex $input_levels 0]
+      set best_error [expr {abs($lead - $early_aim)}]
+      foreach level [lrange $input_levels 1 end] {
+        $delay_input disconnect
+        $delay_input connect $level
+        estimate_parasitics -placement
+        set moved [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+        if { $moved <= $early_max_estimated && abs($moved - $early_aim) < $best_error } {
+          set best_error [expr {abs($moved - $early_aim)}]
+          set best_net $level
+        }
+      }
+      $delay_input disconnect
+      $delay_input connect [lindex $input_levels 0]
+      move_pin $delay_input $best_net
+      set delay_level [lsearch $input_levels $best_net]
+      estimate_parasitics -placement
+      set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+    }
+
     set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "within" : "OUTSIDE"}]
-    set least [expr {$earliest_of($sram) - [clock_arrival $name/A_CLK]}]
-    puts [format "SRAM clock: %-8s %.3f ns ahead of its registers on average, %.3f of the earliest (gate %d and pin %d levels up, %d delay cells), %s %.1f to %.1f ns" \
-      $wrapper $lead $least $gate_level $pin_level $delays $verdict $early_min $early_max]
+    set least [routed_lead $sram [expr {$earliest_of($sram) - [clock_arrival $name/A_CLK]}]]
+    set trim [expr {$trimmed_to eq "" ? "" : ", driver trimmed to $trimmed_to"}]
+    puts [format "SRAM clock: %-8s %.3f ns ahead of its registers on average, %.3f of the earliest (gate %d and pin %d levels up, %d delay cells %d levels up%s), %s %.2f to %.2f ns" \
+      $wrapper $lead $least $gate_level $pin_level $delays $delay_level $trim $verdict $early_min $early_max]
   }
 }
 

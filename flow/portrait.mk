@@ -44,3 +44,13 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/portrait/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/portrait/place_global_post.tcl
 # The floorplan trials place without spare modules (PORTRAIT_SPARES=0).
 export PORTRAIT_SPARES ?= 1
+
+# CLOCK TREE
+# The routed leads of the window strip's SRAMs read 0.044 to 0.054 ns shorter than the tree
+# stage's estimate in portrait-2, those of the accumulator strip up to 0.013 ns longer, so
+# the tree stage judges the window strip's leads 0.05 ns shorter than it reads them, and
+# sizes down the drivers of leads over 1.23 ns. The routed leads then fall within 1.10 to
+# 1.25 ns, inside the window of 1.0 to 1.3 ns with room on both sides.
+export SRAM_LEAD_MIN_NS = 1.10
+export SRAM_LEAD_MAX_ESTIMATED_NS = 1.23
+export SRAM_LEAD_ROUTING_SHIFT_NS = u_buf0 -0.05 u_buf1 -0.05 u_hist0 -0.05 u_hist1 -0.05 u_hist2 -0.05
