@@ -908,9 +908,14 @@ ports on the south edge, chains 0 to 7 in its west half.
 The grid is release 2.0's with two changes. The TopMetal1 pairs keep the
 37.8 um pitch, and their offset puts a VDD strap wholly inside each turned
 SRAM's VDD! band, the 38.8 um along its pin edge where the SRAM's Metal4 VDD!
-stripes run. The turned SRAMs' Metal4 stripes run east to west like Metal5, so
-the TopMetal1 straps join them through Metal5 vias, and no Metal5 straps are
-drawn.
+stripes run. Turned, the SRAMs' Metal4 stripes run east to west like Metal5,
+so the TopMetal1 straps cross them and join them through Metal5 vias. A Metal5
+strap over an SRAM would only run beside the stripe it feeds, so none is drawn
+there, and as in release 2.0 none runs over the standard-cell strips. Metal5
+over the SRAM columns is left to the signals between the strips: the sample
+and result streams and the link cross the columns on it. With this grid the
+sign-off's worst static drop was 0.03% per rail in ``signoff-portrait``,
+against the block's share of 1.5%.
 
 Test and scan
 =============
