@@ -1044,6 +1044,11 @@ on each of them. The testbench runs ``clk`` at 8.0 ns, and ``make bench``
 with ``BENCH_SEEDS`` repeats the reset, register and random runs with more
 seeds.
 
+The ``registers`` run also reads WEIGHT, SHIFT, FRAME_BLOCKS and CTRL twice
+after a write to another register with other data. A read that disturbed the
+register, for example by loading the core's held write data, would still
+return the old value and shows only on the second read.
+
 The reference model is ``model/ldp_model.py`` with its tests in
 ``model/tests`` (``python3 -m pytest -q model/tests``). It computes block sums,
 field updates, flux results, the line and block rules of the stream and the
