@@ -14,11 +14,13 @@ reasoning carries over. Survivors 31 and 98 are new. We read the RTL around
 each mutation, worked out what it changes at the ports, and then ran each one
 in a short directed simulation against the unchanged RTL.
 
-One survivor, 31, is a gap of the testbench. A register read that the
-interface allows shows it at once. Of the other seven, one is equivalent to the
+One survivor, 31, was a gap of the testbench. A register read that the
+interface allows shows it at once, and since release 2.1 the ``registers`` run
+makes that read and catches it. Of the other seven, one is equivalent to the
 RTL, four change internal state that no port shows, one changes only the wait
 of a bus access within the bound of the interface, and one acts only in a
-simulation of a core reset that starts without a falling edge.
+simulation of a core reset that starts without a falling edge. They stay
+survivors.
 
 Survivors
 ---------
@@ -53,7 +55,8 @@ Survivors
        A read of WEIGHT[15] therefore sets it to the low half of the last core
        write. The read itself returns the old value, the next read the new
        one, and the next frame uses the new one for every pixel.
-     - Gap of the testbench. Shown by a legal stimulus (see below).
+     - Gap of the testbench in release 2.0. Caught by the ``registers`` run
+       since release 2.1 (see below).
    * - 94
      - ``rtl/ldp_result_fifo.sv:106``, ``store_last`` of store entry 26
        never reset
@@ -115,11 +118,134 @@ RTL's and the concentration values do not::
     51532000 BEAT 0 data 32541b78 last 0                survivor 31 (32541a56 on the RTL)
 
 The locked testbench passed with this mutant in ``integ-23``, so none of its
-checks follows such a read before WEIGHT[15] is written again. The testbench is
-locked, so the gap stays open until it changes.
+checks followed such a read before WEIGHT[15] was written again. Its
+``registers`` run reads each WEIGHT once after writing all of them, and the
+next round writes them again.
 
-What was run
-------------
+Checks added in release 2.1
+---------------------------
+
+The bench is the project's again in release 2.1 and gained these checks in the
+``registers`` run (commit c61eb70), after the reads that follow a write to the
+same register and before the test mode resets:
+
+- WEIGHT[15] is written as 0x0123 and SHIFT as 2, then WEIGHT[15] is read
+  twice and both reads must return 0x0123. This is the stimulus above.
+- Every WEIGHT[k] is written as 0x0123 + k * 0x0405, SHIFT as 2, and then
+  each WEIGHT is read twice.
+- SHIFT (9), FRAME_BLOCKS (0x1234) and CTRL (0) are written, then WEIGHT[0] as
+  0x0007, and each of the three is read twice.
+
+The data of the last core write differs from every register value under test
+in the bits that the register holds, so the same fault in the enable of any of
+these registers fails the second read. Each read is also judged by the shared
+checker, which is why one fault gives two lines. No run, check or tolerance was
+dropped, and the bench keeps its twelve runs.
+
+The check was run on the unchanged RTL and on a copy of the RTL with survivor
+31 applied by hand (line 153 of ``ldp_core_regs.sv`` with ``!write_strobe`` for
+k = 15 only), in the project's simulator and in Verilator as ``make
+bench-verilator`` builds it. On the RTL the ``registers`` run passes::
+
+    checks 17833, frames 2, results 544, dropped 480, lines 16, line errors 1
+    BENCH PASS
+
+With the mutant it fails on both second reads (project's simulator)::
+
+    BENCH FAIL at 82781.050 ns (clk cycle 10348): register 13c reads 00000002, expected 00000123
+    BENCH FAIL at 82801.050 ns (clk cycle 10350): WEIGHT[15] second read after a SHIFT write: 13c reads 00000002, expected 00000123
+    BENCH FAIL at 93021.050 ns (clk cycle 11628): register 13c reads 00000002, expected 00003d6e
+    BENCH FAIL at 93041.050 ns (clk cycle 11630): WEIGHT[15] read twice: 13c reads 00000002, expected 00003d6e
+    BENCH FAIL 4 error(s) in test registers
+
+In Verilator the same four lines come 200 ns earlier (82581.050 ns for the
+first), and the other eleven runs pass with the mutant, as they did in
+``integ-23``. The sign-off's own mutated netlist gave the same four lines for
+mutant 31 in run ``so_20`` below (``test=registers`` with
+``+signoff_mutant=31``).
+
+Draw before and after
+---------------------
+
+The draw comes from the RTL's text, which release 2.1 leaves as it is, so both
+runs drew the same 64 mutants under the same numbers. ``so_20`` and
+``so_portrait`` are ``signoff run CONFIG -j 4 --only bench,mutants,coverage``
+on the new bench, with ``signoff/lensel_ldp.toml`` and
+``signoff/lensel_ldp_portrait.toml`` as CONFIG. Both passed bench (twelve runs),
+coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - run
+     - all
+     - control
+     - survivors
+   * - ``integ-23`` (release 2.0)
+     - 27 of 30 (90 %)
+     - 15 of 20 (75 %)
+     - 15, 16, 31 and 94, 98, 99, 101, 107
+   * - ``so_20``
+     - 28 of 30 (93.3 %)
+     - 15 of 20 (75 %)
+     - 15, 16 and 94, 98, 99, 101, 107
+   * - ``so_portrait``
+     - 28 of 30 (93.3 %)
+     - 15 of 20 (75 %)
+     - 15, 16 and 94, 98, 99, 101, 107
+
+In every run 3 mutants of the first draw and 2 of the control draw were proved
+equivalent, and one of the first draw was set aside and redrawn. Line and
+branch coverage were 99.673 % (914 of 917) and 99.762 % (419 of 420) in both
+runs, with lines 238 to 240 of ``ldp_ahb_slave.sv`` not reached. The sign-off
+lines of ``so_20``::
+
+    PASS  bench        16 of 16 items passed, 195 s
+    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  mutants      2 of 2 items passed, 525 s
+    all      93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+    control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+
+``so_portrait`` gave the same verdict for every mutant, by the same run, and
+caught 31 with the same lines::
+
+    PASS  bench        16 of 16 items passed, 170 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  mutants      2 of 2 items passed, 484 s
+    all      93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+    control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+
+Both ended ``SIGNOFF PARTIAL``, since ``--only`` left the other checks out.
+
+Survivors that stay
+-------------------
+
+We went through the seven others again with the new bench. None of them changes
+a value, response or wait beyond the interface's bounds at a port under a legal
+stimulus, so none gets a check:
+
+- 16, 94, 99 and 107 lose the reset of a register that is reloaded after
+  every core reset before anything uses it (``u_acc3.dout``, FIFO entry 26's
+  TLAST, the sweep's arrival flag, and a write enable whose one extra write of
+  zero the sweep overwrites).
+- 15 closes the core's clock gates in reset, which matters only for a register
+  that gets no falling reset edge. A real flop with an asynchronous reset needs
+  no clock, and the bench's resets all fall after time 0.
+- 101 keeps a raised acknowledge through a core reset and can add one
+  ``hclk`` cycle to the first core access after it, within the interface's
+  bound of 16.
+- 98 is equivalent in every state reached from reset. ``square`` then loads
+  ``entry_mean * entry_mean`` in every cycle, and in the RTL it loads that
+  product in the cycle after every ``start``, which is the only cycle in which
+  ``entry_mean`` has changed since the last load. So ``square`` (and
+  ``select_last``) hold the same value in both at every edge, whatever the
+  spacing of the pixels. A proof of the module alone against its mutant, with
+  abc pdr from a start of zeros, had not finished after 15 minutes and was
+  stopped. The sign-off did not decide it within its own limit either.
+
+What was run for release 2.0
+----------------------------
 
 Each mutation was applied by hand to its own scratch copy of the RTL, in the
 form the sign-off gives it in its mutated netlist. A register that is never
@@ -199,9 +325,12 @@ cleared at the first edge in reset.
 Not checked
 -----------
 
-- The stimulus for survivor 31 has not been run in the locked testbench or on
-  the sign-off's mutated netlist. Only the hand-made RTL mutant was simulated.
-- No run was made on a netlist.
+- No run was made on a netlist. The bench, coverage and mutant checks above
+  read the RTL only.
+- Survivor 98 rests on the reading above. Its proof did not finish.
+- The release 2.1 checks were run with seed 1 in the sign-off and with seeds 1
+  to 4 (``make bench`` with ``BENCH_SEEDS="2 3 4"``, 27 runs, all passed) in the
+  project's simulator. Only survivor 31 was run by hand against them.
 - The ``ack_reset`` trials cover ten ``hclk`` phases in steps of 2 ns and
   reset delays in steps of 2.5 ns, not every alignment. The bound of one extra
   wait cycle for survivor 101 rests on the reading of the RTL above.
