@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from make_settings import MakeSettings
+from layout_settings import read_layout_settings
 
 UTILIZATION_TOLERANCE = 1.0  # percentage points around the target, floorplan stage
 DIE_AREA_LIMIT_MM2 = 7.0
@@ -44,7 +44,10 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 
 
-# CONFIGURATION
+# Layout settings that the check reads
+SETTINGS = ["SRAM_MASTER", "SRAM_HALO_UM", "DIE_MARGIN_UM", "TARGET_UTILIZATION", "CORE_WIDTH_UM", "CORE_HEIGHT_UM",
+            "SRAM_SLOTS", "PORTRAIT_ARRANGEMENT", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+            "SCAN_FLOP_MASTER", "PLAIN_FLOP_MASTERS", "SCAN_CHAINS", "SCAN_SYNC_PATTERNS"]
 
 
 # LEF SIZES
@@ -165,7 +168,7 @@ def core_box(design, margin):
 
 
 def is_derivative(config):
-    return "SRAM_SLOTS" in config.values
+    return "SRAM_SLOTS" in config
 
 
 # UTILIZATION BY THE RULE
@@ -511,7 +514,7 @@ def main():
 
     check = Checker()
     try:
-        config = MakeSettings(args.config)
+        config = read_layout_settings(args.config, SETTINGS)
         if args.lef is None:
             platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
             args.lef = [os.path.join(platform, "sg13g2_stdcell.lef"),

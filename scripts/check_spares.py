@@ -13,7 +13,7 @@ from collections import Counter, defaultdict
 
 import numpy
 
-from make_settings import MakeSettings
+from layout_settings import read_layout_settings
 
 SPARE_NAME = re.compile(r"^spare_(.+)_([a-z]+\d*)$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -21,6 +21,9 @@ INVERTER = re.compile(r"^sg13g2_inv_")
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 TIE_VALUE = {"lo": 0, "hi": 1}
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
+SETTINGS = ["SRAM_MASTER", "SRAM_HALO_UM", "SRAM_BACK_TO_BACK_UM", "SCAN_FLOP_MASTER", "SPARE_LOGIC", "SPARE_CLOCK_GATE",
+            "SPARE_TIE_CELL", "SPARE_TIE_FANOUT", "SPARE_CLOCK_GROUP", "SPARE_PITCH_UM", "SPARE_ROW_PITCH_UM",
+            "SPARE_CHANNEL_PITCH_UM"]
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 TURNED = ("W", "E", "FW", "FE")  # DEF orientations turned by 90 degrees
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
@@ -397,7 +400,7 @@ def main():
 
 
 def run(check, args):
-    config = MakeSettings(args.config)
+    config = read_layout_settings(args.config, SETTINGS)
     lef = read_lef(args.lef)
     layout = Layout(args.def_path)
     design = Design(layout, lef)
