@@ -64,6 +64,16 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_sites(paths):
+    sites = {}
+    for path in paths:
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1\b", open(path).read(), re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
 # DEF
 class Def:
     def __init__(self, path):
@@ -74,6 +84,12 @@ class Def:
         self.die = [v / self.dbu for v in die]
         step = re.search(r"^ROW\s.*?\sSTEP\s+(\d+)\s", text, re.M)
         self.site_width = int(step.group(1)) / self.dbu if step else None
+        self.rows = []
+        for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                               r"(?:\s+STEP\s+(\d+)\s+(\d+))?", text, re.M):
+            site, x, y, columns, lines, step_x, step_y = row.groups()
+            self.rows.append((site, int(x) / self.dbu, int(y) / self.dbu, int(columns), int(lines),
+                              int(step_x or 0) / self.dbu, int(step_y or 0) / self.dbu))
         self.components = {}
         for statement in self.section(text, "COMPONENTS"):
             match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
@@ -167,12 +183,25 @@ def core_box(design, margin):
     return [design.die[0] + margin, design.die[1] + margin, design.die[2] - margin, design.die[3] - margin]
 
 
+# The core as its rows cover it
+def row_core(design, sites):
+    if not design.rows:
+        raise ValueError("no rows in the floorplan DEF")
+    boxes = []
+    for site, x, y, columns, lines, step_x, step_y in design.rows:
+        if site not in sites:
+            raise ValueError("site %s of the rows is in no LEF read" % site)
+        width, height = sites[site]
+        boxes.append((x, y, x + (columns - 1) * step_x + width, y + (lines - 1) * step_y + height))
+    return [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+
+
 def is_derivative(config):
     return "SRAM_SLOTS" in config
 
 
 # UTILIZATION BY THE RULE
-def check_utilization(check, design, sizes, config, core):
+def check_utilization(check, design, sizes, sites, config, core):
     halo = float(config["SRAM_HALO_UM"])
     cell_area = 0.0
     blocked = 0.0
@@ -188,7 +217,9 @@ def check_utilization(check, design, sizes, config, core):
     target = float(config["TARGET_UTILIZATION"])
     utilization = 100.0 * cell_area / free
     if is_derivative(config):
-        check_core_size(check, design, config, core)
+        rows = row_core(design, sites)
+        check_core_size(check, design, config, rows)
+        check_die_margins(check, design, config, rows)
     # Once the outline is frozen (CORE_HEIGHT_UM), later cells raise the utilization, which is
     # then reported against the start and not held to it.
     if config.get("CORE_HEIGHT_UM"):
@@ -218,7 +249,8 @@ def check_utilization(check, design, sizes, config, core):
 
 
 # The outline script rounds CORE_WIDTH_UM down to whole sites and takes CORE_HEIGHT_UM as it
-# stands, so a frozen core must come out exactly as configured.
+# stands, so a frozen core must come out exactly as configured. The core is taken from the
+# rows, and the die must then add DIE_MARGIN_UM on every side.
 def check_core_size(check, design, config, core):
     if design.site_width is None:
         raise ValueError("no rows in the floorplan DEF")
@@ -236,6 +268,19 @@ def check_core_size(check, design, config, core):
     else:
         detail += ", height by the rule"
     check.report(ok, "core", detail)
+
+
+def check_die_margins(check, design, config, core):
+    margin = float(config["DIE_MARGIN_UM"])
+    margins = [core[0] - design.die[0], core[1] - design.die[1], design.die[2] - core[2], design.die[3] - core[3]]
+    ok = all(abs(m - margin) < 0.5 * GRID_UM for m in margins)
+    detail = "die %.2f x %.2f um, " % (design.die[2] - design.die[0], design.die[3] - design.die[1])
+    if ok:
+        detail += "the core with DIE_MARGIN_UM %s on every side" % config["DIE_MARGIN_UM"]
+    else:
+        detail += "the core %.2f west, %.2f south, %.2f east, %.2f north of its edges (DIE_MARGIN_UM %s)" % (
+            tuple(margins) + (config["DIE_MARGIN_UM"],))
+    check.report(ok, "die", detail)
 
 
 # SRAM ROWS OF RELEASE 2.0
@@ -520,11 +565,12 @@ def main():
             args.lef = [os.path.join(platform, "sg13g2_stdcell.lef"),
                         os.path.join(platform, config["SRAM_MASTER"] + ".lef")]
         sizes = read_lef_sizes(args.lef)
+        sites = read_lef_sites(args.lef)
         floorplan = Def(args.floorplan)
         placed = Def(args.placed)
         margin = float(config["DIE_MARGIN_UM"])
 
-        check_utilization(check, floorplan, sizes, config, core_box(floorplan, margin))
+        check_utilization(check, floorplan, sizes, sites, config, core_box(floorplan, margin))
         if is_derivative(config):
             check_slots(check, placed, sizes, config, core_box(placed, margin))
         else:
