@@ -1,5 +1,6 @@
 source $::env(DESIGN_DIR)/scan_swap.tcl
 source $::env(DESIGN_DIR)/outline.tcl
+source $::env(DESIGN_DIR)/floorplan_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -18,13 +19,7 @@ set sram_rows {
   {R0 {u_acc5 u_acc4 u_acc3}}
 }
 
-set srams {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
-    regexp {^([^/.]+)} [$inst getName] -> wrapper
-    dict set srams $wrapper $inst
-  }
-}
+set srams [sram_instances $block]
 
 set row_index 0
 foreach row $sram_rows {
@@ -49,17 +44,7 @@ foreach row $sram_rows {
   incr row_index
 }
 
-# HALOS
-# Halos are placement blockages around each SRAM, and the instance halo marks them for
-# the row cutting and for the floorplan check.
-foreach wrapper [dict keys $srams] {
-  set inst [dict get $srams $wrapper]
-  set box [$inst getBBox]
-  odb::dbBox_create $inst $halo $halo $halo $halo
-  odb::dbBlockage_create $block \
-    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
-}
+place_sram_halos $block $srams $halo
 
 # ROUTING CHANNELS
 # Everything that passes between S1 and S2 crosses the middle band (R2 and R3) through
@@ -75,34 +60,8 @@ foreach {west east} {u_hist0 u_hist1 u_hist1 u_hist2} {
   $blockage setSoft
 }
 
-# DOUT CAPTURE REGIONS
-# The read data registers of each wrapper go in a band just beyond the halo on the pin
-# edge, since the SRAM's clock-to-output leaves under 1 ns for the wire to them.
 set band [expr {round($::env(SRAM_CAPTURE_BAND_UM) * $dbu)}]
-set groups {}
-foreach wrapper [dict keys $srams] {
-  set inst [dict get $srams $wrapper]
-  set box [$inst getBBox]
-  if { [$inst getOrient] eq "MX" } {
-    set y0 [expr {[$box yMax] + $halo}]
-  } else {
-    set y0 [expr {[$box yMin] - $halo - $band}]
-  }
-  set region [odb::dbRegion_create $block ${wrapper}_capture]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] [expr {$y0 + $band}]
-  dict set groups $wrapper [odb::dbGroup_create $region ${wrapper}_capture]
-}
-
-foreach cell [$block getInsts] {
-  if { [regexp {^([^/.]+)[/.]dout} [$cell getName] -> wrapper]
-       && [dict exists $groups $wrapper] && [[$cell getMaster] isSequential] } {
-    [dict get $groups $wrapper] addInst $cell
-  }
-}
-dict for {wrapper group} $groups {
-  puts "Capture region ${wrapper}: [llength [$group getInsts]] registers"
-}
+create_capture_regions $block $srams $halo $band
 
 # LINK ENDS
 # The link's launch registers (S1) and arrive registers (S2) of the first slots go beside
@@ -139,26 +98,4 @@ dict for {end group} $link_groups {
   puts "Link region $end: [llength [$group getInsts]] registers"
 }
 
-# UTILIZATION BY THE RULE
-# Standard-cell area over the core less the SRAMs and their halos inside the core.
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] } {
-    incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
-  }
-}
-set core_area [expr {[$core dx] * [$core dy]}]
-set blocked_area 0
-foreach wrapper [dict keys $srams] {
-  set box [[dict get $srams $wrapper] getBBox]
-  set dx [expr {min([$box xMax] + $halo, [$core xMax]) - max([$box xMin] - $halo, [$core xMin])}]
-  set dy [expr {min([$box yMax] + $halo, [$core yMax]) - max([$box yMin] - $halo, [$core yMin])}]
-  incr blocked_area [expr {$dx * $dy}]
-}
-set free_area [expr {$core_area - $blocked_area}]
-puts [format "Floorplan: core %.2f x %.2f um, free area %.0f um2, cell area %.0f um2" \
-  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
-  [expr {$free_area / double($dbu * $dbu)}] [expr {$cell_area / double($dbu * $dbu)}]]
-puts [format "Floorplan: utilization by the rule %.2f %% (target %s %%)" \
-  [expr {100.0 * $cell_area / $free_area}] $::env(TARGET_UTILIZATION)]
+report_rule_utilization $block $srams $halo

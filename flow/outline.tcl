@@ -1,6 +1,8 @@
 # Sourced before the floorplan, and again after the scan swap and the flow's first
 # sizing, when the floorplan is drawn anew from the cells as they are.
 
+source $::env(DESIGN_DIR)/floorplan_procs.tcl
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -12,28 +14,17 @@ set gap $::env(SRAM_GAP_UM)
 set back_to_back $::env(SRAM_BACK_TO_BACK_UM)
 
 # CELL AREA WITH SCAN FLOPS
-# Plain flops are counted at the scan flop's size, since the swap follows the floorplan.
 set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP_MASTER)]
 set site [$scan_master getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 
+set cell_areas [outline_cell_areas $block]
 set cell_area 0.0
-array unset area_of
 array unset strip_of
 set queue {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] } {
-    continue
-  }
-  if { [lsearch -exact $::env(PLAIN_FLOP_MASTERS) [$master getName]] >= 0 } {
-    set area_of($inst) $scan_area
-  } else {
-    set area_of($inst) [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  set cell_area [expr {$cell_area + $area_of($inst)}]
+dict for {inst area} $cell_areas {
+  set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
   foreach strip {SOUTH NORTH} {
     foreach pattern $::env(STRIP_${strip}_UNITS) {
@@ -60,7 +51,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         continue
       }
       set source [$driver getInst]
-      if { [info exists strip_of($source)] || ![info exists area_of($source)]
+      if { [info exists strip_of($source)] || ![dict exists $cell_areas $source]
            || [[$source getMaster] isSequential] } {
         continue
       }
@@ -73,9 +64,9 @@ set south_area 0.0
 set north_area 0.0
 foreach {inst strip} [array get strip_of] {
   if { $strip eq "SOUTH" } {
-    set south_area [expr {$south_area + $area_of($inst)}]
+    set south_area [expr {$south_area + [dict get $cell_areas $inst]}]
   } else {
-    set north_area [expr {$north_area + $area_of($inst)}]
+    set north_area [expr {$north_area + [dict get $cell_areas $inst]}]
   }
 }
 
@@ -125,11 +116,7 @@ if { [env_var_exists_and_non_empty SOUTH_STRIP_UM] } {
 set north_strip [expr {$strip_total - $south_strip}]
 
 # DIE AND CORE
-set margin $::env(DIE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign [draw_outline $core_width $core_height $site] die_width die_height
 
 # Row bottoms from the core's south edge, for the SRAM placement after the floorplan.
 set ::sram_row_offsets [list \
@@ -137,11 +124,6 @@ set ::sram_row_offsets [list \
   [expr {$sram_height + 2 * $halo + $south_strip}] \
   [expr {2 * $sram_height + 2 * $halo + $south_strip + $back_to_back}] \
   [expr {$core_height - $sram_height}]]
-
-if { [llength [$block getRows]] > 0 } {
-  initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site [$site getName]
-  source $::env(MAKE_TRACKS)
-}
 
 puts [format "Outline: cells %.0f um2 with scan flops (S1 units %.0f, S2 units %.0f)" $cell_area $south_area $north_area]
 puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.3f)" \

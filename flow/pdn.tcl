@@ -1,12 +1,6 @@
 # GLOBAL CONNECTIONS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source $::env(DESIGN_DIR)/floorplan_procs.tcl
+connect_supplies
 
 # CORE GRID
 # Metal1 rails and vertical TopMetal1 straps, which are the block's supply pins.
@@ -21,10 +15,8 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set west_edges {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
-    lappend west_edges [[$inst getBBox] xMin]
-  }
+foreach inst [dict values [sram_instances $block]] {
+  lappend west_edges [[$inst getBBox] xMin]
 }
 set columns [lsort -integer -unique $west_edges]
 set sram_width [[[ord::get_db] findMaster $::env(SRAM_MASTER)] getWidth]

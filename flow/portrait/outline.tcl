@@ -6,6 +6,8 @@
 # The core is CORE_WIDTH_UM wide; its height follows from the rule, or from CORE_HEIGHT_UM
 # once that freezes the outline.
 
+source $::env(DESIGN_DIR)/floorplan_procs.tcl
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -21,18 +23,9 @@ set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP_MASTER)]
 set site [$scan_master getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] } {
-    continue
-  }
-  if { [lsearch -exact $::env(PLAIN_FLOP_MASTERS) [$master getName]] >= 0 } {
-    set cell_area [expr {$cell_area + $scan_area}]
-  } else {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
+dict for {inst area} [outline_cell_areas $block] {
+  set cell_area [expr {$cell_area + $area}]
 }
 
 # SRAM SLOTS
@@ -117,16 +110,7 @@ foreach slot $::portrait_slots {
 }
 
 # DIE AND CORE
-set margin $::env(DIE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-if { [llength [$block getRows]] > 0 } {
-  initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site [$site getName]
-  source $::env(MAKE_TRACKS)
-}
+lassign [draw_outline $core_width $core_height $site] die_width die_height
 
 puts [format "Outline: arrangement %s, cells %.0f um2 with scan flops" $arrangement $cell_area]
 puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.3f)" \

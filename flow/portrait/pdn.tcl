@@ -2,14 +2,8 @@
 # block's supply pins, as in release 2.0; TopMetal2 is left to the chip. The SRAMs' supplies
 # are upright Metal4 stripes in R0 (VDD! only within 38.8 um of the pin edge, VDDARRAY!
 # beyond it, VSS! over the full height).
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source $::env(DESIGN_DIR)/floorplan_procs.tcl
+connect_supplies
 
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -21,12 +15,7 @@ set strap_spacing 4.0
 # halfway between pairs at the full pitch.
 set strap_pitch 37.8
 
-set srams {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $::env(SRAM_MASTER) } {
-    lappend srams $inst
-  }
-}
+set srams [dict values [sram_instances $block]]
 
 if { $::env(PORTRAIT_ARRANGEMENT) eq "A" } {
   # A pair centred on the middle channel.
