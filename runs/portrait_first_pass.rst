@@ -54,6 +54,10 @@ read-to-write bound, power by run and its ratios, spares, hold-repair cells and 
 equivalence of the routed netlist. The spare check first stopped ("cannot check:
 'SPARE_LOGIC'"), since it read the derivative's settings without the included file, as the
 landing run also showed; it now reads them as make does, and passed on the same layout.
+Both checks now ask make itself for the settings, and the floorplan scripts that the two
+layouts repeated share one file of procedures, with both final DEFs unchanged (*Layout
+settings from make, the frozen outline and the shared floorplan procedures*, which also lists
+what stays repeated).
 
 =====================================  ============================  ==========================  ==========================
 target                                 limit                         2.0 (``signoff-2.0``)       portrait (``signoff-portrait``)
