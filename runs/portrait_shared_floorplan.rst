@@ -164,3 +164,7 @@ What was not run
 - The landing script itself (``.ci/run``), which runs the same make targets. Those targets
   ran on ``shared-4`` and ``shared-5`` as above.
 - The sign-off of either layout, since both final DEFs are the signed-off ones.
+- A build with the derivative's later tree and routed ECO settings (commit ebf8b7a). The
+  builds above start from commit 6cc2bf4. Those settings act after placement, where both
+  layouts' DEFs stayed equal byte for byte, but the derivative's final DEF with them and the
+  shared procedures was not compared.
