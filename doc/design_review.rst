@@ -758,11 +758,14 @@ runs that cover them:
        outline, so a core grown by 120 um would pass every check.
      - blocks a requirement
      - The outline is frozen in the configuration, and the floorplan check
-       holds the core to it exactly. Its width, height and area join the
-       locked limits with a minimum and a maximum before closure.
-     - ``make portrait-floorplan-check`` (fails on a core 10% wider, and on a
-       height other than the frozen one); the locked outline goals are still
-       to come
+       holds the core to it exactly. Its width, height and area are in the
+       locked limits with a minimum and a maximum.
+     - the locked outline goals (die width 2,299.67 to 2,299.69 um, height
+       2,645.99 to 2,646.01 um, area 6,084,800 to 6,085,100 um2) in
+       ``record-portrait-2`` and the release run of 2.1;
+       ``make portrait-floorplan-check`` (fails on a core one site wider inside
+       the same die, *Layout settings from make, the frozen outline and the shared
+       floorplan procedures*)
    * - D3
      - The limits allowed 3% of static drop, while the block's share is 1.5%
        per rail, so a derivative at 2.5% would have passed.
@@ -786,8 +789,9 @@ Coverage
 Every entry has a test or run. T1 to T5 and E1 to E6 are covered by the change's sign-off
 and its record. G1 to G5 are covered by checks of the release 2.0 sign-off and by
 ``make rebuild-1.3``, and no run of them is recorded yet. D1, D3 and D4 are covered by the
-derivative's floorplan trial and its sign-off (``signoff-portrait``, ``record-portrait``), and
-D2 by its floorplan check until the outline's goals join the locked limits. The testbench's twelve runs (``+test=``
+derivative's floorplan trial and its sign-offs (``signoff-portrait``, ``record-portrait``,
+``record-portrait-2``), and D2 by the outline goals of the locked limits and by the
+floorplan check. The testbench's twelve runs (``+test=``
 workload, back_to_back, half_rate, idle, registers, line_errors, core_reset,
 bus_reset, both_resets, clear_during_pass, random and model_vectors) check
 every result beat, STATUS, the counters and ``irq``, and the assertions in the
