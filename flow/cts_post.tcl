@@ -171,6 +171,11 @@ proc routed_lead { sram lead } {
   return $lead
 }
 
+# Lead of an SRAM over the mean clock arrival of its registers, as routing will read it
+proc sram_lead { sram registers_arrival } {
+  return [routed_lead $sram [expr {$registers_arrival - [clock_arrival [$sram getName]/A_CLK]}]]
+}
+
 # Registers in the fan-in of the SRAM's inputs, and its own capture registers.
 proc sram_registers { block sram wrapper } {
   set registers {}
@@ -233,7 +238,7 @@ proc registers_arrival { sram } {
 proc lead_error { srams early_min early_max } {
   set error 0.0
   foreach {sram measured_arrival} $srams {
-    set lead [routed_lead $sram [expr {[registers_arrival $sram] - [clock_arrival [$sram getName]/A_CLK]}]]
+    set lead [sram_lead $sram [registers_arrival $sram]]
     set error [expr {$error + 100 * max(0.0, $early_min - $lead) + max(0.0, $lead - $early_max)}]
   }
   return $error
@@ -312,7 +317,7 @@ dict for {gate measured} $gates {
     set clock_pin [$sram findITerm A_CLK]
 
     # Step 2
-    set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+    set lead [sram_lead $sram $registers_arrival]
     set pin_levels [lrange [branch_levels [$clock_pin getNet]] 0 end-1]
     set pin_level 0
     if { $lead < $early_min && [llength $pin_levels] > 1 } {
@@ -322,7 +327,7 @@ dict for {gate measured} $gates {
         $clock_pin disconnect
         $clock_pin connect $level
         estimate_parasitics -placement
-        set error [expr {abs([routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]] - $early_aim)}]
+        set error [expr {abs([sram_lead $sram $registers_arrival] - $early_aim)}]
         if { $error < $best_error } {
           set best_error $error
           set best_net $level
@@ -342,7 +347,7 @@ dict for {gate measured} $gates {
     # that brings the lead under the maximum is kept, and a size 1 cell never, for its slew.
     set delays 0
     set trimmed_to ""
-    set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+    set lead [sram_lead $sram $registers_arrival]
     set pin_driver [driver_of [$clock_pin getNet]]
     if { $lead > $early_max_estimated && $pin_driver ne "NULL" && [is_tree_cell $pin_driver]
          && [llength [[$clock_pin getNet] getITerms]] == 2 } {
@@ -355,7 +360,7 @@ dict for {gate measured} $gates {
         }
         $pin_driver swapMaster $master
         estimate_parasitics -placement
-        set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+        set lead [sram_lead $sram $registers_arrival]
         if { $lead <= $early_max_estimated } {
           set trimmed_to [$master getName]
           break
@@ -364,14 +369,14 @@ dict for {gate measured} $gates {
       if { $trimmed_to eq "" } {
         $pin_driver swapMaster $original
         estimate_parasitics -placement
-        set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+        set lead [sram_lead $sram $registers_arrival]
       }
     }
     while { $lead > $early_max_estimated && $delays < 8 } {
       insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $name/A_CLK] \
         -buffer_name ${wrapper}_clock_delay -net_name ${wrapper}_clock_delay
       estimate_parasitics -placement
-      set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+      set lead [sram_lead $sram $registers_arrival]
       incr delays
     }
     # Step 4
@@ -392,7 +397,7 @@ dict for {gate measured} $gates {
         $delay_input disconnect
         $delay_input connect $level
         estimate_parasitics -placement
-        set moved [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+        set moved [sram_lead $sram $registers_arrival]
         if { $moved <= $early_max_estimated && abs($moved - $early_aim) < $best_error } {
           set best_error [expr {abs($moved - $early_aim)}]
           set best_net $level
@@ -403,7 +408,7 @@ dict for {gate measured} $gates {
       move_pin $delay_input $best_net
       set delay_level [lsearch $input_levels $best_net]
       estimate_parasitics -placement
-      set lead [routed_lead $sram [expr {$registers_arrival - [clock_arrival $name/A_CLK]}]]
+      set lead [sram_lead $sram $registers_arrival]
     }
 
     set verdict [expr {$lead >= $early_min && $lead <= $early_max ? "within" : "OUTSIDE"}]
