@@ -131,3 +131,35 @@ DEF (``6cd7a6d1...``): sizing alone had nothing more to give. A power recovery m
 moved the leads, as above. Setup stays 0.051 ns over its bar in the derivative, against
 +0.421 ns in ``portrait-2``; a later change should rerun the derivative with that margin
 together with a lead trim on the routed database.
+
+Worst paths of ``portrait-5``
+-----------------------------
+
+``make portrait-worst-paths`` (the flow's own timing of the final database)::
+
+    worst setup paths, slow corner
+       slack ns  mode        class                start -> end
+        +0.4310  func        register to register u_flux.u_sum.factor[34]$_DFFE_PP0P_ -> u_flux.u_sum.partial[294]$_DFFE_PP0P_/D
+        +0.4610  func        SRAM read            u_buf0.u_macro -> u_buf0.dout[33]$_DFFE_PP0P_/D
+        +0.4620  func        register to register u_flux.u_sum.factor[34]$_DFFE_PP0P_ -> u_flux.u_sum.partial[296]$_DFFE_PP0P_/D
+        +0.4810  func        SRAM read            u_buf0.u_macro -> u_buf0.dout[25]$_DFFE_PP0P_/D
+        +0.4810  func        register to register u_flux.u_sum.factor[2]$_DFFE_PP0P_ -> u_flux.u_sum.partial[32]$_DFFE_PP0P_/D
+    worst hold paths, fast corner
+       slack ns  mode        class                start -> end
+        +0.0660  shift       input port           s_axis_tdata[1] -> u_pipe.u_stream.in_data[1]$_DFFE_PP0P_/D
+        +0.0680  shift       scan shift           scan_in[8] -> u_pipe.u_correlator.g_lane[30].u_lane.sum[26]$_DFF_PP0_/SCD
+        +0.0690  shift       input port           s_axis_tdata[11] -> u_pipe.u_stream.in_data[11]$_DFFE_PP0P_/D
+        +0.0730  shift       scan shift           u_pipe.u_bundle.upd_fields[714]$_DFFE_PP0P_ -> spare_s2_46_flop0/SCD
+        +0.0760  shift       scan shift           spare_s3_13_flop0 -> u_pipe.u_buffer.data_q[1]$_DFFE_PP0P_/SCD
+
+- Setup. The weighted sum's partial products (``factor`` to ``partial``) lead, at +0.351 ns
+  on the sign-off's extraction. They start at one of the latest ``clk`` registers (2.706 ns)
+  and run 22 cells. Next we would rerun with the power recovery margin of ``portrait-6``,
+  which kept them at +0.418 ns, together with a lead trim on the routed database so that the
+  leads stay put. ``u_buf0``'s reads follow, its lead the shortest (1.113 ns).
+- Hold. The sample stream's inputs into ``u_stream.in_data`` in ``shift`` mode, where the
+  port budget counts from the registers' mean clock arrival, and the first flop of chain 8
+  behind ``scan_in[8]``. Both read +0.08 ns or more at the sign-off's extraction, where the
+  ECO padded them, and about 0.015 ns less in the flow's own. Next we would give the ECO an
+  allowance for that difference on port ends, or time the flow's own reports on the
+  sign-off's extraction.
