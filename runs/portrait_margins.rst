@@ -159,7 +159,8 @@ Worst paths of ``portrait-5``
   leads stay put. ``u_buf0``'s reads follow, its lead the shortest (1.113 ns).
 - Hold. The sample stream's inputs into ``u_stream.in_data`` in ``shift`` mode, where the
   port budget counts from the registers' mean clock arrival, and the first flop of chain 8
-  behind ``scan_in[8]``. Both read +0.08 ns or more at the sign-off's extraction, where the
-  ECO padded them, and about 0.015 ns less in the flow's own. Next we would give the ECO an
-  allowance for that difference on port ends, or time the flow's own reports on the
-  sign-off's extraction.
+  behind ``scan_in[8]``. At the sign-off's extraction, which the ECO times on, they read
+  +0.076 to +0.077 ns and +0.101 ns, and the worst hold there is the weighted sum's late
+  fields from ``u_bundle.upd_fields`` at +0.068 ns. The flow's own extraction reads the
+  port paths about 0.01 ns and the scan port 0.03 ns lower. Next we would time the flow's
+  own reports on the sign-off's extraction, so that both read alike.
