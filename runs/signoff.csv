@@ -30,21 +30,21 @@ lensel_ldp_portrait,bench_idle_to_ns,104908
 lensel_ldp_portrait,bench_samples_per_kcycle,1000
 lensel_ldp_portrait,bench_workload_from_ns,8908
 lensel_ldp_portrait,bench_workload_to_ns,255316
-lensel_ldp_portrait,cell_area_um2,1.59611e+06
+lensel_ldp_portrait,cell_area_um2,1.59512e+06
 lensel_ldp_portrait,core_area_um2,5.7895e+06
 lensel_ldp_portrait,die_area_um2,6.08495e+06
 lensel_ldp_portrait,die_aspect,1.15059
-lensel_ldp_portrait,energy_per_cycle_pj,747.685
+lensel_ldp_portrait,energy_per_cycle_pj,746.541
 lensel_ldp_portrait,excepted_endpoints,23586
 lensel_ldp_portrait,exceptions,11
-lensel_ldp_portrait,hold_slack_ns,0.072959
+lensel_ldp_portrait,hold_slack_ns,0.068376
 lensel_ldp_portrait,max_delays_ns,8
 lensel_ldp_portrait,period_ns,8
-lensel_ldp_portrait,power_mw,93.4606
-lensel_ldp_portrait,setup_slack_ns,0.420511
+lensel_ldp_portrait,power_mw,93.3177
+lensel_ldp_portrait,setup_slack_ns,0.351
 lensel_ldp_portrait,synth_cells,76565
 lensel_ldp_portrait,timed_endpoints,73623
-lensel_ldp_portrait,wire_length_um,6.17776e+06
+lensel_ldp_portrait,wire_length_um,6.17496e+06
 lensel_ldp_rev2,bench_cycles,31944
 lensel_ldp_rev2,bench_half_rate_from_ns,9988
 lensel_ldp_rev2,bench_half_rate_to_ns,287469
