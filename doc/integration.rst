@@ -719,11 +719,10 @@ joins them (*Lensel-LDP specification*, section Portrait derivative). The cell
 is still called ``lensel_ldp``, so a chip that held both layouts would have to
 rename one of them.
 
-The figures of this section come from the layout ``portrait-2`` (final DEF
-sha256 ``dfd06ea8...``), its full sign-off ``signoff-portrait`` and the own
-checks and make targets named in the table at its end. The derivative will be
-built again with small changes to its clock tree and hold repair, on the same
-outline, pins and grid, so the figures will be renewed from that run.
+The figures of this section come from the layout ``portrait-5`` (final DEF
+sha256 ``6cd7a6d1...``), its recorded sign-off ``record-portrait-2`` and the own
+checks and make targets named in the table at its end (``make
+portrait-signoff`` on the same layout).
 
 What differs from release 2.0
 -----------------------------
@@ -813,7 +812,7 @@ cells, and 1.5% from the chip's supply to the straps. The derivative's sign-off
 holds the block to its 1.5% share. Its static analysis holds all 60 straps of
 each net at the ideal supply, so the chip's grid must land on every strap and
 keep its own drop within 18 mV per rail at the block's full-load current,
-about 78 mA at 1.2 V (93.46 mW at the typical corner). The drop along a strap
+about 78 mA at 1.2 V (93.32 mW at the typical corner). The drop along a strap
 between the chip's TopVia2 landings, and a feed on fewer straps, have not been
 analysed.
 
@@ -840,11 +839,11 @@ standard cells, SRAMs apart, as the specification's limits count it.
 figure        testbench run    window (ns)         total       SRAMs      standard cells   share of full load
 ============  ===============  ==================  ==========  =========  ===============  =====================
 idle          ``idle``         8,908 to 104,908    4.43 mW     0.01 mW    4.42 mW          5.6% (at most 15%)
-half rate     ``half_rate``    8,908 to 255,316    40.91 mW    2.71 mW    38.20 mW         48.5% (at most 65%)
-full load     ``workload``     8,908 to 255,316    93.46 mW    14.66 mW   78.80 mW         100%
+half rate     ``half_rate``    8,908 to 255,316    40.84 mW    2.71 mW    38.13 mW         48.5% (at most 65%)
+full load     ``workload``     8,908 to 255,316    93.32 mW    14.66 mW   78.66 mW         100%
 ============  ===============  ==================  ==========  =========  ===============  =====================
 
-Full load is 747.7 pJ a cycle at 8.000 ns, against the limit of 775 pJ. Idle
+Full load is 746.5 pJ a cycle at 8.000 ns, against the limit of 775 pJ. Idle
 means both clocks running and no lines, half rate 112.5 kHz lines and full load
 225 kHz lines. The SRAM figures rest on the kit's typical SRAM Liberty.
 
@@ -908,30 +907,30 @@ Figures of the derivative
 -------------------------
 
 =====================================  ===================================  ==========================================
-figure                                 ``portrait-2``                       from
+figure                                 ``portrait-5``                       from
 =====================================  ===================================  ==========================================
-setup, ``func``, slow corner           +0.421 ns (bar +0.30 ns)             sign-off ``signoff-portrait``
-hold, both modes, slow and fast        +0.073 ns (bar +0.05 ns)             sign-off
-scan shift setup, slow corner          +2.529 ns                            sign-off
-mean ``clk`` register arrival          2.500 ns slow, 1.631 ns typical,     sign-off
-                                       1.139 ns fast
-mean ``hclk`` register arrival         1.390 ns slow, 0.873 ns typical,     sign-off
-                                       0.578 ns fast
-``clk`` sinks, slow corner             1.260 to 2.735 ns (registers from    ``make portrait-layout-clock-tree``
-                                       2.354 ns)
-``clk`` sinks, fast corner             0.648 to 1.394 ns (registers from    ``make portrait-layout-clock-tree``
-                                       1.152 ns)
-``hclk`` registers, slow / fast        1.293 to 1.522 ns / 0.596 to         ``make portrait-layout-clock-tree``
-                                       0.691 ns
-port skew, slow corner                 ``clk`` 0.182 ns, ``hclk`` 0.115 ns  sign-off
-SRAM clock lead, slow corner           1.046 ns (``u_hist2``) to 1.247 ns   ``make portrait-layout-clock-tree``
-                                       (``u_acc2``)
-static IR drop                         VDD 0.033% (0.40 mV), VSS 0.030%     sign-off
-                                       (0.36 mV)
-full-load power, energy per cycle      93.46 mW, 747.7 pJ                   sign-off
+setup, ``func``, slow corner           +0.351 ns (bar +0.30 ns)             sign-off ``record-portrait-2``
+hold, both modes, slow and fast        +0.068 ns (bar +0.05 ns)             sign-off
+scan shift setup, slow corner          +2.597 ns                            sign-off
+mean ``clk`` register arrival          2.491 ns slow, 1.625 ns typical,     sign-off
+                                       1.133 ns fast
+mean ``hclk`` register arrival         1.356 ns slow, 0.849 ns typical,     sign-off
+                                       0.558 ns fast
+``clk`` sinks, slow corner             1.272 to 2.720 ns (registers from    ``make portrait-layout-clock-tree``
+                                       2.369 ns)
+``clk`` sinks, fast corner             0.647 to 1.376 ns (registers from    ``make portrait-layout-clock-tree``
+                                       1.160 ns)
+``hclk`` registers, slow / fast        1.259 to 1.479 ns / 0.572 to         ``make portrait-layout-clock-tree``
+                                       0.664 ns
+port skew, slow corner                 ``clk`` 0.170 ns, ``hclk`` 0.115 ns  sign-off
+SRAM clock lead, slow corner           1.112 ns (``u_hist0``) to 1.248 ns   ``make portrait-layout-clock-tree``
+                                       (``u_acc1``, ``u_hist2``)
+static IR drop                         VDD 0.033% (0.39 mV), VSS 0.029%     sign-off
+                                       (0.34 mV)
+full-load power, energy per cycle      93.32 mW, 746.5 pJ                   sign-off
 antenna rule breaks inside the block   none                                 sign-off
-spare modules                          121, 2.61% of the cell area          ``make portrait-spares``
-hold-repair cells, functional / all    19 / 74                              ``make portrait-hold-buffers``
+spare modules                          121, 2.62% of the cell area          ``make portrait-spares``
+hold-repair cells, functional / all    43 / 153                             ``make portrait-hold-buffers``
 hand-off views against the sign-off    worst slack of each mode and         ``make portrait-views`` (``VIEWS PASS``)
                                        corner within 0.8 ps
 =====================================  ===================================  ==========================================

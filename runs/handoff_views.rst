@@ -336,3 +336,19 @@ What failed on the way, and what was not checked
   PASS 4788 bits, 7636667 flop states``. Release 2.0 was not run in Verilator.
 - The derivative's views were not read by a router at the chip level, and the notes of
   section Not checked above hold for them as for release 2.0.
+
+Views of ``portrait-5``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make portrait-views`` on ``portrait-5`` (final DEF ``6cd7a6d1...``), against its sign-off
+``signoff-portrait-2`` (``make portrait-signoff`` on the same layout, whose sign-off part
+gave the same figures as ``record-portrait-2``), ended ``VIEWS PASS``. Every mode and corner
+lies within 0.8 ps of the sign-off::
+
+    func slow_1p08V_125C setup: 0.3510 ns from the hand-off files, 0.3510 ns at sign-off (+0.0 ps)
+    func typ_1p20V_25C setup: 1.5241 ns from the hand-off files, 1.5233 ns at sign-off (+0.8 ps)
+    func fast_1p32V_m40C hold: 0.0684 ns from the hand-off files, 0.0684 ns at sign-off (-0.0 ps)
+    lensel_ldp_scan_chains.tsv: 16 chains, 11772 of 11772 scan flops, lengths 107 to 778, chains by clock clk 15, hclk 1; the same as the netlist's trace
+    VIEWS PASS
+
+No chain of ``portrait-5`` leaves its ``scan_out`` inverted.
