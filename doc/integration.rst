@@ -709,7 +709,7 @@ checks every flop's state in every shift cycle.
 Portrait derivative
 ===================
 
-The portrait derivative (release 2.1 once it is signed off) is release 2.0's
+The portrait derivative (release 2.1) is release 2.0's
 netlist, function, clocks, modes, port budgets and bars on an outline for a
 second SoC, whose slot beside its sensor interface is at most 2.30 mm wide.
 The twelve SRAMs are turned 90 degrees and stand in four columns of three

@@ -2,6 +2,97 @@
 Lensel-LDP release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is the portrait derivative of release 2.0 (``lensel_ldp_portrait``), for a
+second SoC's slot at most 2.30 mm wide: the same RTL, testbench, clocks, modes, ports and
+bars on a die of 2,299.68 x 2,646.00 um, with the twelve SRAMs turned in four columns of
+three. Its layout is ``portrait-5`` (final DEF sha256 ``6cd7a6d1...``), recorded by
+``record-portrait-2``. Release 2.0 stays current for release 1.3's slot, and ``make`` still
+builds its final DEF ``b331ecbc...``. Its release run is recorded in *Runs*, section Release runs of 2.0 and 2.1.
+
+Contents
+--------
+
+The derivative's settings and scripts (``flow/portrait.mk``, ``flow/portrait/``), its
+sign-off configuration with the locked limits that now hold its frozen outline, the hand-off
+views that ``make portrait-views`` writes (GDS, abstract LEF, Liberty at the slow, typical
+and fast corners, netlists, SDC by mode and corner, SPEF, and the scan chain description),
+its pin table (``doc/portrait_pins.rst``) and its own section of the integration notes.
+
+Changes from 2.0
+----------------
+
+- Outline and floorplan: the die of the locked limits (width 2,299.67 to 2,299.69 um,
+  height 2,645.99 to 2,646.01 um), SRAMs turned in four columns of three, a window strip
+  and an accumulator strip, pins of the derivative's own order on release 2.0's edges, and
+  TopMetal1 straps joined to the turned SRAMs' Metal4 stripes through Metal5 vias
+  (*Lensel-LDP specification*, section Portrait derivative).
+- Clock tree: the tree stage judges the window strip's SRAM leads 0.05 ns shorter than it
+  estimates them, as routing reads them, and sizes down the driver of an SRAM clock pin
+  before it adds a delay cell. The routed leads are 1.112 to 1.248 ns (``u_hist2`` was
+  1.046 ns in the first pass). Release 2.0's settings and DEF are unchanged.
+- Routed ECO: the derivative pads scan data pins to 0.08 ns of hold, where the other ends
+  keep 0.06 ns, since the stitch at a spare module has no cell and the spare gates sit at the
+  tree's leaves. The scan data pins read +0.088 ns or more at the sign-off's extraction
+  (+0.073 ns in the first pass).
+- Both layouts: the floorplan and spare checks read the layout settings from make, the
+  floorplan check holds the derivative's rows and die to its frozen outline, and the two
+  layouts share their floorplan procedures. The hand-off views of both gain a scan chain
+  description, which the scan shift simulation reads.
+- Testbench: the ``registers`` run reads every WEIGHT, SHIFT, FRAME_BLOCKS and CTRL twice
+  after a write elsewhere, which catches release 2.0's survivor 31 (a read of WEIGHT[15]
+  that loads it). The mutant draw is 28 of 30 and 15 of 20 (27 and 15 before).
+
+Figures
+-------
+
+============================================  ==============================  ==============================
+figure                                        2.0 (``signoff-2.0``)           2.1 (``record-portrait-2``)
+============================================  ==============================  ==============================
+die, aspect                                   2,533.92 x 2,302.02 um, 1.101   2,299.68 x 2,646.00 um, 1.151
+setup, ``func``, slow corner                  +0.380 ns                       +0.351 ns
+hold, both modes and corners                  +0.065 ns                       +0.068 ns
+latest ``clk`` register                       2.758 ns                        2.720 ns
+port skew on ``clk``                          0.163 ns                        0.170 ns
+SRAM clock lead                               1.074 to 1.297 ns               1.112 to 1.248 ns
+full-load power, typical corner               95.36 mW                        93.32 mW
+energy per cycle                              762.9 pJ (limit 775)            746.5 pJ (limit 775)
+idle, half rate (share of full load)          5.9%, 48.7%                     5.6%, 48.5%
+hold-repair cells, functional / all           98 / 223                        43 / 153
+spare cells                                   106 modules, 2.28%              121 modules, 2.62%
+IR drop, limit                                0.05%, 3%                       0.03%, 1.5%
+coverage, lines / branches                    99.7% / 99.8%                   99.7% / 99.8%
+mutants caught, all / control                 90% / 75%                       93.3% / 75%
+============================================  ==============================  ==============================
+
+The 2.1 figures come from ``record-portrait-2`` (``signoff run --record`` on ``portrait-5``)
+and the own checks of ``make portrait-signoff`` on the same layout (``make
+portrait-layout-clock-tree``, ``portrait-power-ratios``, ``portrait-hold-buffers``,
+``portrait-spares``).
+
+Open items
+----------
+
+Nothing is open in the sign-off, and ``tb/pending`` is empty. Known weaknesses:
+
+- Setup is 0.051 ns over its bar of +0.30 ns, on the weighted sum's partial products, where
+  the first pass had +0.421 ns. A power recovery margin of 0.45 ns after global routing kept
+  +0.418 ns but moved the SRAM leads out of their aim (run record *Margins of the portrait
+  derivative*).
+- An SRAM's routed lead moves by up to 0.03 ns between runs with alike trees, so a later
+  change must read the leads again; a trim on the routed database was not tried.
+- The flow's own extraction reads the worst hold paths 0.01 to 0.03 ns lower than the
+  sign-off's, on which the ECO pads them.
+- The SRAM cycle time caveat of release 2.0 holds (*Lensel-LDP integration notes*).
+- Seven mutants survive within the bars; none shows at the ports under legal stimulus
+  (run record *Mutant survivors of release 2.0*). Survivor 98 rests on reading the RTL,
+  since a proof was stopped undecided.
+- The cell is named ``lensel_ldp`` in both layouts, so a chip that held both would rename
+  one.
+- The stricter antenna reading was not run on the derivative.
+
 Release 2.0
 ===========
 
