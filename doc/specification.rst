@@ -917,6 +917,23 @@ and result streams and the link cross the columns on it. With this grid the
 sign-off's worst static drop was 0.03% per rail in ``signoff-portrait``,
 against the block's share of 1.5%.
 
+Clock tree and hold of the derivative
+-------------------------------------
+
+The tree stage builds the SRAM clock leads as in release 2.0, with three
+settings of the derivative's own. The window strip's SRAMs read about 0.05 ns
+shorter once routed than the tree stage estimates, so their leads are judged
+0.05 ns shorter. A lead over 1.23 ns first has the cell that drives the SRAM's
+clock pin alone sized down, and gets a delay cell only where that is not
+enough, since one delay cell takes 0.13 to 0.19 ns. The floor is 1.10 ns. The
+routed leads of ``portrait-5`` are 1.112 to 1.248 ns.
+
+A spare module's clock gate is a leaf of the ``clk`` tree, so a spare flop can
+be clocked up to 0.14 ns later or earlier than its scan neighbours, with no
+cell between them on the stitch. The routed ECO therefore pads the scan data
+pins to 0.08 ns of hold, where every other end keeps 0.06 ns. A cell in front
+of a scan data pin delays shift paths only.
+
 Test and scan
 =============
 
