@@ -10,7 +10,11 @@ second SoC's slot at most 2.30 mm wide: the same RTL, testbench, clocks, modes, 
 bars on a die of 2,299.68 x 2,646.00 um, with the twelve SRAMs turned in four columns of
 three. Its layout is ``portrait-5`` (final DEF sha256 ``6cd7a6d1...``), recorded by
 ``record-portrait-2``. Release 2.0 stays current for release 1.3's slot, and ``make`` still
-builds its final DEF ``b331ecbc...``. Its release run is recorded in *Runs*, section Release runs of 2.0 and 2.1.
+builds its final DEF ``b331ecbc...``. On a fresh clone of commit d9acecd, ``make portrait-signoff SIGNOFF_FLAGS=--release``
+gave ``SIGNOFF PASS`` with 31 checks, the record and the outline goals among them, and
+every own check passed (exit 0, 56 min). ``make signoff SIGNOFF_FLAGS=--release`` in the
+same clone did the same for release 2.0 (32 checks, 60 min), so its release run now stands
+as one command.
 
 Contents
 --------
