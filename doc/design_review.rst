@@ -762,7 +762,7 @@ runs that cover them:
        locked limits with a minimum and a maximum.
      - the locked outline goals (die width 2,299.67 to 2,299.69 um, height
        2,645.99 to 2,646.01 um, area 6,084,800 to 6,085,100 um2) in
-       ``record-portrait-2`` and the release run of 2.1;
+       ``record-portrait-2`` and ``release-2.1``;
        ``make portrait-floorplan-check`` (fails on a core one site wider inside
        the same die, *Layout settings from make, the frozen outline and the shared
        floorplan procedures*)
