@@ -133,7 +133,10 @@ reset          assertion                   release                              
 
 The 80 ns is derived in *Lensel-LDP specification*, section Minimum reset
 length. Either reset can be applied alone or both together, in any order.
-``clk`` must run for the core to leave reset. After the release the core runs a
+``clk`` must run for the core to leave reset, and ``clk`` may stop only while
+``rst_n`` is low. ``rst_n`` is the reset of both streams: the chip resets the
+sample source and the result sink with it, or asserts it in step with ``clk``
+through its reset controller. After the release the core runs a
 clear sweep of 1024 ``clk`` cycles, and software must configure the block
 again. The path from ``rst_n`` to the synchronizer is bounded at 9.0 ns and has
 no hold or removal check. With ``test_mode`` at 1 the synchronizer is bypassed

@@ -91,15 +91,22 @@ Result stream
 =============
 
 A frame pass sends one result per pixel, pixels 0 to 511 in order, at most one
-every 8 ``clk`` cycles, so a frame takes 4096 cycles. A beat carries the
-pixel's concentration in ``m_axis_tdata[31:16]`` and perfusion in bits 15:0,
-unsigned 4.12. Pixel 511 carries ``m_axis_tlast``. Once ``m_axis_tvalid`` is
-1 it stays 1 with stable data until the beat is taken, as AXI4-Stream
-requires.
+every 8 ``clk`` cycles, so a frame takes 4096 cycles. Pixel k of a frame pass
+arrives at the FIFO, and with the FIFO empty shows on ``m_axis``, 8k + 59 + S
+``clk`` cycles after the edge that takes the last beat of the frame's last
+block, where S = ceil((N_LAGS + 1) / M) and M = ceil((N_LAGS + 1) / 8) are the
+weighted sum's steps and multipliers: 8k + 67 at N_LAGS = 30, 8k + 64 at
+N_LAGS = 8. The latency is fixed for each N_LAGS, and four cycles less in
+releases 1.0 to 1.3 (*Lensel-LDP specification*, section Release 2.0). A beat
+carries the pixel's concentration in ``m_axis_tdata[31:16]`` and perfusion in
+bits 15:0, unsigned 4.12. Pixel 511 carries ``m_axis_tlast``. Once
+``m_axis_tvalid`` is 1 it stays 1 with stable data until the beat is taken, as
+AXI4-Stream requires.
 
 Results pass through a 32-entry FIFO, whose output register counts as one
-entry. A sink that takes a beat every 8 cycles on average loses nothing, and
-the FIFO covers a stall of about 31 x 8 = 248 cycles.
+entry. Nothing is lost while the sink keeps the FIFO below 32 entries. A sink
+that is ready at least once in every 8 cycles loses nothing, and from an empty
+FIFO a stall of up to about 31 x 8 = 248 cycles loses nothing.
 
 - A result that arrives while the FIFO holds 32 entries is dropped, even if a
   beat leaves at the same edge, because fullness is judged on the entries held
@@ -153,6 +160,9 @@ offset   register, bits    access  reset         side         contents
   IRQ_ENABLE, CORE_RESET and BUS_ERROR) on a bus reset. CORE_RESET is also set
   on every entry into core reset. BUS_ERROR is cleared only by a bus reset
   and by a STATUS write, so a core reset alone and CLEAR leave it as it is.
+- Each core flag is set, and FRAME_COUNT or DROP_COUNT steps, at most two
+  ``clk`` edges after its event at the ports (the beat in error, the arrival
+  of a dropped result, the transfer of a beat with TLAST).
 - CLEAR_BUSY is 1 during the sweep that follows every core reset (1024
   ``clk`` cycles), and from a CLEAR write until its sweep ends.
 - BUS_ERROR is set by every ERROR response, whatever its cause (see Bus
@@ -162,6 +172,8 @@ offset   register, bits    access  reset         side         contents
 - A STATUS write clears each W1C bit written as 1. A STATUS read returns the
   core flags, CORE_RESET and BUS_ERROR together, whether it is served on the
   bus side (core in reset) or through the handshake (core running).
+  CORE_RESET and BUS_ERROR are those of the last cycle of the data phase, or
+  of the cycle before it when the read is served through the handshake.
 - A write to IRQ_ENABLE, and a STATUS write's clear of CORE_RESET or
   BUS_ERROR, take effect at the ``hclk`` edge that ends the write's data
   phase, whether or not it waited for the handshake. A read that follows the
